@@ -210,3 +210,23 @@ step 1, limit 15), META_BASE 0, PRESS_ON 64, PRESS_OFF 32, SENSOR 0. An
 access to an unmapped address completes with ``apb_pslverr`` and no effect.
 An access to a ``clk`` register while the core is in reset completes with
 ``apb_pslverr`` and no effect.
+
+Decoder robustness
+------------------
+
+A read may overlap a write of the same tile, so the decoder must accept any
+sector content and still return exactly four rows. A width field above 11
+reads as 11. Step index 5, 6 or 7 decodes as step 16. Fields that lie beyond
+the sectors read from memory read as zero. Reconstruction clamps to 0 to 1023
+as usual. ``rd_error`` is the same on all four rows of a tile.
+
+Write framing
+-------------
+
+A tile is the run of rows from one ``wr_last`` (exclusive) to the next
+(inclusive). ``wr_addr`` and ``wr_stream`` are taken with its first row. A run
+of exactly four rows is a tile. A ``wr_last`` on row 0, 1 or 2 drops the run
+that it ends, and the next row starts a new tile. Row 3 without ``wr_last``
+drops the run, and the rows after it are discarded up to and including the
+next ``wr_last``. Each dropped run pulses ``mw_frame_error`` once. Bits 6 to
+0 of tile addresses are ignored.
