@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by working concrete
+cases through it. Each fault below came with a failing case. The plan and the
+specification carry the fixes, and the last column names the test or run that
+covers each one. Bench runs are those of ``tb/README.rst``. Rows marked
+"open" are not covered yet and are listed in ``signoff/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the bank taken from line bits, a raster stream stays on one bank
+       for 16 tiles. Four lanes in step, or frames at aligned bases, put eight
+       RMW slots on one bank every four cycles against four, so writes run at
+       half rate. Aligned frames also share rows with different tags and
+       evict each other on every tile.
+     - serious
+     - Bank is tile bits 1 to 0, lines are spread over the four banks with
+       the tag copied per bank, the row index is hashed with tag bits, each
+       bank has a four-entry queue and the lane stages about eight tiles.
+     - Bench run ``workload`` (lanes in step on aligned bases) and run
+       ``hazards`` (frame F-1 read while frame F is written).
+   * - R2
+     - Metadata fills share the R channel. A cold streaming frame misses on
+       every line, and a blocking miss stalls the lane for a memory round
+       trip, about 41% of full rate.
+     - serious
+     - Misses do not block hits, each lane stream prefetches the next line,
+       fills are 64 bytes. The port budget counts metadata beats (1,882 tiles
+       per 1,000 cycles at most). Two throughput figures, cold and warm.
+     - ``FIGURE tiles_per_kcycle`` and ``FIGURE warm_tiles_per_kcycle``.
+   * - R3
+     - Pressure taken as the backlog at the top stays near zero while lanes
+       are throttled behind their own links, so fixed ratio never engages.
+     - serious
+     - Pressure counts sectors decided and not yet accepted on AXI W, plus
+       ``cong_level``, with two thresholds and hysteresis.
+     - Bench run ``modes`` (lossless-heavy content, ``cong_level`` low).
+   * - R4
+     - A clamped fixed-ratio tile can be off by up to 975 codes while drift
+       added only the step's worst case, so no refresh followed. The first
+       sample shared the row's width. A limit of 15 never fired against a
+       drift that saturates at 15.
+     - serious
+     - First sample in its own 10-bit field, each candidate's measured error
+       travels with the request and drift adds it, refresh when drift reaches
+       the limit (1 to 15).
+     - Bench run ``modes`` (checkerboard at fixed ratio rewritten until the
+       refresh, a stream with limit 15).
+   * - R5
+     - Per-lane 64-bit sector links add up exactly to the AXI rate. A run of
+       eight R beats for one lane fills its buffer and stalls ``axi_rready``
+       for the other lanes.
+     - serious
+     - Two shared 256-bit buses in the south corridor with a flop at each
+       partition. Each lane takes its beats at full rate and reserves read
+       space before its AXI read, so R is never stalled.
+     - The bench's memory model returns long same-ID runs and reorders
+       across IDs, in every run.
+   * - R6
+     - A handshake register with a synchronous reset still completes a
+       transfer at the edge after the reset asserts.
+     - serious
+     - Every handshake output is ANDed with its domain's asynchronously
+       asserted reset.
+     - Bench run ``resets`` (reset between edges during each port kind).
+   * - R7
+     - A core reset in mid-tile misaligned every later tile, and accepted
+       requests vanished without a rule.
+     - serious
+     - ``wr_last`` framing with a framing check. The AXI slave is reset with
+       the block, and accepted unfinished requests are dropped without a
+       response.
+     - Bench run ``resets`` (fabric resuming mid-tile and restarting).
+   * - R8
+     - A core reset lost dirty metadata, and the ports reopened before
+       software could reprogram the backing-store base.
+     - serious
+     - An APB flush command with a done bit. Lane ports stay closed after
+       the sweep until software sets the enable bit.
+     - Bench run ``resets`` (flush, reset, reprogram, enable, read back).
+   * - R9
+     - Utilization taken without the macros left 0.047 um2 a cell in the rate
+       partition, and the lane had no room for taps, tree and hold buffers.
+     - serious
+     - Utilization is cells and macros over the core, with sizes set from
+       the first synthesis.
+     - ``scripts/check_floorplan`` at placement, figures in ``runs/``.
+   * - R10
+     - 694 AXI and congestion pins on a 40 um east column overfill M5 and M7.
+     - serious
+     - East column of 70 um, pins alternating on M5 and M7.
+     - Top pin placement and the pin-order check.
+   * - R11
+     - A 30 um corridor had to carry about 1,070 signals of per-lane links.
+     - serious
+     - Shared buses cut the worst cut to about 900 signals in a 40 um
+       corridor.
+     - Top global route with no overflow (open until the top is routed).
+   * - R12
+     - The drift loop came to about 690 ps of 714 unless the new entry is
+       precomputed.
+     - minor
+     - The new entry is precomputed for all 16 old drift values, so the loop
+       is a compare, a 16:1 select and the merge.
+     - Placed timing of the rate partition at SS.
+   * - R13
+     - The warm workload rewrote tiles, so forced refreshes fell in its
+       window.
+     - minor
+     - The workload writes each tile once in its window.
+     - Bench run ``warm``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Bounded step 16 and fixed ratio shared one step-16 candidate. A tile
+       with row 0 at zero and later rows alternating 1023 and 0 needs two
+       sectors unclamped and one clamped, with an error above 900 when
+       clamped. One size and one error cannot serve both modes.
+     - serious
+     - Five unclamped candidates and a sixth, clamped step 16, with its own
+       size and error, used only by fixed ratio when no unclamped step fits.
+       The answer carries mode and step.
+     - Bench run ``modes`` (that tile under bounded step 16 and under fixed
+       ratio).
+   * - S2
+     - A write that hits a line during its eviction is lost: the fill
+       overwrites the row and the backing store still holds the old entry.
+     - serious
+     - The row is locked when the miss is taken. Every request to a locked
+       row waits in the miss buffer until the new line is installed in all
+       banks.
+     - Cache model (``model/``) and bench run ``hazards``.
+   * - S3
+     - Answers from different banks can overtake each other, which mixes up
+       decisions, and a read that waits for buffer space behind later hits
+       can hang the lane.
+     - serious
+     - Answers return in request order on each link. The lane reserves read
+       space and issues AXI reads in acceptance order.
+     - Cache model and bench run ``hazards`` (one miss followed by
+       three-sector hits).
+   * - S4
+     - With the tag bits XORed straight into the row, two lanes on frames
+       2 MB apart evict each other's current line with their prefetches.
+     - serious
+     - The tag bits are XORed into the row in reversed order.
+     - Bench run ``workload`` (frames at adjacent 2 MB bases).
+   * - S5
+     - Metadata writebacks were subtracted from the pressure count but never
+       added, so the count drifts low.
+     - serious
+     - Only W beats of lane sectors are reported to the pressure count.
+     - Bench run ``modes`` (pressure released once lane writes drain).
+   * - S6
+     - Nothing initializes the backing store, so an unwritten tile can read
+       back random sectors with ``rd_error`` low.
+     - serious
+     - Software must zero the backing store for all tiles in use before the
+       first enable, as ``doc/interface.rst`` states.
+     - Every bench run starts the memory with random data and zeroes the
+       store as software would.

@@ -1,0 +1,246 @@
+Gauze-RFC specification
+=======================
+
+Gauze-RFC compresses reference-frame tiles between four fabric lanes and one
+AXI4 port to LPDDR5X. A tile is 16 x 4 samples of 10 bits, 640 bits raw. It
+is stored in one to three 32-byte sectors and read back through the inverse
+path. The block runs at 1.40 GHz (period 714 ps) in ASAP7 and is built as
+three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances at the top
+     - estimate
+     - memories
+   * - ``rfc_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 55,000 cells
+     - 8 x ``fakeregfile_64x64``
+   * - ``rfc_rate``
+     - ``u_rate``
+     - 40,000 cells
+     - 4 x ``fakeram_256x128``, 4 x ``fakeram7_256x32``
+   * - ``gauze_rfc``
+     - top
+     - 30,000 cells
+     - thermal sensor ``u_tsensor`` (black box)
+
+The sizing parameter is ``LANE_PIXELS`` in ``rfc_pkg``, the number of samples
+that a lane codes per cycle behind its fixed 160-bit ports. It is planned at
+16 and accepted at 8 or 16 (a tile every 64 / N cycles). It is set from the
+first synthesis to bring the lane nearest 55,000 cells.
+
+The partition ports, link protocols, tile format, mode decision, cache
+geometry and register map are fixed in ``doc/links.rst``. What software and
+the fabric see at the top's ports is in ``doc/interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - drives
+   * - ``clk``
+     - 714 ps
+     - 20 ps, 8 ps
+     - lanes, rate partition, buses, AXI, core registers
+   * - ``pclk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 100 ps
+     - APB slave, bridge APB side, sensor controller, sensor
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both are active low, asserted asynchronously and released through
+``rfc_reset_sync`` in their own domain (each partition has its own). Other
+registers use a synchronous reset or none, because the ASAP7 scan flops have
+no asynchronous clear. Every handshake output is ANDed with its domain's
+synchronized reset, so it falls in the cycle in which the reset asserts and
+no port accepts a transfer while the logic behind it is in reset.
+
+* ``rst_n`` alone resets the whole ``clk`` domain, including the AXI
+  interface, whose slave must be reset in the same window. Every accepted but
+  unfinished request is dropped without a response. Metadata that was not
+  flushed is lost and the configuration returns to its reset values. The rate
+  partition then sweeps its tag SRAMs (256 cycles) and the lane ports stay
+  closed until software sets ``CTRL.enable``. APB accesses to ``clk``
+  registers during ``rst_n`` complete with ``apb_pslverr`` and no effect.
+* ``presetn`` alone resets the APB slave, the bridge's APB side and the
+  sensor controller, which disables the sensor. The core keeps its
+  configuration and traffic. A bridge transfer cut by the reset is dropped
+  whole (see ``doc/interface.rst``).
+
+Sign-off modes are ``func`` and ``shift``. In ``shift`` both clock pins carry
+the 100 MHz scan clock, ``scan_en`` and ``test_mode`` are 1. In ``func`` both
+are 0.
+
+Write path
+----------
+
+Rows arrive on ``wr_*`` one per cycle at N = 16, framed by ``wr_last`` on row
+3 (framing rules in ``doc/links.rst``). The lane stages raw tiles in a flop
+FIFO of about eight tiles, enough that a hit without conflict never stalls
+the fabric and that a bank queue of four requests is covered. While a tile
+arrives, six closed-loop quantizers code it in parallel: the unclamped steps
+1, 2, 4, 8 and 16, and step 16 with its fields clamped to fit one sector.
+Each measures its packed size and its largest absolute error. All steps are
+powers of two, so quantization and reconstruction are shifts with rounding
+and the row-to-row loop closes in one cycle.
+
+After row 3 the lane sends one write request to the rate partition with the
+tile number, the stream and each candidate's sector count and error. The
+answer gives mode, step and sector count. The lane codes the staged tile
+again at the chosen step, packs it into its write buffer (four 64x64 SRAMs
+side by side, 64 sectors of 256 bits) and asks the top for an AXI write of
+one burst. The top grants one slot on the write merge bus for each beat, and
+the lane drives each sector exactly three cycles after its slot pulse.
+``wr_done`` pulses once for each tile whose B response has come, in
+acceptance order.
+
+Read path
+---------
+
+A read request is looked up in the rate partition. An answer with sector
+count 0 (never written) returns four rows of zero samples with ``rd_error``
+set and no AXI read. Otherwise the lane reserves that many sectors in its
+read buffer (four 64x64 SRAMs, 64 sectors) and asks the top for an AXI read.
+Reservation and AXI reads follow acceptance order, so a tile that waits for
+space is never blocked by a later one. Read data comes back on the read
+broadcast bus, 256 bits a cycle, and each lane writes its own beats at full
+rate, so ``axi_rready`` is never held low. The lane unpacks, dequantizes and
+reconstructs one row per cycle on ``rd_*``, with ``rd_last`` on row 3. An AXI
+error response on any beat of a tile sets ``rd_error`` on all four rows of
+that tile.
+
+Mode decision and pressure
+--------------------------
+
+Each of the eight streams has a policy, an error bound (a step exponent) and
+a drift limit (1 to 15), set in ``STREAM_CFG``. The decision order, the drift
+rule and the pressure rule are given in ``doc/links.rst``. In short, a tile
+whose drift has reached its limit is written lossless and its drift returns
+to zero. Otherwise, under pressure and where the stream allows it, the tile
+is written at fixed ratio with the finest step of 2 to 16 that fits one
+sector, else the clamped step 16. Otherwise it is written at the stream's
+bounded step, or lossless. Drift adds the chosen candidate's error in units
+of 8 codes, rounded up, and saturates at 15.
+
+Pressure is the count of sectors decided and not yet accepted on AXI W plus
+``cong_level``. The rate partition adds each write decision's sectors, and
+the top reports each W beat that carries a lane sector. Metadata writebacks
+are counted on neither side. ``PRESS_ON`` and ``PRESS_OFF`` give the
+hysteresis.
+
+Metadata cache
+--------------
+
+Each tile has an 8-bit entry (mode 2 bits, sector count 2, drift 4). A line
+is 64 consecutive tiles and 64 bytes of backing store. Consecutive tiles
+rotate over the four banks, so every stream loads all banks evenly. Each bank
+row holds the line's 16 entries for that bank (128 bits), and the tag (11
+bits, valid, dirty) is copied in each bank's tag SRAM. The row index XORs the
+tag's low bits into the line bits in reversed order, so frames at aligned
+bases, and frames 2 MB apart with their prefetched lines, fall on different
+rows.
+
+Misses do not block hits. A miss locks its row and parks its request in the
+miss buffer. The miss handler reads the victim out of the four banks and
+invalidates it, writes it back when dirty (two slots of the merge bus), fills
+the new line with a 64-byte AXI read (ID 4) and installs it in the four
+banks. It then unlocks the row and replays every request that waited on it.
+A request to a locked row waits in the miss buffer whatever its line, so a
+write during an eviction cannot be lost. A refill of a line never issues
+while a writeback of the same line waits for its B response, because AXI
+orders no read against a write. Each lane stream prefetches the next line
+when it enters a line. Answers return in request order on each link.
+
+A flush (``FLUSH``) writes back every dirty line and sets its done bit once
+every writeback has its B response. Traffic may go on during a flush, and an
+entry written after the flush has passed its row stays dirty.
+
+The protocol was model-checked before the rate partition's RTL was written.
+``model/README.rst`` gives the models, their size, what they leave out and
+what they found.
+
+Bank pipeline and latency
+-------------------------
+
+Each bank has one SRAM slot per cycle, since the macros are single-port and
+have no write mask, and a four-entry request queue. A read lookup takes one
+slot. A write takes two: the row is read in cycle t, and the new entry is
+merged in the SRAM's output cone and written in cycle t+1. The new entry is
+computed for all 16 old drift values before the SRAM output arrives, so the
+loop from the SRAM output is a tag compare, the entry select, a 16:1 select
+and the row merge. That gives one drift read-modify-write per bank every two
+cycles with no bypass. At full rate each bank is loaded to 75%.
+
+.. list-table:: Lookup latency, lane to lane, hit without conflict
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - lane request flop
+   * - 1
+     - rate port flop
+   * - 2
+     - crossbar and bank arbitration
+   * - 3
+     - SRAM read
+   * - 4
+     - tag compare and entry select
+   * - 5
+     - response crossbar
+   * - 6
+     - rate output flop
+   * - 7
+     - lane response flop
+
+The limit is 10 cycles. Three cycles are spare for repeater flops on the
+farthest lanes, and no stage may be added inside the drift loop. An assertion
+in the rate partition checks the rate's share of this budget on every hit
+without conflict.
+
+Top
+---
+
+The top merges the four lanes and the metadata port onto AXI4 (256-bit data,
+32-bit address, 4-bit ID, bursts of one to three beats, ID = lane number, 4
+for metadata). Two 256-bit buses run in the south corridor with one pipeline
+flop at each partition's position. The write merge bus runs west to east, and
+its slots are granted in AW order. The read broadcast bus runs east to west.
+Narrow request links carry each lane's write and read requests to the AXI
+arbiter at the east end. The APB slave, the sensor controller and a handshake
+bridge into the core register bus run on ``pclk`` at the top.
+
+Throughput
+----------
+
+At N = 16 a lane takes a tile every four cycles in each direction, 2,000
+tiles per 1,000 cycles over the eight lane ports. At one sector per tile that
+is one AXI beat per cycle on each of R and W. With streaming metadata each
+direction adds two beats per 64 tiles, so the port carries at most
+1,000 / (1 + 4/64) x 2 = 1,882 tiles per 1,000 cycles. The testbench prints
+two figures:
+
+* ``FIGURE tiles_per_kcycle`` from the sustained workload: all lanes in both
+  directions, one sector per tile, metadata cold at the start and streaming,
+  lanes in step on frames at aligned bases, each tile written once. The
+  specification's limit is 1,800.
+* ``FIGURE warm_tiles_per_kcycle`` from the same traffic with the metadata
+  cached. The specification's limit is 1,900.
+
+Test
+----
+
+Full scan with ASAP7 SDFH flops, chains per partition and per clock domain,
+stitched by placement: 12 chains in each lane, 10 in the rate partition, 7 on
+``clk`` and 1 on ``pclk`` at the top, 66 in all. The partition scan ports are
+declared in the RTL. In ``test_mode`` the reset synchronizers are bypassed
+and every clock gate is enabled by ``scan_en``. No chain ends on a
+synchronizer's first stage.
