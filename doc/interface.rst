@@ -1,0 +1,216 @@
+Gauze-RFC interface
+===================
+
+This note gives what the fabric, the memory system and software see at the
+ports of ``gauze_rfc``. It is complete enough to verify the block from. The
+coded tile format, the mode decision and the cache geometry are in
+``doc/links.rst``.
+
+Ports
+-----
+
+All ports except the APB group and ``pclk``/``presetn`` are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 50
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.40 GHz
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 250 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous assertion
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 66
+     - scan chains
+   * - ``lane{k}_wr_valid``, ``_wr_ready``
+     - in, out
+     - 1
+     - row handshake of lane k's write port
+   * - ``lane{k}_wr_pixels``
+     - in
+     - 160
+     - one row, sample i at bits 10i+9 to 10i
+   * - ``lane{k}_wr_last``
+     - in
+     - 1
+     - marks row 3 of a tile
+   * - ``lane{k}_wr_addr``, ``_wr_stream``
+     - in
+     - 32, 3
+     - tile address and stream, taken with row 0
+   * - ``lane{k}_wr_done``
+     - out
+     - 1
+     - one pulse per tile stored in memory (B response received)
+   * - ``lane{k}_rd_req_valid``, ``_rd_req_ready``
+     - in, out
+     - 1
+     - read request handshake
+   * - ``lane{k}_rd_req_addr``, ``_rd_req_stream``
+     - in
+     - 32, 3
+     - tile address and stream
+   * - ``lane{k}_rd_valid``, ``_rd_ready``
+     - out, in
+     - 1
+     - row handshake of the read data
+   * - ``lane{k}_rd_pixels``
+     - out
+     - 160
+     - one reconstructed row
+   * - ``lane{k}_rd_last``
+     - out
+     - 1
+     - row 3 of the tile
+   * - ``lane{k}_rd_error``
+     - out
+     - 1
+     - tile never written, or an AXI error on one of its beats
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 690
+     - AXI4 master, 256-bit data, 4-bit ID
+   * - ``cong_level``
+     - in
+     - 8
+     - congestion level of the memory controller
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - APB address and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - APB read data, ready, error
+
+Lane ports
+----------
+
+A tile address is the byte address of the tile's 128-byte slot (bits 6 to 0
+are ignored), and the tile number is address bits 31 to 7. Rows are accepted
+one per cycle while ``wr_ready`` is high, framed as ``doc/links.rst`` states.
+A framing error drops the tile, gives no ``wr_done`` and counts in
+``FRAMEERR``. Each accepted read request returns exactly four rows, in
+acceptance order, with ``rd_last`` on the fourth and the same ``rd_error`` on
+all four.
+
+AXI4
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``awid``, ``arid``
+     - lane number 0 to 3, or 4 for metadata
+   * - ``awlen``, ``arlen``
+     - beats minus one: 0 to 2 for tiles, 1 for metadata
+   * - ``awsize``, ``arsize``
+     - 5 (32 bytes)
+   * - ``awburst``, ``arburst``
+     - 1 (INCR)
+   * - ``awcache``, ``arcache``
+     - 3
+   * - ``awprot``, ``awqos``, ``awlock`` and their AR twins
+     - 0
+   * - ``wstrb``
+     - all ones
+   * - ``bready``, ``rready``
+     - 1 outside reset
+
+A tile's sectors are stored from the start of its slot. Sector k of a tile at
+address A is at A + 32k. The metadata backing store holds one byte per tile at
+``META_BASE`` + tile number. W beats follow the order of their AW requests.
+The block never stalls R or B.
+
+Registers
+---------
+
+The register map is in ``doc/links.rst``. Registers at 0x000 to 0x1FF are on
+``clk`` and are reached through the APB-to-core bridge. Registers at 0x800
+and 0x804 are on ``pclk``. Every access completes with ``apb_pready``. An
+access to an unmapped address, or to a ``clk`` register while the core is in
+reset, completes with ``apb_pslverr`` and has no effect.
+
+Bring-up
+--------
+
+1. Release ``presetn`` and ``rst_n``.
+2. Zero the backing store for every tile in use. The block's sweep only
+   invalidates its cache. A random byte in the store would read back as a
+   written tile.
+3. Wait for ``STATUS`` bit 0 (sweep ended).
+4. Program ``STREAM_CFG``, ``META_BASE``, ``PRESS_ON`` and ``PRESS_OFF``.
+5. Set ``CTRL.enable``. The lane ports open.
+
+Before a planned ``rst_n``, software writes ``FLUSH``, waits for its done bit
+and then resets. Metadata that was not flushed is lost.
+
+Collisions and their outcomes
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests that meet
+     - outcome
+   * - two writes of one tile, from one lane or two
+     - Both complete. The stored samples and metadata are those of one of
+       them, which one is free. The tile always decodes to four rows.
+   * - a read overlapping a write of the same tile
+     - The read returns exactly four rows. Their samples are unspecified. The
+       block stays consistent.
+   * - a read accepted after the ``wr_done`` of the last write of a tile
+     - Returns that write's tile.
+   * - writes and reads on one lane
+     - Complete in acceptance order (``wr_done`` in write order, rows in
+       read order).
+   * - requests of different lanes
+     - Order between lanes is free.
+   * - lookups from several lanes on one bank
+     - Served in arrival order at the bank's queue, arbitration order among
+       ports in one cycle is round-robin. Answers keep request order per lane.
+   * - misses on one line, or on one row with different lines
+     - The first miss fetches the line. Every request to that row waits and
+       is replayed once the line is installed. None is lost.
+   * - a write to a line while it is being evicted
+     - Waits for the new line, then misses again and refetches its own line
+       after the writeback. The write is never lost.
+   * - a flush against lane traffic
+     - Every entry written before the flush started is in the store when the
+       done bit is set. An entry written during the flush may or may not be.
+   * - APB access to a ``clk`` register during ``rst_n``
+     - Completes with ``apb_pslverr`` and no effect.
+   * - ``presetn`` during a bridge transfer
+     - The APB side drops the transfer. A write that had already reached the
+       core side takes effect there once, and no answer is returned.
+   * - ``rst_n`` with transfers outstanding
+     - Every accepted but unfinished request is dropped without a response.
+       The AXI slave must be reset in the same window.
