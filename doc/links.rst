@@ -90,7 +90,10 @@ Partition ports
 ---------------
 
 Every partition input is captured in a flip-flop and every output comes from
-a flip-flop, through at most one buffer or the reset AND. All links are
+a flip-flop, through at most one buffer or the reset AND. The one exception is
+``rd_ready``: a valid/ready sender at full rate must know at the edge whether
+its row was taken, so ``rd_ready`` drives the enable of the clock gate of the
+lane's output register through one gate. All links are
 credited or slotted, so no link has a ready signal across a partition edge.
 A cycle count "at the pins" counts edges of ``clk``.
 
