@@ -6,7 +6,10 @@ module rfc_lane
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     test_mode,
+  // Scan chains are stitched after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANE_CHAINS-1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [LANE_CHAINS-1:0]   scan_out,
 
   // FABRIC WRITE
@@ -71,5 +74,94 @@ module rfc_lane
   input  logic                     sr_r_last,
   input  logic [1:0]               sr_r_resp
 );
+
+  // RESET
+  logic rst_sync_n;
+
+  rfc_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  // PORT ENABLE
+  logic lane_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      lane_enable <= 1'b0;
+    end else begin
+      lane_enable <= mw_enable;
+    end
+  end
+
+  // SCAN
+  assign scan_out = '0;
+
+  // WRITE PATH
+  rfc_lane_write u_write (
+    .clk             (clk),
+    .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
+    .lane_enable     (lane_enable),
+    .wr_valid        (wr_valid),
+    .wr_ready        (wr_ready),
+    .wr_pixels       (wr_pixels),
+    .wr_last         (wr_last),
+    .wr_addr         (wr_addr),
+    .wr_stream       (wr_stream),
+    .wr_done         (wr_done),
+    .mw_frame_error  (mw_frame_error),
+    .mw_req_valid    (mw_req_valid),
+    .mw_req_tile     (mw_req_tile),
+    .mw_req_stream   (mw_req_stream),
+    .mw_req_sectors  (mw_req_sectors),
+    .mw_req_error    (mw_req_error),
+    .mw_rsp_valid    (mw_rsp_valid),
+    .mw_rsp_mode     (mw_rsp_mode),
+    .mw_rsp_step     (mw_rsp_step),
+    .mw_rsp_sectors  (mw_rsp_sectors),
+    .sw_aw_valid     (sw_aw_valid),
+    .sw_aw_addr      (sw_aw_addr),
+    .sw_aw_len       (sw_aw_len),
+    .sw_aw_credit    (sw_aw_credit),
+    .sw_slot         (sw_slot),
+    .sw_wvalid       (sw_wvalid),
+    .sw_wdata        (sw_wdata),
+    .sw_b_valid      (sw_b_valid),
+    .sw_b_resp       (sw_b_resp)
+  );
+
+  // READ PATH
+  rfc_lane_read u_read (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
+    .lane_enable    (lane_enable),
+    .rd_req_valid   (rd_req_valid),
+    .rd_req_ready   (rd_req_ready),
+    .rd_req_addr    (rd_req_addr),
+    .rd_req_stream  (rd_req_stream),
+    .rd_valid       (rd_valid),
+    .rd_ready       (rd_ready),
+    .rd_pixels      (rd_pixels),
+    .rd_last        (rd_last),
+    .rd_error       (rd_error),
+    .mr_req_valid   (mr_req_valid),
+    .mr_req_tile    (mr_req_tile),
+    .mr_req_stream  (mr_req_stream),
+    .mr_rsp_valid   (mr_rsp_valid),
+    .mr_rsp_mode    (mr_rsp_mode),
+    .mr_rsp_sectors (mr_rsp_sectors),
+    .sr_ar_valid    (sr_ar_valid),
+    .sr_ar_addr     (sr_ar_addr),
+    .sr_ar_len      (sr_ar_len),
+    .sr_ar_credit   (sr_ar_credit),
+    .sr_r_valid     (sr_r_valid),
+    .sr_r_data      (sr_r_data),
+    .sr_r_last      (sr_r_last),
+    .sr_r_resp      (sr_r_resp)
+  );
 
 endmodule
