@@ -134,7 +134,7 @@ sw_aw_addr, sw_aw_len     out   32, 2  address, beats minus one
 sw_aw_credit              in    1      one request left the top's queue
 sw_slot                   in    1      a merge-bus slot is granted
 sw_wvalid, sw_wdata       out   1, 256 the sector, exactly 3 cycles after sw_slot
-sw_b_valid, sw_b_resp     in    1, 2   B response of this lane, in order
+sw_b_valid                in    1      B response of this lane, in order  
 sr_ar_valid               out   1      AXI read request (credit: 4)
 sr_ar_addr, sr_ar_len     out   32, 2
 sr_ar_credit              in    1

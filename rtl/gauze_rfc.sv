@@ -194,7 +194,6 @@ module gauze_rfc
   logic [3:0][1:0]                    sw_aw_len;
   logic [3:0]                         sw_aw_credit;
   logic [3:0]                         sw_b_valid;
-  logic [3:0][1:0]                    sw_b_resp;
   logic [3:0]                         sr_ar_valid;
   logic [3:0][ADDR_BITS-1:0]          sr_ar_addr;
   logic [3:0][1:0]                    sr_ar_len;
@@ -251,7 +250,6 @@ module gauze_rfc
   logic [4:0]                         east_aw_credit;
   logic [4:0]                         east_ar_credit;
   logic [4:0]                         east_b_valid;
-  logic [1:0]                         east_b_resp;
   logic                               b_error;
   logic                               r_error;
 
@@ -320,7 +318,6 @@ module gauze_rfc
     .sw_wvalid      (sender_wvalid[0]),
     .sw_wdata       (sender_wdata[0]),
     .sw_b_valid     (sw_b_valid[0]),
-    .sw_b_resp      (sw_b_resp[0]),
     .sr_ar_valid    (sr_ar_valid[0]),
     .sr_ar_addr     (sr_ar_addr[0]),
     .sr_ar_len      (sr_ar_len[0]),
@@ -379,7 +376,6 @@ module gauze_rfc
     .sw_wvalid      (sender_wvalid[1]),
     .sw_wdata       (sender_wdata[1]),
     .sw_b_valid     (sw_b_valid[1]),
-    .sw_b_resp      (sw_b_resp[1]),
     .sr_ar_valid    (sr_ar_valid[1]),
     .sr_ar_addr     (sr_ar_addr[1]),
     .sr_ar_len      (sr_ar_len[1]),
@@ -438,7 +434,6 @@ module gauze_rfc
     .sw_wvalid      (sender_wvalid[3]),
     .sw_wdata       (sender_wdata[3]),
     .sw_b_valid     (sw_b_valid[2]),
-    .sw_b_resp      (sw_b_resp[2]),
     .sr_ar_valid    (sr_ar_valid[2]),
     .sr_ar_addr     (sr_ar_addr[2]),
     .sr_ar_len      (sr_ar_len[2]),
@@ -497,7 +492,6 @@ module gauze_rfc
     .sw_wvalid      (sender_wvalid[4]),
     .sw_wdata       (sender_wdata[4]),
     .sw_b_valid     (sw_b_valid[3]),
-    .sw_b_resp      (sw_b_resp[3]),
     .sr_ar_valid    (sr_ar_valid[3]),
     .sr_ar_addr     (sr_ar_addr[3]),
     .sr_ar_len      (sr_ar_len[3]),
@@ -656,13 +650,13 @@ module gauze_rfc
     );
 
     rfc_top_delay #(
-      .WIDTH (5),
+      .WIDTH (3),
       .DEPTH (DEPTH)
     ) u_return (
       .clk   (clk),
       .rst_n (core_rst_n),
-      .in    ({east_aw_credit[lane], east_ar_credit[lane], east_b_valid[lane], east_b_resp}),
-      .out   ({sw_aw_credit[lane], sr_ar_credit[lane], sw_b_valid[lane], sw_b_resp[lane]})
+      .in    ({east_aw_credit[lane], east_ar_credit[lane], east_b_valid[lane]}),
+      .out   ({sw_aw_credit[lane], sr_ar_credit[lane], sw_b_valid[lane]})
     );
   end
 
@@ -714,7 +708,6 @@ module gauze_rfc
     .aw_credit     (east_aw_credit),
     .ar_credit     (east_ar_credit),
     .b_valid       (east_b_valid),
-    .b_resp        (east_b_resp),
     .token_out     (token_west[POSITIONS]),
     .token_in      (token_east[POSITIONS-1]),
     .merge_in      (merge[POSITIONS-1]),

@@ -62,7 +62,6 @@ module rfc_lane
   output logic                     sw_wvalid,
   output logic [SECTOR_BITS-1:0]   sw_wdata,
   input  logic                     sw_b_valid,
-  input  logic [1:0]               sw_b_resp,
 
   // AXI READ AND BROADCAST BUS
   output logic                     sr_ar_valid,
@@ -129,8 +128,7 @@ module rfc_lane
     .sw_slot         (sw_slot),
     .sw_wvalid       (sw_wvalid),
     .sw_wdata        (sw_wdata),
-    .sw_b_valid      (sw_b_valid),
-    .sw_b_resp       (sw_b_resp)
+    .sw_b_valid      (sw_b_valid)
   );
 
   // READ PATH

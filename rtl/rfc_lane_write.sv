@@ -36,11 +36,7 @@ module rfc_lane_write
   input  logic                              sw_slot,
   output logic                              sw_wvalid,
   output logic [SECTOR_BITS-1:0]            sw_wdata,
-  input  logic                              sw_b_valid,
-  // The top counts error responses, so the lane needs only the pulse.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]                        sw_b_resp
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                              sw_b_valid
 );
 
   localparam int STAGE_TILES = 8;                // one more would outrun the link credits

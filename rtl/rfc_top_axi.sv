@@ -23,7 +23,6 @@ module rfc_top_axi
   output logic [4:0]                    aw_credit,
   output logic [4:0]                    ar_credit,
   output logic [4:0]                    b_valid,
-  output logic [1:0]                    b_resp,
 
   // CORRIDOR
   output logic [4:0]                    token_out,
@@ -371,6 +370,7 @@ module rfc_top_axi
   logic             b_port_ready;
   logic             r_port_ready;
   logic             b_taken;
+  logic [1:0]       b_resp;
   logic [AXI_ID_BITS-1:0] b_id;
 
   // The lanes reserve read space before they ask, so B and R never stall.
