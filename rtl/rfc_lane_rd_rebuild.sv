@@ -215,9 +215,19 @@ module rfc_lane_rd_rebuild
     end
   end
 
+  // The flags are reset so that no control output is unknown before the first row.
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      rd_error <= 1'b0;
+      rd_last <= 1'b0;
+    end else if (queue_filled) begin
+      {rd_error, rd_last} <= queue_rows[queue_read][ROW_BITS+1:ROW_BITS];
+    end
+  end
+
   always_ff @(posedge out_clk) begin
     if (queue_filled) begin
-      {rd_error, rd_last, rd_pixels} <= queue_rows[queue_read];
+      rd_pixels <= queue_rows[queue_read][ROW_BITS-1:0];
     end
   end
 

@@ -262,9 +262,19 @@ module rfc_top_axi
     end
   end
 
+  // wlast is reset so that no control output is unknown before the first beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (w_pop) begin
+      axi_wlast <= fifo_head[SECTOR_BITS];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (w_pop) begin
-      {w_meta, axi_wlast, axi_wdata} <= fifo_head;
+      w_meta <= fifo_head[SECTOR_BITS+1];
+      axi_wdata <= fifo_head[SECTOR_BITS-1:0];
     end
   end
 
