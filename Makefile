@@ -1,0 +1,16 @@
+# Gauze-RFC build. Tool command lines live in the includes under tools/.
+
+LEVELS := rfc_lane rfc_rate gauze_rfc
+
+.PHONY: all
+all: syn
+
+include tools/tools.mk
+include tools/sim.mk
+include tests/xcheck/xcheck.mk
+include tests/scan/scan.mk
+
+# MODEL CHECKING
+.PHONY: model
+model:
+	$(MAKE) -C model model
