@@ -81,6 +81,8 @@ Metadata cache
   into row bit 7, tile bit 21 into row bit 0).
 * Tag = tile bits 24 to 14, stored with valid and dirty in each bank's tag
   SRAM (bits 10 to 0 tag, bit 11 valid, bit 12 dirty).
+* Entry byte: mode in bits 1 to 0, sector count in bits 3 to 2, drift in
+  bits 7 to 4. The backing store holds the same byte.
 * Backing store: tile ``t`` has its entry at byte ``META_BASE + t``. A line
   is 64 bytes at ``META_BASE + 64 * line``; beat 0 carries bytes 0 to 31.
   Byte ``j`` of a line is tile ``64*line + j``, so bank ``j % 4``, entry
@@ -206,6 +208,11 @@ address     name       domain  fields
 0x800       SENSOR     pclk    bit 0 enable, bits 2:1 channel
 0x804       SENSDATA   pclk    bits 11:0 last code, bit 16 a new code since the last read
 ==========  =========  ======  ==================================================
+
+``STREAM_CFG`` bound values 5 to 7 read as 4. ``HITS`` counts answered lane
+lookups that hit, ``MISSES`` every lane lookup that missed or found its row
+locked, replays included. Prefetch touches count in neither. A read beat or
+a fill is in error when bit 1 of its response is set (SLVERR or DECERR).
 
 The top forwards 0x100 to 0x1FF to the rate partition (``reg_addr`` is byte
 address bits 7 to 2). Reset values: CTRL 0, STREAM_CFG 0x0F01 (bounded at
