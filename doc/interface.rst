@@ -181,9 +181,13 @@ Collisions and their outcomes
 
    * - requests that meet
      - outcome
-   * - two writes of one tile, from one lane or two
-     - Both complete. The stored samples and metadata are those of one of
-       them, which one is free. The tile always decodes to four rows.
+   * - two overlapping writes of one tile, from one lane or two
+     - Both complete with ``wr_done``. The metadata is that of one of them,
+       which one is free. The stored samples are unspecified until a later
+       write of the tile that overlaps nothing, because the two AXI writes
+       may reach memory in either order. A read still returns exactly four
+       rows. Two writes overlap when the second's row 0 is taken before the
+       first's ``wr_done``.
    * - a read overlapping a write of the same tile
      - The read returns exactly four rows. Their samples are unspecified. The
        block stays consistent.

@@ -1,0 +1,3047 @@
+// Self-checking top-level testbench of the compressor.
+`timescale 1ns / 1ps
+
+module gauze_rfc_tb;
+
+  import rfc_pkg::*;
+  import rfc_ref_codec::*;
+  import rfc_ref_meta::*;
+  import rfc_tb_pkg::*;
+
+  typedef class bench;
+
+  localparam int LANES = 4;
+  localparam int META_ID = 4;
+  localparam int ID_COUNT = 16;
+  localparam int PRESSURE_LAG = 32;              // cycles the DUT may take to see a W beat or cong_level
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_FRAMEERR = 12'h010;
+  localparam bit [11:0] REG_AXIERR = 12'h020;
+  localparam bit [11:0] REG_STREAM_CFG = 12'h100;
+  localparam bit [11:0] REG_META_BASE = 12'h120;
+  localparam bit [11:0] REG_PRESS_ON = 12'h124;
+  localparam bit [11:0] REG_PRESS_OFF = 12'h128;
+  localparam bit [11:0] REG_FLUSH = 12'h12C;
+  localparam bit [11:0] REG_HITS = 12'h130;
+  localparam bit [11:0] REG_MISSES = 12'h134;
+  localparam bit [11:0] REG_SENSOR = 12'h800;
+  localparam bit [11:0] REG_SENSDATA = 12'h804;
+  localparam bit [31:0] ID_VALUE = 32'h5246_4331;
+
+  // CLOCKS
+  real period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  longint cycle;
+  longint pclk_cycle;
+
+  initial begin
+    period_ns = 0.714;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The APB clock is 4.0 ns and starts at an odd offset, so its edges walk across the core's.
+  initial begin
+    pclk = 1'b0;
+    #1.313;
+    forever begin
+      #2.0;
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    pclk_cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge pclk) begin
+    pclk_cycle <= pclk_cycle + 1;
+  end
+
+  // LANE PORTS
+  logic                    wr_valid       [LANES];
+  logic                    wr_ready       [LANES];
+  logic [ROW_BITS-1:0]     wr_pixels      [LANES];
+  logic                    wr_last        [LANES];
+  logic [ADDR_BITS-1:0]    wr_addr        [LANES];
+  logic [STREAM_BITS-1:0]  wr_stream      [LANES];
+  logic                    wr_done        [LANES];
+  logic                    rd_req_valid   [LANES];
+  logic                    rd_req_ready   [LANES];
+  logic [ADDR_BITS-1:0]    rd_req_addr    [LANES];
+  logic [STREAM_BITS-1:0]  rd_req_stream  [LANES];
+  logic                    rd_valid       [LANES];
+  logic                    rd_ready       [LANES];
+  logic [ROW_BITS-1:0]     rd_pixels      [LANES];
+  logic                    rd_last        [LANES];
+  logic                    rd_error       [LANES];
+
+  // AXI PORT
+  logic                       axi_awvalid;
+  logic                       axi_awready;
+  logic [AXI_ID_BITS-1:0]     axi_awid;
+  logic [ADDR_BITS-1:0]       axi_awaddr;
+  logic [7:0]                 axi_awlen;
+  logic [2:0]                 axi_awsize;
+  logic [1:0]                 axi_awburst;
+  logic                       axi_awlock;
+  logic [3:0]                 axi_awcache;
+  logic [2:0]                 axi_awprot;
+  logic [3:0]                 axi_awqos;
+  logic                       axi_wvalid;
+  logic                       axi_wready;
+  logic [AXI_DATA_BITS-1:0]   axi_wdata;
+  logic [AXI_DATA_BITS/8-1:0] axi_wstrb;
+  logic                       axi_wlast;
+  logic                       axi_bvalid;
+  logic                       axi_bready;
+  logic [AXI_ID_BITS-1:0]     axi_bid;
+  logic [1:0]                 axi_bresp;
+  logic                       axi_arvalid;
+  logic                       axi_arready;
+  logic [AXI_ID_BITS-1:0]     axi_arid;
+  logic [ADDR_BITS-1:0]       axi_araddr;
+  logic [7:0]                 axi_arlen;
+  logic [2:0]                 axi_arsize;
+  logic [1:0]                 axi_arburst;
+  logic                       axi_arlock;
+  logic [3:0]                 axi_arcache;
+  logic [2:0]                 axi_arprot;
+  logic [3:0]                 axi_arqos;
+  logic                       axi_rvalid;
+  logic                       axi_rready;
+  logic [AXI_ID_BITS-1:0]     axi_rid;
+  logic [AXI_DATA_BITS-1:0]   axi_rdata;
+  logic [1:0]                 axi_rresp;
+  logic                       axi_rlast;
+
+  // OTHER PORTS
+  logic [7:0]                 cong_level;
+  logic                       apb_psel;
+  logic                       apb_penable;
+  logic                       apb_pwrite;
+  logic [11:0]                apb_paddr;
+  logic [31:0]                apb_pwdata;
+  logic [31:0]                apb_prdata;
+  logic                       apb_pready;
+  logic                       apb_pslverr;
+  logic [SCAN_CHAINS-1:0]     scan_out;
+
+  // DUT
+  gauze_rfc dut (
+    .clk                  (clk),
+    .pclk                 (pclk),
+    .rst_n                (rst_n),
+    .presetn              (presetn),
+    .test_mode            (1'b0),
+    .scan_en              (1'b0),
+    .scan_in              ({SCAN_CHAINS{1'b0}}),
+    .scan_out             (scan_out),
+    .lane0_wr_valid       (wr_valid[0]),
+    .lane0_wr_ready       (wr_ready[0]),
+    .lane0_wr_pixels      (wr_pixels[0]),
+    .lane0_wr_last        (wr_last[0]),
+    .lane0_wr_addr        (wr_addr[0]),
+    .lane0_wr_stream      (wr_stream[0]),
+    .lane0_wr_done        (wr_done[0]),
+    .lane0_rd_req_valid   (rd_req_valid[0]),
+    .lane0_rd_req_ready   (rd_req_ready[0]),
+    .lane0_rd_req_addr    (rd_req_addr[0]),
+    .lane0_rd_req_stream  (rd_req_stream[0]),
+    .lane0_rd_valid       (rd_valid[0]),
+    .lane0_rd_ready       (rd_ready[0]),
+    .lane0_rd_pixels      (rd_pixels[0]),
+    .lane0_rd_last        (rd_last[0]),
+    .lane0_rd_error       (rd_error[0]),
+    .lane1_wr_valid       (wr_valid[1]),
+    .lane1_wr_ready       (wr_ready[1]),
+    .lane1_wr_pixels      (wr_pixels[1]),
+    .lane1_wr_last        (wr_last[1]),
+    .lane1_wr_addr        (wr_addr[1]),
+    .lane1_wr_stream      (wr_stream[1]),
+    .lane1_wr_done        (wr_done[1]),
+    .lane1_rd_req_valid   (rd_req_valid[1]),
+    .lane1_rd_req_ready   (rd_req_ready[1]),
+    .lane1_rd_req_addr    (rd_req_addr[1]),
+    .lane1_rd_req_stream  (rd_req_stream[1]),
+    .lane1_rd_valid       (rd_valid[1]),
+    .lane1_rd_ready       (rd_ready[1]),
+    .lane1_rd_pixels      (rd_pixels[1]),
+    .lane1_rd_last        (rd_last[1]),
+    .lane1_rd_error       (rd_error[1]),
+    .lane2_wr_valid       (wr_valid[2]),
+    .lane2_wr_ready       (wr_ready[2]),
+    .lane2_wr_pixels      (wr_pixels[2]),
+    .lane2_wr_last        (wr_last[2]),
+    .lane2_wr_addr        (wr_addr[2]),
+    .lane2_wr_stream      (wr_stream[2]),
+    .lane2_wr_done        (wr_done[2]),
+    .lane2_rd_req_valid   (rd_req_valid[2]),
+    .lane2_rd_req_ready   (rd_req_ready[2]),
+    .lane2_rd_req_addr    (rd_req_addr[2]),
+    .lane2_rd_req_stream  (rd_req_stream[2]),
+    .lane2_rd_valid       (rd_valid[2]),
+    .lane2_rd_ready       (rd_ready[2]),
+    .lane2_rd_pixels      (rd_pixels[2]),
+    .lane2_rd_last        (rd_last[2]),
+    .lane2_rd_error       (rd_error[2]),
+    .lane3_wr_valid       (wr_valid[3]),
+    .lane3_wr_ready       (wr_ready[3]),
+    .lane3_wr_pixels      (wr_pixels[3]),
+    .lane3_wr_last        (wr_last[3]),
+    .lane3_wr_addr        (wr_addr[3]),
+    .lane3_wr_stream      (wr_stream[3]),
+    .lane3_wr_done        (wr_done[3]),
+    .lane3_rd_req_valid   (rd_req_valid[3]),
+    .lane3_rd_req_ready   (rd_req_ready[3]),
+    .lane3_rd_req_addr    (rd_req_addr[3]),
+    .lane3_rd_req_stream  (rd_req_stream[3]),
+    .lane3_rd_valid       (rd_valid[3]),
+    .lane3_rd_ready       (rd_ready[3]),
+    .lane3_rd_pixels      (rd_pixels[3]),
+    .lane3_rd_last        (rd_last[3]),
+    .lane3_rd_error       (rd_error[3]),
+    .axi_awvalid          (axi_awvalid),
+    .axi_awready          (axi_awready),
+    .axi_awid             (axi_awid),
+    .axi_awaddr           (axi_awaddr),
+    .axi_awlen            (axi_awlen),
+    .axi_awsize           (axi_awsize),
+    .axi_awburst          (axi_awburst),
+    .axi_awlock           (axi_awlock),
+    .axi_awcache          (axi_awcache),
+    .axi_awprot           (axi_awprot),
+    .axi_awqos            (axi_awqos),
+    .axi_wvalid           (axi_wvalid),
+    .axi_wready           (axi_wready),
+    .axi_wdata            (axi_wdata),
+    .axi_wstrb            (axi_wstrb),
+    .axi_wlast            (axi_wlast),
+    .axi_bvalid           (axi_bvalid),
+    .axi_bready           (axi_bready),
+    .axi_bid              (axi_bid),
+    .axi_bresp            (axi_bresp),
+    .axi_arvalid          (axi_arvalid),
+    .axi_arready          (axi_arready),
+    .axi_arid             (axi_arid),
+    .axi_araddr           (axi_araddr),
+    .axi_arlen            (axi_arlen),
+    .axi_arsize           (axi_arsize),
+    .axi_arburst          (axi_arburst),
+    .axi_arlock           (axi_arlock),
+    .axi_arcache          (axi_arcache),
+    .axi_arprot           (axi_arprot),
+    .axi_arqos            (axi_arqos),
+    .axi_rvalid           (axi_rvalid),
+    .axi_rready           (axi_rready),
+    .axi_rid              (axi_rid),
+    .axi_rdata            (axi_rdata),
+    .axi_rresp            (axi_rresp),
+    .axi_rlast            (axi_rlast),
+    .cong_level           (cong_level),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr)
+  );
+
+  // ERRORS
+  int error_count;
+  string test_name;
+
+  initial begin
+    error_count = 0;
+  end
+
+  // TRACE
+  // +trace=ADDRESS (hex) prints every event on that tile.
+  bit tracing;
+  bit [TILE_BITS-1:0] trace_tile;
+
+  initial begin
+    bit [31:0] address;
+    tracing = $value$plusargs("trace=%h", address);
+    trace_tile = address[31:7];
+  end
+
+  // RANDOM NUMBERS
+  bit [63:0] seed;
+  rfc_tb_random sequence_random;
+  rfc_tb_random lane_random;
+  rfc_tb_random slave_random;
+
+  initial begin
+    seed = 64'd1;
+    void'($value$plusargs("seed=%d", seed));
+    sequence_random = new(seed);
+    lane_random = new(seed + 64'd101);
+    slave_random = new(seed + 64'd202);
+  end
+
+  // REGISTER MIRROR
+  bit [31:0] cfg_mirror [STREAMS];
+  bit [31:0] meta_base;
+  int press_on_value;
+  int press_off_value;
+  bit lanes_may_open;                            // the enable bit was written
+
+  initial begin
+    bench::mirror_reset();
+  end
+
+  // MEMORY MODEL
+  bit [SECTOR_BITS-1:0] memory [bit [26:0]];
+
+  // TILE MODEL
+  localparam bit [1:0] TILE_UNWRITTEN = 2'd0;    // entry zero in the backing store
+  localparam bit [1:0] TILE_KNOWN = 2'd1;        // last write's reconstruction known
+  localparam bit [1:0] TILE_UNKNOWN = 2'd2;
+  localparam bit [1:0] TILE_EITHER = 2'd3;       // one of the writes that met on it
+
+  typedef struct packed {
+    bit [1:0]   state;
+    bit [15:0]  drift;                           // drift values still possible
+    bit [1:0]   sectors;
+    tile_t      rec;
+    bit         dirty;                           // changed since the last flush
+  } tile_model_t;
+
+  tile_model_t model [bit [TILE_BITS-1:0]];
+  tile_model_t either [bit [TILE_BITS-1:0]][$];  // writes of one tile that overlapped
+  bit either_open [bit [TILE_BITS-1:0]];          // such writes still in flight
+  int write_inflight [bit [TILE_BITS-1:0]];
+  longint first_write_cycle [bit [18:0]];        // first row taken for a tile of each line
+
+  // AXI SLAVE SETTINGS
+  int aw_stall;                                  // percent of cycles without ready or valid
+  int w_stall;
+  int ar_stall;
+  int r_stall;
+  int b_stall;
+  int latency_min;
+  int latency_max;
+  int meta_b_latency;                            // added to metadata write responses
+  int run_max;                                   // bursts of one ID in a row on R
+  int interleave;                                // percent of beats that switch ID in a burst
+  bit read_error_tile [bit [TILE_BITS-1:0]];
+  bit write_error_tile [bit [TILE_BITS-1:0]];
+
+  initial begin
+    bench::slave_settings(0, 4, 20, 4, 0);
+  end
+
+  // AXI SLAVE STATE
+  rfc_tb_burst aw_queue [$];                     // write bursts awaiting their W beats
+  rfc_tb_burst b_queue [ID_COUNT][$];
+  rfc_tb_burst r_queue [ID_COUNT][$];
+  rfc_tb_burst b_sent [LANES][$];                // lane writes whose B was given
+  longint b_last_ready [ID_COUNT];
+  longint r_last_ready [ID_COUNT];
+  int writeback_pending [bit [18:0]];
+  longint fill_cycle [bit [18:0]];               // first fill of each line
+  int axi_errors_given;
+  longint r_beats;
+  longint w_beats;
+  longint w_waits;                               // cycles a W beat waited for wready
+  int fills_seen;
+  int writebacks_seen;
+  int r_id;
+  int r_run;
+  int b_id;
+
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic [AXI_ID_BITS-1:0] bid_q;
+  logic [1:0] bresp_q;
+  logic rvalid_q;
+  logic [AXI_ID_BITS-1:0] rid_q;
+  logic [AXI_DATA_BITS-1:0] rdata_q;
+  logic [1:0] rresp_q;
+  logic rlast_q;
+
+  // AXI shares one reset between both ends, so the slave's outputs fall with rst_n too.
+  assign axi_awready = awready_q && rst_n;
+  assign axi_wready = wready_q && rst_n;
+  assign axi_arready = arready_q && rst_n;
+  assign axi_bvalid = bvalid_q && rst_n;
+  assign axi_bid = bid_q;
+  assign axi_bresp = bresp_q;
+  assign axi_rvalid = rvalid_q && rst_n;
+  assign axi_rid = rid_q;
+  assign axi_rdata = rdata_q;
+  assign axi_rresp = rresp_q;
+  assign axi_rlast = rlast_q;
+
+  initial begin
+    awready_q = 1'b0;
+    wready_q = 1'b0;
+    arready_q = 1'b0;
+    bvalid_q = 1'b0;
+    bid_q = '0;
+    bresp_q = '0;
+    rvalid_q = 1'b0;
+    rid_q = '0;
+    rdata_q = '0;
+    rresp_q = '0;
+    rlast_q = 1'b0;
+    axi_errors_given = 0;
+    r_beats = 0;
+    w_beats = 0;
+    w_waits = 0;
+    fills_seen = 0;
+    writebacks_seen = 0;
+    r_id = 0;
+    r_run = 0;
+    b_id = 0;
+  end
+
+  task automatic present_r();
+    rfc_tb_burst burst;
+    int id;
+    bit mid_burst;
+    id = -1;
+    mid_burst = r_queue[r_id].size() > 0 && r_queue[r_id][0].sent > 0;
+    if (mid_burst && !slave_random.chance(interleave)) begin
+      id = r_id;
+    end else if (r_run > 0 && bench::head_ready(1'b0, r_id)) begin
+      id = r_id;
+    end else begin
+      id = bench::pick_ready(1'b0);
+      if (id >= 0 && id != r_id) begin
+        r_run = slave_random.range(1, run_max);
+      end
+    end
+    if (id < 0 || slave_random.chance(r_stall)) begin
+      rvalid_q <= 1'b0;
+      return;
+    end
+    r_id = id;
+    burst = r_queue[id][0];
+    rvalid_q <= 1'b1;
+    rid_q <= AXI_ID_BITS'(id);
+    rdata_q <= burst.data[burst.sent];
+    rlast_q <= (burst.sent == burst.beats - 1);
+    if (burst.id < LANES && read_error_tile.exists(tile_of(burst.address))
+        && burst.sent == burst.beats - 1) begin
+      rresp_q <= 2'b10;
+    end else begin
+      rresp_q <= 2'b00;
+    end
+  endtask
+
+  task automatic present_b();
+    rfc_tb_burst burst;
+    int id;
+    id = bench::pick_ready(1'b1);
+    if (id < 0 || slave_random.chance(b_stall)) begin
+      bvalid_q <= 1'b0;
+      return;
+    end
+    b_id = id;
+    burst = b_queue[id][0];
+    bvalid_q <= 1'b1;
+    bid_q <= AXI_ID_BITS'(id);
+    bresp_q <= burst.error ? 2'b10 : 2'b00;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bench::slave_reset();
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
+    end else begin
+
+      // handshakes
+      // AR goes first, because a refill taken in the edge of its writeback's B was issued before
+      // the B arrived.
+      if (axi_arvalid && axi_arready) begin
+        bench::accept_ar();
+      end
+      if (axi_awvalid && axi_awready) begin
+        bench::accept_aw();
+      end
+      if (axi_wvalid && axi_wready) begin
+        bench::accept_w();
+      end
+      if (axi_bvalid && axi_bready) begin
+        bench::finish_b();
+      end
+      if (axi_rvalid && axi_rready) begin
+        bench::finish_r_beat();
+      end
+
+      // port use
+      r_beats += longint'(axi_rvalid && axi_rready);
+      w_beats += longint'(axi_wvalid && axi_wready);
+      w_waits += longint'(axi_wvalid && !axi_wready);
+
+      // next cycle
+      awready_q <= !slave_random.chance(aw_stall);
+      arready_q <= !slave_random.chance(ar_stall);
+      wready_q <= (aw_queue.size() > 0) && !slave_random.chance(w_stall);
+      if (!axi_bvalid || axi_bready) begin
+        present_b();
+      end
+      if (!axi_rvalid || axi_rready) begin
+        present_r();
+      end
+    end
+  end
+
+  // APB MASTER
+  typedef struct packed {
+    bit         write;
+    bit [11:0]  address;
+    bit [31:0]  data;
+  } apb_request_t;
+
+  typedef struct packed {
+    bit [31:0]  data;
+    bit         error;
+    bit         cut;                             // presetn ended the transfer
+  } apb_result_t;
+
+  apb_request_t apb_requests [$];
+  apb_result_t apb_results [int];
+  int apb_issued;
+  int apb_completed;
+  int apb_state;                                 // 0 idle, 1 setup, 2 access
+  int apb_wait;
+  bit apb_dead;                                  // a transfer timed out; later ones are not tried
+
+  initial begin
+    apb_issued = 0;
+    apb_completed = 0;
+    apb_state = 0;
+    apb_wait = 0;
+    apb_dead = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_state != 0) begin
+        bench::apb_finish('0, 1'b1, 1'b1);
+      end
+      apb_state = 0;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+    end else begin
+      case (apb_state)
+        0: begin
+          if (apb_requests.size() > 0) begin
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= apb_requests[0].write;
+            apb_paddr <= apb_requests[0].address;
+            apb_pwdata <= apb_requests[0].data;
+            if (apb_requests[0].write && apb_requests[0].address == REG_CTRL
+                && apb_requests[0].data[0]) begin
+              lanes_may_open = 1'b1;
+            end
+            apb_state = 1;
+          end
+        end
+        1: begin
+          apb_penable <= 1'b1;
+          apb_wait = 0;
+          apb_state = 2;
+        end
+        default: begin
+          apb_wait++;
+          if (apb_pready === 1'b1) begin
+            bench::apb_finish(apb_prdata, apb_pslverr, 1'b0);
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_state = 0;
+          end else if (apb_wait > 2000) begin
+            bench::fail($sformatf("APB transfer at %h never completed", apb_paddr));
+            apb_dead = 1'b1;
+            bench::apb_finish('0, 1'b1, 1'b0);
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_state = 0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // LANE DRIVERS
+  typedef struct packed {
+    bit [ROW_BITS-1:0]     pixels;
+    bit                    last;
+    bit [ADDR_BITS-1:0]    address;
+    bit [STREAM_BITS-1:0]  stream;
+  } row_item_t;
+
+  typedef struct packed {
+    bit [ADDR_BITS-1:0]    address;
+    bit [STREAM_BITS-1:0]  stream;
+  } request_item_t;
+
+  row_item_t write_rows [LANES][$];
+  request_item_t read_requests [LANES][$];
+  bit drop_presented [LANES];
+  int write_gap;                                 // percent of cycles a lane offers no row
+  int request_gap;
+  int read_stall;                                // percent of cycles without rd_ready
+  bit side_noise;                                // wr_addr and wr_stream random on rows 1 to 3
+
+  initial begin
+    write_gap = 0;
+    request_gap = 0;
+    read_stall = 0;
+    side_noise = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      wr_valid[lane] = 1'b0;
+      wr_pixels[lane] = '0;
+      wr_last[lane] = 1'b0;
+      wr_addr[lane] = '0;
+      wr_stream[lane] = '0;
+      rd_req_valid[lane] = 1'b0;
+      rd_req_addr[lane] = '0;
+      rd_req_stream[lane] = '0;
+      rd_ready[lane] = 1'b0;
+      drop_presented[lane] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    row_item_t row;
+    request_item_t request;
+    for (int lane = 0; lane < LANES; lane++) begin
+
+      // write rows
+      if (drop_presented[lane]) begin
+        wr_valid[lane] <= 1'b0;
+        drop_presented[lane] = 1'b0;
+      end else if (!wr_valid[lane] || wr_ready[lane]) begin
+        if (write_rows[lane].size() > 0 && !lane_random.chance(write_gap)) begin
+          row = write_rows[lane].pop_front();
+          wr_valid[lane] <= 1'b1;
+          wr_pixels[lane] <= row.pixels;
+          wr_last[lane] <= row.last;
+          wr_addr[lane] <= row.address;
+          wr_stream[lane] <= row.stream;
+        end else begin
+          wr_valid[lane] <= 1'b0;
+        end
+      end
+
+      // read requests
+      if (!rd_req_valid[lane] || rd_req_ready[lane]) begin
+        if (read_requests[lane].size() > 0 && !lane_random.chance(request_gap)) begin
+          request = read_requests[lane].pop_front();
+          rd_req_valid[lane] <= 1'b1;
+          rd_req_addr[lane] <= request.address;
+          rd_req_stream[lane] <= request.stream;
+        end else begin
+          rd_req_valid[lane] <= 1'b0;
+        end
+      end
+
+      rd_ready[lane] <= !lane_random.chance(read_stall);
+    end
+  end
+
+  // SCOREBOARD STATE
+  rfc_tb_write w_current [LANES];                // run of rows being taken
+  int run_rows [LANES];
+  bit run_discard [LANES];
+  rfc_tb_write w_outstanding [LANES][$];
+  rfc_tb_read r_outstanding [LANES][$];
+  int frame_errors_expected [LANES];
+  longint port_events;                           // tiles done on the eight lane ports
+  longint port_done [2*LANES];                   // the same by port, write ports first
+  longint tiles_written;
+  longint tiles_read;
+  longint reads_exact;                           // reads also checked against the model
+  int outcome_count [4][CANDIDATES];             // mode, step index
+  int directed_mode [bit [TILE_BITS-1:0]][$];    // mode and step a directed test requires
+  int directed_candidate [bit [TILE_BITS-1:0]][$];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      run_rows[lane] = 0;
+      run_discard[lane] = 1'b0;
+      frame_errors_expected[lane] = 0;
+    end
+    port_events = 0;
+    for (int port = 0; port < 2 * LANES; port++) begin
+      port_done[port] = 0;
+    end
+    tiles_written = 0;
+    tiles_read = 0;
+    reads_exact = 0;
+    for (int mode = 0; mode < 4; mode++) begin
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        outcome_count[mode][candidate] = 0;
+      end
+    end
+  end
+
+  // PRESSURE BOUNDS
+  // The backlog is not seen at the ports. The bench keeps an upper bound (three sectors for every
+  // tile taken and not yet decided, the decided sectors until their W beats) and runs the
+  // hysteresis on it. A decision is checked exactly only where that bound says pressure was low,
+  // or where cong_level alone says it was high.
+  int pressure_bound;
+  int pressure_release [64];
+  int cong_history [PRESSURE_LAG];
+  bit pressure_may_high;
+  bit pressure_must_high;
+
+  initial begin
+    pressure_bound = 0;
+    pressure_may_high = 1'b0;
+    pressure_must_high = 1'b0;
+    for (int index = 0; index < 64; index++) begin
+      pressure_release[index] = 0;
+    end
+    for (int index = 0; index < PRESSURE_LAG; index++) begin
+      cong_history[index] = 0;
+    end
+    cong_level = 8'd0;
+  end
+
+  // SCOREBOARD
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (wr_valid[lane] && wr_ready[lane] === 1'b1) begin
+          bench::take_row(lane);
+        end
+        if (wr_done[lane] === 1'b1) begin
+          bench::write_done(lane);
+        end
+        if (rd_req_valid[lane] && rd_req_ready[lane] === 1'b1) begin
+          bench::request_taken(lane);
+        end
+        if (rd_valid[lane] === 1'b1 && rd_ready[lane]) begin
+          bench::row_returned(lane);
+        end
+      end
+    end
+    bench::pressure_cycle();
+  end
+
+  // PROTOCOL CHECKS
+  bit x_checks;
+  int released_cycles;
+  logic rd_valid_before [LANES];
+  logic rd_ready_before [LANES];
+  logic [ROW_BITS+1:0] rd_payload_before [LANES];
+  logic aw_stalled;
+  logic [AXI_ID_BITS+ADDR_BITS+7:0] aw_payload_before;
+  logic ar_stalled;
+  logic [AXI_ID_BITS+ADDR_BITS+7:0] ar_payload_before;
+  logic w_stalled;
+  logic [AXI_DATA_BITS:0] w_payload_before;
+
+  initial begin
+    x_checks = 1'b0;
+    released_cycles = 0;
+    aw_stalled = 1'b0;
+    ar_stalled = 1'b0;
+    w_stalled = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rd_valid_before[lane] = 1'b0;
+      rd_ready_before[lane] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (x_checks) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ($isunknown({wr_ready[lane], wr_done[lane], rd_req_ready[lane], rd_valid[lane]})) begin
+          bench::fail($sformatf("lane %0d handshake output unknown", lane));
+        end
+        if (rd_valid[lane] === 1'b1 && $isunknown({rd_last[lane], rd_error[lane], rd_pixels[lane]})) begin
+          bench::fail($sformatf("lane %0d read row unknown while valid", lane));
+        end
+      end
+      if ($isunknown({axi_awvalid, axi_wvalid, axi_bready, axi_arvalid, axi_rready})) begin
+        bench::fail("AXI handshake output unknown");
+      end
+      if (axi_awvalid === 1'b1 && $isunknown({axi_awid, axi_awaddr, axi_awlen, axi_awsize,
+                                                axi_awburst, axi_awlock, axi_awcache, axi_awprot,
+                                                axi_awqos})) begin
+        bench::fail("AW fields unknown while valid");
+      end
+      if (axi_arvalid === 1'b1 && $isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize,
+                                                axi_arburst, axi_arlock, axi_arcache, axi_arprot,
+                                                axi_arqos})) begin
+        bench::fail("AR fields unknown while valid");
+      end
+      if (axi_wvalid === 1'b1 && $isunknown({axi_wlast, axi_wstrb, axi_wdata})) begin
+        bench::fail("W fields unknown while valid");
+      end
+    end
+
+    // quiet in reset
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (wr_ready[lane] !== 1'b0 || wr_done[lane] !== 1'b0 || rd_req_ready[lane] !== 1'b0
+            || rd_valid[lane] !== 1'b0) begin
+          bench::fail($sformatf("lane %0d handshake output not low while rst_n is asserted", lane));
+        end
+      end
+      if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0
+          || axi_bready !== 1'b0 || axi_rready !== 1'b0) begin
+        bench::fail("AXI handshake output not low while rst_n is asserted");
+      end
+    end
+
+    // R and B never stalled
+    released_cycles = rst_n ? released_cycles + 1 : 0;
+    if (released_cycles > 4 && (axi_bready !== 1'b1 || axi_rready !== 1'b1)) begin
+      bench::fail($sformatf("bready %b rready %b outside reset", axi_bready, axi_rready));
+    end
+
+    // held while stalled
+    if (rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (rd_valid_before[lane] && !rd_ready_before[lane]
+            && (rd_valid[lane] !== 1'b1
+                || {rd_last[lane], rd_error[lane], rd_pixels[lane]} !== rd_payload_before[lane])) begin
+          bench::fail($sformatf("lane %0d read row changed before rd_ready", lane));
+        end
+      end
+      if (aw_stalled && (axi_awvalid !== 1'b1
+                         || {axi_awid, axi_awaddr, axi_awlen} !== aw_payload_before)) begin
+        bench::fail("AW changed before awready");
+      end
+      if (ar_stalled && (axi_arvalid !== 1'b1
+                         || {axi_arid, axi_araddr, axi_arlen} !== ar_payload_before)) begin
+        bench::fail("AR changed before arready");
+      end
+      if (w_stalled && (axi_wvalid !== 1'b1 || {axi_wlast, axi_wdata} !== w_payload_before)) begin
+        bench::fail("W changed before wready");
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      rd_valid_before[lane] = rd_valid[lane] === 1'b1 && rst_n;
+      rd_ready_before[lane] = rd_ready[lane];
+      rd_payload_before[lane] = {rd_last[lane], rd_error[lane], rd_pixels[lane]};
+    end
+    aw_stalled = axi_awvalid === 1'b1 && axi_awready !== 1'b1 && rst_n;
+    aw_payload_before = {axi_awid, axi_awaddr, axi_awlen};
+    ar_stalled = axi_arvalid === 1'b1 && axi_arready !== 1'b1 && rst_n;
+    ar_payload_before = {axi_arid, axi_araddr, axi_arlen};
+    w_stalled = axi_wvalid === 1'b1 && axi_wready !== 1'b1 && rst_n;
+    w_payload_before = {axi_wlast, axi_wdata};
+  end
+
+  always @(posedge pclk) begin
+    if (x_checks && $isunknown(apb_pready)) begin
+      bench::fail("apb_pready unknown");
+    end
+    if (x_checks && apb_pready === 1'b1 && apb_psel && $isunknown(apb_pslverr)) begin
+      bench::fail("apb_pslverr unknown while ready");
+    end
+    if (!presetn && apb_pready !== 1'b0) begin
+      bench::fail("apb_pready not low while presetn is asserted");
+    end
+  end
+
+  // SEQUENCES
+
+  // COMMON STEPS
+  localparam bit [ADDR_BITS-1:0] META_BASE_ADDRESS = 32'h7000_0000;
+
+  // WORKLOAD
+
+  // WARM
+
+  // RESETS
+
+  // HAZARDS
+
+  // MODES
+
+  // REGISTERS AND SENSOR
+
+  // RANDOM
+
+  // RUN
+
+  // BENCH PROCEDURES
+  // Kept in a class, so that a compiler that inlines module tasks at every call builds them once.
+  class bench;
+
+    static function void fail(string message);
+      error_count++;
+      if (error_count <= 40) begin
+        $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+      end
+    endfunction
+
+    static function void trace(bit [ADDR_BITS-1:0] address, string message);
+      if (tracing && address[31:7] == trace_tile) begin
+        $display("TRACE %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+      end
+    endfunction
+
+    static function void note(string message);
+      $display("NOTE %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+    endfunction
+
+    static function void mirror_reset();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        cfg_mirror[stream] = STREAM_CFG_RESET;
+      end
+      meta_base = '0;
+      press_on_value = 64;
+      press_off_value = 32;
+      lanes_may_open = 1'b0;
+    endfunction
+
+    static function bit [SECTOR_BITS-1:0] memory_read(bit [ADDR_BITS-1:0] address);
+      if (memory.exists(address[31:5])) begin
+        return memory[address[31:5]];
+      end
+      return power_up_sector(seed, address[31:5]);
+    endfunction
+
+    static function void memory_write(bit [ADDR_BITS-1:0] address, bit [SECTOR_BITS-1:0] data,
+                                      bit [SECTOR_BITS/8-1:0] strobe);
+      bit [SECTOR_BITS-1:0] merged;
+      merged = memory_read(address);
+      for (int byte_index = 0; byte_index < SECTOR_BITS / 8; byte_index++) begin
+        if (strobe[byte_index]) begin
+          merged[8*byte_index +: 8] = data[8*byte_index +: 8];
+        end
+      end
+      memory[address[31:5]] = merged;
+    endfunction
+
+    static function bit in_meta_region(bit [ADDR_BITS-1:0] address);
+      bit [ADDR_BITS:0] offset;
+      offset = {1'b0, address} - {1'b0, meta_base[31:6], 6'd0};
+      return !offset[ADDR_BITS] && offset < (33'd1 << TILE_BITS);
+    endfunction
+
+    static function bit [18:0] meta_line(bit [ADDR_BITS-1:0] address);
+      bit [ADDR_BITS-1:0] offset;
+      offset = address - {meta_base[31:6], 6'd0};
+      return offset[24:6];
+    endfunction
+
+    static function tile_model_t model_of(bit [TILE_BITS-1:0] tile);
+      tile_model_t entry;
+      if (model.exists(tile)) begin
+        return model[tile];
+      end
+      entry = '0;
+      entry.state = TILE_UNKNOWN;
+      entry.drift = 16'hFFFF;
+      return entry;
+    endfunction
+
+    // Zero the backing store of the lines holding these tiles, and the line after them for the
+    // prefetch, as software does before it enables the lanes.
+    static function void meta_clear(bit [ADDR_BITS-1:0] first_address, int tiles);
+      bit [TILE_BITS-1:0] first_tile;
+      bit [18:0] first_line;
+      bit [18:0] last_line;
+      tile_model_t entry;
+      first_tile = tile_of(first_address);
+      first_line = line_of(first_tile);
+      last_line = line_of(first_tile + TILE_BITS'(tiles - 1)) + 19'd1;
+      entry = '0;
+      entry.state = TILE_UNWRITTEN;
+      entry.drift = 16'h0001;
+      for (bit [18:0] line = first_line; line <= last_line; line++) begin
+        memory_write(meta_line_address(meta_base, line), '0, '1);
+        memory_write(meta_line_address(meta_base, line) + 32, '0, '1);
+        for (int index = 0; index < LINE_TILES; index++) begin
+          model[{line, 6'(index)}] = entry;
+        end
+      end
+    endfunction
+
+    static function void slave_settings(int stall, int low, int high, int runs, int switching);
+      aw_stall = stall;
+      w_stall = stall;
+      ar_stall = stall;
+      r_stall = stall;
+      b_stall = stall;
+      latency_min = low;
+      latency_max = high;
+      run_max = runs;
+      interleave = switching;
+      meta_b_latency = 0;
+    endfunction
+
+    static function void slave_reset();
+      aw_queue.delete();
+      for (int id = 0; id < ID_COUNT; id++) begin
+        b_queue[id].delete();
+        r_queue[id].delete();
+        b_last_ready[id] = 0;
+        r_last_ready[id] = 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        b_sent[lane].delete();
+      end
+      writeback_pending.delete();
+      r_run = 0;
+    endfunction
+
+    static function int latency();
+      return slave_random.range(latency_min, latency_max);
+    endfunction
+
+    static function void check_attributes(string channel, logic [2:0] size, logic [1:0] burst,
+                                          logic lock, logic [3:0] cache, logic [2:0] prot,
+                                          logic [3:0] qos);
+      if (size !== 3'd5 || burst !== 2'd1 || lock !== 1'b0 || cache !== 4'd3 || prot !== 3'd0
+          || qos !== 4'd0) begin
+        fail($sformatf("%s size %0d burst %0d lock %0d cache %0d prot %0d qos %0d, expected 5 1 0 3 0 0",
+                       channel, size, burst, lock, cache, prot, qos));
+      end
+    endfunction
+
+    static task accept_aw();
+      rfc_tb_burst burst;
+      burst = new;
+      burst.id = axi_awid;
+      burst.address = axi_awaddr;
+      burst.beats = int'(axi_awlen) + 1;
+      check_attributes("AW", axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awprot, axi_awqos);
+      if (axi_awid < LANES) begin
+        if (axi_awaddr[6:0] != 7'd0 || burst.beats > TILE_MAX_SECTORS) begin
+          fail($sformatf("AW ID %0d address %h length %0d is no tile write", axi_awid, axi_awaddr,
+                         burst.beats));
+        end
+        lane_write_issued(int'(axi_awid), burst);
+      end else if (axi_awid == META_ID) begin
+        if (axi_awaddr[5:0] != 6'd0 || burst.beats != 2 || !in_meta_region(axi_awaddr)) begin
+          fail($sformatf("metadata AW address %h length %0d outside the backing store", axi_awaddr,
+                         burst.beats));
+        end
+        writeback_pending[meta_line(axi_awaddr)]++;
+        writebacks_seen++;
+      end else begin
+        fail($sformatf("AW with ID %0d", axi_awid));
+      end
+      aw_queue.push_back(burst);
+    endtask
+
+    static task accept_w();
+      rfc_tb_burst burst;
+      if (aw_queue.size() == 0) begin
+        fail("W beat taken without an AW");
+        return;
+      end
+      burst = aw_queue[0];
+      if (axi_wstrb !== '1) begin
+        fail($sformatf("W strobes %h on a sector write", axi_wstrb));
+      end
+      burst.data.push_back(axi_wdata);
+      if (axi_wlast !== (burst.data.size() == burst.beats)) begin
+        fail($sformatf("wlast %b on beat %0d of %0d (ID %0d address %h)", axi_wlast,
+                       burst.data.size(), burst.beats, burst.id, burst.address));
+      end
+      if (burst.id < LANES) begin
+        pressure_wbeat();
+      end
+      if (burst.data.size() >= burst.beats) begin
+        void'(aw_queue.pop_front());
+        if (burst.id < LANES && write_error_tile.exists(tile_of(burst.address))) begin
+          burst.error = 1'b1;
+        end else begin
+          for (int beat = 0; beat < burst.beats; beat++) begin
+            memory_write(burst.address + 32 * beat, burst.data[beat], '1);
+          end
+        end
+        if (burst.id == META_ID) begin
+          check_writeback(burst);
+        end
+        burst.ready_cycle = cycle + latency() + ((burst.id == META_ID) ? meta_b_latency : 0);
+        if (burst.ready_cycle < b_last_ready[burst.id]) begin
+          burst.ready_cycle = b_last_ready[burst.id];
+        end
+        b_last_ready[burst.id] = burst.ready_cycle;
+        b_queue[burst.id].push_back(burst);
+      end
+    endtask
+
+    static task finish_b();
+      rfc_tb_burst burst;
+      burst = b_queue[b_id].pop_front();
+      if (burst.error) begin
+        axi_errors_given++;
+      end
+      if (burst.id < LANES) begin
+        b_sent[burst.id].push_back(burst);
+      end else begin
+        writeback_pending[meta_line(burst.address)]--;
+      end
+    endtask
+
+    static task accept_ar();
+      rfc_tb_burst burst;
+      bit [18:0] line;
+      burst = new;
+      burst.id = axi_arid;
+      burst.address = axi_araddr;
+      burst.beats = int'(axi_arlen) + 1;
+      check_attributes("AR", axi_arsize, axi_arburst, axi_arlock, axi_arcache, axi_arprot, axi_arqos);
+      if (axi_arid < LANES) begin
+        if (axi_araddr[6:0] != 7'd0 || burst.beats > TILE_MAX_SECTORS) begin
+          fail($sformatf("AR ID %0d address %h length %0d is no tile read", axi_arid, axi_araddr,
+                         burst.beats));
+        end
+        lane_read_issued(int'(axi_arid), burst);
+      end else if (axi_arid == META_ID) begin
+        if (axi_araddr[5:0] != 6'd0 || burst.beats != 2 || !in_meta_region(axi_araddr)) begin
+          fail($sformatf("metadata AR address %h length %0d outside the backing store", axi_araddr,
+                         burst.beats));
+        end
+        line = meta_line(axi_araddr);
+        if (writeback_pending.exists(line) && writeback_pending[line] > 0) begin
+          fail($sformatf("refill of metadata line %h issued while its writeback awaits B", line));
+        end
+        if (!fill_cycle.exists(line)) begin
+          fill_cycle[line] = cycle;
+        end
+        fills_seen++;
+      end else begin
+        fail($sformatf("AR with ID %0d", axi_arid));
+      end
+      for (int beat = 0; beat < burst.beats; beat++) begin
+        burst.data.push_back(memory_read(burst.address + 32 * beat));
+      end
+      burst.ready_cycle = cycle + latency();
+      if (burst.ready_cycle < r_last_ready[burst.id]) begin
+        burst.ready_cycle = r_last_ready[burst.id];
+      end
+      r_last_ready[burst.id] = burst.ready_cycle;
+      r_queue[burst.id].push_back(burst);
+    endtask
+
+    static task finish_r_beat();
+      rfc_tb_burst burst;
+      burst = r_queue[r_id][0];
+      if (axi_rresp != 2'b00) begin
+        burst.error = 1'b1;
+        axi_errors_given++;
+      end
+      burst.sent++;
+      if (burst.sent >= burst.beats) begin
+        void'(r_queue[r_id].pop_front());
+        if (r_run > 0) begin
+          r_run--;
+        end
+      end
+    endtask
+
+    static function bit head_ready(bit write, int id);
+      if (write) begin
+        return b_queue[id].size() > 0 && b_queue[id][0].ready_cycle <= cycle;
+      end
+      return r_queue[id].size() > 0 && r_queue[id][0].ready_cycle <= cycle;
+    endfunction
+
+    static function int pick_ready(bit write);
+      int ready_ids [$];
+      for (int id = 0; id < ID_COUNT; id++) begin
+        if (head_ready(write, id)) begin
+          ready_ids.push_back(id);
+        end
+      end
+      if (ready_ids.size() == 0) begin
+        return -1;
+      end
+      return ready_ids[slave_random.range(0, ready_ids.size() - 1)];
+    endfunction
+
+    static function void apb_finish(bit [31:0] data, bit error, bit cut);
+      apb_result_t result;
+      result.data = data;
+      result.error = error;
+      result.cut = cut;
+      apb_results[apb_completed] = result;
+      apb_completed++;
+      void'(apb_requests.pop_front());
+    endfunction
+
+    static task apb(input bit write, input bit [11:0] address, input bit [31:0] data,
+                    output bit [31:0] read_data, output bit error, output bit cut);
+      int ticket;
+      apb_request_t request;
+      if (apb_dead) begin
+        read_data = '0;
+        error = 1'b1;
+        cut = 1'b0;
+        return;
+      end
+      ticket = apb_issued;
+      apb_issued++;
+      request.write = write;
+      request.address = address;
+      request.data = data;
+      apb_requests.push_back(request);
+      wait (apb_completed > ticket);
+      read_data = apb_results[ticket].data;
+      error = apb_results[ticket].error;
+      cut = apb_results[ticket].cut;
+      apb_results.delete(ticket);
+    endtask
+
+    static task reg_write(bit [11:0] address, bit [31:0] data);
+      bit [31:0] ignored;
+      bit error;
+      bit cut;
+      apb(1'b1, address, data, ignored, error, cut);
+      if (error) begin
+        fail($sformatf("APB write of %h to %h answered with pslverr", data, address));
+        return;
+      end
+      if (address >= REG_STREAM_CFG && address < REG_STREAM_CFG + 4 * STREAMS) begin
+        cfg_mirror[(address - REG_STREAM_CFG) / 4] = data & STREAM_CFG_MASK;
+      end else if (address == REG_META_BASE) begin
+        meta_base = {data[31:6], 6'd0};
+      end else if (address == REG_PRESS_ON) begin
+        press_on_value = int'(data[10:0]);
+      end else if (address == REG_PRESS_OFF) begin
+        press_off_value = int'(data[10:0]);
+      end
+    endtask
+
+    static task reg_read(bit [11:0] address, output bit [31:0] data);
+      bit error;
+      bit cut;
+      apb(1'b0, address, '0, data, error, cut);
+      if (error) begin
+        fail($sformatf("APB read of %h answered with pslverr", address));
+      end
+    endtask
+
+    static task reg_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = '1);
+      bit [31:0] data;
+      reg_read(address, data);
+      if ((data & mask) !== (expected & mask)) begin
+        fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected,
+                       mask));
+      end
+    endtask
+
+    static task reg_expect_error(bit write, bit [11:0] address, bit [31:0] data = 32'h0);
+      bit [31:0] read_data;
+      bit error;
+      bit cut;
+      apb(write, address, data, read_data, error, cut);
+      if (!error) begin
+        fail($sformatf("APB %s of %h completed without pslverr", write ? "write" : "read",
+                       address));
+      end
+    endtask
+
+    static function void pressure_wbeat();
+      pressure_release[(cycle + PRESSURE_LAG) % 64]++;
+    endfunction
+
+    static function void pressure_reset();
+      pressure_bound = 0;
+      pressure_may_high = 1'b0;
+      for (int index = 0; index < 64; index++) begin
+        pressure_release[index] = 0;
+      end
+    endfunction
+
+    static function void pressure_cycle();
+      int cong_upper;
+      int cong_lower;
+      int bound;
+      int own;
+      pressure_bound -= pressure_release[cycle % 64];
+      pressure_release[cycle % 64] = 0;
+      cong_history[cycle % PRESSURE_LAG] = int'(cong_level);
+      cong_upper = 0;
+      cong_lower = 255;
+      for (int index = 0; index < PRESSURE_LAG; index++) begin
+        if (cong_history[index] > cong_upper) begin
+          cong_upper = cong_history[index];
+        end
+        if (cong_history[index] < cong_lower) begin
+          cong_lower = cong_history[index];
+        end
+      end
+      bound = cong_upper + pressure_bound;
+      pressure_may_high = pressure_may_high ? (bound >= press_off_value) : (bound >= press_on_value);
+      pressure_must_high = cong_lower >= press_on_value;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int index = 0; index < w_outstanding[lane].size(); index++) begin
+          rfc_tb_write record;
+          record = w_outstanding[lane][index];
+          if (!record.decided) begin
+            own = bound - TILE_MAX_SECTORS;
+            record.pressure_state = record.pressure_state ? (own >= press_off_value)
+                                                          : (own >= press_on_value);
+            record.maybe_high |= record.pressure_state;
+            record.maybe_low |= !pressure_must_high;
+          end
+        end
+      end
+    endfunction
+
+    static function void mark_overlaps(bit [TILE_BITS-1:0] tile, rfc_tb_write record);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (w_current[lane] != null && run_rows[lane] > 0 && tile_of(w_current[lane].address) == tile) begin
+          w_current[lane].overlap = 1'b1;
+          record.overlap = 1'b1;
+        end
+        for (int index = 0; index < w_outstanding[lane].size(); index++) begin
+          if (tile_of(w_outstanding[lane][index].address) == tile) begin
+            w_outstanding[lane][index].overlap = 1'b1;
+            record.overlap = 1'b1;
+          end
+        end
+        for (int index = 0; index < r_outstanding[lane].size(); index++) begin
+          if (tile_of(r_outstanding[lane][index].address) == tile) begin
+            r_outstanding[lane][index].overlap = 1'b1;
+          end
+        end
+      end
+    endfunction
+
+    static function void write_started(rfc_tb_write record);
+      bit [TILE_BITS-1:0] tile;
+      tile_model_t entry;
+      tile = tile_of(record.address);
+      if (!first_write_cycle.exists(line_of(tile))) begin
+        first_write_cycle[line_of(tile)] = cycle;
+      end
+      mark_overlaps(tile, record);
+      if (!write_inflight.exists(tile)) begin
+        write_inflight[tile] = 0;
+      end
+      write_inflight[tile]++;
+      entry = model_of(tile);
+      entry.dirty = 1'b1;
+      model[tile] = entry;
+    endfunction
+
+    static function void write_ended(rfc_tb_write record);
+      bit [TILE_BITS-1:0] tile;
+      tile = tile_of(record.address);
+      if (write_inflight.exists(tile)) begin
+        write_inflight[tile]--;
+        if (write_inflight[tile] <= 0) begin
+          write_inflight.delete(tile);
+          either_open.delete(tile);
+        end
+      end
+    endfunction
+
+    static function void tile_complete(int lane);
+      rfc_tb_write record;
+      bit [TILE_BITS-1:0] tile;
+      record = w_current[lane];
+      tile = tile_of(record.address);
+      record.pressure_state = pressure_may_high;
+      record.maybe_high = pressure_may_high;
+      record.maybe_low = !pressure_must_high;
+      if (directed_mode.exists(tile) && directed_mode[tile].size() > 0) begin
+        record.expect_mode = directed_mode[tile].pop_front();
+        record.expect_candidate = directed_candidate[tile].pop_front();
+      end
+      pressure_bound += TILE_MAX_SECTORS;
+      w_outstanding[lane].push_back(record);
+      w_current[lane] = null;
+    endfunction
+
+    static function void drop_run(int lane);
+      frame_errors_expected[lane]++;
+      if (w_current[lane] != null) begin
+        write_ended(w_current[lane]);
+      end
+      w_current[lane] = null;
+    endfunction
+
+    static function void take_row(int lane);
+      rfc_tb_write record;
+      if (!lanes_may_open) begin
+        fail($sformatf("lane %0d took a row before the enable bit was written", lane));
+      end
+      if (run_discard[lane]) begin
+        if (wr_last[lane]) begin
+          run_discard[lane] = 1'b0;
+        end
+        return;
+      end
+      if (run_rows[lane] == 0) begin
+        record = new;
+        record.lane = lane;
+        record.address = {wr_addr[lane][31:7], 7'd0};
+        record.stream = wr_stream[lane];
+        w_current[lane] = record;
+        write_started(record);
+        trace(record.address, $sformatf("lane %0d write row 0 taken, stream %0d, overlap %0b", lane,
+                                        record.stream, record.overlap));
+      end
+      w_current[lane].tile[ROW_BITS*run_rows[lane] +: ROW_BITS] = wr_pixels[lane];
+      run_rows[lane]++;
+      if (wr_last[lane]) begin
+        if (run_rows[lane] == TILE_ROWS) begin
+          tile_complete(lane);
+        end else begin
+          drop_run(lane);
+        end
+        run_rows[lane] = 0;
+      end else if (run_rows[lane] == TILE_ROWS) begin
+        drop_run(lane);
+        run_discard[lane] = 1'b1;
+        run_rows[lane] = 0;
+      end
+    endfunction
+
+    static function void lane_write_issued(int lane, rfc_tb_burst burst);
+      for (int index = 0; index < w_outstanding[lane].size(); index++) begin
+        rfc_tb_write record;
+        record = w_outstanding[lane][index];
+        if (!record.decided) begin
+          if (record.address != burst.address) begin
+            fail($sformatf("lane %0d AW address %h, expected %h (tiles in acceptance order)", lane,
+                           burst.address, record.address));
+          end
+          record.decided = 1'b1;
+          record.burst = burst;
+          trace(record.address, $sformatf("lane %0d AW, %0d beats", lane, burst.beats));
+          pressure_bound -= TILE_MAX_SECTORS - burst.beats;
+          return;
+        end
+      end
+      fail($sformatf("lane %0d AW address %h with no tile taken", lane, burst.address));
+    endfunction
+
+    static function void lane_read_issued(int lane, rfc_tb_burst burst);
+      for (int index = 0; index < r_outstanding[lane].size(); index++) begin
+        if (r_outstanding[lane][index].burst == null
+            && r_outstanding[lane][index].address == burst.address) begin
+          r_outstanding[lane][index].burst = burst;
+          trace(burst.address, $sformatf("lane %0d AR, %0d beats", lane, burst.beats));
+          return;
+        end
+      end
+      fail($sformatf("lane %0d AR address %h with no read request outstanding", lane,
+                     burst.address));
+    endfunction
+
+    static function stream_t burst_stream(rfc_tb_burst burst);
+      stream_t bits;
+      bits = '0;
+      for (int beat = 0; beat < burst.data.size() && beat < TILE_MAX_SECTORS; beat++) begin
+        bits[SECTOR_BITS*beat +: SECTOR_BITS] = burst.data[beat];
+      end
+      return bits;
+    endfunction
+
+    static function int lowest_drift(bit [15:0] possible);
+      for (int drift = 0; drift <= DRIFT_MAX; drift++) begin
+        if (possible[drift]) begin
+          return drift;
+        end
+      end
+      return 0;
+    endfunction
+
+    static function void check_write(rfc_tb_write record);
+      rfc_tb_burst burst;
+      bit [TILE_BITS-1:0] tile;
+      stream_t bits;
+      stream_t expected;
+      candidates_t all;
+      bit [1:0] mode;
+      int candidate;
+      bit [31:0] cfg;
+      tile_model_t entry;
+      bit [15:0] old_drift;
+      bit [15:0] possible;
+      decision_t low;
+      bit good;
+
+      burst = record.burst;
+      tile = tile_of(record.address);
+      entry = model_of(tile);
+      bits = burst_stream(burst);
+      mode = bits[4:3];
+      candidate = int'(bits[2:0]);
+      cfg = cfg_mirror[record.stream];
+      all = encode_all(record.tile);
+      old_drift = record.overlap ? 16'hFFFF : entry.drift;
+      good = 1'b1;
+      tiles_written++;
+
+      // decision
+      if (candidate >= CANDIDATES || mode == MODE_NONE) begin
+        fail($sformatf("lane %0d tile %h written with header mode %0d step %0d", record.lane,
+                       record.address, mode, candidate));
+        good = 1'b0;
+        possible = 16'hFFFF;
+      end else begin
+        possible = drift_after(cfg, old_drift, record.maybe_low, record.maybe_high, all, mode,
+                               candidate);
+        if (possible == 0) begin
+          low = decide(cfg, lowest_drift(old_drift), 1'b0, all);
+          fail({$sformatf("lane %0d tile %h stream %0d (config %h): header mode %0d step %0d, ",
+                          record.lane, record.address, record.stream, cfg, mode, candidate),
+                $sformatf("expected mode %0d step %0d (old drift set %h, pressure low %0b high %0b)",
+                          low.mode, low.candidate, old_drift, record.maybe_low,
+                          record.maybe_high)});
+          good = 1'b0;
+          possible = 16'hFFFF;
+        end
+        outcome_count[mode][candidate]++;
+      end
+      if (record.expect_mode >= 0
+          && (int'(mode) != record.expect_mode || candidate != record.expect_candidate)) begin
+        fail($sformatf("lane %0d tile %h: mode %0d step %0d, the test requires mode %0d step %0d",
+                       record.lane, record.address, mode, candidate, record.expect_mode,
+                       record.expect_candidate));
+      end
+
+      // sectors
+      if (good) begin
+        expected = with_header(all[candidate].bits, mode, candidate);
+        if (burst.beats != int'(all[candidate].sectors)) begin
+          fail($sformatf("lane %0d tile %h step %0d: %0d sectors written, expected %0d", record.lane,
+                         record.address, candidate, burst.beats, all[candidate].sectors));
+          good = 1'b0;
+        end else begin
+          for (int beat = 0; beat < burst.beats; beat++) begin
+            if (bits[SECTOR_BITS*beat +: SECTOR_BITS] != expected[SECTOR_BITS*beat +: SECTOR_BITS]) begin
+              fail($sformatf("lane %0d tile %h step %0d: sector %0d is %h, expected %h",
+                             record.lane, record.address, candidate, beat,
+                             bits[SECTOR_BITS*beat +: SECTOR_BITS],
+                             expected[SECTOR_BITS*beat +: SECTOR_BITS]));
+              good = 1'b0;
+            end
+          end
+        end
+      end
+
+      trace(record.address, $sformatf("lane %0d wr_done: mode %0d step %0d, overlap %0b, drift set %h",
+                                      record.lane, mode, candidate, record.overlap, possible));
+
+      // model
+      entry.drift = record.overlap ? 16'hFFFF : possible;
+      entry.rec = all[candidate].rec;
+      entry.sectors = all[candidate].sectors;
+      if (!good || burst.error || (record.overlap && entry.state == TILE_UNKNOWN
+                                   && either_open.exists(tile))) begin
+        entry.state = TILE_UNKNOWN;
+      end else if (record.overlap) begin
+        if (entry.state != TILE_EITHER || !either_open.exists(tile)) begin
+          either[tile].delete();
+        end
+        either[tile].push_back(entry);
+        either_open[tile] = 1'b1;
+        entry.state = TILE_EITHER;
+      end else begin
+        entry.state = TILE_KNOWN;
+      end
+      entry.dirty = 1'b1;
+      model[tile] = entry;
+    endfunction
+
+    static function void check_read(rfc_tb_read record);
+      rfc_tb_burst burst;
+      tile_model_t entry;
+      tile_t seen;
+      tile_t expected;
+      bit error_seen;
+      bit error_expected;
+      bit matched;
+
+      burst = record.burst;
+      entry = model_of(tile_of(record.address));
+      seen = '0;
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        seen[ROW_BITS*row +: ROW_BITS] = record.rows[row];
+        if (record.errors[row] !== record.errors[0]) begin
+          fail($sformatf("lane %0d read %h: rd_error differs between rows", record.lane,
+                         record.address));
+        end
+      end
+      error_seen = record.errors[0];
+      tiles_read++;
+      trace(record.address, $sformatf("lane %0d read done: rd_error %b, memory read %0b, overlap %0b, model state %0d, row 0%s",
+                                      record.lane, error_seen, burst != null, record.overlap,
+                                      entry.state, row_text(seen[ROW_BITS-1:0])));
+
+      // answered as unwritten
+      if (burst == null) begin
+        if (seen != '0 || error_seen !== 1'b1) begin
+          fail($sformatf("lane %0d read %h without a memory read: rd_error %b, rows not zero",
+                         record.lane, record.address, error_seen));
+        end
+        if (!record.overlap && (entry.state == TILE_KNOWN || entry.state == TILE_EITHER)) begin
+          fail($sformatf("lane %0d read %h: a written tile answered as unwritten", record.lane,
+                         record.address));
+        end
+        return;
+      end
+
+      // decoded from memory
+      if (burst.sent < burst.beats) begin
+        fail($sformatf("lane %0d read %h: rd_last before all %0d beats arrived", record.lane,
+                       record.address, burst.beats));
+      end
+      error_expected = burst.error;
+      if (error_seen !== error_expected) begin
+        fail($sformatf("lane %0d read %h: rd_error %b, expected %b", record.lane, record.address,
+                       error_seen, error_expected));
+      end
+      if (error_expected) begin
+        return;
+      end
+      expected = decode(burst_stream(burst), burst.beats);
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        if (seen[ROW_BITS*row +: ROW_BITS] != expected[ROW_BITS*row +: ROW_BITS]) begin
+          fail($sformatf("lane %0d read %h row %0d:%s, decoded from memory:%s", record.lane,
+                         record.address, row, row_text(seen[ROW_BITS*row +: ROW_BITS]),
+                         row_text(expected[ROW_BITS*row +: ROW_BITS])));
+        end
+      end
+
+      // against the last write
+      if (!record.overlap) begin
+        if (entry.state == TILE_UNWRITTEN) begin
+          fail($sformatf("lane %0d read %h: memory read for an unwritten tile", record.lane,
+                         record.address));
+        end else if (entry.state == TILE_KNOWN) begin
+          reads_exact++;
+          if (burst.beats != int'(entry.sectors)) begin
+            fail($sformatf("lane %0d read %h: %0d sectors read, %0d written", record.lane,
+                           record.address, burst.beats, entry.sectors));
+          end
+          for (int row = 0; row < TILE_ROWS; row++) begin
+            if (seen[ROW_BITS*row +: ROW_BITS] != entry.rec[ROW_BITS*row +: ROW_BITS]) begin
+              fail($sformatf("lane %0d read %h row %0d:%s, written:%s", record.lane,
+                             record.address, row, row_text(seen[ROW_BITS*row +: ROW_BITS]),
+                             row_text(entry.rec[ROW_BITS*row +: ROW_BITS])));
+            end
+          end
+        end else if (entry.state == TILE_EITHER) begin
+          reads_exact++;
+          matched = 1'b0;
+          // Overlapping writes leave the stored samples unspecified; the metadata is one write's.
+          for (int index = 0; index < either[tile_of(record.address)].size(); index++) begin
+            if (burst.beats == int'(either[tile_of(record.address)][index].sectors)) begin
+              matched = 1'b1;
+            end
+          end
+          if (!matched) begin
+            for (int index = 0; index < either[tile_of(record.address)].size(); index++) begin
+              trace(record.address, $sformatf("write %0d that met on the tile: %0d sectors, row 0%s",
+                                              index, either[tile_of(record.address)][index].sectors,
+                                              row_text(either[tile_of(record.address)][index].rec[ROW_BITS-1:0])));
+            end
+            fail($sformatf("lane %0d read %h: %0d sectors read, the count of neither write that met on the tile",
+                           record.lane, record.address, burst.beats));
+          end
+        end
+      end
+    endfunction
+
+    // Never-written tiles keep a zero entry in a written-back line, and written ones a nonzero one.
+    static function void check_writeback(rfc_tb_burst burst);
+      bit [18:0] line;
+      bit [TILE_BITS-1:0] tile;
+      bit [7:0] entry_byte;
+      tile_model_t entry;
+      line = meta_line(burst.address);
+      for (int index = 0; index < LINE_TILES; index++) begin
+        tile = {line, 6'(index)};
+        entry_byte = burst.data[index / 32][8*(index % 32) +: 8];
+        if (write_inflight.exists(tile) || !model.exists(tile)) begin
+          continue;
+        end
+        entry = model[tile];
+        if (entry.state == TILE_UNWRITTEN && entry_byte != 8'd0) begin
+          fail($sformatf("writeback of line %h gives unwritten tile %h the entry %h", line, tile,
+                         entry_byte));
+        end
+        if ((entry.state == TILE_KNOWN || entry.state == TILE_EITHER) && entry_byte == 8'd0) begin
+          fail($sformatf("writeback of line %h gives written tile %h a zero entry", line, tile));
+        end
+      end
+    endfunction
+
+    static function void write_done(int lane);
+      rfc_tb_write record;
+      rfc_tb_burst burst;
+      if (w_outstanding[lane].size() == 0) begin
+        fail($sformatf("lane %0d wr_done with no tile outstanding", lane));
+        return;
+      end
+      record = w_outstanding[lane].pop_front();
+      port_events++;
+      port_done[lane]++;
+      if (!record.decided) begin
+        fail($sformatf("lane %0d wr_done for tile %h before its AW", lane, record.address));
+        write_ended(record);
+        return;
+      end
+      if (b_sent[lane].size() == 0) begin
+        fail($sformatf("lane %0d wr_done for tile %h before its B response", lane, record.address));
+        write_ended(record);
+        return;
+      end
+      burst = b_sent[lane].pop_front();
+      if (burst != record.burst) begin
+        fail($sformatf("lane %0d wr_done order: B of %h, oldest tile %h", lane, burst.address,
+                       record.address));
+      end
+      check_write(record);
+      write_ended(record);
+    endfunction
+
+    static function void request_taken(int lane);
+      rfc_tb_read record;
+      if (!lanes_may_open) begin
+        fail($sformatf("lane %0d took a read request before the enable bit was written", lane));
+      end
+      record = new;
+      record.lane = lane;
+      record.address = {rd_req_addr[lane][31:7], 7'd0};
+      record.overlap = write_inflight.exists(tile_of(record.address));
+      r_outstanding[lane].push_back(record);
+      trace(record.address, $sformatf("lane %0d read request taken, overlap %0b", lane,
+                                      record.overlap));
+    endfunction
+
+    static function void row_returned(int lane);
+      rfc_tb_read record;
+      if (r_outstanding[lane].size() == 0) begin
+        fail($sformatf("lane %0d returned a row with no read outstanding", lane));
+        return;
+      end
+      record = r_outstanding[lane][0];
+      record.rows.push_back(rd_pixels[lane]);
+      record.errors.push_back(rd_error[lane]);
+      if (rd_last[lane] && record.rows.size() != TILE_ROWS) begin
+        fail($sformatf("lane %0d read %h: rd_last on row %0d", lane, record.address,
+                       record.rows.size() - 1));
+      end
+      if (!rd_last[lane] && record.rows.size() == TILE_ROWS) begin
+        fail($sformatf("lane %0d read %h: row 3 without rd_last", lane, record.address));
+      end
+      if (rd_last[lane] || record.rows.size() == TILE_ROWS) begin
+        void'(r_outstanding[lane].pop_front());
+        port_events++;
+        port_done[LANES + lane]++;
+        if (record.rows.size() == TILE_ROWS) begin
+          check_read(record);
+        end
+      end
+    endfunction
+
+    // Everything accepted and unfinished is dropped without a response at rst_n.
+    static function void scoreboard_reset();
+      tile_model_t entry;
+      for (int lane = 0; lane < LANES; lane++) begin
+        w_current[lane] = null;
+        run_rows[lane] = 0;
+        run_discard[lane] = 1'b0;
+        w_outstanding[lane].delete();
+        r_outstanding[lane].delete();
+        frame_errors_expected[lane] = 0;
+      end
+      write_inflight.delete();
+      foreach (model[tile]) begin
+        if (model[tile].dirty) begin
+          entry = model[tile];
+          entry.state = TILE_UNKNOWN;
+          entry.drift = 16'hFFFF;
+          entry.dirty = 1'b0;
+          model[tile] = entry;
+        end
+      end
+      axi_errors_given = 0;
+      pressure_reset();
+      mirror_reset();
+    endfunction
+
+    static task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task send_tile(int lane, bit [ADDR_BITS-1:0] address, int stream, tile_t tile,
+                          int early_last = -1, bit missing_last = 1'b0);
+      row_item_t row;
+      for (int index = 0; index < TILE_ROWS; index++) begin
+        row.pixels = row_of(tile, index);
+        row.last = (index == TILE_ROWS - 1 && !missing_last) || index == early_last;
+        if (index == 0 || !side_noise) begin
+          row.address = address;
+          row.stream = STREAM_BITS'(stream);
+        end else begin
+          row.address = 32'(sequence_random.next());
+          row.stream = STREAM_BITS'(sequence_random.range(0, 7));
+        end
+        write_rows[lane].push_back(row);
+        if (index == early_last) begin
+          return;
+        end
+      end
+    endtask
+
+    static task send_read(int lane, bit [ADDR_BITS-1:0] address, int stream);
+      request_item_t request;
+      request.address = address;
+      request.stream = STREAM_BITS'(stream);
+      read_requests[lane].push_back(request);
+    endtask
+
+    static function void expect_outcome(bit [ADDR_BITS-1:0] address, int mode, int candidate);
+      directed_mode[tile_of(address)].push_back(mode);
+      directed_candidate[tile_of(address)].push_back(candidate);
+    endfunction
+
+    static function bit lanes_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (write_rows[lane].size() > 0 || read_requests[lane].size() > 0 || wr_valid[lane]
+            || rd_req_valid[lane] || run_rows[lane] > 0 || w_outstanding[lane].size() > 0
+            || r_outstanding[lane].size() > 0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    static function bit axi_idle();
+      if (aw_queue.size() > 0) begin
+        return 1'b0;
+      end
+      for (int id = 0; id < ID_COUNT; id++) begin
+        if (b_queue[id].size() > 0 || r_queue[id].size() > 0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    static task wait_idle(int limit = 20000);
+      int waited;
+      waited = 0;
+      while (!(lanes_idle() && axi_idle()) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!(lanes_idle() && axi_idle())) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          note($sformatf("lane %0d: %0d rows queued, %0d tiles awaiting wr_done, %0d requests queued, %0d reads outstanding",
+                         lane, write_rows[lane].size(), w_outstanding[lane].size(),
+                         read_requests[lane].size(), r_outstanding[lane].size()));
+        end
+        fail($sformatf("no idle after %0d cycles, %0d AXI writes awaiting W", limit, aw_queue.size()));
+        finish_run();
+      end
+      wait_cycles(8);
+    endtask
+
+    static task core_reset_assert();
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      scoreboard_reset();
+    endtask
+
+    static task core_reset_release();
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+    endtask
+
+    static task core_reset(int hold = 8);
+      core_reset_assert();
+      wait_cycles(hold);
+      core_reset_release();
+    endtask
+
+    static task wait_sweep();
+      bit [31:0] status;
+      int polls;
+      polls = 0;
+      status = '0;
+      while (!status[0] && polls < 200) begin
+        apb_read_quiet(REG_STATUS, status);
+        polls++;
+      end
+      if (!status[0]) begin
+        fail("STATUS never showed the end of the invalidation sweep");
+        finish_run();
+      end
+      if (status[1]) begin
+        fail("STATUS shows the lane ports open before the enable bit");
+      end
+    endtask
+
+    // A read that may meet the end of rst_n, where pslverr is allowed.
+    static task apb_read_quiet(bit [11:0] address, output bit [31:0] data);
+      bit error;
+      bit cut;
+      apb(1'b0, address, '0, data, error, cut);
+      if (error) begin
+        data = '0;
+      end
+    endtask
+
+    static task configure(bit [31:0] cfg [STREAMS], bit [31:0] base, int on = 64, int off = 32);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        reg_write(REG_STREAM_CFG + 12'(4 * stream), cfg[stream]);
+      end
+      reg_write(REG_META_BASE, base);
+      reg_write(REG_PRESS_ON, 32'(on));
+      reg_write(REG_PRESS_OFF, 32'(off));
+    endtask
+
+    static task enable();
+      bit [31:0] status;
+      reg_write(REG_CTRL, 32'd1);
+      reg_read(REG_STATUS, status);
+      if (status[1:0] != 2'b11) begin
+        fail($sformatf("STATUS %h after enable, expected sweep ended and ports open", status));
+      end
+    endtask
+
+    static task bring_up(bit [31:0] cfg [STREAMS], bit [31:0] base, int on = 64, int off = 32);
+      wait_sweep();
+      configure(cfg, base, on, off);
+      enable();
+    endtask
+
+    static task flush();
+      bit [31:0] status;
+      int polls;
+      tile_model_t entry;
+      reg_write(REG_FLUSH, 32'd1);
+      polls = 0;
+      status = 32'd1;
+      while ((status[0] || !status[1]) && polls < 500) begin
+        reg_read(REG_FLUSH, status);
+        polls++;
+      end
+      if (status[0] || !status[1]) begin
+        fail($sformatf("FLUSH reads %h, never done", status));
+      end
+      foreach (model[tile]) begin
+        if (model[tile].dirty) begin
+          entry = model[tile];
+          entry.dirty = 1'b0;
+          model[tile] = entry;
+        end
+      end
+    endtask
+
+    static task check_counters();
+      bit [31:0] value;
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_read(REG_FRAMEERR + 12'(4 * lane), value);
+        if (value[15:0] != 16'(frame_errors_expected[lane])) begin
+          fail($sformatf("FRAMEERR of lane %0d is %0d, expected %0d", lane, value[15:0],
+                         frame_errors_expected[lane]));
+        end
+      end
+      reg_read(REG_AXIERR, value);
+      if (value[15:0] != 16'(axi_errors_given)) begin
+        fail($sformatf("AXIERR is %0d, %0d error responses were given", value[15:0],
+                       axi_errors_given));
+      end
+    endtask
+
+    static function void default_configs(output bit [31:0] cfg [STREAMS]);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        cfg[stream] = stream_cfg(1'b0, 1'b0, 0, 15);
+      end
+    endfunction
+
+    static task power_up();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      wait_cycles(12);
+      x_checks = 1'b1;
+      core_reset_release();
+      @(posedge pclk);
+      #1.1;
+      presetn = 1'b1;
+    endtask
+
+    static function bit [ADDR_BITS-1:0] tile_address(bit [ADDR_BITS-1:0] base, int index);
+      return base + ADDR_BITS'(index) * 128;
+    endfunction
+
+    static function void clear_region(bit [ADDR_BITS-1:0] base, int tiles);
+      bit [ADDR_BITS-1:0] saved;
+      saved = meta_base;
+      meta_base = META_BASE_ADDRESS;
+      meta_clear(base, tiles);
+      meta_base = saved;
+    endfunction
+
+    static task mid_cycle();
+      @(posedge clk);
+      #(period_ns * 0.25);
+    endtask
+
+    static task wait_events(longint target, int limit = 40000);
+      int waited;
+      waited = 0;
+      while (port_events < target && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (port_events < target) begin
+        fail($sformatf("only %0d of %0d lane tiles done after %0d cycles", port_events, target,
+                       limit));
+        finish_run();
+      end
+    endtask
+
+    static task read_back(bit [ADDR_BITS-1:0] base, int first, int count, int stream = 0);
+      for (int index = first; index < first + count; index++) begin
+        send_read(index % LANES, tile_address(base, index), stream);
+      end
+      wait_idle();
+    endtask
+
+    // Content whose fixed-ratio choice is the given candidate, found with the reference codec.
+    static function tile_t tile_for_fixed(int candidate);
+      tile_t tile;
+      candidates_t all;
+      decision_t decision;
+      int amplitude;
+      amplitude = 1 << candidate;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        tile = sequence_random.make_tile(CONTENT_AMPLITUDE, amplitude);
+        all = encode_all(tile);
+        decision = decide(stream_cfg(1'b0, 1'b1, 0, 15), 0, 1'b1, all);
+        if (int'(decision.candidate) == candidate) begin
+          return tile;
+        end
+        if (int'(decision.candidate) < candidate) begin
+          amplitude = amplitude + 1 + amplitude / 4;
+        end else if (amplitude > 1) begin
+          amplitude = amplitude - 1 - amplitude / 8;
+        end
+      end
+      fail($sformatf("no content found whose fixed-ratio step is %0d", candidate));
+      return tile;
+    endfunction
+
+    // The window runs while every measured port is busy. It opens when the last of them has done
+    // its warm-up tiles and closes when the first of them has done all of its tiles.
+    static task measure(string figure, bit [2*LANES-1:0] ports, longint warm_up, longint total,
+                        output int rate);
+      longint base [2*LANES];
+      longint start_cycle;
+      longint start_events;
+      longint start_r;
+      longint start_w;
+      realtime start_time;
+      bit all_warm;
+      bit any_done;
+      for (int port = 0; port < 2 * LANES; port++) begin
+        base[port] = port_done[port];
+      end
+
+      all_warm = 1'b0;
+      while (!all_warm) begin
+        @(posedge clk);
+        all_warm = 1'b1;
+        for (int port = 0; port < 2 * LANES; port++) begin
+          if (ports[port] && port_done[port] < base[port] + warm_up) begin
+            all_warm = 1'b0;
+          end
+        end
+      end
+      start_cycle = cycle;
+      start_time = $realtime;
+      start_events = port_events;
+      start_r = r_beats;
+      start_w = w_beats;
+
+      any_done = 1'b0;
+      while (!any_done) begin
+        @(posedge clk);
+        for (int port = 0; port < 2 * LANES; port++) begin
+          if (ports[port] && port_done[port] >= base[port] + total) begin
+            any_done = 1'b1;
+          end
+        end
+      end
+      rate = int'((port_events - start_events) * 1000 / (cycle - start_cycle));
+      $display("NOTE %s window: cycles %0d to %0d, %0d lane tiles, R beats %0d and W beats %0d per 1000 cycles",
+               figure, start_cycle, cycle, port_events - start_events,
+               (r_beats - start_r) * 1000 / (cycle - start_cycle),
+               (w_beats - start_w) * 1000 / (cycle - start_cycle));
+      $display("FIGURE %s %0d", figure, rate);
+      if (figure == "tiles_per_kcycle") begin
+        $display("FIGURE window_start_ns %0d", longint'(start_time));
+        $display("FIGURE window_end_ns %0d", longint'($realtime));
+      end
+    endtask
+
+    // Frames at adjacent 2 MB bases, one per lane and direction. The frames that are read are
+    // written and flushed first, and rst_n then empties the metadata cache.
+    static task run_workload();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] write_base [LANES];
+      bit [ADDR_BITS-1:0] read_base [LANES];
+      int lines;
+      int tiles;
+      int rate;
+      longint start;
+
+      lines = 8;
+      void'($value$plusargs("lines=%d", lines));
+      tiles = LINE_TILES * lines;
+      slave_settings(0, 16, 48, 8, 0);
+      default_configs(cfg);
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_base[lane] = 32'h1000_0000 + 32'h0020_0000 * lane;
+        read_base[lane] = 32'h1080_0000 + 32'h0020_0000 * lane;
+        clear_region(write_base[lane], tiles);
+        clear_region(read_base[lane], tiles);
+      end
+      bring_up(cfg, META_BASE_ADDRESS);
+
+      for (int index = 0; index < tiles; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(read_base[lane], index), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        end
+      end
+      wait_idle();
+      flush();
+      core_reset();
+      bring_up(cfg, META_BASE_ADDRESS);
+
+      start = port_events;
+      for (int index = 0; index < tiles; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(write_base[lane], index), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+          send_read(lane, tile_address(read_base[lane], index), 0);
+        end
+      end
+      measure("tiles_per_kcycle", '1, 32, tiles, rate);
+      wait_idle();
+    endtask
+
+    // The read frames are written first. A first pass then takes tiles 0 to 31 of every line in
+    // both directions, and the measured second pass tiles 32 to 63 of the same lines.
+    static task run_warm();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] write_base [LANES];
+      bit [ADDR_BITS-1:0] read_base [LANES];
+      int lines;
+      int tiles;
+      int index;
+      int rate;
+      longint start;
+
+      lines = 8;
+      void'($value$plusargs("lines=%d", lines));
+      tiles = LINE_TILES * lines;
+      slave_settings(0, 16, 48, 8, 0);
+      default_configs(cfg);
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_base[lane] = 32'h1000_0000 + 32'h0020_0000 * lane;
+        read_base[lane] = 32'h1080_0000 + 32'h0020_0000 * lane;
+        clear_region(write_base[lane], tiles);
+        clear_region(read_base[lane], tiles);
+      end
+      bring_up(cfg, META_BASE_ADDRESS);
+
+      for (int tile = 0; tile < tiles; tile++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(read_base[lane], tile), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        end
+      end
+      wait_idle();
+
+      start = port_events;
+      for (int half = 0; half < 2; half++) begin
+        for (int line = 0; line < lines; line++) begin
+          for (int offset = 0; offset < LINE_TILES / 2; offset++) begin
+            index = LINE_TILES * line + LINE_TILES / 2 * half + offset;
+            for (int lane = 0; lane < LANES; lane++) begin
+              send_tile(lane, tile_address(write_base[lane], index), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+              send_read(lane, tile_address(read_base[lane], index), 0);
+            end
+          end
+        end
+      end
+      measure("warm_tiles_per_kcycle", '1, tiles / 2 + 16, tiles, rate);
+      wait_idle();
+    endtask
+
+    static function bit [ADDR_BITS-1:0] reset_region(int phase, int lane);
+      return 32'h2000_0000 + 32'h0010_0000 * phase + 32'h0000_2000 * lane;
+    endfunction
+
+    static task reset_traffic(int phase, int first, int count);
+      for (int index = first; index < first + count; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(reset_region(phase, lane), index), index % 2,
+                    sequence_random.make_tile((index % 3 == 0) ? CONTENT_NOISE : CONTENT_SMOOTH));
+          if (index >= 8) begin
+            send_read(lane, tile_address(reset_region(phase, (lane + 1) % LANES), index - 8),
+                      index % 2);
+          end
+        end
+      end
+    endtask
+
+    static task check_reset_values();
+      reg_expect(REG_CTRL, 32'd0, 32'd1);
+      reg_expect(REG_STATUS, 32'd1, 32'd3);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        reg_expect(REG_STREAM_CFG + 12'(4 * stream), STREAM_CFG_RESET, STREAM_CFG_MASK);
+      end
+      reg_expect(REG_META_BASE, 32'd0);
+      reg_expect(REG_PRESS_ON, 32'd64, 32'h7FF);
+      reg_expect(REG_PRESS_OFF, 32'd32, 32'h7FF);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_expect(REG_FRAMEERR + 12'(4 * lane), 32'd0, 32'hFFFF);
+      end
+      reg_expect(REG_AXIERR, 32'd0, 32'hFFFF);
+    endtask
+
+    // Wait for a cycle in which the handshake would complete at the next edge, then assert rst_n
+    // between the edges.
+    static task reset_during(string kind, int lane);
+      bit found;
+      int waited;
+      found = 1'b0;
+      waited = 0;
+      while (!found && waited < 4000) begin
+        mid_cycle();
+        waited++;
+        case (kind)
+          "write": found = wr_valid[lane] && wr_ready[lane] === 1'b1 && run_rows[lane] == 2;
+          "request": found = rd_req_valid[lane] && rd_req_ready[lane] === 1'b1;
+          default: found = axi_wvalid === 1'b1 && axi_wready === 1'b1;
+        endcase
+      end
+      if (!found) begin
+        fail($sformatf("no %s transfer to reset in", kind));
+      end
+      rst_n = 1'b0;
+    endtask
+
+    // After a reset the fabric restarts the tile at row 0. It drops the row it holds and the rest
+    // of the tile, and sends a whole tile.
+    static task restart_lane(int lane, bit [ADDR_BITS-1:0] address, int rows_taken);
+      int pending;
+      tile_t tile;
+      row_item_t row;
+      pending = wr_valid[lane] ? TILE_ROWS - 1 - rows_taken : (rows_taken > 0 ? TILE_ROWS - rows_taken : 0);
+      for (int index = 0; index < pending; index++) begin
+        void'(write_rows[lane].pop_front());
+      end
+      drop_presented[lane] = wr_valid[lane];
+      tile = sequence_random.make_tile(CONTENT_SMOOTH);
+      for (int index = TILE_ROWS - 1; index >= 0; index--) begin
+        row.pixels = row_of(tile, index);
+        row.last = (index == TILE_ROWS - 1);
+        row.address = address;
+        row.stream = '0;
+        write_rows[lane].push_front(row);
+      end
+    endtask
+
+    static task run_resets();
+      bit [31:0] cfg [STREAMS];
+      bit [31:0] read_data;
+      bit [31:0] value;
+      bit error;
+      bit cut;
+      bit caught;
+      int rows_taken [LANES];
+      bit [31:0] cfg_before;
+      bit [31:0] cfg_written;
+      int cut_result;
+
+      slave_settings(10, 4, 40, 4, 10);
+      read_stall = 10;
+      default_configs(cfg);
+      cfg[1] = stream_cfg(1'b1, 1'b0, 1, 15);
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          clear_region(reset_region(phase, lane), LINE_TILES);
+        end
+      end
+      bring_up(cfg, META_BASE_ADDRESS);
+
+      // reset in mid-tile
+      reset_traffic(0, 0, 8);
+      wait_idle();
+      reset_traffic(0, 8, 24);
+      reset_during("write", 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        rows_taken[lane] = run_rows[lane];
+      end
+      scoreboard_reset();
+      for (int lane = 2; lane < LANES; lane++) begin
+        restart_lane(lane, tile_address(reset_region(0, lane), 40), rows_taken[lane]);
+      end
+      reg_expect_error(1'b0, REG_ID);
+      reg_expect_error(1'b1, REG_STREAM_CFG + 12'h00C, 32'h0000_0123);
+      reg_write(REG_SENSOR, 32'd0);
+      reg_expect(REG_SENSOR, 32'd0, 32'h7);
+      core_reset_release();
+      wait_sweep();
+      check_reset_values();
+      configure(cfg, META_BASE_ADDRESS);
+      enable();
+      wait_idle();
+      if (frame_errors_expected[0] != 1) begin
+        fail("lane 0 did not resume in mid-tile after the reset");
+      end
+      check_counters();
+      read_back(reset_region(0, 0), 0, 40);
+
+      // reset during a read request
+      reset_traffic(1, 0, 8);
+      wait_idle();
+      reset_traffic(1, 8, 24);
+      reset_during("request", 1);
+      scoreboard_reset();
+      wait_cycles(6);
+      core_reset_release();
+      bring_up(cfg, META_BASE_ADDRESS);
+      wait_idle();
+      check_counters();
+
+      // reset during a W beat
+      reset_traffic(2, 0, 8);
+      wait_idle();
+      reset_traffic(2, 8, 24);
+      reset_during("axi", 0);
+      scoreboard_reset();
+      wait_cycles(6);
+      core_reset_release();
+      bring_up(cfg, META_BASE_ADDRESS);
+      wait_idle();
+      check_counters();
+
+      // flush, reset, read back
+      for (int index = 0; index < 16; index++) begin
+        send_tile(index % LANES, tile_address(reset_region(3, 0), index), index % 2,
+                  sequence_random.make_tile((index % 3 == 0) ? CONTENT_NOISE : CONTENT_SMOOTH));
+      end
+      wait_idle();
+      flush();
+      for (int index = 16; index < 24; index++) begin
+        send_tile(index % LANES, tile_address(reset_region(3, 0), index), 0,
+                  sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      core_reset();
+      for (int index = 16; index < 24; index++) begin
+        tile_model_t entry;
+        entry = '0;
+        entry.state = TILE_UNWRITTEN;
+        entry.drift = 16'h0001;
+        model[tile_of(tile_address(reset_region(3, 0), index))] = entry;
+      end
+      bring_up(cfg, META_BASE_ADDRESS);
+      read_back(reset_region(3, 0), 0, 24);
+
+      // presetn in mid-traffic
+      cfg_before = stream_cfg(1'b1, 1'b1, 3, 9);
+      reg_write(REG_STREAM_CFG + 12'h01C, cfg_before);
+      reg_write(REG_SENSOR, 32'h5);
+      reset_traffic(4, 0, 40);
+      caught = 1'b0;
+      cfg_written = cfg_before;
+      for (int attempt = 0; attempt < 8 && !caught; attempt++) begin
+        cfg_written = stream_cfg(1'b0, 1'b1, attempt % 5, attempt + 2);
+        fork
+          begin
+            bit [31:0] ignored;
+            bit written_error;
+            bit written_cut;
+            apb(1'b1, REG_STREAM_CFG + 12'h01C, cfg_written, ignored, written_error, written_cut);
+            cut_result = written_cut ? 1 : (written_error ? 2 : 0);
+          end
+        join_none
+        cut_result = -1;
+        while (!caught && cut_result < 0) begin
+          @(posedge pclk);
+          #1.0;
+          if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+            presetn = 1'b0;
+            caught = 1'b1;
+          end
+        end
+        if (!caught) begin
+          cfg_before = cfg_written;
+        end
+      end
+      if (!caught) begin
+        fail("no APB transfer to cut with presetn");
+      end
+      repeat (3) @(posedge pclk);
+      fork
+        begin
+          bit [31:0] id_value;
+          bit id_error;
+          bit id_cut;
+          apb(1'b0, REG_ID, '0, id_value, id_error, id_cut);
+          if (id_error || id_value != ID_VALUE) begin
+            fail($sformatf("ID read in the first cycle after presetn: %h error %b", id_value,
+                           id_error));
+          end
+        end
+      join_none
+      #1.3;
+      presetn = 1'b1;
+      wait (cut_result >= 0);
+      if (cut_result != 1) begin
+        fail("the write cut by presetn completed");
+      end
+      reg_expect(REG_SENSOR, 32'd0, 32'h7);
+      reg_read(REG_STREAM_CFG + 12'h01C, value);
+      if ((value & STREAM_CFG_MASK) != cfg_before && (value & STREAM_CFG_MASK) != cfg_written) begin
+        fail($sformatf("STREAM_CFG 7 reads %h after a cut write, neither %h nor %h", value,
+                       cfg_before, cfg_written));
+      end
+      for (int stream = 0; stream < STREAMS - 1; stream++) begin
+        reg_expect(REG_STREAM_CFG + 12'(4 * stream), cfg_mirror[stream], STREAM_CFG_MASK);
+      end
+      reg_expect(REG_CTRL, 32'd1, 32'd1);
+      reg_expect(REG_META_BASE, META_BASE_ADDRESS);
+      wait_idle();
+      read_back(reset_region(4, 0), 0, 32);
+    endtask
+
+    static task run_hazards();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] previous;
+      bit [ADDR_BITS-1:0] current;
+      bit [ADDR_BITS-1:0] conflicting;
+      bit [ADDR_BITS-1:0] address;
+      bit [ADDR_BITS-1:0] evicted;
+      bit [ADDR_BITS-1:0] stream_base;
+      bit [31:0] hits;
+      bit [31:0] misses;
+      int writebacks_before;
+      bit [18:0] line;
+
+      slave_settings(5, 8, 60, 6, 10);
+      read_stall = 10;
+      default_configs(cfg);
+      cfg[1] = stream_cfg(1'b1, 1'b0, 1, 15);
+      previous = 32'h3000_0000;
+      current = previous + 32'h0020_0000;
+      conflicting = previous ^ 32'h0030_0000;
+      evicted = 32'h3400_0000;
+      stream_base = 32'h3800_0000;
+      if (row_index(tile_of(conflicting)) != row_index(tile_of(previous))
+          || tag_of(tile_of(conflicting)) == tag_of(tile_of(previous))
+          || row_index(tile_of(current)) == row_index(tile_of(previous))) begin
+        fail("the frames of the hazard cases do not fall on the rows intended");
+      end
+      clear_region(previous, 256);
+      clear_region(current, 256);
+      clear_region(conflicting, 256);
+      clear_region(evicted, 64);
+      clear_region(evicted ^ 32'h0030_0000, 64);
+      clear_region(stream_base, 8 * LINE_TILES);
+      bring_up(cfg, META_BASE_ADDRESS);
+
+      // frame F-1 under frame F
+      for (int index = 0; index < 128; index++) begin
+        send_tile(index % LANES, tile_address(previous, index), index % 2,
+                  sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      for (int index = 0; index < 64; index++) begin
+        send_tile(index % 2, tile_address(current, index), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        send_read(2 + index % 2, tile_address(previous, index), 0);
+      end
+      wait_idle();
+
+      // one row under two tags
+      writebacks_before = writebacks_seen;
+      for (int index = 0; index < 64; index++) begin
+        send_tile(index % 2, tile_address(conflicting, index), 1, sequence_random.make_tile(CONTENT_NOISE));
+        send_read(2 + index % 2, tile_address(previous, 64 + index), 1);
+      end
+      wait_idle();
+      if (writebacks_seen == writebacks_before) begin
+        fail("lines sharing rows under another tag caused no writeback");
+      end
+      read_back(current, 0, 64);
+      read_back(conflicting, 0, 64, 1);
+
+      // two lanes on one tile
+      for (int index = 200; index < 204; index++) begin
+        send_tile(0, tile_address(current, index), 0, sequence_random.make_tile(CONTENT_NOISE));
+        send_tile(1, tile_address(current, index), 1, sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      read_back(current, 200, 4);
+      for (int index = 200; index < 204; index++) begin
+        send_tile(2, tile_address(current, index), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      read_back(current, 200, 4);
+
+      // first decision last in memory
+      // Lane 0 waits behind its own backlog on W, so the lane that decides first reaches memory
+      // last.
+      w_stall = 60;
+      for (int index = 0; index < 12; index++) begin
+        send_tile(0, tile_address(current, 220 + index), 0, sequence_random.make_tile(CONTENT_NOISE));
+      end
+      for (int index = 232; index < 236; index++) begin
+        send_tile(0, tile_address(current, index), 0, sequence_random.make_tile(CONTENT_NOISE));
+      end
+      wait_cycles(80);
+      for (int index = 232; index < 236; index++) begin
+        send_tile(1, tile_address(current, index), 1, sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      w_stall = 5;
+      read_back(current, 232, 4);
+
+      // read overlapping a write
+      for (int index = 0; index < 8; index++) begin
+        send_tile(0, tile_address(previous, index), 0, sequence_random.make_tile(CONTENT_NOISE));
+        send_read(1, tile_address(previous, index), 0);
+        send_read(2, tile_address(previous, index), 0);
+      end
+      wait_idle();
+      read_back(previous, 0, 8);
+
+      // write during an eviction
+      meta_b_latency = 150;
+      for (int pair = 0; pair < 4; pair++) begin
+        address = tile_address(evicted, 8 * pair);
+        send_tile(0, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle();
+        send_tile(0, address ^ 32'h0030_0000, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        send_tile(1, address + 128, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        send_tile(2, address + 256, 1, sequence_random.make_tile(CONTENT_NOISE));
+        wait_idle();
+        send_read(3, address, 0);
+        send_read(3, address + 128, 0);
+        send_read(3, address + 256, 1);
+        send_read(3, address ^ 32'h0030_0000, 0);
+        wait_idle();
+      end
+      meta_b_latency = 0;
+
+      // next-line prefetch
+      reg_write(REG_HITS, 32'd0);
+      reg_write(REG_MISSES, 32'd0);
+      for (int index = 0; index < 8 * LINE_TILES; index += LINE_TILES / 2) begin
+        send_tile(2, tile_address(stream_base, index), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle();
+      end
+      reg_read(REG_HITS, hits);
+      reg_read(REG_MISSES, misses);
+      if (misses > 2 || hits + misses < 16) begin
+        fail($sformatf("prefetched stream: %0d hits, %0d misses, expected 16 lookups and at most 2 misses",
+                       hits, misses));
+      end
+      for (int index = 1; index < 8; index++) begin
+        line = line_of(tile_of(tile_address(stream_base, LINE_TILES * index)));
+        if (!fill_cycle.exists(line) || fill_cycle[line] >= first_write_cycle[line]) begin
+          fail($sformatf("line %h was not fetched before the stream entered it", line));
+        end
+      end
+      for (int index = 0; index < 8 * LINE_TILES; index += LINE_TILES / 2) begin
+        send_read(3, tile_address(stream_base, index), 0);
+      end
+      wait_idle();
+    endtask
+
+    static task run_modes();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] region;
+      bit [ADDR_BITS-1:0] address;
+      int amplitudes [6];
+      int count;
+      int fixed_before;
+      int rate;
+      longint start;
+      tile_t tile;
+      candidates_t all;
+      decision_t decision;
+      bit [31:0] value;
+      bit [SECTOR_BITS-1:0] noise;
+
+      slave_settings(5, 4, 30, 4, 0);
+      read_stall = 5;
+      cfg[0] = stream_cfg(1'b0, 1'b0, 0, 15);
+      for (int stream = 1; stream <= 5; stream++) begin
+        cfg[stream] = stream_cfg(1'b1, 1'b0, stream - 1, 15);
+      end
+      cfg[6] = stream_cfg(1'b1, 1'b1, 2, 4);
+      cfg[7] = stream_cfg(1'b0, 1'b1, 0, 15);
+      region = 32'h4000_0000;
+      clear_region(region, 16 * LINE_TILES);
+      bring_up(cfg, META_BASE_ADDRESS);
+      amplitudes = '{1, 3, 6, 12, 40, 200};
+
+      // lossless and bounded steps
+      count = 0;
+      for (int stream = 0; stream <= 5; stream++) begin
+        for (int index = 0; index < 6; index++) begin
+          address = tile_address(region, count);
+          expect_outcome(address, (stream == 0) ? MODE_LOSSLESS : MODE_BOUNDED,
+                         (stream == 0) ? 0 : stream - 1);
+          send_tile(count % LANES, address, stream,
+                    sequence_random.make_tile(CONTENT_AMPLITUDE, amplitudes[index]));
+          count++;
+        end
+      end
+      wait_idle();
+      read_back(region, 0, count);
+
+      // fixed ratio at every step
+      cong_level = 8'd200;
+      wait_cycles(2 * PRESSURE_LAG);
+      for (int candidate = 1; candidate <= CAND_CLAMPED; candidate++) begin
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          address = tile_address(region, 64 + 2 * candidate + repeat_index);
+          expect_outcome(address, MODE_FIXED, candidate);
+          send_tile(repeat_index * 2 + candidate % 2, address, 7, tile_for_fixed(candidate));
+        end
+      end
+      wait_idle();
+      read_back(region, 66, 10, 7);
+
+      // checkerboard until the refresh
+      address = tile_address(region, 96);
+      tile = sequence_random.make_tile(CONTENT_CHECKER);
+      expect_outcome(address, MODE_FIXED, CAND_CLAMPED);
+      expect_outcome(address, MODE_LOSSLESS, 0);
+      expect_outcome(address, MODE_FIXED, CAND_CLAMPED);
+      for (int pass = 0; pass < 3; pass++) begin
+        send_tile(pass % LANES, address, 6, tile);
+        wait_idle();
+        send_read(3 - pass % LANES, address, 6);
+        wait_idle();
+      end
+
+      // drift limit 15
+      address = tile_address(region, 97);
+      tile = sequence_random.make_tile(CONTENT_CHECKER_MID);
+      expect_outcome(address, MODE_FIXED, CAND_CLAMPED);
+      expect_outcome(address, MODE_LOSSLESS, 0);
+      for (int pass = 0; pass < 2; pass++) begin
+        send_tile(1, address, 7, tile);
+        wait_idle();
+      end
+      read_back(region, 97, 1, 7);
+
+      // stripes at fixed and bounded
+      tile = sequence_random.make_tile(CONTENT_STRIPES);
+      all = encode_all(tile);
+      decision = decide(cfg[7], 0, 1'b1, all);
+      expect_outcome(tile_address(region, 98), MODE_FIXED, int'(decision.candidate));
+      send_tile(2, tile_address(region, 98), 7, tile);
+      wait_idle();
+      cong_level = 8'd0;
+      wait_cycles(2 * PRESSURE_LAG);
+      expect_outcome(tile_address(region, 99), MODE_BOUNDED, 4);
+      send_tile(3, tile_address(region, 99), 5, tile);
+      wait_idle();
+      read_back(region, 98, 2, 5);
+
+      // drift limit 0 as 1
+      reg_write(REG_STREAM_CFG + 12'h014, stream_cfg(1'b1, 1'b0, 4, 0));
+      address = tile_address(region, 100);
+      tile = sequence_random.make_tile(CONTENT_AMPLITUDE, 100);
+      all = encode_all(tile);
+      while (all[4].units == 0) begin
+        tile = sequence_random.make_tile(CONTENT_AMPLITUDE, 100);
+        all = encode_all(tile);
+      end
+      expect_outcome(address, MODE_BOUNDED, 4);
+      expect_outcome(address, MODE_LOSSLESS, 0);
+      for (int pass = 0; pass < 2; pass++) begin
+        send_tile(0, address, 5, tile);
+        wait_idle();
+      end
+      reg_write(REG_STREAM_CFG + 12'h014, cfg[5]);
+
+      // fixed ratio under backlog
+      slave_settings(0, 8, 24, 4, 0);
+      read_stall = 0;
+      fixed_before = 0;
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        fixed_before += outcome_count[MODE_FIXED][candidate];
+      end
+      start = port_events;
+      for (int index = 0; index < 64; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(region, 128 + LANES * index + lane), 7,
+                    sequence_random.make_tile(CONTENT_NOISE));
+        end
+      end
+      measure("pressure_tiles_per_kcycle", 8'h0F, 24, 64, rate);
+      wait_idle();
+      if (rate < 600) begin
+        fail($sformatf("three-sector tiles at full rate: %0d tiles per kcycle once fixed ratio engaged, expected 600 or more",
+                       rate));
+      end
+      count = -fixed_before;
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        count += outcome_count[MODE_FIXED][candidate];
+      end
+      if (count == 0) begin
+        fail("three-sector tiles at full rate never engaged fixed ratio");
+      end
+
+      // backlog back to zero
+      reg_write(REG_PRESS_ON, 32'd41);
+      reg_write(REG_PRESS_OFF, 32'd41);
+      cong_level = 8'd40;
+      wait_cycles(2 * PRESSURE_LAG);
+      for (int index = 0; index < 6; index++) begin
+        address = tile_address(region, 400 + index);
+        expect_outcome(address, MODE_BOUNDED, 2);
+        send_tile(index % LANES, address, 6, sequence_random.make_tile(CONTENT_AMPLITUDE, 20));
+        wait_idle();
+      end
+      reg_write(REG_PRESS_ON, 32'd64);
+      reg_write(REG_PRESS_OFF, 32'd32);
+      cong_level = 8'd0;
+      slave_settings(5, 4, 30, 4, 0);
+
+      // unwritten tiles
+      read_back(region, 500, 8);
+
+      // AXI error responses
+      for (int index = 520; index < 528; index++) begin
+        send_tile(index % LANES, tile_address(region, index), 0, sequence_random.make_tile(CONTENT_NOISE));
+      end
+      wait_idle();
+      for (int index = 520; index < 524; index++) begin
+        read_error_tile[tile_of(tile_address(region, index))] = 1'b1;
+      end
+      write_error_tile[tile_of(tile_address(region, 530))] = 1'b1;
+      write_error_tile[tile_of(tile_address(region, 531))] = 1'b1;
+      send_tile(0, tile_address(region, 530), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      send_tile(1, tile_address(region, 531), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      read_back(region, 520, 8);
+      read_error_tile.delete();
+      write_error_tile.delete();
+      read_back(region, 520, 8);
+      check_counters();
+      reg_write(REG_AXIERR, 32'd0);
+      axi_errors_given = 0;
+      reg_expect(REG_AXIERR, 32'd0, 32'hFFFF);
+
+      // framing errors
+      for (int lane = 0; lane < LANES; lane++) begin
+        row_item_t row;
+        send_tile(lane, tile_address(region, 540 + lane), 0, sequence_random.make_tile(CONTENT_SMOOTH), 0);
+        send_tile(lane, tile_address(region, 540 + lane), 0, sequence_random.make_tile(CONTENT_SMOOTH), 1);
+        send_tile(lane, tile_address(region, 540 + lane), 0, sequence_random.make_tile(CONTENT_SMOOTH), 2);
+        send_tile(lane, tile_address(region, 544 + lane), 0, sequence_random.make_tile(CONTENT_SMOOTH), -1, 1'b1);
+        row.pixels = '1;
+        row.last = 1'b0;
+        row.address = tile_address(region, 548 + lane);
+        row.stream = '0;
+        write_rows[lane].push_back(row);
+        row.last = 1'b1;
+        write_rows[lane].push_back(row);
+        send_tile(lane, tile_address(region, 552 + lane), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (frame_errors_expected[lane] != 4) begin
+          fail($sformatf("the bench counted %0d framing errors on lane %0d, 4 were sent", 
+                         frame_errors_expected[lane], lane));
+        end
+      end
+      read_back(region, 540, 16);
+      check_counters();
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_write(REG_FRAMEERR + 12'(4 * lane), 32'd0);
+        frame_errors_expected[lane] = 0;
+      end
+
+      // any sector content
+      for (int index = 560; index < 576; index++) begin
+        send_tile(index % LANES, tile_address(region, index), 0,
+                  sequence_random.make_tile((index % 2 == 0) ? CONTENT_NOISE : CONTENT_SMOOTH));
+      end
+      wait_idle();
+      for (int index = 560; index < 576; index++) begin
+        tile_model_t entry;
+        address = tile_address(region, index);
+        for (int sector = 0; sector < TILE_MAX_SECTORS; sector++) begin
+          noise = {sequence_random.next(), sequence_random.next(), sequence_random.next(), sequence_random.next()};
+          if (sector == 0) begin
+            noise[2:0] = 3'(5 + index % 3);
+            noise[8:5] = 4'(12 + index % 4);
+          end
+          memory_write(address + 32 * sector, noise, '1);
+        end
+        entry = model[tile_of(address)];
+        entry.state = TILE_UNKNOWN;
+        model[tile_of(address)] = entry;
+      end
+      read_back(region, 560, 16);
+    endtask
+
+    static task run_registers();
+      bit [31:0] cfg [STREAMS];
+      bit [31:0] value;
+      bit [31:0] written;
+      bit [11:0] unmapped [10];
+      int polls;
+      bit [11:0] codes [4];
+
+      // identity and reset values
+      reg_expect(REG_ID, ID_VALUE);
+      wait_sweep();
+      check_reset_values();
+      reg_expect(REG_SENSOR, 32'd0, 32'h7);
+      reg_expect(REG_FLUSH, 32'd0, 32'd1);
+
+      // fields and masks
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        written = 32'(sequence_random.next());
+        reg_write(REG_STREAM_CFG + 12'(4 * stream), written);
+        reg_expect(REG_STREAM_CFG + 12'(4 * stream), written & STREAM_CFG_MASK, STREAM_CFG_MASK);
+      end
+      reg_write(REG_META_BASE, 32'hFFFF_FFFF);
+      reg_expect(REG_META_BASE, 32'hFFFF_FFC0);
+      reg_write(REG_PRESS_ON, 32'hFFFF_FFFF);
+      reg_expect(REG_PRESS_ON, 32'h7FF, 32'h7FF);
+      reg_write(REG_PRESS_OFF, 32'h5555_5555);
+      reg_expect(REG_PRESS_OFF, 32'h555, 32'h7FF);
+
+      // unmapped addresses
+      unmapped = '{12'h00C, 12'h024, 12'h0FC, 12'h138, 12'h1FC, 12'h200, 12'h400, 12'h7FC,
+                   12'h808, 12'hFFC};
+      for (int index = 0; index < 10; index++) begin
+        reg_expect_error(1'b1, unmapped[index], 32'hFFFF_FFFF);
+        reg_expect_error(1'b0, unmapped[index]);
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        reg_expect(REG_STREAM_CFG + 12'(4 * stream), cfg_mirror[stream], STREAM_CFG_MASK);
+      end
+      reg_expect(REG_CTRL, 32'd0, 32'd1);
+      reg_expect(REG_SENSOR, 32'd0, 32'h7);
+
+      // traffic, hits and misses
+      default_configs(cfg);
+      clear_region(32'h5000_0000, 128);
+      configure(cfg, META_BASE_ADDRESS);
+      enable();
+      reg_write(REG_HITS, 32'd0);
+      reg_write(REG_MISSES, 32'd0);
+      for (int index = 0; index < 64; index++) begin
+        send_tile(index % LANES, tile_address(32'h5000_0000, index), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        if (index >= 16) begin
+          send_read((index + 1) % LANES, tile_address(32'h5000_0000, index - 16), 0);
+        end
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        reg_expect(REG_STREAM_CFG + 12'(4 * stream), cfg_mirror[stream], STREAM_CFG_MASK);
+      end
+      wait_idle();
+      reg_read(REG_HITS, value);
+      written = value;
+      reg_read(REG_MISSES, value);
+      if (written + value < 112 || value == 0) begin
+        fail($sformatf("%0d hits and %0d misses for 112 lookups over two cold lines", written, value));
+      end
+      reg_write(REG_HITS, 32'd0);
+      reg_write(REG_MISSES, 32'd0);
+      reg_expect(REG_HITS, 32'd0);
+      reg_expect(REG_MISSES, 32'd0);
+
+      // sensor channels
+      for (int channel = 0; channel < 4; channel++) begin
+        reg_write(REG_SENSOR, 32'(1 | (channel << 1)));
+        reg_expect(REG_SENSOR, 32'(1 | (channel << 1)), 32'h7);
+
+        // A code of the last channel may still wait and a conversion may be running, so both are
+        // read away first.
+        reg_read(REG_SENSDATA, value);
+        repeat (24) @(posedge pclk);
+        reg_read(REG_SENSDATA, value);
+        value = '0;
+        polls = 0;
+        while (!value[16] && polls < 400) begin
+          reg_read(REG_SENSDATA, value);
+          polls++;
+        end
+        if (!value[16]) begin
+          fail($sformatf("no sensor code on channel %0d", channel));
+        end
+        codes[channel] = value[11:0];
+        if (value[11:8] != 4'h8 || value[5:4] != 2'(channel)) begin
+          fail($sformatf("sensor code %h on channel %0d is none of that channel's codes", value[11:0],
+                         channel));
+        end
+        note($sformatf("sensor channel %0d code %h after %0d polls", channel, value[11:0], polls));
+      end
+      reg_write(REG_SENSOR, 32'd0);
+      repeat (40) @(posedge pclk);
+      reg_read(REG_SENSDATA, written);
+      reg_read(REG_SENSDATA, value);
+      if (value[16]) begin
+        fail("SENSDATA shows a new code while the sensor is disabled");
+      end
+      if (value[11:0] != written[11:0]) begin
+        fail($sformatf("SENSDATA changed from %0d to %0d while the sensor is disabled",
+                       written[11:0], value[11:0]));
+      end
+
+      // disabling the ports
+      reg_write(REG_CTRL, 32'd0);
+      reg_expect(REG_STATUS, 32'd1, 32'd3);
+    endtask
+
+    // Mixed traffic over a small pool of tiles, so that rewrites, refreshes, overlaps and
+    // evictions arise by themselves.
+    static task run_random();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] pool [2];
+      bit [ADDR_BITS-1:0] address;
+      int operations;
+      int lane;
+      int kind;
+      content_t content;
+
+      operations = 600;
+      void'($value$plusargs("operations=%d", operations));
+      slave_settings(20, 2, 80, 6, 25);
+      read_stall = 20;
+      write_gap = 15;
+      request_gap = 15;
+      side_noise = 1'b1;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        cfg[stream] = stream_cfg(1'(sequence_random.range(0, 1)), 1'(sequence_random.range(0, 1)),
+                                 sequence_random.range(0, 4), sequence_random.range(0, 15));
+      end
+      pool[0] = 32'h6000_0000;
+      pool[1] = 32'h6000_0000 ^ 32'h0030_0000;
+      clear_region(pool[0], 128);
+      clear_region(pool[1], 128);
+      bring_up(cfg, META_BASE_ADDRESS, sequence_random.range(8, 80), sequence_random.range(0, 8));
+
+      for (int operation = 0; operation < operations; operation++) begin
+        lane = sequence_random.range(0, LANES - 1);
+        address = tile_address(pool[sequence_random.range(0, 1)], sequence_random.range(0, 127))
+                  | ADDR_BITS'(sequence_random.range(0, 127));
+        kind = sequence_random.range(0, 99);
+        if (kind < 45) begin
+          content = content_t'(sequence_random.range(0, 7));
+          send_tile(lane, address, sequence_random.range(0, 7),
+                    sequence_random.make_tile(content, sequence_random.range(1, 300)));
+        end else if (kind < 90) begin
+          send_read(lane, address, sequence_random.range(0, 7));
+        end else if (kind < 93) begin
+          send_tile(lane, address, 0, sequence_random.make_tile(CONTENT_SMOOTH), sequence_random.range(0, 2));
+        end else begin
+          cong_level = 8'(sequence_random.range(0, 120));
+        end
+        if (operation % 50 == 49) begin
+          wait_cycles(sequence_random.range(0, 200));
+        end
+      end
+      wait_idle(60000);
+      cong_level = 8'd0;
+      read_back(pool[0], 0, 128);
+      read_back(pool[1], 0, 128);
+    endtask
+
+    static task finish_run();
+      if (!apb_dead) begin
+        check_counters();
+      end
+      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks",
+               test_name, tiles_written, tiles_read, reads_exact, fills_seen, writebacks_seen);
+      for (int mode = 1; mode < 4; mode++) begin
+        for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+          if (outcome_count[mode][candidate] > 0) begin
+            $display("SUMMARY mode %0d step %0d: %0d tiles", mode, candidate,
+                     outcome_count[mode][candidate]);
+          end
+        end
+      end
+      if (error_count > 0) begin
+        $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+        $fatal(1, "BENCH FAIL");
+      end
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+  endclass
+
+  longint cycle_limit;
+
+  initial begin
+    cycle_limit = 200000;
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    wait (cycle >= cycle_limit);
+    $display("BENCH FAIL watchdog: %s still running after %0d cycles", test_name, cycle_limit);
+    $fatal(1, "BENCH FAIL watchdog");
+  end
+
+  initial begin
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    bench::power_up();
+    case (test_name)
+      "workload": bench::run_workload();
+      "warm": bench::run_warm();
+      "resets": bench::run_resets();
+      "hazards": bench::run_hazards();
+      "modes": bench::run_modes();
+      "registers": bench::run_registers();
+      "random": bench::run_random();
+      default: bench::fail($sformatf("no run named %s", test_name));
+    endcase
+    bench::finish_run();
+  end
+
+endmodule
