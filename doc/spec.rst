@@ -163,9 +163,22 @@ A flush (``FLUSH``) writes back every dirty line and sets its done bit once
 every writeback has its B response. Traffic may go on during a flush, and an
 entry written after the flush has passed its row stays dirty.
 
-The protocol was model-checked before the rate partition's RTL was written.
-``model/README.rst`` gives the models, their size, what they leave out and
-what they found.
+The protocol was model-checked before the rate partition's miss handling
+was written. ``model/README.rst`` gives the models, their size, what they
+leave out and what they found. The results bind the RTL:
+
+* A flush row step holds the row's miss entry like a fill does, so it never
+  reads a row while a line is being installed in it (finding F1).
+* A fill of a line waits for the B response of any writeback of that line
+  (F2), and ``FLUSH`` done waits for the B response of every writeback (F3).
+* A maintenance operation's read and write of a row take adjacent slots of
+  the bank (F4).
+* A prefetch touch that misses on a row held by a miss entry is dropped.
+  Misses of one cycle reach the miss buffer in a fixed bank order. The slot
+  after a write's read is reserved for its write. Maintenance slots go ahead
+  of the queue head but never take a write's second slot. Replays enter a
+  bank queue ahead of port requests, and touches go last (decisions D2 to
+  D7).
 
 Bank pipeline and latency
 -------------------------
