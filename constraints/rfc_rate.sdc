@@ -1,0 +1,49 @@
+# TEST MODE
+# test_mode selects the reset bypass, which only shift uses. The flow holds it at 0, so that rst_n and
+# test_mode make no paths to the handshake outputs. scan_en stays free, so that the chains get hold repair.
+set_case_analysis 0 [get_ports test_mode]
+
+# CLOCK
+create_clock -name clk -period 714 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so their delays carry 10% each way instead of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+# Timing views are written with sdc_port_drivers set to 0, so that no arc carries the driver's delay.
+if {![info exists ::sdc_port_drivers] || $::sdc_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# LANE, MEMORY, PRESSURE AND REGISTER LINKS
+# Flop to flop across the boundary, with 124 ps after an input pin, 214 ps before an output pin and 356 ps for the top.
+set link_inputs [get_ports {mw*_req_* mr*_req_* mem_aw_credit mem_slot mem_b_valid mem_ar_credit mem_r_* press_* reg_valid reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -max 570 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set link_outputs [get_ports {mw*_rsp_* mr*_rsp_* mem_aw_valid mem_aw_addr* mem_wvalid mem_wdata* mem_ar_valid mem_ar_addr* reg_ack reg_rdata* reg_ready}]
+set_output_delay {*}$outside -max 480 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# SCAN
+set_input_delay {*}$outside -max 570 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 480 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# RESET
+# rst_n is asynchronous and reaches only the reset synchronizer.
+set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+# Reset release is synchronized inside the partition, so its removal is not timed.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,91 @@
+{
+  "top": "gauze_rfc",
+  "files": [
+    "rtl/rfc_pkg.sv",
+    "rtl/rfc_reset_sync.sv",
+    "rtl/rfc_sync.sv",
+    "rtl/rfc_clock_gate.sv",
+    "rtl/rfc_sram_1r1w_64x64.sv",
+    "rtl/rfc_sram_256x128.sv",
+    "rtl/rfc_sram_256x32.sv",
+    "rtl/rfc_lane*.sv",
+    "rtl/rfc_rate*.sv",
+    "rtl/rfc_top_*.sv",
+    "rtl/rfc_tsensor.sv",
+    "rtl/gauze_rfc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gauze_rfc_tb",
+    "files": [
+      "tb/rfc_ref_codec.sv",
+      "tb/rfc_ref_meta.sv",
+      "tb/rfc_tb_pkg.sv",
+      "tb/gauze_rfc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=warm",
+      "+test=resets",
+      "+test=hazards",
+      "+test=modes",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": [
+    "tb/rfc_ref_codec.sv",
+    "tb/rfc_ref_meta.sv"
+  ],
+  "macros": [
+    "rfc_lane",
+    "rfc_rate",
+    "rfc_tsensor",
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/gauze_rfc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,124 @@
+include = "signoff/gauze_rfc.limits.toml"
+design = "designs/gauze_rfc.json"
+
+[files]
+synth = "build/syn/gauze_rfc/synth.v"
+def = "build/pnr/gauze_rfc/final.def"
+gds = "build/pnr/gauze_rfc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gauze_rfc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gauze_rfc_shift.sdc"]
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "rfc_lane"
+lef = "build/pnr/rfc_lane/rfc_lane.lef"
+gds = "build/pnr/rfc_lane/final.gds"
+lib = { slow = "build/pnr/rfc_lane/rfc_lane_slow.lib", typical = "build/pnr/rfc_lane/rfc_lane_typical.lib", fast = "build/pnr/rfc_lane/rfc_lane_fast.lib" }
+
+[[macro]]
+name = "rfc_rate"
+lef = "build/pnr/rfc_rate/rfc_rate.lef"
+gds = "build/pnr/rfc_rate/final.gds"
+lib = { slow = "build/pnr/rfc_rate/rfc_rate_slow.lib", typical = "build/pnr/rfc_rate/rfc_rate_typical.lib", fast = "build/pnr/rfc_rate/rfc_rate_fast.lib" }
+
+# SENSOR
+[[macro]]
+name = "rfc_tsensor"
+lef = "views/rfc_tsensor.lef"
+lib = { slow = "views/rfc_tsensor_ss.lib", typical = "views/rfc_tsensor_tt.lib", fast = "views/rfc_tsensor_ff.lib" }
+model = ["views/models/rfc_tsensor.sv"]
+
+# MEMORIES INSIDE THE PARTITIONS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties the top's scan_out bits low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awburst", "axi_arburst", "axi_awcache", "axi_arcache", "axi_awlock", "axi_arlock", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos", "axi_awsize", "axi_arsize", "axi_wstrb", "axi_awid[3]", "axi_arid[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "fixed AXI4 fields: INCR bursts of one to three 32-byte beats, cache 0011, no lock, prot or qos, full strobes, IDs 0 to 4"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts a transfer on psel and raises pready only in the access phase, so it needs no penable"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through rfc_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+# APB BRIDGE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.bridge_request*"]
+reason = "the request level enters the core through u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.bridge_ack*", "u_regs.bridge_open*"]
+reason = "the acknowledge and the core's open level enter the APB side through u_apb.u_ack_sync and u_apb.u_open_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.bridge_addr*", "u_apb.bridge_write*", "u_apb.bridge_wdata*"]
+reason = "the command words are held while the request is high and are taken after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_rdata*"]
+reason = "the read data are held while the acknowledge is high and are taken after the acknowledge's synchronizer"
+
+# PORT BUDGETS
+# Scan pins carry no data in functional mode, so the tester's side takes only 100 ps of the cycle.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In shift the tester takes 2.0 ns at every pin.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,118 @@
+include = "signoff/rfc_rate.limits.toml"
+design = "designs/rfc_rate.json"
+
+[files]
+synth = "build/syn/rfc_rate/synth.v"
+def = "build/pnr/rfc_rate/final.def"
+gds = "build/pnr/rfc_rate/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_rate_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfc_rate_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["views/models/fakeram7_256x32.sv"]
+
+# The rest of the design around the partition, for the top's bench.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rfc_tsensor"
+model = ["views/models/rfc_tsensor.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through rfc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer, and the tester holds rst_n steady while it shifts"
+
+# PORT BUDGETS
+# Links to the lanes, the corridor and the top's registers run flop to flop, with 124 ps inside after an input pin and 214 ps before an output pin.
+[[timing.port]]
+name = "mw*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mr*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mem_*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "press_*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports carry no data in functional mode, so they keep the links' budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# In shift the tester takes 2.0 ns at the top's pins, and the top's wire 0.5 ns more.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
