@@ -1,0 +1,36 @@
+export DESIGN_NAME = gauze_rfc
+export PDN_TCL = gauze_rfc/pdn.tcl
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/syn/gauze_rfc/synth.v
+export SDC_FILE = constraints/gauze_rfc.sdc
+export FUNC_SDC_FILE = constraints/gauze_rfc_func.sdc
+
+# PARTITIONS AND SENSOR
+export ADDITIONAL_LEFS = views/rfc_tsensor.lef $(BUILD_DIR)/pnr/rfc_lane/rfc_lane.lef $(BUILD_DIR)/pnr/rfc_rate/rfc_rate.lef
+export ADDITIONAL_LIBS = views/rfc_tsensor_ss.lib $(BUILD_DIR)/pnr/rfc_lane/rfc_lane_slow.lib $(BUILD_DIR)/pnr/rfc_rate/rfc_rate_slow.lib
+
+# FLOORPLAN
+export CHANNEL_WIDTH = 12
+export CORRIDOR_HEIGHT = 40
+export EAST_COLUMN_WIDTH = 70
+export NORTH_MARGIN = 2.16
+export SENSOR_DEPTH = 30
+export SENSOR_KEEPOUT = 5
+export BUMP_PITCH = 40
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+
+# POWER
+# Partitions draw what their own estimates gave at placement (watts); the sensor draws 0.5 mA at 0.63 V.
+export MACRO_POWER = rfc_lane 0.19 rfc_rate 0.075 rfc_tsensor 0.000315
+
+# LAYERS
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PORT_BAND = 10
+export PLACE_DENSITY = 0.60
+
+# SCAN
+export SCAN_CHAINS = clk:7 pclk:1

@@ -1,0 +1,85 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SNS -pin_pattern {^VDD_SNS$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
+
+# CORE GRID
+# Rails and M5/M6 straps serve the top's own rows, M7 crosses the partitions and lands on their M6 pins, and the
+# M8/M9 mesh carries the supply from the bumps. An M9 strap lies under each column of bumps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.6 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 8.64 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 16.0 -pitch 40.0 -offset 8.0 -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cuts are spread so that neighbouring V6 and V8 vias keep the deck's spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+define_pdn_grid -name partitions -macro -cells {rfc_lane rfc_rate} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SENSOR
+# Over the sensor the grid has its own M7 straps, for VDD_SNS and VSS, and two M9 straps of VDD_SNS under the
+# sensor's two bumps. VSS joins the core's M8 straps, which pass over it. VDD_SNS touches no core strap.
+define_pdn_grid -name sensor -macro -cells rfc_tsensor -voltage_domains CORE
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0 -nets {VDD_SNS VSS}
+add_pdn_stripe -grid sensor -layer M9 -width 4.0 -pitch 15.0 -offset 5.5 -nets {VDD_SNS}
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sensor -layers {M7 M8}
+add_pdn_connect -grid sensor -layers {M7 M9}
+
+pdngen
+
+# BUMPS
+# The block's supply pins are its bumps, 4 um squares on the M9 straps: one every BUMP_PITCH along each core
+# strap, and one at the middle of each VDD_SNS strap. The pins that the grid made at the outline are dropped.
+set block [ord::get_db_block]
+set bump [ord::microns_to_dbu 2.0]
+set bump_pitch [ord::microns_to_dbu $::env(BUMP_PITCH)]
+set bump_rows {}
+for {set y [expr {$bump_pitch / 2}]} {$y < [[$block getDieArea] yMax]} {incr y $bump_pitch} {
+  lappend bump_rows $y
+}
+foreach name {VDD VSS VDD_SNS} {
+  set net [$block findNet $name]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} {
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set rows [expr {$name eq "VDD_SNS" ? [list [expr {([$box yMin] + [$box yMax]) / 2}]] : $bump_rows}]
+      foreach y $rows {
+        if {$y - $bump >= [$box yMin] && $y + $bump <= [$box yMax]} {
+          odb::dbBox_create $bpin [$box getTechLayer] [expr {$x - $bump}] [expr {$y - $bump}] [expr {$x + $bump}] [expr {$y + $bump}]
+          incr count
+        }
+      }
+    }
+  }
+  $bpin setPlacementStatus FIRM
+  puts "$name: $count bumps"
+}
