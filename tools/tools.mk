@@ -55,7 +55,7 @@ $(addprefix eq-,$(SYN_LEVELS)): eq-%: $(SYN_DIR)/%/synth.v
 	rm -rf $$work; mkdir -p $$work/in; \
 	gatesyn ref --top $* $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS_$*)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
 	    --remove-port scan_out --findings $$work/in/findings.txt -o $$work/in/ref.v $(call design_files,$*) > $$work/ref.log 2>&1 || { tail -5 $$work/ref.log; exit 1; }; \
-	sed -e '1,/;/{s/scan_out, *//;s/, *scan_out)/)/}' -e 's/^\( *\)output\(.*\) scan_out;/\1wire\2 scan_out;/' $$netlist > $$work/in/net.v; \
+	perl -0777 -pe 'if (/\A(.*?\);)/s) { my $$head = $$1; (my $$port = $$head) =~ s/,\s*scan_out\s*\)/)/; $$port =~ s/\bscan_out\s*,\s*//; substr($$_, 0, length $$head) = $$port; } s/^(\s*)output(.*)\bscan_out;/$$1wire$$2scan_out;/m' $$netlist > $$work/in/net.v; \
 	cp -r $(SYN_DIR)/$*/stages $$work/in/stages; \
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/$*.yaml > $$work/job.yaml; \
 	cd $$work; \
