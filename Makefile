@@ -14,3 +14,8 @@ include tests/scan/scan.mk
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# LANDING CHECKS
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

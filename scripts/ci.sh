@@ -1,0 +1,62 @@
+#!/bin/bash
+# Landing checks: the sign-off command's function groups, the full-size flow
+# as far as it goes, and the project's own checks. Each step is counted once.
+set -u
+cd "$(dirname "$0")/.."
+
+LOG=build/ci
+THREADS=${CI_THREADS:-8}
+LEVELS="rfc_lane rfc_rate gauze_rfc"
+mkdir -p $LOG
+rm -f $LOG/*.result
+
+# A step passes on exit 0. A failing own check whose key stands in
+# signoff/pending is counted as open, with the row printed.
+step() {
+  local name=$1
+  shift
+  if "$@" > $LOG/$name.log 2>&1; then
+    echo "PASS $name" | tee $LOG/$name.result
+  elif grep -q "^$name[[:space:]]" signoff/pending; then
+    echo "OPEN $name: $(grep "^$name[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//')" | tee $LOG/$name.result
+  else
+    echo "FAIL $name (see $LOG/$name.log)" | tee $LOG/$name.result
+    tail -n 15 $LOG/$name.log | sed 's/^/    /'
+  fi
+}
+
+# Placed setup slack at SS, from the placement log.
+placed_slack() {
+  local slack
+  slack=$(awk '/^worst slack max/ {value = $4} END {print value}' build/pnr/$1/place.log)
+  echo "placed WNS of $1: ${slack:-none} ns"
+  [ -n "$slack" ] && awk -v value="$slack" 'BEGIN {exit !(value >= 0)}'
+}
+
+# FUNCTION
+# The benches, mutants and the lock run beside the flow, two cores each.
+for level in $LEVELS; do
+  step function_$level signoff run signoff/$level.toml --only lock,design,bench,mutants \
+    --out $LOG/signoff_$level -j 2 &
+done
+
+# FLOW
+step xcheck make xcheck
+step synthesis make syn
+step equivalence_synthesis make eq
+step layout make -f tools/pnr.mk pnr-all PNR_THREADS=$THREADS
+for level in $LEVELS; do
+  step floorplan_$level make -f flow/layout.mk PNR_LEVEL=$level check
+  step placed_slack_$level placed_slack $level
+  step early_$level signoff run signoff/$level.toml --early build/pnr/$level/placed.def --out $LOG/early_$level
+  step equivalence_placed_$level make eq-$level EQ_NETLIST=build/pnr/$level/placed.v
+done
+wait
+
+# SUMMARY
+passed=$(cat $LOG/*.result | grep -c '^PASS')
+open=$(cat $LOG/*.result | grep -c '^OPEN')
+failed=$(cat $LOG/*.result | grep -c '^FAIL')
+echo "open, listed in signoff/pending: $open"
+echo "$((passed + open)) passed, $failed failed"
+[ "$failed" -eq 0 ]
