@@ -74,14 +74,33 @@ module rfc_lane
   input  logic [1:0]               sr_r_resp
 );
 
-  // RESET
+  // RESETS
+  // The handshake outputs of each edge are gated by a synchronizer of their own, so that the reset AND at a
+  // pin does not wait behind the tree that resets the whole lane. Any two synchronizers release at most a
+  // cycle apart, and no handshake output can rise within two cycles of the release.
   logic rst_sync_n;
+  logic fabric_reset_n;
+  logic link_reset_n;
 
   rfc_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_sync_n)
+  );
+
+  rfc_reset_sync u_fabric_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (fabric_reset_n)
+  );
+
+  rfc_reset_sync u_link_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (link_reset_n)
   );
 
   // PORT ENABLE
@@ -102,6 +121,8 @@ module rfc_lane
   rfc_lane_write u_write (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .fabric_reset_n  (fabric_reset_n),
+    .link_reset_n    (link_reset_n),
     .scan_en         (scan_en),
     .lane_enable     (lane_enable),
     .wr_valid        (wr_valid),
@@ -135,6 +156,8 @@ module rfc_lane
   rfc_lane_read u_read (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .fabric_reset_n (fabric_reset_n),
+    .link_reset_n   (link_reset_n),
     .scan_en        (scan_en),
     .lane_enable    (lane_enable),
     .rd_req_valid   (rd_req_valid),

@@ -4,6 +4,8 @@ module rfc_lane_rd_lookup
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   fabric_reset_n,  // gates the fabric handshake
+  input  logic                   link_reset_n,    // gates the link handshakes
   input  logic                   lane_enable,
 
   // FABRIC REQUEST
@@ -119,7 +121,7 @@ module rfc_lane_rd_lookup
     end
   end
 
-  assign mr_req_valid = lookup_issued && rst_n;
+  assign mr_req_valid = lookup_issued && link_reset_n;
 
   // ISSUE HEAD
   logic                 head_valid;
@@ -196,7 +198,7 @@ module rfc_lane_rd_lookup
     end
   end
 
-  assign rd_req_ready = ready_state && rst_n;
+  assign rd_req_ready = ready_state && fabric_reset_n;
 
   // BUFFER SPACE AND AR CREDITS
   logic [FREE_BITS-1:0] reserved_now;
@@ -223,7 +225,7 @@ module rfc_lane_rd_lookup
     end
   end
 
-  assign sr_ar_valid = ar_issued && rst_n;
+  assign sr_ar_valid = ar_issued && link_reset_n;
 
   // DECODE ORDER QUEUE
   logic [1:0]           order_sectors [ORDER_DEPTH];

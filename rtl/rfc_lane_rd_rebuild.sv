@@ -6,6 +6,7 @@ module rfc_lane_rd_rebuild
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   fabric_reset_n,  // gates the fabric handshake
   input  logic                   scan_en,
 
   // ROW WINDOWS
@@ -14,7 +15,7 @@ module rfc_lane_rd_rebuild
   input  logic                   row_valid,
   input  logic [WINDOW_BITS-1:0] row_window,
   input  logic [1:0]             row_index,
-  input  logic [3:0]             row_width,
+  input  logic [SAMPLE_BITS:0]   row_widths,
   input  logic [STEP_BITS-1:0]   row_step,
   input  logic [SAMPLE_BITS-1:0] row_first,
   input  logic                   row_error,
@@ -31,7 +32,6 @@ module rfc_lane_rd_rebuild
   localparam int PHASE_BITS = (PHASES > 1) ? $clog2(PHASES) : 1;
   localparam int MAX_WIDTH = SAMPLE_BITS + 1;
   localparam int RESIDUAL_BITS = SAMPLE_BITS + 1;
-  localparam logic [STEP_BITS-1:0] MAX_STEP = 3'd4;
   localparam int DEQUANT_BITS = RESIDUAL_BITS + 4;
   localparam int SUM_BITS = DEQUANT_BITS + 1;
   localparam int FIFO_DEPTH = 5;
@@ -43,24 +43,24 @@ module rfc_lane_rd_rebuild
   logic                  fold_valid;
   logic [PHASE_BITS-1:0] fold_phase;
 
-  assign fold_valid = row_valid || (fold_phase != '0);
+  if (PHASES > 1) begin : two_phases
+    assign fold_valid = row_valid || (fold_phase != '0);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fold_phase <= '0;
-    end else if (fold_valid) begin
-      fold_phase <= (fold_phase == PHASE_BITS'(PHASES - 1)) ? '0 : fold_phase + 1'b1;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fold_phase <= '0;
+      end else if (fold_valid) begin
+        fold_phase <= (fold_phase == PHASE_BITS'(PHASES - 1)) ? '0 : fold_phase + 1'b1;
+      end
     end
+  end else begin : one_phase
+    assign fold_valid = row_valid;
+    assign fold_phase = '0;
   end
 
   // FIELD EXTRACTION
-  logic [3:0]                                width;
-  logic [STEP_BITS-1:0]                      shift;
   logic [LANE_PIXELS-1:0][RESIDUAL_BITS-1:0] residual;
   logic [LANE_PIXELS-1:0][DEQUANT_BITS-1:0]  dequant;
-
-  assign width = (row_width > 4'(MAX_WIDTH)) ? 4'(MAX_WIDTH) : row_width;
-  assign shift = (row_step > MAX_STEP) ? MAX_STEP : row_step;
 
   // Each field is picked by one term per width and phase, so the select is a flat AND-OR.
   always_comb begin
@@ -75,7 +75,7 @@ module rfc_lane_rd_rebuild
           for (int bit_index = 0; bit_index < RESIDUAL_BITS; bit_index++) begin
             extended[bit_index] = (bit_index < field_width) ? field[bit_index] : field[field_width - 1];
           end
-          chosen = (width == 4'(field_width)) && (fold_phase == PHASE_BITS'(phase));
+          chosen = row_widths[field_width - 1] && (fold_phase == PHASE_BITS'(phase));
           // Sample 0 of row 0 is the exact first sample, not a field.
           if ((phase * LANE_PIXELS + sample) == 0) begin
             chosen = chosen && (row_index != 2'd0);
@@ -83,7 +83,7 @@ module rfc_lane_rd_rebuild
           residual[sample] = residual[sample] | ({RESIDUAL_BITS{chosen}} & extended);
         end
       end
-      dequant[sample] = DEQUANT_BITS'(signed'(residual[sample])) <<< shift;
+      dequant[sample] = DEQUANT_BITS'(signed'(residual[sample])) <<< row_step;
     end
   end
 
@@ -106,13 +106,22 @@ module rfc_lane_rd_rebuild
 
   always_ff @(posedge clk) begin
     if (fold_valid) begin
-      part_phase <= fold_phase;
       part_row0 <= row_index == 2'd0;
       part_last <= row_index == 2'd3;
       part_first <= row_first;
       part_error <= row_error;
       part_values <= dequant;
     end
+  end
+
+  if (PHASES > 1) begin : part_phases
+    always_ff @(posedge clk) begin
+      if (fold_valid) begin
+        part_phase <= fold_phase;
+      end
+    end
+  end else begin : one_part
+    assign part_phase = '0;
   end
 
   // RECONSTRUCTION
@@ -231,7 +240,7 @@ module rfc_lane_rd_rebuild
     end
   end
 
-  assign rd_valid = out_valid && rst_n;
+  assign rd_valid = out_valid && fabric_reset_n;
 
   // LAUNCH CREDITS
   // A credit is a queue entry, taken at launch and given back when the output register takes the row.
@@ -239,27 +248,40 @@ module rfc_lane_rd_rebuild
   logic                  seen_read_lap;
   logic                  popped;
   logic [FIFO_INDEX-1:0] credits;
-  logic [PHASE_BITS-1:0] launch_gap;
+  logic                  launch_gap;
 
   assign popped = (seen_read != queue_read) || (seen_read_lap != queue_read_lap);
-  assign launch_allowed = ((credits != '0) || popped) && (launch_gap == '0);
+  assign launch_allowed = ((credits != '0) || popped) && !launch_gap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_read <= '0;
       seen_read_lap <= 1'b0;
       credits <= FIFO_INDEX'(FIFO_DEPTH);
-      launch_gap <= '0;
     end else begin
       seen_read <= queue_read;
       seen_read_lap <= queue_read_lap;
       credits <= credits - FIFO_INDEX'(row_launch) + FIFO_INDEX'(popped);
-      if (row_launch) begin
-        launch_gap <= PHASE_BITS'(PHASES - 1);
-      end else if (launch_gap != '0) begin
-        launch_gap <= launch_gap - 1'b1;
+    end
+  end
+
+  // A row of two parts holds the next launch back by one cycle.
+  if (PHASES > 1) begin : launch_spacing
+    logic [PHASE_BITS-1:0] gap_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        gap_count <= '0;
+      end else if (row_launch) begin
+        gap_count <= PHASE_BITS'(PHASES - 1);
+      end else if (gap_count != '0) begin
+        gap_count <= gap_count - 1'b1;
       end
     end
+
+    assign launch_gap = gap_count != '0;
+  end else begin : no_spacing
+    assign launch_gap = 1'b0;
   end
 
 endmodule

@@ -4,6 +4,8 @@ module rfc_lane_read
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   fabric_reset_n,
+  input  logic                   link_reset_n,
   input  logic                   scan_en,
   input  logic                   lane_enable,
 
@@ -54,6 +56,8 @@ module rfc_lane_read
   rfc_lane_rd_lookup u_lookup (
     .clk            (clk),
     .rst_n          (rst_n),
+    .fabric_reset_n (fabric_reset_n),
+    .link_reset_n   (link_reset_n),
     .lane_enable    (lane_enable),
     .rd_req_valid   (rd_req_valid),
     .rd_req_ready   (rd_req_ready),
@@ -112,7 +116,7 @@ module rfc_lane_read
   logic                   row_valid;
   logic [WINDOW_BITS-1:0] row_window;
   logic [1:0]             row_index;
-  logic [3:0]             row_width;
+  logic [SAMPLE_BITS:0]   row_widths;
   logic [STEP_BITS-1:0]   row_step;
   logic [SAMPLE_BITS-1:0] row_first;
   logic                   row_error;
@@ -136,7 +140,7 @@ module rfc_lane_read
     .row_valid      (row_valid),
     .row_window     (row_window),
     .row_index      (row_index),
-    .row_width      (row_width),
+    .row_widths     (row_widths),
     .row_step       (row_step),
     .row_first      (row_first),
     .row_error      (row_error)
@@ -148,13 +152,14 @@ module rfc_lane_read
   ) u_rebuild (
     .clk            (clk),
     .rst_n          (rst_n),
+    .fabric_reset_n (fabric_reset_n),
     .scan_en        (scan_en),
     .launch_allowed (launch_allowed),
     .row_launch     (row_launch),
     .row_valid      (row_valid),
     .row_window     (row_window),
     .row_index      (row_index),
-    .row_width      (row_width),
+    .row_widths     (row_widths),
     .row_step       (row_step),
     .row_first      (row_first),
     .row_error      (row_error),

@@ -6,6 +6,8 @@ module rfc_lane_wr_buffer
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    fabric_reset_n,  // gates the fabric handshake
+  input  logic                    link_reset_n,    // gates the link handshakes
 
   // PACKER
   input  logic                    sector_valid,
@@ -149,7 +151,7 @@ module rfc_lane_wr_buffer
 
   assign sw_aw_addr = {aw_tile_q, (ADDR_BITS-TILE_BITS)'(0)};
 
-  assign sw_aw_valid = aw_valid_q & rst_n;
+  assign sw_aw_valid = aw_valid_q & link_reset_n;
 
   // SLOTS
   logic                   pending_q;
@@ -170,11 +172,22 @@ module rfc_lane_wr_buffer
     wdata_q <= pending_q ? read_data : '0;
   end
 
-  assign sw_wvalid = wvalid_q & rst_n;
+  assign sw_wvalid = wvalid_q & link_reset_n;
   assign sw_wdata = wdata_q;
 
   // DONE
-  assign wr_done = b_valid_q & rst_n;
+  // The B response pin sits on the south edge and wr_done on the north edge, so each has its own register.
+  logic done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= b_valid_q;
+    end
+  end
+
+  assign wr_done = done_q & fabric_reset_n;
 
   // CHECKS
   logic [SPACE_BITS-1:0] granted_q;

@@ -19,8 +19,7 @@ module rfc_lane_wr_encoder
   output logic                         decision_pop,
 
   // STAGING
-  output logic [STAGE_INDEX_BITS-1:0]  read_entry,
-  output logic [1:0]                   read_row,
+  output logic [STAGE_TILES*TILE_ROWS-1:0] read_select,   // one-hot, entry-major
   input  logic [ROW_BITS-1:0]          read_pixels,
   output logic [STAGE_INDEX_BITS-1:0]  info_entry,
   input  logic [TILE_BITS-1:0]         info_tile,
@@ -77,22 +76,46 @@ module rfc_lane_wr_encoder
     assign beat_pass = beat_q[0];
   end
 
+  // The staging row read next is decoded one cycle ahead, since each select line drives a whole row.
+  logic [BEAT_COUNT_BITS-1:0]          beat_next;
+  logic [STAGE_INDEX_BITS-1:0]         entry_next;
+  logic [1:0]                          row_next;
+  logic [STAGE_TILES*TILE_ROWS-1:0]    read_select_q;
+
+  always_comb begin
+    beat_next = beat_q;
+    if (start) begin
+      beat_next = '0;
+    end else if (active_q && !last_beat) begin
+      beat_next = beat_q + 1'b1;
+    end
+    entry_next = last_beat ? next_entry : entry_q;
+  end
+
+  if (PASSES == 1) begin : single_pass_next
+    assign row_next = beat_next[1:0];
+  end else begin : double_pass_next
+    assign row_next = beat_next[2:1];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
       beat_q <= '0;
       entry_q <= '0;
+      read_select_q <= (STAGE_TILES*TILE_ROWS)'(1);
     end else begin
       if (start) begin
         active_q <= 1'b1;
-        beat_q <= '0;
       end else if (last_beat) begin
         active_q <= 1'b0;
-      end else if (active_q) begin
-        beat_q <= beat_q + 1'b1;
       end
-      if (last_beat) begin
-        entry_q <= next_entry;
+      beat_q <= beat_next;
+      entry_q <= entry_next;
+      for (int entry = 0; entry < STAGE_TILES; entry++) begin
+        for (int row = 0; row < TILE_ROWS; row++) begin
+          read_select_q[entry*TILE_ROWS + row] <= entry_next == STAGE_INDEX_BITS'(entry) && row_next == 2'(row);
+        end
       end
     end
   end
@@ -106,8 +129,7 @@ module rfc_lane_wr_encoder
   end
 
   assign decision_pop = start;
-  assign read_entry = entry_q;
-  assign read_row = beat_row;
+  assign read_select = read_select_q;
   assign info_entry = active_q ? next_entry : entry_q;
   assign entry_release = last_beat;
   assign reserve = start;
@@ -127,10 +149,16 @@ module rfc_lane_wr_encoder
   logic [1:0]           row_0_q;
   logic                 pass_0_q;
   logic                 last_0_q;
+  logic [STEP_BITS-1:0] step_limited;
   logic [STEP_BITS-1:0] step_0_q;
+  logic [STEP_BITS-1:0] index_0_q;
+  logic [3:0]           mask_0_q;
+  logic                 clamp_0_q;
   logic [1:0]           mode_0_q;
   logic [1:0]           sectors_0_q;
   logic [BEAT_BITS-1:0] pixels_0_q;
+
+  assign step_limited = (step_q > STEP_BITS'(CAND_CLAMPED - 1)) ? STEP_BITS'(CAND_CLAMPED - 1) : step_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,10 +174,17 @@ module rfc_lane_wr_encoder
       pass_0_q <= beat_pass;
       last_0_q <= last_beat;
       step_0_q <= step_q;
+      index_0_q <= step_limited;
+      mask_0_q <= 4'((5'd1 << step_limited) - 5'd1);
+      clamp_0_q <= step_q > STEP_BITS'(CAND_CLAMPED - 1);
       mode_0_q <= mode_q;
       sectors_0_q <= sectors_q;
-      pixels_0_q <= beat_pixels;
     end
+  end
+
+  // The pixels are loaded on every cycle, since the quantizer takes them only behind valid_0_q.
+  always_ff @(posedge clk) begin
+    pixels_0_q <= beat_pixels;
   end
 
   // QUANTIZER STAGES
@@ -175,8 +210,9 @@ module rfc_lane_wr_encoder
     .clk            (clk),
     .enable         (valid_0_q),
     .pixels         (pixels_0_q),
-    .step_index     ((step_0_q > STEP_BITS'(CAND_CLAMPED - 1)) ? STEP_BITS'(CAND_CLAMPED - 1) : step_0_q),
-    .clamp          (step_0_q > STEP_BITS'(CAND_CLAMPED - 1)),
+    .step_index     (index_0_q),
+    .low_mask       (mask_0_q),
+    .clamp          (clamp_0_q),
     .preload        (preload),
     .preload_sample (read_pixels[SAMPLE_BITS-1:0]),
     .fields         (fields),

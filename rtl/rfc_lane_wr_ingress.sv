@@ -7,6 +7,8 @@ module rfc_lane_wr_ingress
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                fabric_reset_n,  // gates the fabric handshake
+  input  logic                                link_reset_n,    // gates the link handshakes
   input  logic                                lane_enable,
 
   // FABRIC
@@ -51,7 +53,7 @@ module rfc_lane_wr_ingress
   logic [TILE_BITS-1:0]   tile_q;
   logic [STREAM_BITS-1:0] stream_q;
 
-  assign wr_ready = ready_q & rst_n;
+  assign wr_ready = ready_q & fabric_reset_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +126,7 @@ module rfc_lane_wr_ingress
     end
   end
 
-  assign frame_error = frame_error_q & rst_n;
+  assign frame_error = frame_error_q & link_reset_n;
 
   // ADMISSION
   // Ready leaves a flop, so a row may be in the input register and one more at

@@ -94,7 +94,7 @@ module rfc_lane_wr_measure
     end
   end
 
-  assign tile_first = (row_2_q == 2'd0) && !pass_2_q;
+  assign tile_first = (row_2_q == 2'd0) && !(PASSES > 1 && pass_2_q);
   assign row_done = (PASSES == 1) || pass_2_q;
   assign done = valid_2_q && end_2_q;
   assign done_entry = entry_2_q;
@@ -126,6 +126,7 @@ module rfc_lane_wr_measure
       .enable         (valid_0_q),
       .pixels         (pixels_0_q),
       .step_index     (STEP_BITS'(STEP)),
+      .low_mask       (4'((1 << STEP) - 1)),
       .clamp          (candidate == CAND_CLAMPED),
       .preload        (preload),
       .preload_sample (beat_pixels[SAMPLE_BITS-1:0]),
@@ -133,11 +134,13 @@ module rfc_lane_wr_measure
       .units          (units)
     );
 
-    // Beat terms
-    logic [MAGNITUDE_BITS-1:0] magnitude;
-    logic                      nonzero;
-    logic [MAGNITUDE_BITS-1:0] magnitude_q;
-    logic                      nonzero_q;
+    // Beat width
+    // The width of a beat is taken here, so the tile stage only adds. The width
+    // of two beats together is the larger of theirs.
+    logic [MAGNITUDE_BITS-1:0]   magnitude;
+    logic                        nonzero;
+    logic [WIDTH_FIELD_BITS-1:0] beat_width;
+    logic [WIDTH_FIELD_BITS-1:0] beat_width_q;
 
     always_comb begin
       magnitude = '0;
@@ -148,37 +151,31 @@ module rfc_lane_wr_measure
         magnitude = magnitude | (field[MAGNITUDE_BITS-1:0] ^ {MAGNITUDE_BITS{field[FIELD_BITS-1]}});
         nonzero = nonzero | (field != '0);
       end
+
+      beat_width = nonzero ? WIDTH_FIELD_BITS'(1) : WIDTH_FIELD_BITS'(0);
+      for (int bit_index = 0; bit_index < MAGNITUDE_BITS; bit_index++) begin
+        if (magnitude[bit_index]) begin
+          beat_width = WIDTH_FIELD_BITS'(bit_index + 2);
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
       if (valid_1_q) begin
-        magnitude_q <= magnitude;
-        nonzero_q <= nonzero;
+        beat_width_q <= beat_width;
       end
     end
 
     // Row width and tile size
-    logic [MAGNITUDE_BITS-1:0]   row_magnitude;
-    logic                        row_nonzero;
     logic [WIDTH_FIELD_BITS-1:0] row_width;
     logic [SUM_BITS-1:0]         width_sum;
-    logic [MAGNITUDE_BITS-1:0]   partial_magnitude_q;
-    logic                        partial_nonzero_q;
+    logic [WIDTH_FIELD_BITS-1:0] partial_width_q;
     logic [SUM_BITS-1:0]         width_sum_q;
 
     always_comb begin
-      row_magnitude = magnitude_q;
-      row_nonzero = nonzero_q;
-      if (PASSES > 1 && pass_2_q) begin
-        row_magnitude = row_magnitude | partial_magnitude_q;
-        row_nonzero = row_nonzero | partial_nonzero_q;
-      end
-
-      row_width = row_nonzero ? WIDTH_FIELD_BITS'(1) : WIDTH_FIELD_BITS'(0);
-      for (int bit_index = 0; bit_index < MAGNITUDE_BITS; bit_index++) begin
-        if (row_magnitude[bit_index]) begin
-          row_width = WIDTH_FIELD_BITS'(bit_index + 2);
-        end
+      row_width = beat_width_q;
+      if (PASSES > 1 && pass_2_q && partial_width_q > beat_width_q) begin
+        row_width = partial_width_q;
       end
 
       width_sum = (row_2_q == 2'd0) ? '0 : width_sum_q;
@@ -189,8 +186,7 @@ module rfc_lane_wr_measure
 
     always_ff @(posedge clk) begin
       if (valid_2_q) begin
-        partial_magnitude_q <= row_magnitude;
-        partial_nonzero_q <= row_nonzero;
+        partial_width_q <= row_width;
         width_sum_q <= width_sum;
       end
     end

@@ -4,6 +4,7 @@ module rfc_lane_wr_meta
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              link_reset_n,    // gates the link handshakes
 
   // MEASURED TILE
   input  logic                              done,
@@ -55,7 +56,7 @@ module rfc_lane_wr_meta
     end
   end
 
-  assign mw_req_valid = req_valid_q & rst_n;
+  assign mw_req_valid = req_valid_q & link_reset_n;
 
   // RESPONSE REGISTERS
   logic                     rsp_valid_q;

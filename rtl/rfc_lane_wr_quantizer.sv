@@ -10,6 +10,7 @@ module rfc_lane_wr_quantizer
   input  logic                                  enable,
   input  logic [LANE_PIXELS*SAMPLE_BITS-1:0]    pixels,
   input  logic [STEP_BITS-1:0]                  step_index,    // 0 to 4
+  input  logic [3:0]                            low_mask,      // step minus one
   input  logic                                  clamp,
   input  logic                                  preload,       // next beat starts a tile
   input  logic [SAMPLE_BITS-1:0]                preload_sample,
@@ -40,36 +41,13 @@ module rfc_lane_wr_quantizer
   endfunction
 
   // STEP CONSTANTS
-  logic [3:0] low_mask;
   logic [4:0] step_size;
   logic [3:0] half;
   logic       rounding;
 
-  always_comb begin
-    case (step_index)
-      3'd0:    low_mask = 4'b0000;
-      3'd1:    low_mask = 4'b0001;
-      3'd2:    low_mask = 4'b0011;
-      3'd3:    low_mask = 4'b0111;
-      default: low_mask = 4'b1111;
-    endcase
-    step_size = {1'b0, low_mask} + 5'd1;
-    half = step_size[4:1];
-    rounding = step_index != 3'd0;
-  end
-
-  if (PIPELINED) begin : delayed_step
-    logic [STEP_BITS-1:0] step_q;
-    logic [3:0]           mask_q;
-
-    always_ff @(posedge clk) begin
-      if (enable) begin
-        step_q <= step_index;
-      end
-    end
-
-    assign mask_q = 4'((5'd1 << step_q) - 5'd1);
-  end
+  assign step_size = {1'b0, low_mask} + 5'd1;
+  assign half = step_size[4:1];
+  assign rounding = low_mask[0];
 
   // LOOP STATE
   // A row 0 is predicted from its first sample, which is loaded into the loop
@@ -177,24 +155,26 @@ module rfc_lane_wr_quantizer
       end
     end else begin : pipelined_field
       logic signed [WIDE-1:0]       level_q;
-      logic [SAMPLE_BITS-1:0]       prediction_q;
+      logic [SAMPLE_BITS-1:0]       base_q;
       logic                         above_high_q;
       logic                         below_low_q;
+      logic [STEP_BITS-1:0]         step_q;
       logic signed [WIDE-1:0]       scaled;
       logic signed [FIELD_BITS-1:0] field;
 
       always_ff @(posedge clk) begin
         if (enable) begin
           level_q <= level;
-          prediction_q <= prediction;
+          base_q <= {prediction[SAMPLE_BITS-1:4], prediction[3:0] & ~low_mask};
           above_high_q <= above_high;
           below_low_q <= below_low;
+          step_q <= step_index;
         end
       end
 
       always_comb begin
-        scaled = level_q - WIDE'({2'b00, prediction_q[SAMPLE_BITS-1:4], prediction_q[3:0] & ~delayed_step.mask_q});
-        field = FIELD_BITS'(scaled >>> delayed_step.step_q);
+        scaled = level_q - WIDE'({2'b00, base_q});
+        field = FIELD_BITS'(scaled >>> step_q);
         if (above_high_q) begin
           field = FIELD_BITS'(CLAMP_FIELD_MAX);
         end else if (below_low_q) begin

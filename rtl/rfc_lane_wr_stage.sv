@@ -17,8 +17,7 @@ module rfc_lane_wr_stage
   input  logic [STREAM_BITS-1:0]       row_stream,
 
   // ENCODER READS
-  input  logic [STAGE_INDEX_BITS-1:0]  read_entry,
-  input  logic [1:0]                   read_row,
+  input  logic [STAGE_TILES*TILE_ROWS-1:0] read_select,   // one-hot, entry-major
   output logic [ROW_BITS-1:0]          read_pixels,
   input  logic [STAGE_INDEX_BITS-1:0]  info_entry,
   output logic [TILE_BITS-1:0]         info_tile,
@@ -63,7 +62,14 @@ module rfc_lane_wr_stage
   end
 
   // READS
-  assign read_pixels = rows[read_entry][read_row];
+  always_comb begin
+    read_pixels = '0;
+    for (int entry = 0; entry < STAGE_TILES; entry++) begin
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        read_pixels = read_pixels | ({ROW_BITS{read_select[entry*TILE_ROWS + row]}} & rows[entry][row]);
+      end
+    end
+  end
   assign info_tile = tiles[info_entry];
   assign {request_stream, request_tile} = headers[request_entry];
 

@@ -4,6 +4,8 @@ module rfc_lane_write
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              fabric_reset_n,
+  input  logic                              link_reset_n,
   input  logic                              scan_en,
   input  logic                              lane_enable,
 
@@ -64,29 +66,31 @@ module rfc_lane_write
     .STAGE_TILES      (STAGE_TILES),
     .STAGE_INDEX_BITS (STAGE_INDEX_BITS)
   ) u_ingress (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .lane_enable   (lane_enable),
-    .wr_valid      (wr_valid),
-    .wr_ready      (wr_ready),
-    .wr_pixels     (wr_pixels),
-    .wr_last       (wr_last),
-    .wr_addr       (wr_addr),
-    .wr_stream     (wr_stream),
-    .frame_error   (mw_frame_error),
-    .row_write     (row_write),
-    .row_entry     (row_entry),
-    .row_index     (row_index),
-    .row_pixels    (row_pixels),
-    .row_tile      (row_tile),
-    .row_stream    (row_stream),
-    .entry_release (entry_release),
-    .beat_valid    (beat_valid),
-    .beat_row      (beat_row),
-    .beat_pass     (beat_pass),
-    .beat_end      (beat_end),
-    .beat_entry    (beat_entry),
-    .beat_pixels   (beat_pixels)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fabric_reset_n (fabric_reset_n),
+    .link_reset_n   (link_reset_n),
+    .lane_enable    (lane_enable),
+    .wr_valid       (wr_valid),
+    .wr_ready       (wr_ready),
+    .wr_pixels      (wr_pixels),
+    .wr_last        (wr_last),
+    .wr_addr        (wr_addr),
+    .wr_stream      (wr_stream),
+    .frame_error    (mw_frame_error),
+    .row_write      (row_write),
+    .row_entry      (row_entry),
+    .row_index      (row_index),
+    .row_pixels     (row_pixels),
+    .row_tile       (row_tile),
+    .row_stream     (row_stream),
+    .entry_release  (entry_release),
+    .beat_valid     (beat_valid),
+    .beat_row       (beat_row),
+    .beat_pass      (beat_pass),
+    .beat_end       (beat_end),
+    .beat_entry     (beat_entry),
+    .beat_pixels    (beat_pixels)
   );
 
   // MEASUREMENT
@@ -113,8 +117,7 @@ module rfc_lane_write
   );
 
   // STAGING
-  logic [STAGE_INDEX_BITS-1:0] read_entry;
-  logic [1:0]                  read_row;
+  logic [STAGE_TILES*TILE_ROWS-1:0] read_select;
   logic [ROW_BITS-1:0]         read_pixels;
   logic [STAGE_INDEX_BITS-1:0] info_entry;
   logic [TILE_BITS-1:0]        info_tile;
@@ -133,8 +136,7 @@ module rfc_lane_write
     .row_pixels     (row_pixels),
     .row_tile       (row_tile),
     .row_stream     (row_stream),
-    .read_entry     (read_entry),
-    .read_row       (read_row),
+    .read_select    (read_select),
     .read_pixels    (read_pixels),
     .info_entry     (info_entry),
     .info_tile      (info_tile),
@@ -153,6 +155,7 @@ module rfc_lane_write
   rfc_lane_wr_meta u_meta (
     .clk              (clk),
     .rst_n            (rst_n),
+    .link_reset_n     (link_reset_n),
     .done             (done),
     .done_tile        (request_tile),
     .done_stream      (request_stream),
@@ -201,8 +204,7 @@ module rfc_lane_write
     .decision_step    (decision_step),
     .decision_sectors (decision_sectors),
     .decision_pop     (decision_pop),
-    .read_entry       (read_entry),
-    .read_row         (read_row),
+    .read_select      (read_select),
     .read_pixels      (read_pixels),
     .info_entry       (info_entry),
     .info_tile        (info_tile),
@@ -248,6 +250,8 @@ module rfc_lane_write
   ) u_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .fabric_reset_n  (fabric_reset_n),
+    .link_reset_n    (link_reset_n),
     .sector_valid    (sector_valid),
     .sector_last     (sector_last),
     .sector_data     (sector_data),
