@@ -50,6 +50,9 @@ set_output_delay {*}$outside -max 480 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# scan_en switches only while the chains shift at 10 ns, which the shift mode's own constraints time.
+# Its setup at the core clock is not a real path, and repair must not chase it; its hold stays timed for the chains.
+set_false_path -setup -from [get_ports scan_en]
 
 # RESET
 # rst_n is asynchronous and reaches only the reset synchronizer.
