@@ -257,3 +257,105 @@ stitched by placement: 12 chains in each lane, 10 in the rate partition, 7 on
 declared in the RTL. In ``test_mode`` the reset synchronizers are bypassed
 and every clock gate is enabled by ``scan_en``. No chain ends on a
 synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is about 2:1, and every wide interface leaves through the north
+edge in the fabric's order, since the south edge faces the DRAM PHY.
+
+::
+
+   north:  lane0 pins | lane1 pins | control pins | lane2 pins | lane3 pins | AXI4, cong_level
+   +--------+----+--------+----+--------------+----+--------+----+--------+----+---------+
+   | lane0  |    | lane1  |    | sensor, APB  |    | lane2  |    | lane3  |    | AXI4    |
+   |        | ch |        | ch | (top)        | ch |        | ch |        | ch | (top,   |
+   |        |    |        |    +--------------+    |        |    |        |    |  70 um) |
+   |        |    |        |    | rate         |    |        |    |        |    |         |
+   +--------+----+--------+----+--------------+----+--------+----+--------+----+---------+
+   | south corridor (top, 40 um): write merge and read broadcast buses, request links    |
+   +-------------------------------------------------------------------------------------+
+
+Each partition's core is sized from its synthesized cells: the cell area with
+scan flops, 3% for repair, the taps and the macros, over the utilization
+target (62% in the lane, 60% in the rate partition, cells and macros over the
+core). Its width is that area over the band height, rounded up to the site
+pitch (0.432 um).
+
+The lanes and the rate partition's column share one band of height ``h``. With
+the core areas of the first placement (lane 20,440 um2, rate 23,935 um2), the
+top is ``4 * 20,440 / (h - 2.16) + 23,935 / (h - 62.1) + 5 * 11.66 + 70`` um
+wide and ``h + 42.12`` um tall. The two agree at 2:1 near ``h = 250``, which
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+   * - top
+     - 585.36 x 292.14
+   * - lane (four, R0)
+     - 82.51 x 250.02
+   * - rate partition
+     - 126.58 x 190.08, under a sensor column 59.94 um tall
+   * - channels
+     - 11.66
+   * - south corridor
+     - 39.96
+   * - AXI column (east)
+     - 70.00
+
+The sensor stands 30 um inside the north edge, centred between lanes 1 and
+2, with a 5 um placement keep-out and routing blockages on M1 to M5 over it.
+The control pins pass it on M6 and M7. Top-level signals cross a partition
+only on M7, so east-west traffic runs in the corridor. The lane's fabric pins
+are on its north edge and its bus and metadata pins on its south edge, so
+data flows north to south through it. The rate partition's lane ports are on
+its south edge. Port registers and the gate before each pin are held in a
+band along the pin's edge (6 um in the partitions, 10 um at the top).
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 250 ps on the lane ports,
+320 ps on AXI4 and ``cong_level``, 2.0 ns on APB, with a BUFx2 driver and
+5 fF loads. Partition budgets are derived so that one lane set holds in all
+four positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input (ps)
+     - output (ps)
+     - derivation
+   * - lane ``wr_*``, ``rd_*``
+     - 310
+     - 310
+     - the top's 250 ps plus 60 ps for its buffer, wire and skew between
+       the levels
+   * - lane ``mw_``, ``mr_``, ``sw_``, ``sr_``; rate ``mw*``, ``mr*``,
+       ``mem_``, ``press_``, ``reg_``
+     - 570
+     - 480
+     - flop to flop across the boundary: 214 ps in the sender, 356 ps of
+       top wire and 124 ps in the receiver, of 694 ps after uncertainty
+
+The 356 ps of top wire covers the farthest lane-to-rate run, 110 to 150 um
+from lanes 0 and 3. In shift mode every partition port takes 2.5 ns, the
+tester's 2.0 ns plus 0.5 ns for the top's wire.
+
+Power grid and IR drop
+----------------------
+
+The partitions have rails on M1 and M2, straps on M5 and M6, and their supply
+pins on M6. The top has M7 straps at 8.64 um, M8 at 20 um and 4 um M9 straps
+at 40 um, fed from 4 um bumps on the M9 straps every 40 um. ``VDD_SNS`` has
+its own M7 and M9 straps over the sensor, fed from two bumps, and touches no
+core strap. The sensor's ground joins the core's ``VSS``.
+
+Static IR drop is shared as 1% inside each partition and 2% at the top, 3% in
+all, because the drops of the two levels add. ``VDD_SNS`` is held to 2% at
+the top (25 ohm at 0.5 mA). Memory power for IR is 1.0 mW for each SRAM and
+2.5 mW for each 256x128. IR and power are judged at SS.
