@@ -122,11 +122,14 @@ module rfc_rate
   localparam int WRITE_RESULT_BITS = 2 + STEP_BITS + 2;
   localparam int READ_RESULT_BITS = 4;
   localparam int MSHR_BITS = 4;
-  localparam int LOCKS = (1 << MSHR_BITS) + BANKS + 1;
+  localparam int MSHRS = 1 << MSHR_BITS;
+  localparam int LOCKS = MSHRS + 1;
 
   // RESET AND SCAN
-  logic reset_n;
-  logic output_reset_n;
+  logic       reset_n;
+  logic [1:0] lane_pair_reset_n;
+  logic       memory_reset_n;
+  logic       register_reset_n;
 
   rfc_reset_sync u_reset_sync (
     .clk        (clk),
@@ -135,13 +138,30 @@ module rfc_rate
     .rst_sync_n (reset_n)
   );
 
-  // A second synchronizer gates only the handshake outputs, so the reset tree of the
-  // partition stays off the output paths.
-  rfc_reset_sync u_output_reset_sync (
+  // The handshake outputs take their reset from synchronizers of their own, one for each group
+  // of pins (lanes 0 and 1, lanes 2 and 3, memory port, register port). This keeps the partition's
+  // reset tree off the output paths and each path from rst_n to a pin short.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_lane_pair
+    rfc_reset_sync u_reset_sync (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .rst_sync_n (lane_pair_reset_n[pair])
+    );
+  end
+
+  rfc_reset_sync u_memory_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (output_reset_n)
+    .rst_sync_n (memory_reset_n)
+  );
+
+  rfc_reset_sync u_register_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (register_reset_n)
   );
 
   // Chains are stitched after placement, so the scan ports are open in the RTL.
@@ -153,25 +173,27 @@ module rfc_rate
   assign scan_out = '0;
 
   // INVALIDATION SWEEP
+  // The sweep runs from a flop, so the reset tree stays out of the banks' arbitration.
   logic [8:0] sweep_count;
+  logic [8:0] sweep_next;
   logic       sweep_active;
   logic       ready_q;
 
-  assign sweep_active = reset_n && !sweep_count[8];
+  assign sweep_next = sweep_count + 9'(sweep_active);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweep_count <= 9'd0;
+      sweep_active <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      if (sweep_active) begin
-        sweep_count <= sweep_count + 9'd1;
-      end
-      ready_q <= !sweep_active;
+      sweep_count <= sweep_next;
+      sweep_active <= !sweep_next[8];
+      ready_q <= sweep_count[8];
     end
   end
 
-  assign reg_ready = ready_q && output_reset_n;
+  assign reg_ready = ready_q && register_reset_n;
 
   // LANE PINS
   logic [3:0]                       write_req_valid;
@@ -230,6 +252,10 @@ module rfc_rate
   logic [BANKS*MSHR_BITS-1:0]         park_mshr;
   logic                               release_valid;
   logic [MSHR_BITS-1:0]               release_mshr;
+  logic                               free_valid;
+  logic [MSHR_BITS-1:0]               free_mshr;
+  logic [8*MSHRS-1:0]                 port_window;
+  logic [MSHRS-1:0]                   window_pending;
 
   assign lane_outcome = outcome_valid & ~outcome_touch;
   assign miss_valid = outcome_valid & ~outcome_hit;
@@ -237,6 +263,16 @@ module rfc_rate
   for (genvar b = 0; b < BANKS; b++) begin : g_read_result
     assign outcome_read_result[READ_RESULT_BITS*b +: READ_RESULT_BITS] = outcome_result[7*b +: READ_RESULT_BITS];
   end
+
+  // CONFIGURATION
+  logic [STREAMS*11-1:0] stream_rules;
+  logic [25:0]          meta_base;
+  logic [10:0]          press_on;
+  logic [10:0]          press_off;
+  logic                 pressure;
+  logic                 flush_start;
+  logic                 flush_busy;
+  logic                 flush_done;
 
   // LANE PORTS
   logic [7:0]              offer_valid;
@@ -263,7 +299,7 @@ module rfc_rate
     ) u_port (
       .clk            (clk),
       .rst_n          (reset_n),
-      .output_reset_n (output_reset_n),
+      .output_reset_n (lane_pair_reset_n[p/2]),
       .scan_en        (scan_en),
       .req_valid      (write_req_valid[p]),
       .req_data       (write_req_data[WRITE_REQUEST_BITS*p +: WRITE_REQUEST_BITS]),
@@ -281,6 +317,7 @@ module rfc_rate
       .touch_taken    (touch_taken[p]),
       .outcome_valid  (lane_outcome),
       .outcome_hit    (outcome_hit),
+      .outcome_locked (outcome_locked),
       .outcome_direct (outcome_direct),
       .outcome_port   (outcome_port),
       .outcome_slot   (outcome_slot),
@@ -288,7 +325,10 @@ module rfc_rate
       .park_replay    (park_replay),
       .park_mshr      (park_mshr),
       .release_valid  (release_valid),
-      .release_mshr   (release_mshr)
+      .release_mshr   (release_mshr),
+      .free_valid     (free_valid),
+      .free_mshr      (free_mshr),
+      .window_pending (port_window[MSHRS*p +: MSHRS])
     );
 
     assign offer_tile[(TILE_BITS-2)*p +: TILE_BITS-2] = offer_data[TILE_BITS-1:2];
@@ -305,7 +345,7 @@ module rfc_rate
     ) u_port (
       .clk            (clk),
       .rst_n          (reset_n),
-      .output_reset_n (output_reset_n),
+      .output_reset_n (lane_pair_reset_n[p/2]),
       .scan_en        (scan_en),
       .req_valid      (read_req_valid[p]),
       .req_data       (read_req_tile[TILE_BITS*p +: TILE_BITS]),
@@ -323,6 +363,7 @@ module rfc_rate
       .touch_taken    (touch_taken[p+4]),
       .outcome_valid  (lane_outcome),
       .outcome_hit    (outcome_hit),
+      .outcome_locked (outcome_locked),
       .outcome_direct (outcome_direct),
       .outcome_port   (outcome_port),
       .outcome_slot   (outcome_slot),
@@ -330,8 +371,18 @@ module rfc_rate
       .park_replay    (park_replay),
       .park_mshr      (park_mshr),
       .release_valid  (release_valid),
-      .release_mshr   (release_mshr)
+      .release_mshr   (release_mshr),
+      .free_valid     (free_valid),
+      .free_mshr      (free_mshr),
+      .window_pending (port_window[MSHRS*(p+4) +: MSHRS])
     );
+  end
+
+  always_comb begin
+    window_pending = '0;
+    for (int p = 0; p < 8; p++) begin
+      window_pending = window_pending | port_window[MSHRS*p +: MSHRS];
+    end
   end
 
   // CROSSBAR
@@ -370,22 +421,11 @@ module rfc_rate
     .push_payload  (push_payload)
   );
 
-  // CONFIGURATION
-  logic [STREAMS*11-1:0] stream_rules;
-  logic [25:0]          meta_base;
-  logic [10:0]          press_on;
-  logic [10:0]          press_off;
-  logic                 pressure;
-  logic                 flush_start;
-  logic                 flush_busy;
-  logic                 flush_done;
-
   // BANKS
   logic [LOCKS-1:0]     lock_valid;
   logic [LOCKS*8-1:0]   lock_row;
-  logic [BANKS-1:0]     lookup_pending;
   logic [BANKS*8-1:0]   lookup_row;
-  logic [BANKS-1:0]     issue_ok;
+  logic [BANKS*TAG_BITS-1:0] lookup_tag;
   logic [BANKS-1:0]     install_request;
   logic [7:0]           install_row;
   logic [TAG_BITS-1:0]  install_tag;
@@ -423,9 +463,8 @@ module rfc_rate
       .sweep_row           (sweep_count[7:0]),
       .lock_valid          (lock_valid),
       .lock_row            (lock_row),
-      .lookup_pending      (lookup_pending[b]),
       .lookup_row          (lookup_row[8*b +: 8]),
-      .issue_ok            (issue_ok[b]),
+      .lookup_tag          (lookup_tag[TAG_BITS*b +: TAG_BITS]),
       .install_request     (install_request[b]),
       .install_row         (install_row),
       .install_tag         (install_tag),
@@ -460,21 +499,24 @@ module rfc_rate
   ) u_miss (
     .clk                 (clk),
     .rst_n               (reset_n),
-    .output_reset_n      (output_reset_n),
+    .output_reset_n      (memory_reset_n),
     .scan_en             (scan_en),
     .miss_valid          (miss_valid),
     .miss_locked         (outcome_locked),
+    .miss_touch          (outcome_touch),
     .miss_row            (outcome_row),
     .miss_line           (outcome_line),
     .park_replay         (park_replay),
     .park_mshr           (park_mshr),
     .release_valid       (release_valid),
     .release_mshr        (release_mshr),
+    .free_valid          (free_valid),
+    .free_mshr           (free_mshr),
+    .window_pending      (window_pending),
     .lock_valid          (lock_valid),
     .lock_row            (lock_row),
-    .lookup_pending      (lookup_pending),
     .lookup_row          (lookup_row),
-    .issue_ok            (issue_ok),
+    .lookup_tag          (lookup_tag),
     .install_request     (install_request),
     .install_row         (install_row),
     .install_tag         (install_tag),
@@ -533,7 +575,7 @@ module rfc_rate
   rfc_rate_registers u_registers (
     .clk            (clk),
     .rst_n          (reset_n),
-    .output_reset_n (output_reset_n),
+    .output_reset_n (register_reset_n),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -2,7 +2,7 @@
 module rfc_rate_bank
   import rfc_pkg::*;
 #(
-  parameter int LOCKS = 21,                     // MSHRs, misses of this cycle and the flush row
+  parameter int LOCKS = 17,                     // MSHRs and the flush row
   parameter int PAYLOAD_BITS = 48               // stream 2:0, sectors 14:3, errors 38:15, fixed-ratio
                                                 // candidate 41:39, units 45:42, sectors 47:46
 ) (
@@ -32,10 +32,9 @@ module rfc_rate_bank
   input  logic [LOCKS-1:0]           lock_valid,
   input  logic [LOCKS*8-1:0]         lock_row,
 
-  // MISS BUFFER RESERVATION
-  output logic                       lookup_pending,
+  // ROW AND TAG OF THE LOOKUP IN THE READ STAGE
   output logic [7:0]                 lookup_row,
-  input  logic                       issue_ok,
+  output logic [TAG_BITS-1:0]        lookup_tag,
 
   // MAINTENANCE
   input  logic                       install_request,
@@ -147,11 +146,15 @@ module rfc_rate_bank
   assign head_row = head_lookup[11:4];
 
   // DECISION PRECOMPUTE
-  logic [15*DRIFT_BITS-1:0] head_drifts;
-  logic [14:1]              head_refresh;
-  logic [3:0]               head_kept;
-  logic [1:0]               head_refresh_sectors;
-  logic [STEP_BITS-1:0]     head_step;
+  // The new drift and the refresh are tabled for all 16 old drift values, so the loop from the
+  // SRAM output is a table select per entry and the entry merge.
+  logic [3:0]           head_units;
+  logic [3:0]           head_limit;
+  logic [3:0]           head_kept;
+  logic [1:0]           head_refresh_sectors;
+  logic [STEP_BITS-1:0] head_step;
+  logic [15:0]          head_refresh;
+  logic [63:0]          head_drifts;
 
   rfc_rate_decision u_decision (
     .stream_rules    (stream_rules[11*head_payload[2:0] +: 11]),
@@ -161,29 +164,28 @@ module rfc_rate_bank
     .fixed_candidate (head_payload[41:39]),
     .fixed_units     (head_payload[45:42]),
     .fixed_sectors   (head_payload[47:46]),
-    .new_drifts      (head_drifts),
-    .refresh         (head_refresh),
+    .units           (head_units),
+    .limit           (head_limit),
     .kept_fields     (head_kept),
     .refresh_sectors (head_refresh_sectors),
     .step            (head_step)
   );
 
-  // ROW LOCK
-  // The lock is taken from the MSHRs, and from the misses and the flush row that may take an
-  // MSHR at the next edge, so a lookup sees every lock that exists when it compares.
-  logic head_locked;
+  for (genvar d = 0; d < 16; d++) begin : g_table
+    logic [4:0] sum;
 
-  always_comb begin
-    head_locked = 1'b0;
-    for (int i = 0; i < LOCKS; i++) begin
-      if (lock_valid[i] && lock_row[8*i +: 8] == head_row) begin
-        head_locked = 1'b1;
-      end
+    assign sum = 5'(d) + {1'b0, head_units};
+    assign head_drifts[4*d +: 4] = head_refresh[d] ? 4'd0 : (sum[4] ? 4'(DRIFT_MAX) : sum[3:0]);
+
+    // The limit lies between 1 and 15, so the highest drift always forces the refresh.
+    if (d == 15) begin : g_top
+      assign head_refresh[d] = 1'b1;
+    end else begin : g_compare
+      assign head_refresh[d] = (4'(d) >= head_limit);
     end
   end
 
   // READ STAGE
-  logic                     read_locked;
   logic                     read_lookup;
   logic                     read_evict;
   logic                     read_touch;
@@ -193,9 +195,9 @@ module rfc_rate_bank
   logic [2:0]               read_slot;
   logic [7:0]               read_row;
   logic [TAG_BITS-1:0]      read_tag;
-  logic [3:0]               read_entry;
-  logic [15*DRIFT_BITS-1:0] read_drifts;
-  logic [14:1]              read_refresh;
+  logic [15:0]              read_select;           // entry of the row, one-hot
+  logic [15:0]              read_refresh;
+  logic [63:0]              read_drifts;
   logic [3:0]               read_kept;
   logic [1:0]               read_refresh_sectors;
   logic [STEP_BITS-1:0]     read_step;
@@ -217,19 +219,17 @@ module rfc_rate_bank
   assign take_evict_write = !sweep_active && !take_write && !install_request && evict_write_request;
   assign take_evict_read = !sweep_active && !take_write && !install_request && !evict_write_request && evict_read_request;
   assign want_lookup = !sweep_active && !take_write && !maintenance && (count != 3'd0);
-  assign issue = want_lookup && issue_ok;
-  assign lookup_pending = read_lookup;
+  assign issue = want_lookup;
   assign lookup_row = read_row;
+  assign lookup_tag = read_tag;
 
   assign install_grant = take_install;
   assign evict_write_grant = take_evict_write;
   assign evict_read_grant = take_evict_read;
 
-  // The read stage opens for every candidate lookup, because the reservation that decides the
-  // issue comes too late for the gate. A lookup that is not issued leaves read_lookup low.
   rfc_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (want_lookup),
+    .enable  (issue),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
@@ -256,19 +256,16 @@ module rfc_rate_bank
     read_port <= head_port;
     read_slot <= head_slot;
     read_row <= head_row;
-    read_locked <= head_locked;
     read_tag <= head_lookup[22:12];
-    read_entry <= head_lookup[3:0];
-    read_drifts <= head_drifts;
+    read_select <= 16'(1) << head_lookup[3:0];
     read_refresh <= head_refresh;
+    read_drifts <= head_drifts;
     read_kept <= head_kept;
     read_refresh_sectors <= head_refresh_sectors;
     read_step <= head_step;
   end
 
   // SRAMS
-  logic                 hit;
-  logic                 commit;
   logic [7:0]           address;
   logic [31:0]          tag_write_data;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -276,9 +273,9 @@ module rfc_rate_bank
   /* verilator lint_on UNUSEDSIGNAL */
   logic [127:0]         data_write_data;
   logic [127:0]         data_read_data;
+  logic                 hit;
+  logic                 commit;
   logic [127:0]         merged;
-
-  assign commit = take_write && hit;
 
   always_comb begin
     if (take_sweep) begin
@@ -326,33 +323,54 @@ module rfc_rate_bank
     .read_data  (data_read_data)
   );
 
-  // COMPARE AND MERGE
-  logic [ENTRY_BITS-1:0]    old_entry;
-  logic [3:0]               new_fields;        // sectors and mode of the new entry
-  logic                     refresh;
-  logic [15:0]              refresh_by_drift;
-  logic [16*DRIFT_BITS-1:0] drift_by_drift;
-  logic [3:0]               refresh_fields;
+  // ROW LOCK
+  // The lock is taken in the compare cycle, from the MSHRs and the flush row. It comes from flops
+  // and settles while the SRAMs are read, so it stays off the drift loop.
+  logic locked;
 
-  assign refresh_by_drift = {1'b1, read_refresh, 1'b0};
-  assign drift_by_drift = {4'd0, read_drifts};
+  always_comb begin
+    locked = 1'b0;
+    for (int i = 0; i < LOCKS; i++) begin
+      if (lock_valid[i] && lock_row[8*i +: 8] == read_row) begin
+        locked = 1'b1;
+      end
+    end
+  end
+
+  // REFRESH FIELDS
+  logic [3:0] refresh_fields;
+
   assign refresh_fields = {read_refresh_sectors, MODE_LOSSLESS};
 
-  assign hit = tag_read_data[11] && (tag_read_data[10:0] == read_tag) && !read_locked;
-  assign old_entry = data_read_data[8*read_entry +: 8];
-  assign refresh = refresh_by_drift[old_entry[7:4]];
-  assign new_fields = refresh ? refresh_fields : read_kept;
+  // COMPARE AND MERGE
+  logic [ENTRY_BITS-1:0] decided [16];
 
-  // Each entry of the row selects its own decision from its own drift, and the entry select
-  // then picks one. This takes the 16:1 entry select out of the write data path of the loop.
+  assign commit = take_write && hit;
+  assign hit = tag_read_data[11] && (tag_read_data[10:0] == read_tag) && !locked;
+
   for (genvar e = 0; e < 16; e++) begin : g_merge
-    logic [3:0]            drift;
-    logic [ENTRY_BITS-1:0] decided;
+    logic [3:0] drift;
 
     assign drift = data_read_data[8*e + 4 +: 4];
-    assign decided = refresh_by_drift[drift] ? {4'd0, refresh_fields} : {drift_by_drift[4*drift +: 4], read_kept};
-    assign merged[8*e +: 8] = (read_entry == 4'(e)) ? decided : data_read_data[8*e +: 8];
+    assign decided[e] = {read_drifts[4*drift +: 4], read_refresh[drift] ? refresh_fields : read_kept};
+    assign merged[8*e +: 8] = read_select[e] ? decided[e] : data_read_data[8*e +: 8];
   end
+
+  // SELECTED ENTRY
+  // The answer takes the entry first and then its refresh, which keeps the SRAM outputs' load low.
+  logic [ENTRY_BITS-1:0] old_entry;
+  logic                  refresh;
+  logic [3:0]            new_fields;
+
+  always_comb begin
+    old_entry = '0;
+    for (int e = 0; e < 16; e++) begin
+      old_entry = old_entry | (read_select[e] ? data_read_data[8*e +: 8] : '0);
+    end
+  end
+
+  assign refresh = read_refresh[old_entry[7:4]];
+  assign new_fields = refresh ? refresh_fields : read_kept;
 
   // VICTIM READ
   assign victim_valid = read_evict;
@@ -378,7 +396,7 @@ module rfc_rate_bank
     if (read_lookup) begin
       outcome_touch <= read_touch;
       outcome_hit <= hit;
-      outcome_locked <= read_locked;
+      outcome_locked <= locked;
       outcome_direct <= read_direct;
       outcome_port <= read_port;
       outcome_slot <= read_slot;

@@ -48,6 +48,16 @@ module rfc_rate_crossbar
     return chosen & ~lower;
   endfunction
 
+  // First set bit of a ranked request vector, as a one-hot vector.
+  function automatic logic [31:0] first_ranked(input logic [31:0] ranked);
+    logic [31:0] ahead;
+    ahead[0] = 1'b0;
+    for (int i = 1; i < 32; i++) begin
+      ahead[i] = ahead[i-1] | ranked[i-1];
+    end
+    return ranked & ~ahead;
+  endfunction
+
   // Ports above a grant get the next turn.
   function automatic logic [7:0] above_of(input logic [7:0] onehot);
     logic [7:0] above;
@@ -59,29 +69,31 @@ module rfc_rate_crossbar
   endfunction
 
   // PORT GRANTS PER BANK
-  // Replays and new requests are picked side by side, and a replay wins.
+  // The grant is the first request in this order: replays above the last grant, other replays,
+  // requests above the last grant, other requests.
+  logic [7:0] bank_request [BANKS];
   logic [7:0] grant [BANKS];
   logic [7:0] turn [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [7:0] request;
-    logic [7:0] replays;
-    logic [7:0] replay_grant;
-    logic [7:0] request_grant;
+    logic [7:0]  replays;
+    logic [31:0] ranked;
+    logic [31:0] chosen;
 
     for (genvar p = 0; p < 8; p++) begin : g_request
-      assign request[p] = offer_valid[p] && (offer_bank[2*p +: 2] == 2'(b)) && queue_space[b];
+      assign bank_request[b][p] = offer_valid[p] && (offer_bank[2*p +: 2] == 2'(b)) && queue_space[b];
     end
 
-    assign replays = request & offer_replay;
-    assign replay_grant = pick_first(replays, turn[b]);
-    assign request_grant = pick_first(request, turn[b]);
-    assign grant[b] = (replays != 8'd0) ? replay_grant : request_grant;
+    assign replays = bank_request[b] & offer_replay;
+    assign ranked = {bank_request[b], bank_request[b] & turn[b], replays, replays & turn[b]};
+
+    assign chosen = first_ranked(ranked);
+    assign grant[b] = chosen[7:0] | chosen[15:8] | chosen[23:16] | chosen[31:24];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         turn[b] <= 8'd0;
-      end else if (request != 8'd0) begin
+      end else if (bank_request[b] != 8'd0) begin
         turn[b] <= above_of(grant[b]);
       end
     end
@@ -95,11 +107,11 @@ module rfc_rate_crossbar
   end
 
   // TOUCHES INTO BANK 0
-  // A touch enters only a cycle that no port uses bank 0, and every touch is dropped while bank 0 is full.
+  // A touch enters only a cycle that no port asks for bank 0, and every touch is dropped while bank 0 is full.
   logic [7:0] touch_grant;
   logic [7:0] touch_turn;
 
-  assign touch_grant = (queue_space[0] && grant[0] == 8'd0) ? pick_first(touch_valid, touch_turn) : 8'd0;
+  assign touch_grant = (queue_space[0] && bank_request[0] == 8'd0) ? pick_first(touch_valid, touch_turn) : 8'd0;
   assign touch_taken = touch_grant | (queue_space[0] ? 8'd0 : touch_valid);
 
   always_ff @(posedge clk) begin
@@ -145,7 +157,7 @@ module rfc_rate_crossbar
   // PUSH DATA
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      push_valid[b] = (grant[b] != 8'd0);
+      push_valid[b] = (bank_request[b] != 8'd0);
       push_touch[b] = 1'b0;
       push_direct[b] = 1'b0;
       push_port[3*b +: 3] = 3'd0;

@@ -1,4 +1,4 @@
-// New metadata entry of a write request for each of the 16 old drift values.
+// Mode decision of a write request, up to the drift sum that the bank forms from the old entry.
 module rfc_rate_decision
   import rfc_pkg::*;
 (
@@ -9,16 +9,15 @@ module rfc_rate_decision
   input  logic [2:0]                 fixed_candidate,
   input  logic [3:0]                 fixed_units,
   input  logic [1:0]                 fixed_sectors,
-  output logic [15*DRIFT_BITS-1:0]   new_drifts,      // new drift for old drift d at 4*d+3..4*d
-  output logic [14:1]                refresh,         // old drift d forces the lossless refresh
+  output logic [3:0]                 units,           // drift added when there is no refresh
+  output logic [3:0]                 limit,
   output logic [3:0]                 kept_fields,     // sectors 3:2 and mode 1:0 without refresh
   output logic [1:0]                 refresh_sectors,
-  output logic [STEP_BITS-1:0]       step             // step index when no refresh
+  output logic [STEP_BITS-1:0]       step             // step index when there is no refresh
 );
 
   logic [1:0] policy;
   logic [4:0] bound;
-  logic [3:0] limit;
   logic       fixed_ratio;
   logic [2:0] bound_candidate;
   logic [3:0] bound_units;
@@ -30,6 +29,13 @@ module rfc_rate_decision
   assign fixed_ratio = pressure && policy[1];
 
   // BOUNDED CANDIDATE
+  // The clamped candidate is never bounded; it reaches the decision as the fixed-ratio choice.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] clamped_open;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign clamped_open = {sectors[2*CAND_CLAMPED +: 2], errors[4*CAND_CLAMPED +: 4]};
+
   always_comb begin
     bound_candidate = 3'd0;
     bound_units = 4'd0;
@@ -41,49 +47,23 @@ module rfc_rate_decision
     end
   end
 
+  // CHOSEN CANDIDATE
   always_comb begin
     if (fixed_ratio) begin
       step = fixed_candidate;
+      units = fixed_units;
       kept_fields = {fixed_sectors, MODE_FIXED};
     end else if (policy[0]) begin
       step = bound_candidate;
+      units = bound_units;
       kept_fields = {bound_sectors, MODE_BOUNDED};
     end else begin
       step = 3'd0;
+      units = 4'd0;
       kept_fields = {sectors[1:0], MODE_LOSSLESS};
     end
   end
 
   assign refresh_sectors = sectors[1:0];
-
-  // NEW DRIFT PER OLD DRIFT
-  // Both drift sums are formed before the policy picks one, to keep the path short. The limit
-  // lies between 1 and 15, so drift 0 never forces the refresh and drift 15 always does. A
-  // refresh takes drift 0 in the bank, whatever the drift given here.
-  for (genvar d = 1; d < 15; d++) begin : g_refresh
-    assign refresh[d] = ({1'b0, limit} <= 5'(d));
-  end
-
-  for (genvar d = 0; d < 15; d++) begin : g_drift
-    logic [4:0] fixed_sum;
-    logic [4:0] bound_sum;
-    logic [3:0] fixed_drift;
-    logic [3:0] bound_drift;
-
-    assign fixed_sum = 5'(d) + {1'b0, fixed_units};
-    assign bound_sum = 5'(d) + {1'b0, bound_units};
-    assign fixed_drift = fixed_sum[4] ? 4'(DRIFT_MAX) : fixed_sum[3:0];
-    assign bound_drift = bound_sum[4] ? 4'(DRIFT_MAX) : bound_sum[3:0];
-
-    always_comb begin
-      if (fixed_ratio) begin
-        new_drifts[4*d +: 4] = fixed_drift;
-      end else if (policy[0]) begin
-        new_drifts[4*d +: 4] = bound_drift;
-      end else begin
-        new_drifts[4*d +: 4] = 4'(d);
-      end
-    end
-  end
 
 endmodule

@@ -25,17 +25,21 @@ module rfc_rate_pressure (
   end
 
   // BACKLOG
+  // A W beat is counted a cycle after its port flop, which sits at the pin, far from the sum.
+  logic        wbeat_late;
   logic [3:0]  decided_q;
   logic [9:0]  backlog;
   logic [11:0] backlog_sum;
 
-  assign backlog_sum = 12'(backlog) + 12'(decided_q) - 12'(wbeat_q);
+  assign backlog_sum = 12'(backlog) + 12'(decided_q) - 12'(wbeat_late);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wbeat_late <= 1'b0;
       decided_q <= 4'd0;
       backlog <= 10'd0;
     end else begin
+      wbeat_late <= wbeat_q;
       decided_q <= decided_sectors;
       if (backlog_sum[11]) begin
         backlog <= 10'd0;
