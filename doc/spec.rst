@@ -148,13 +148,20 @@ tag's low bits into the line bits in reversed order, so frames at aligned
 bases, and frames 2 MB apart with their prefetched lines, fall on different
 rows.
 
-Misses do not block hits. A miss locks its row and parks its request in the
-miss buffer. The miss handler reads the victim out of the four banks and
-invalidates it, writes it back when dirty (two slots of the merge bus), fills
-the new line with a 64-byte AXI read (ID 4) and installs it in the four
-banks. It then unlocks the row and replays every request that waited on it.
-A request to a locked row waits in the miss buffer whatever its line, so a
-write during an eviction cannot be lost. A refill of a line never issues
+Misses do not block hits. A miss parks its request on the miss entry of its
+own line. A miss of a line that has no entry takes a new one behind the last
+entry of its row. The entry at the head of a row locks the row, and the miss
+handler reads the victim out of the four banks and invalidates it, writes it
+back when dirty (two slots of the merge bus), fills the new line with a
+64-byte AXI read (ID 4) and installs it in the four banks. It then unlocks
+the row and replays every request parked on the entry. The entry is freed
+once each replay has looked up once, and only then may the next entry of the
+row lock it. The lines wanted on a row are therefore filled in the order of
+their first misses, so a replayed request cannot be starved by other lines
+taking its row. A request that finds the row locked for another line parks,
+so a write during an eviction cannot be lost. A miss that finds the table of
+entries full parks on the oldest entry and is replayed when that entry is
+released. A refill of a line never issues
 while a writeback of the same line waits for its B response, because AXI
 orders no read against a write. Each lane stream prefetches the next line
 when it enters a line. Answers return in request order on each link.
