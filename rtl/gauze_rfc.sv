@@ -153,14 +153,34 @@ module gauze_rfc
 
   // ---------------------------------------------------------------- RESETS
 
-  logic core_rst_n;
+  logic core_sync_n;
+  logic regs_rst_n;
+  logic [POSITIONS:0] position_rst_n;             // indexed like the corridor, POSITIONS is the east end
+  logic axi_rst_n;
   logic apb_rst_n;
 
   rfc_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_sync_n)
+  );
+
+  // RESET DISTRIBUTION
+  // The top's registers take their reset one edge after the synchronizer, from copies of one flop: one for the
+  // registers and one at every corridor position and at the east end, each placed among the registers it resets.
+  // The asynchronous assertion thus stops at these flops, and no reset tree has to span the die within a cycle.
+  always_ff @(posedge clk) begin
+    regs_rst_n <= core_sync_n;
+    position_rst_n <= {(POSITIONS + 1){core_sync_n}};
+  end
+
+  // The AXI handshake pins have a synchronizer of their own, placed at the east end beside them.
+  rfc_reset_sync u_axi_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (axi_rst_n)
   );
 
   rfc_reset_sync u_apb_reset (
@@ -250,6 +270,8 @@ module gauze_rfc
   logic [4:0]                         east_aw_credit;
   logic [4:0]                         east_ar_credit;
   logic [4:0]                         east_b_valid;
+  logic                               east_press_wbeat;
+  logic [7:0]                         east_press_cong;
   logic                               b_error;
   logic                               r_error;
 
@@ -599,7 +621,7 @@ module gauze_rfc
       .WEST_END (position == 0)
     ) u_stage (
       .clk             (clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (position_rst_n[position]),
       .token_west_in   (token_west[position+1]),
       .token_west_out  (token_west[position]),
       .token_east_in   (position == 0 ? 5'd0 : token_east[position == 0 ? 0 : position-1]),
@@ -624,16 +646,24 @@ module gauze_rfc
   end
 
   // REQUEST AND RETURN LINKS
-  // One flop at each position between a partition and the east end.
+  // One flop at each position between a partition and the east end, each reset from its own position.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_link
     localparam int DEPTH = POSITIONS - lane_position(lane);
+
+    logic [DEPTH-1:0] request_rst_n;
+    logic [DEPTH-1:0] return_rst_n;
+
+    for (genvar stage = 0; stage < DEPTH; stage++) begin : g_reset
+      assign request_rst_n[stage] = position_rst_n[lane_position(lane)+stage];
+      assign return_rst_n[stage] = position_rst_n[POSITIONS-1-stage];
+    end
 
     rfc_top_delay #(
       .WIDTH (2),
       .DEPTH (DEPTH)
     ) u_request_valid (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (request_rst_n),
       .in    ({sw_aw_valid[lane], sr_ar_valid[lane]}),
       .out   ({east_aw_valid[lane], east_ar_valid[lane]})
     );
@@ -644,7 +674,7 @@ module gauze_rfc
       .RESET (1'b0)
     ) u_request_data (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (request_rst_n),
       .in    ({sw_aw_addr[lane], sw_aw_len[lane], sr_ar_addr[lane], sr_ar_len[lane]}),
       .out   ({east_aw_addr[lane], east_aw_len[lane], east_ar_addr[lane], east_ar_len[lane]})
     );
@@ -654,10 +684,18 @@ module gauze_rfc
       .DEPTH (DEPTH)
     ) u_return (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (return_rst_n),
       .in    ({east_aw_credit[lane], east_ar_credit[lane], east_b_valid[lane]}),
       .out   ({sw_aw_credit[lane], sr_ar_credit[lane], sw_b_valid[lane]})
     );
+  end
+
+  logic [POSITIONS-POSITION_RATE-1:0] mem_request_rst_n;
+  logic [POSITIONS-POSITION_RATE-1:0] mem_return_rst_n;
+
+  for (genvar stage = 0; stage < POSITIONS - POSITION_RATE; stage++) begin : g_mem_reset
+    assign mem_request_rst_n[stage] = position_rst_n[POSITION_RATE+stage];
+    assign mem_return_rst_n[stage] = position_rst_n[POSITIONS-1-stage];
   end
 
   rfc_top_delay #(
@@ -665,7 +703,7 @@ module gauze_rfc
     .DEPTH (POSITIONS - POSITION_RATE)
   ) u_mem_request_valid (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (mem_request_rst_n),
     .in    ({mem_aw_valid, mem_ar_valid}),
     .out   ({east_mem_aw_valid, east_mem_ar_valid})
   );
@@ -676,7 +714,7 @@ module gauze_rfc
     .RESET (1'b0)
   ) u_mem_request_data (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (mem_request_rst_n),
     .in    ({mem_aw_addr, mem_ar_addr}),
     .out   ({east_mem_aw_addr, east_mem_ar_addr})
   );
@@ -686,15 +724,29 @@ module gauze_rfc
     .DEPTH (POSITIONS - POSITION_RATE)
   ) u_mem_return (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (mem_return_rst_n),
     .in    ({east_aw_credit[4], east_ar_credit[4], east_b_valid[4]}),
     .out   ({mem_aw_credit, mem_ar_credit, mem_b_valid})
+  );
+
+  // The W beats and the congestion level run to the rate partition with one flop at each position, like the
+  // other rate links.
+  rfc_top_delay #(
+    .WIDTH (9),
+    .DEPTH (POSITIONS - POSITION_RATE)
+  ) u_press (
+    .clk   (clk),
+    .rst_n (mem_return_rst_n),
+    .in    ({east_press_wbeat, east_press_cong}),
+    .out   ({press_wbeat, press_cong})
   );
 
   // EAST END
   rfc_top_axi u_axi (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (position_rst_n[POSITIONS]),
+    .port_rst_n    (axi_rst_n),
+    .scan_en       (scan_en),
     .lane_aw_valid (east_aw_valid),
     .lane_aw_addr  (east_aw_addr),
     .lane_aw_len   (east_aw_len),
@@ -717,8 +769,8 @@ module gauze_rfc
     .bcast_last    (bcast_last[POSITIONS]),
     .bcast_resp    (bcast_resp[POSITIONS]),
     .cong_level    (cong_level),
-    .press_wbeat   (press_wbeat),
-    .press_cong    (press_cong),
+    .press_wbeat   (east_press_wbeat),
+    .press_cong    (east_press_cong),
     .b_error       (b_error),
     .r_error       (r_error),
     .axi_awvalid   (axi_awvalid),
@@ -767,7 +819,7 @@ module gauze_rfc
 
   rfc_top_regs u_regs (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (regs_rst_n),
     .bridge_request (bridge_request),
     .bridge_addr    (bridge_addr),
     .bridge_write   (bridge_write),
@@ -843,7 +895,7 @@ module gauze_rfc
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
     rfc_top_link_check u_link_check (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (position_rst_n[lane_position(lane)]),
       .mw_req_valid   (mw_req_valid[lane]),
       .mw_req_sectors (mw_req_sectors[lane]),
       .mw_rsp_valid   (mw_rsp_valid[lane]),

@@ -2,10 +2,12 @@
 module rfc_top_axi
   import rfc_pkg::*;
 #(
-  parameter int W_DEPTH = 18                     // write beats granted and not yet on the W register
+  parameter int W_DEPTH = 18                     // write beats granted and not yet in the W register
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          port_rst_n,   // reset AND of the handshake pins
+  input  logic                          scan_en,
 
   // REQUEST LINKS
   input  logic [3:0]                    lane_aw_valid,
@@ -72,37 +74,6 @@ module rfc_top_axi
   localparam int RESERVE_BITS = $clog2(W_DEPTH + 1);
   localparam int REQUEST_BITS = 3 + ADDR_BITS + 2;      // owner, address, beats minus one
 
-  // The request vector is doubled so that the search after the last grant never wraps.
-  function automatic logic [REQUESTERS-1:0] round_robin(
-    input logic [REQUESTERS-1:0] request,
-    input logic [2:0]            last
-  );
-    logic [2*REQUESTERS-1:0] doubled;
-    logic [2*REQUESTERS-1:0] grant;
-    logic                    found;
-    doubled = {request, request};
-    grant = '0;
-    found = 1'b0;
-    for (int position = 1; position < 2 * REQUESTERS; position++) begin
-      if (!found && position > int'(last) && doubled[position]) begin
-        grant[position] = 1'b1;
-        found = 1'b1;
-      end
-    end
-    return grant[REQUESTERS-1:0] | grant[2*REQUESTERS-1:REQUESTERS];
-  endfunction
-
-  function automatic logic [2:0] encode(input logic [REQUESTERS-1:0] onehot);
-    logic [2:0] index;
-    index = '0;
-    for (int requester = 0; requester < REQUESTERS; requester++) begin
-      if (onehot[requester]) begin
-        index = 3'(requester);
-      end
-    end
-    return index;
-  endfunction
-
   // ---------------------------------------------------------------- WRITE REQUESTS
 
   logic [REQUESTERS-1:0]                  aw_head_valid;
@@ -112,12 +83,13 @@ module rfc_top_axi
 
   // AW QUEUES
   for (genvar lane = 0; lane < 4; lane++) begin : g_aw_queue
-    rfc_top_fifo #(
+    rfc_top_gated_fifo #(
       .WIDTH (ADDR_BITS + 2),
       .DEPTH (AW_CREDITS)
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (lane_aw_valid[lane]),
       .push_data  ({lane_aw_len[lane], lane_aw_addr[lane]}),
       .pop        (aw_grant[lane]),
@@ -126,12 +98,13 @@ module rfc_top_axi
     );
   end
 
-  rfc_top_fifo #(
+  rfc_top_gated_fifo #(
     .WIDTH (ADDR_BITS),
     .DEPTH (MEM_CREDITS)
   ) u_mem_aw_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (mem_aw_valid),
     .push_data  (mem_aw_addr),
     .pop        (aw_grant[4]),
@@ -143,38 +116,50 @@ module rfc_top_axi
   assign aw_head_len[4] = 2'd1;
 
   // AW ARBITER
-  // A burst is granted only when the beat buffer has room for all its beats,
-  // because the merge bus cannot stall once the slots are out.
+  // A request leaves the issue register once the beat buffer has room for all of its beats, because the merge bus
+  // cannot stall once the slots are out. The room for one, two and three beats is registered, so the check is a
+  // select by the held request's length.
   logic [RESERVE_BITS-1:0]  w_reserved;
+  logic [RESERVE_BITS-1:0]  w_reserved_next;
+  logic [2:0]               room;
   logic [1:0]               beats_left;
-  logic [2:0]               issue_owner;
-  logic [2:0]               aw_last_granted;
+  logic [2:0]               slot_owner;
   logic                     aw_push_ready;
-  logic [REQUESTERS-1:0]    aw_eligible;
-  logic                     aw_grant_any;
-  logic [2:0]               aw_owner;
-  logic [1:0]               aw_len;
-  logic [2:0]               aw_beats;
+  logic                     aw_issue_ready;
+  logic [2:0]               issue_owner;
+  logic [ADDR_BITS-1:0]     issue_addr;
+  logic [1:0]               issue_len;
+  logic                     issue_fire;
 
-  for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_aw_room
-    assign aw_eligible[requester] = aw_head_valid[requester]
-        && w_reserved + RESERVE_BITS'(aw_head_len[requester]) < RESERVE_BITS'(W_DEPTH);
-  end
-
-  assign aw_grant = aw_push_ready && beats_left <= 2'd1 ? round_robin(aw_eligible, aw_last_granted) : '0;
-  assign aw_grant_any = aw_grant != '0;
-  assign aw_owner = encode(aw_grant);
-  assign aw_len = aw_head_len[aw_owner];
-  assign aw_beats = {1'b0, aw_len} + 3'd1;
+  assign aw_issue_ready = aw_push_ready && beats_left <= 2'd1
+      && (issue_len == 2'd0 ? room[0] : issue_len == 2'd1 ? room[1] : room[2]);
   assign aw_credit = aw_grant;
 
-  rfc_top_request_out #(
+  rfc_top_arbiter #(
+    .REQUESTERS (REQUESTERS),
+    .WIDTH      (ADDR_BITS + 2)
+  ) u_aw_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .head_valid  (aw_head_valid),
+    .head_data   ({aw_head_len[4], aw_head_addr[4], aw_head_len[3], aw_head_addr[3], aw_head_len[2], aw_head_addr[2],
+                   aw_head_len[1], aw_head_addr[1], aw_head_len[0], aw_head_addr[0]}),
+    .grant       (aw_grant),
+    .issue_ready (aw_issue_ready),
+    .issue_owner (issue_owner),
+    .issue_data  ({issue_len, issue_addr}),
+    .issue_fire  (issue_fire)
+  );
+
+  rfc_top_port_register #(
     .WIDTH (REQUEST_BITS)
   ) u_aw_out (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (aw_grant_any),
-    .push_data  ({aw_owner, aw_head_addr[aw_owner], aw_len}),
+    .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
+    .push       (issue_fire),
+    .push_data  ({issue_owner, issue_addr, issue_len}),
     .push_ready (aw_push_ready),
     .out_valid  (axi_awvalid),
     .out_data   ({axi_awid[2:0], axi_awaddr, axi_awlen[1:0]}),
@@ -185,19 +170,17 @@ module rfc_top_axi
   assign axi_awlen[7:2] = '0;
 
   // SLOT ISSUE
-  // One token a beat, in grant order, which is also the AW order.
+  // One token a beat, in issue order, which is also the AW order.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_left <= '0;
-      issue_owner <= '0;
-      aw_last_granted <= 3'd4;
+      slot_owner <= '0;
       token_out <= '0;
     end else begin
-      token_out <= {beats_left == 2'd1, issue_owner, beats_left != 2'd0};
-      if (aw_grant_any) begin
-        beats_left <= aw_beats[1:0];
-        issue_owner <= aw_owner;
-        aw_last_granted <= aw_owner;
+      token_out <= {beats_left == 2'd1, slot_owner, beats_left != 2'd0};
+      if (issue_fire) begin
+        beats_left <= issue_len + 2'd1;
+        slot_owner <= issue_owner;
       end else if (beats_left != 2'd0) begin
         beats_left <= beats_left - 2'd1;
       end
@@ -209,14 +192,14 @@ module rfc_top_axi
   localparam int TAG_STAGES = SLOT_LATENCY + 1;
 
   logic [TAG_STAGES-1:0][2:0] beat_tag;          // valid, last, metadata; the last one is aligned with merge_in
-  logic               fifo_head_valid;
-  logic [SECTOR_BITS+1:0] fifo_head;
-  logic               w_pop;
-  logic               w_valid;
-  logic               w_meta;
-  logic               w_fire;
-  logic               aw_fire;
+  logic                    fifo_head_valid;
+  logic [SECTOR_BITS+1:0]  fifo_head;
+  logic                    w_pop;
+  logic                    w_push_ready;
+  logic                    w_meta;
+  logic                    aw_taken;
   logic [RESERVE_BITS-1:0] w_allowed;            // bursts whose AW is accepted and whose W is not all loaded
+  logic                    w_allowed_any;
 
   // BEAT TAGS
   // The eastbound token leads its sector by the slot latency and the stage
@@ -233,12 +216,13 @@ module rfc_top_axi
   end
 
   // BEAT BUFFER
-  rfc_top_fifo #(
+  rfc_top_gated_fifo #(
     .WIDTH (SECTOR_BITS + 2),
     .DEPTH (W_DEPTH)
   ) u_beat_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (beat_tag[TAG_STAGES-1][2]),
     .push_data  ({beat_tag[TAG_STAGES-1][0], beat_tag[TAG_STAGES-1][1], merge_in}),
     .pop        (w_pop),
@@ -247,47 +231,57 @@ module rfc_top_axi
   );
 
   // W REGISTER
-  // A beat leaves only after the AW of its burst was accepted.
-  assign aw_fire = axi_awvalid && axi_awready;
-  assign w_fire = axi_wvalid && axi_wready;
-  assign w_pop = (!w_valid || axi_wready) && fifo_head_valid && w_allowed != '0;
+  // A beat leaves the buffer only after the AW of its burst was accepted. wlast is low in reset and while the
+  // register is empty, so that no control output is unknown before the first beat.
+  assign w_pop = w_push_ready && fifo_head_valid && w_allowed_any;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      w_valid <= 1'b0;
-    end else if (w_pop) begin
-      w_valid <= 1'b1;
-    end else if (axi_wready) begin
-      w_valid <= 1'b0;
-    end
-  end
-
-  // wlast is reset so that no control output is unknown before the first beat.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_wlast <= 1'b0;
-    end else if (w_pop) begin
-      axi_wlast <= fifo_head[SECTOR_BITS];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (w_pop) begin
-      w_meta <= fifo_head[SECTOR_BITS+1];
-      axi_wdata <= fifo_head[SECTOR_BITS-1:0];
-    end
-  end
-
-  assign axi_wvalid = w_valid && rst_n;
+  rfc_top_port_register #(
+    .WIDTH   (SECTOR_BITS + 2),
+    .CLEARED ({1'b0, 1'b1, {SECTOR_BITS{1'b0}}})
+  ) u_w_out (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
+    .push       (w_pop),
+    .push_data  (fifo_head),
+    .push_ready (w_push_ready),
+    .out_valid  (axi_wvalid),
+    .out_data   ({w_meta, axi_wlast, axi_wdata}),
+    .out_ready  (axi_wready)
+  );
 
   // RESERVATIONS
+  // An accepted AW is counted a cycle later, so that awready drives one more flop only. The reservation is
+  // compared with every threshold that the next room flags can need, and this cycle's grant and pop only select
+  // among the results. The count of bursts allowed onto W keeps a flag of its own for the same reason.
+  logic [7:0]              fits;                 // fits[j]: w_reserved <= W_DEPTH - j
+  logic [2:0]              growth;               // beats granted this cycle
+  logic [RESERVE_BITS-1:0] w_allowed_next;
+
+  for (genvar threshold = 0; threshold < 8; threshold++) begin : g_fits
+    assign fits[threshold] = w_reserved <= RESERVE_BITS'(W_DEPTH - threshold);
+  end
+
+  assign growth = issue_fire ? {1'b0, issue_len} + 3'd1 : 3'd0;
+  assign w_reserved_next = w_reserved + RESERVE_BITS'(growth) - RESERVE_BITS'(w_pop);
+  assign w_allowed_next = w_allowed + RESERVE_BITS'(aw_taken) - RESERVE_BITS'(w_pop && fifo_head[SECTOR_BITS]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      aw_taken <= 1'b0;
       w_reserved <= '0;
+      room <= '1;
       w_allowed <= '0;
+      w_allowed_any <= 1'b0;
     end else begin
-      w_reserved <= w_reserved + (aw_grant_any ? RESERVE_BITS'(aw_beats) : '0) - RESERVE_BITS'(w_pop);
-      w_allowed <= w_allowed + RESERVE_BITS'(aw_fire) - RESERVE_BITS'(w_pop && fifo_head[SECTOR_BITS]);
+      aw_taken <= axi_awvalid && axi_awready;
+      w_reserved <= w_reserved_next;
+      for (int beats = 1; beats <= 3; beats++) begin
+        room[beats-1] <= fits[3'(beats) + growth - 3'(w_pop)];
+      end
+      w_allowed <= w_allowed_next;
+      w_allowed_any <= w_allowed_next != '0;
     end
   end
 
@@ -296,7 +290,7 @@ module rfc_top_axi
     if (!rst_n) begin
       press_wbeat <= 1'b0;
     end else begin
-      press_wbeat <= w_fire && !w_meta;
+      press_wbeat <= axi_wvalid && axi_wready && !w_meta;
     end
   end
 
@@ -310,18 +304,17 @@ module rfc_top_axi
   logic [REQUESTERS-1:0][ADDR_BITS-1:0]   ar_head_addr;
   logic [REQUESTERS-1:0][1:0]             ar_head_len;
   logic [REQUESTERS-1:0]                  ar_grant;
-  logic [2:0]                             ar_last_granted;
   logic                                   ar_push_ready;
-  logic [2:0]                             ar_owner;
 
   // AR QUEUES
   for (genvar lane = 0; lane < 4; lane++) begin : g_ar_queue
-    rfc_top_fifo #(
+    rfc_top_gated_fifo #(
       .WIDTH (ADDR_BITS + 2),
       .DEPTH (AR_CREDITS)
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (lane_ar_valid[lane]),
       .push_data  ({lane_ar_len[lane], lane_ar_addr[lane]}),
       .pop        (ar_grant[lane]),
@@ -330,12 +323,13 @@ module rfc_top_axi
     );
   end
 
-  rfc_top_fifo #(
+  rfc_top_gated_fifo #(
     .WIDTH (ADDR_BITS),
     .DEPTH (MEM_CREDITS)
   ) u_mem_ar_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (mem_ar_valid),
     .push_data  (mem_ar_addr),
     .pop        (ar_grant[4]),
@@ -346,25 +340,38 @@ module rfc_top_axi
   assign ar_head_len[4] = 2'd1;
 
   // AR ARBITER
-  assign ar_grant = ar_push_ready ? round_robin(ar_head_valid, ar_last_granted) : '0;
-  assign ar_owner = encode(ar_grant);
+  logic [2:0]           ar_issue_owner;
+  logic [ADDR_BITS-1:0] ar_issue_addr;
+  logic [1:0]           ar_issue_len;
+  logic                 ar_issue_fire;
+
   assign ar_credit = ar_grant;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ar_last_granted <= 3'd4;
-    end else if (ar_grant != '0) begin
-      ar_last_granted <= ar_owner;
-    end
-  end
+  rfc_top_arbiter #(
+    .REQUESTERS (REQUESTERS),
+    .WIDTH      (ADDR_BITS + 2)
+  ) u_ar_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .head_valid  (ar_head_valid),
+    .head_data   ({ar_head_len[4], ar_head_addr[4], ar_head_len[3], ar_head_addr[3], ar_head_len[2], ar_head_addr[2],
+                   ar_head_len[1], ar_head_addr[1], ar_head_len[0], ar_head_addr[0]}),
+    .grant       (ar_grant),
+    .issue_ready (ar_push_ready),
+    .issue_owner (ar_issue_owner),
+    .issue_data  ({ar_issue_len, ar_issue_addr}),
+    .issue_fire  (ar_issue_fire)
+  );
 
-  rfc_top_request_out #(
+  rfc_top_port_register #(
     .WIDTH (REQUEST_BITS)
   ) u_ar_out (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (ar_grant != '0),
-    .push_data  ({ar_owner, ar_head_addr[ar_owner], ar_head_len[ar_owner]}),
+    .port_rst_n (port_rst_n),
+    .scan_en    (scan_en),
+    .push       (ar_issue_fire),
+    .push_data  ({ar_issue_owner, ar_issue_addr, ar_issue_len}),
     .push_ready (ar_push_ready),
     .out_valid  (axi_arvalid),
     .out_data   ({axi_arid[2:0], axi_araddr, axi_arlen[1:0]}),
@@ -397,8 +404,8 @@ module rfc_top_axi
     end
   end
 
-  assign axi_bready = b_port_ready && rst_n;
-  assign axi_rready = r_port_ready && rst_n;
+  assign axi_bready = b_port_ready && port_rst_n;
+  assign axi_rready = r_port_ready && port_rst_n;
 
   // B CAPTURE
   always_ff @(posedge clk) begin
@@ -419,19 +426,32 @@ module rfc_top_axi
   end
 
   // R CAPTURE
+  // A beat is taken at the pins and crosses the column to the corridor in a second register.
+  logic                   r_valid;
+  logic [AXI_ID_BITS-1:0] r_id;
+  logic [SECTOR_BITS-1:0] r_data;
+  logic                   r_last;
+  logic [1:0]             r_resp;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      r_valid <= 1'b0;
       bcast_valid <= 1'b0;
     end else begin
-      bcast_valid <= axi_rvalid && ready;
+      r_valid <= axi_rvalid && ready;
+      bcast_valid <= r_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    bcast_id <= axi_rid;
-    bcast_data <= axi_rdata;
-    bcast_last <= axi_rlast;
-    bcast_resp <= axi_rresp;
+    r_id <= axi_rid;
+    r_data <= axi_rdata;
+    r_last <= axi_rlast;
+    r_resp <= axi_rresp;
+    bcast_id <= r_id;
+    bcast_data <= r_data;
+    bcast_last <= r_last;
+    bcast_resp <= r_resp;
   end
 
   // ERROR RESPONSES
@@ -441,7 +461,7 @@ module rfc_top_axi
       r_error <= 1'b0;
     end else begin
       b_error <= b_taken && b_resp != 2'b00;
-      r_error <= bcast_valid && bcast_resp != 2'b00;
+      r_error <= r_valid && r_resp != 2'b00;
     end
   end
 

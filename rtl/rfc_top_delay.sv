@@ -5,7 +5,7 @@ module rfc_top_delay #(
   parameter bit RESET = 1'b1                     // clear on reset (valid bits); data needs none
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic [DEPTH-1:0] rst_n,                // reset of each stage, from the position where it lies
   input  logic [WIDTH-1:0] in,
   output logic [WIDTH-1:0] out
 );
@@ -13,13 +13,15 @@ module rfc_top_delay #(
   logic [WIDTH-1:0] stage [DEPTH];
 
   always_ff @(posedge clk) begin
-    if (RESET && !rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        stage[index] <= '0;
-      end
+    if (RESET && !rst_n[0]) begin
+      stage[0] <= '0;
     end else begin
       stage[0] <= in;
-      for (int index = 1; index < DEPTH; index++) begin
+    end
+    for (int index = 1; index < DEPTH; index++) begin
+      if (RESET && !rst_n[index]) begin
+        stage[index] <= '0;
+      end else begin
         stage[index] <= stage[index-1];
       end
     end
