@@ -23,7 +23,7 @@ floorplan: $(RESULTS_DIR)/floorplan.odb
 $(RESULTS_DIR)/floorplan.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) \
     flow/platform.mk flow/$(PNR_LEVEL)/config.mk flow/$(PNR_LEVEL)/floorplan.tcl flow/floorplan.tcl \
     flow/partition_outline.tcl flow/$(PDN_TCL) flow/scan_swap.tcl flow/port_bands.tcl \
-    flow/pins/pins.tcl flow/pins/north_pins.csv
+    flow/pins/pins.tcl flow/pins/north_pins.csv $(wildcard flow/$(PNR_LEVEL)/regions.tcl)
 	mkdir -p $(RESULTS_DIR)
 	$(LAYPNR) -log $(RESULTS_DIR)/floorplan.log flow/floorplan.tcl
 
