@@ -51,15 +51,39 @@ set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN
-# The scan pins carry no data in functional mode, so the tester's side takes only 100 ps of the cycle.
-set_input_delay {*}$core -max 100 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The scan pins carry no data in functional mode, so the tester's side takes only 100 ps of the cycle. The top's
+# last chain (scan_in[65] to scan_out[65]) runs on pclk and the others on clk.
+set core_scan_inputs [list scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 65} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 100 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$apb -max 100 [get_ports {scan_in[65]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[65]}]
+# scan_en switches only while the chains shift at 10 ns, which the shift mode's own constraints time.
+# Its setup at the core clock is not a real path, and repair must not chase it; its hold stays timed for the chains.
+# The sign-off modes hold scan_en constant, so there the exception would match nothing and is left out.
+if {![info exists scan_en_held]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+set_output_delay {*}$core -max 100 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$apb -max 100 [get_ports {scan_out[65]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[65]}]
 
 # RESETS
-# rst_n is asynchronous and reaches only the reset synchronizers of the top and the partitions.
+# rst_n is asynchronous. Through the reset ANDs of the lanes and of the AXI port it reaches the block's handshake
+# pins, which must fall in the cycle in which it asserts, so a path from it has one cycle unless named below.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+# A register that rst_n reaches behind a synchronizer's asynchronous clear, in the top or a partition, directly
+# or through a partition's link handshake, is held in reset itself by the time the path settles: rst_n stays low
+# for at least two clk cycles, and each synchronizer holds its reset for two more edges after rst_n rises. The
+# synchronizers' own clear is among these registers, and their two stages resolve its release.
+set_max_delay 1428 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [concat [all_registers -data_pins] [get_pins -of_objects [get_cells {u_lane* u_rate}] -filter "direction == input"]]
 # Reset release is synchronized in every partition, so its removal is not timed.
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous and reaches only the APB reset synchronizer.

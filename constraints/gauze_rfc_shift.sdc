@@ -29,16 +29,21 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # PORTS
-set core_inputs [get_ports -filter {direction == input} {scan_in* lane* axi_* cong_level*}]
+# The top's last chain (scan_in[65] to scan_out[65]) shifts on pclk and the others on clk.
+set core_inputs [get_ports -filter {direction == input} {lane* axi_* cong_level*}]
+set core_outputs [get_ports -filter {direction == output} {lane* axi_*}]
+for {set chain 0} {$chain < 65} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports -filter {direction == output} {scan_out* lane* axi_*}]
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
-set apb_inputs [get_ports -filter {direction == input} apb_*]
+set apb_inputs [concat [get_ports -filter {direction == input} apb_*] [get_ports {scan_in[65]}]]
 set_input_delay {*}$apb -max 2000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
-set apb_outputs [get_ports -filter {direction == output} apb_*]
+set apb_outputs [concat [get_ports -filter {direction == output} apb_*] [get_ports {scan_out[65]}]]
 set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 

@@ -43,10 +43,18 @@ set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # scan_en switches only while the chains shift at 10 ns, which the shift mode's own constraints time.
 # Its setup at the core clock is not a real path, and repair must not chase it; its hold stays timed for the chains.
-set_false_path -setup -from [get_ports scan_en]
+# The sign-off modes hold scan_en constant, so there the exception would match nothing and is left out.
+if {![info exists scan_en_held]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # RESET
-# rst_n is asynchronous and reaches only the reset synchronizer.
+# rst_n is asynchronous, and a path from it has one cycle unless named below.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+# Every pin of the partition is a link to a partition that rst_n holds in reset, and a register behind a
+# synchronizer's asynchronous clear is in reset itself, by the time such a path settles: rst_n stays low for at
+# least two clk cycles, and each synchronizer holds its reset for two more edges after rst_n rises. The
+# synchronizers' own clear is among these registers, and their two stages resolve its release.
+set_max_delay 1428 -ignore_clock_latency -from [get_ports rst_n] -to [concat [all_registers -data_pins] $link_outputs]
 # Reset release is synchronized inside the partition, so its removal is not timed.
 set_false_path -hold -from [get_ports rst_n]

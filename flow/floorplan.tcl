@@ -28,8 +28,12 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 global_connect
 read_sdc $::env(SDC_FILE)
 
-# PORT REGISTERS
+# PORT REGISTERS AND REGIONS
+# A level's own regions come after the port bands, whose cells keep their band.
 source $::env(FLOW_DIR)/port_bands.tcl
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN_NAME)/regions.tcl]} {
+  source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/regions.tcl
+}
 
 report_design_area
 write_db $::env(RESULTS_DIR)/floorplan.odb

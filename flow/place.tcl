@@ -15,7 +15,99 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -skip_io
 
+# GUIDE REGIONS
+# Regions named guide_* hold their cells during global placement only. Repair's buffers join no group, and the
+# legalizer keeps a region's sites for its members, so these regions go before repair. Port bands stay.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if {[string match guide_* [$region getName]]} {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
+# RESET COPIES
+# A flop that takes its input from a reset synchronizer, directly or through the test bypass, is a copy of that
+# reset for the registers around it. The placer leaves such a flop next to the synchronizer, because it weighs a
+# net the less the more pins it has, so each copy outside a band is moved to the middle of its loads before repair
+# builds the tree under it.
+proc behind_inverter {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $net
+  }
+  set inputs [lsearch -all -inline -not [lmap iterm [[$driver getInst] getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}
+  }] ""]
+  return [expr {[llength $inputs] == 1 && [[$driver getInst] findITerm CLK] eq "NULL" ? [lindex $inputs 0] : $net}]
+}
+
+proc is_synchronizer {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [[$driver getInst] findITerm RESETN] ne "NULL"}]
+}
+
+proc from_synchronizer {net} {
+  set net [behind_inverter $net]
+  if {[is_synchronizer $net]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set found 0
+  foreach iterm [[$driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [behind_inverter [$iterm getNet]]
+    if {[is_synchronizer $source]} {
+      set found 1
+    } elseif {[llength [$source getBTerms]] == 0} {
+      return 0
+    }
+  }
+  return $found
+}
+
+set banded {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set banded [$inst getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  set output [$inst findITerm QN]
+  if {$data eq "NULL" || $output eq "NULL" || [$data getNet] eq "NULL" || [$output getNet] eq "NULL"
+      || [$inst findITerm RESETN] ne "NULL" || [dict exists $banded [$inst getName]]
+      || ![from_synchronizer [$data getNet]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  $inst setLocation $x $y
+  puts [format "reset copy %s moved among its %d loads, to (%.1f, %.1f)" [$inst getName] [llength $xs] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # REPAIR AND LEGALIZATION
+# scan_en has no setup path in functional mode, so timing repair leaves it alone. A fanout limit gives every wide
+# net, scan_en among them, a tree whose nets drive 64 pins at most.
+set_max_fanout 64 [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

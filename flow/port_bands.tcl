@@ -11,6 +11,33 @@ set depth [ord::microns_to_dbu $::env(PORT_BAND)]
 proc is_flop {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm SI] ne "NULL"}]
 }
+
+# The reset AND of a handshake pin takes its reset from a synchronizer's second stage, an asynchronously cleared
+# flop, through the test bypass and a gate or two. Those cells join the pin's band too, so that the path from the
+# raw reset to the pin stays at the edge. The search goes back three cells and stops at pins and other flops.
+proc reset_cells {net level} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $level == 0} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock] || [is_flop $inst]} {
+    return {}
+  }
+  if {[$inst findITerm RESETN] ne "NULL"} {
+    return [list $inst]
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set found [concat $found [reset_cells [$iterm getNet] [expr {$level - 1}]]]
+    }
+  }
+  if {[llength $found] > 0} {
+    lappend found $inst
+  }
+  return $found
+}
 proc port_cells {bterm} {
   set net [$bterm getNet]
   set cells {}
@@ -30,6 +57,8 @@ proc port_cells {bterm} {
           set source [[[$iterm getNet] getFirstOutput] getInst]
           if {[is_flop $source]} {
             lappend cells $source
+          } else {
+            set cells [concat $cells [reset_cells [$iterm getNet] 3]]
           }
         }
       }
@@ -46,7 +75,7 @@ proc port_cells {bterm} {
       continue
     }
     set output [$inst findITerm Y]
-    if {[$inst isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    if {[$inst isBlock] || $output eq "NULL" || [$output getNet] eq "NULL" || [bypass_gate $inst]} {
       continue
     }
     foreach load [[$output getNet] getITerms] {
@@ -58,11 +87,31 @@ proc port_cells {bterm} {
   return $cells
 }
 
+# A synchronizer's test bypass joins the raw reset and test_mode with the second stage. What it feeds is the
+# synchronized reset, not a port register.
+proc bypass_gate {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set source [[[$iterm getNet] getFirstOutput] getInst]
+    if {[$source findITerm RESETN] eq "NULL" && [$source findITerm A] ne "NULL" && [[$source findITerm A] getNet] ne "NULL"
+        && [[[$source findITerm A] getNet] getFirstOutput] ne "NULL"} {
+      set source [[[[$source findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {[$source findITerm RESETN] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Pins that have port cells are taken west to east, and a run of them with no gap over 20 um gets one band, as
 # wide as the run.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set gap [ord::microns_to_dbu 20.0]
+set banded {}
 foreach edge {north south} {
   set ports {}
   foreach bterm [$block getBTerms] {
@@ -100,9 +149,13 @@ foreach edge {north south} {
       odb::dbBox_create $region $west [$core yMin] $east [expr {[$core yMin] + $depth}]
     }
     set group [odb::dbGroup_create $region $name]
+    # A synchronizer that serves pins of two bands stays in the first.
     set members {}
     foreach inst $cells {
-      dict set members [$inst getName] $inst
+      if {![dict exists $banded [$inst getName]]} {
+        dict set members [$inst getName] $inst
+        dict set banded [$inst getName] 1
+      }
     }
     foreach inst [dict values $members] {
       $group addInst $inst

@@ -119,10 +119,8 @@ foreach entry $::env(SCAN_CHAINS) {
 }
 
 # STITCHING
-# Chains are matched to the free ports in order of x, both sorted west to east.
-set chains [lsort -command {apply {{a b} {
-  expr {[lindex [[lindex $a 0] getLocation] 0] - [lindex [[lindex $b 0] getLocation] 0]}
-}}} $chains]
+# The free ports are taken west to east, by domain in the order that SCAN_CHAINS gives and by column within a
+# domain. Each domain's chains thus keep fixed ports, which the constraints clock by that domain.
 set index 0
 foreach chain $chains {
   set net [[lindex $free_inputs $index] getNet]

@@ -26,7 +26,9 @@ foreach line [split $top_text \n] {
 }
 
 # GROUPS FROM WEST TO EAST
-set control_patterns {apb_* clk pclk rst_n presetn test_mode scan_en scan_in scan_out}
+# rst_n stands between the scan groups, east of the middle, where its paths to the reset ANDs of lane 0 and of
+# the AXI pins are about equally long.
+set control_patterns {apb_* clk pclk presetn test_mode scan_en scan_in rst_n scan_out}
 set groups [list \
   lane0 {lane0_*} lane1 {lane1_*} control $control_patterns \
   lane2 {lane2_*} lane3 {lane3_*} axi {axi_*} cong {cong_level}]

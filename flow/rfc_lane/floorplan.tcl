@@ -74,10 +74,17 @@ foreach row [read_north_pins lane0] {
 }
 spread_pins $north 0 $width north
 
+# RESET PIN
+# The raw reset enters on the north edge, on a free track between the write and the read group, so that the
+# top's reset reaches the fabric handshakes without crossing the lane. Only the link synchronizer lies across it.
+set west [lindex [[$block findBTerm wr_done] getFirstPinLocation] 1]
+set east [lindex [[$block findBTerm rd_req_valid] getFirstPinLocation] 1]
+spread_pins [list [list rst_n $::env(IO_PLACER_V)]] [ord::dbu_to_microns $west] [ord::dbu_to_microns $east] north
+
 # LINK PINS
 # West to east: under the write buffer, the clock and test pins, the metadata links, under the read buffer.
 set south {}
-foreach pattern {sw_* clk rst_n test_mode scan_en scan_in* scan_out* mw_* mr_* sr_*} {
+foreach pattern {sw_* clk test_mode scan_en scan_in* scan_out* mw_* mr_* sr_*} {
   set names {}
   foreach bterm [$block getBTerms] {
     if {[string match $pattern [$bterm getName]]} {
