@@ -30,7 +30,8 @@ All ports except the APB group and ``pclk``/``presetn`` are on ``clk``.
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, asynchronous assertion, low for at least two
+       ``clk`` cycles
    * - ``presetn``
      - in
      - 1

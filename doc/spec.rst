@@ -57,11 +57,17 @@ Clocks, resets and modes
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both are active low, asserted asynchronously and released through
-``rfc_reset_sync`` in their own domain (each partition has its own). Other
-registers use a synchronous reset or none, because the ASAP7 scan flops have
-no asynchronous clear. Every handshake output is ANDed with its domain's
-synchronized reset, so it falls in the cycle in which the reset asserts and
-no port accepts a transfer while the logic behind it is in reset.
+``rfc_reset_sync`` in their own domain. Every level has its own
+synchronizers, one for each group of handshake pins, placed beside the pins
+whose reset AND it drives. Other registers use a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous clear. Every handshake
+output is ANDed with its domain's synchronized reset, so it falls in the
+cycle in which the reset asserts and no port accepts a transfer while the
+logic behind it is in reset. ``rst_n`` must stay low for at least two
+``clk`` cycles: its path to the handshake pins is timed to one cycle, and
+its paths to registers to two. Synchronizers of one domain release at most
+one cycle apart, and no handshake output rises within two cycles of the
+release.
 
 * ``rst_n`` alone resets the whole ``clk`` domain, including the AXI
   interface, whose slave must be reset in the same window. Every accepted but
