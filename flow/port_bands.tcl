@@ -14,7 +14,7 @@ proc is_flop {inst} {
 
 # The reset AND of a handshake pin takes its reset from a synchronizer's second stage, an asynchronously cleared
 # flop, through the test bypass and a gate or two. Those cells join the pin's band too, so that the path from the
-# raw reset to the pin stays at the edge. The search goes back three cells and stops at pins and other flops.
+# raw reset to the pin stays at the edge. The search goes back five cells and stops at pins and other flops.
 proc reset_cells {net level} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || $level == 0} {
@@ -58,7 +58,7 @@ proc port_cells {bterm} {
           if {[is_flop $source]} {
             lappend cells $source
           } else {
-            set cells [concat $cells [reset_cells [$iterm getNet] 3]]
+            set cells [concat $cells [reset_cells [$iterm getNet] 5]]
           }
         }
       }
