@@ -1,0 +1,283 @@
+# LIBRARIES AND DATABASE
+define_corners slow fast
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/placed.odb
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# PARTITION PINS
+# A port that lies straight above a partition's pin is wired to it on one layer. Repair at placement, which saw the
+# partitions' clock latency without the tree, put buffers on some of these nets, and a buffer in a channel turns
+# such a wire into a detour along the north edge. Those buffers are taken out and the nets are left alone.
+set straight 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [$port_net isSpecial]} {
+    continue
+  }
+  set chain {}
+  set net $port_net
+  set previous ""
+  set partition_pin ""
+  while {$partition_pin eq "" && [llength $chain] < 10} {
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $previous} {
+        lappend others $iterm
+      }
+    }
+    if {[llength $others] != 1} {
+      break
+    }
+    set iterm [lindex $others 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set partition_pin $iterm
+      break
+    }
+    if {![get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]} {
+      break
+    }
+    lappend chain $inst
+    set previous $inst
+    set next ""
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] || [$other isOutputSignal]} {
+        if {[$other getNet] ne "NULL" && [$other getNet] ne $net} {
+          set next [$other getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  if {$partition_pin eq ""} {
+    continue
+  }
+  set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {abs([$port_box xMin] - [[$partition_pin getBBox] xMin]) > [ord::microns_to_dbu 1.0]} {
+    continue
+  }
+  if {[llength $chain] > 0} {
+    $partition_pin disconnect
+    foreach inst $chain {
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        $other disconnect
+        if {$net ne "NULL" && $net ne $port_net && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    $partition_pin connect $port_net
+  }
+  $port_net setDoNotTouch 1
+  incr straight
+}
+puts "ports wired straight to a partition pin: $straight"
+
+# PORT BUFFERS
+# Every port that switches is to meet a buffer or an inverter. Placement leaves the valid and ready pins on the
+# reset AND, some inputs on gates and many ports on their registers, so those get a buffer at the pin here. Ports
+# that lead straight to a partition's pin stay as they are.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_ports [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set cell [lindex [get_lib_cells */[$master getName]] 0]
+    if {[$iterm isOutputSignal] == ([$bterm getIoType] eq "INPUT") || [$master isBlock]} {
+      continue
+    }
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![string match TIE* [$master getName]]} {
+      lappend bare_ports [$bterm getName]
+      break
+    }
+  }
+}
+set index 0
+foreach port $bare_ports {
+  set cell [expr {[get_property [get_ports $port] direction] eq "input" ? "BUFx2_ASAP7_75t_R" : "BUFx4f_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name port_buffer_$index -net_name port_net_$index
+  incr index
+}
+puts "ports given a buffer: [llength $bare_ports]"
+
+# Setup repair takes out buffers that gain it nothing, port buffers too, so the cell at each port is held.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [dict exists $clock_ports [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$iterm isOutputSignal] == ([$bterm getIoType] eq "INPUT")} {
+      continue
+    }
+    set cell [lindex [get_lib_cells */[$master getName]] 0]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
+# MEMORY CLOCK PINS
+# The memories' clock pins are taken off the net before the tree and hung on the register tree after it, so that
+# the memories are clocked with the registers around them and not on a macro tree of their own.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_memory]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend memory_clock_pins $iterm [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+puts "memory clock pins taken off their nets: [expr {[llength $memory_clock_pins] / 2}]"
+
+# CLOCK TREE
+# The tree uses LVT and SLVT buffers, which keep the insertion delay near 260 ps in a partition. The 5% derates
+# take a tenth of it out of every port path's window, for setup and hold alike. Skew is bounded, since the sign-off
+# check holds port registers close to the clock's mean arrival.
+set tree_buffers {}
+foreach size {3 4f 6f 10 12f 16f} {
+  lappend tree_buffers BUFx${size}_ASAP7_75t_L BUFx${size}_ASAP7_75t_SL
+}
+clock_tree_synthesis -buf_list $tree_buffers -max_skew 25
+
+# MEMORIES ON THE REGISTER TREE
+# Each memory clock pin gets a leaf buffer of its own beside the nearest leaf of the tree that grew from its net,
+# driven from that leaf's input, so that it is clocked with the registers around it. A memory clock pin loads a
+# leaf as much as fifty registers would, so it does not share one.
+set buffer_masters {}
+foreach cell [get_lib_cells *] {
+  if {[get_property $cell is_buffer]} {
+    dict set buffer_masters [get_name $cell] 1
+  }
+}
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set index 0
+foreach {iterm root} $memory_clock_pins {
+  set leaves {}
+  set front [list [$block findNet $root]]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[dict exists $buffer_masters [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      } elseif {[dict exists $register_pins [$inst getName]/[[$load getMTerm] getName]]} {
+        lappend leaves $net
+      }
+    }
+  }
+
+  lassign [$iterm getAvgXY] found x y
+  set parent [$block findNet $root]
+  set distance inf
+  foreach net [lsort -unique $leaves] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set parent [$input getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $leaf_master memory_clock_buffer_$index]
+  set net [odb::dbNet_create $block memory_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s through %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$parent getName] [$buffer getName]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays now count from the registers' mean clock arrival, which the constraints find once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# TIMING REPAIR
+# Hold is repaired at both corners with 10 ps in hand, for the coupling and extraction still to come.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+write_db $::env(RESULTS_DIR)/cts.odb
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_design_area
