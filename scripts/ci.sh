@@ -29,8 +29,25 @@ step() {
 placed_slack() {
   local slack
   slack=$(awk '/^worst slack max/ {value = $4} END {print value}' build/pnr/$1/place.log)
-  echo "placed WNS of $1: ${slack:-none} ns"
+  echo "placed WNS of $1: ${slack:-none} ps"
   [ -n "$slack" ] && awk -v value="$slack" 'BEGIN {exit !(value >= 0)}'
+}
+
+# Markers of the router's own check on the filled layout.
+router_markers() {
+  local markers
+  markers=$(awk '/check_drc: [0-9]+ violations/ {value = $(NF - 1)} END {print value}' build/pnr/$1/finish.log)
+  echo "router markers of $1: ${markers:-none}"
+  [ "$markers" = "0" ]
+}
+
+# Setup and hold slack at SS and FF on the router's extraction.
+routed_slack() {
+  local setup hold
+  setup=$(awk '/^worst slack max/ {value = $4} END {print value}' build/pnr/$1/finish.log)
+  hold=$(awk '/^worst slack min/ {value = $4} END {print value}' build/pnr/$1/finish.log)
+  echo "routed WNS of $1: ${setup:-none} ps setup, ${hold:-none} ps hold"
+  [ -n "$setup" ] && [ -n "$hold" ] && awk -v setup="$setup" -v hold="$hold" 'BEGIN {exit !(setup >= 0 && hold >= 0)}'
 }
 
 # FUNCTION
@@ -51,6 +68,15 @@ for level in $LEVELS; do
   step early_$level signoff run signoff/$level.toml --early build/pnr/$level/placed.def --out $LOG/early_$level
   step equivalence_placed_$level make eq-$level EQ_NETLIST=build/pnr/$level/placed.v
 done
+
+# ROUTING
+# The partitions are routed to GDS first, since the top's tree and timing read their routed views.
+for level in rfc_lane rfc_rate; do
+  step routed_$level make -f tools/route.mk PNR_LEVEL=$level gds views PNR_THREADS=$THREADS
+  step router_drc_$level router_markers $level
+  step routed_slack_$level routed_slack $level
+done
+step routed_gauze_rfc make -f tools/route.mk PNR_LEVEL=gauze_rfc gds PNR_THREADS=$THREADS
 wait
 
 # SUMMARY
