@@ -149,6 +149,8 @@ module rfc_rate_miss
   logic       flush_try;
   logic       flush_allocate;
   logic       flush_blocked;
+  logic       flush_closing;
+  logic       flush_yield;                          // a closing MSHR holds the flush row
   logic [1:0] flush_settle;
   logic [8:0] flush_row;
 
@@ -231,7 +233,7 @@ module rfc_rate_miss
     assign lock_row[8*m +: 8] = mshr_row[m];
   end
 
-  assign lock_valid[MSHRS] = flush_want;
+  assign lock_valid[MSHRS] = flush_want && !flush_yield;
   assign lock_row[8*MSHRS +: 8] = flush_row[7:0];
 
   // ALLOCATION
@@ -417,16 +419,23 @@ module rfc_rate_miss
   // as locked from the cycle it is set, so two cycles later no unlocked miss of that row is left,
   // and the MSHRs checked in the cycle before the allocation are all that can hold the row. A
   // closing MSHR of the row does not hold it, and the step waits behind it like a miss.
+  //
+  // The flush row lock is dropped while a closing MSHR holds the row, and the settle count starts
+  // again when it returns. That MSHR is freed only once its replays have looked up, and with the
+  // table full nothing else can be freed first, so a lock held meanwhile stalls every port.
   logic                 flush_behind;
   logic [MSHR_BITS-1:0] flush_after;
 
   always_comb begin
     flush_blocked = 1'b0;
+    flush_closing = 1'b0;
     flush_behind = 1'b0;
     flush_after = '0;
     for (int m = 0; m < MSHRS; m++) begin
       if (mshr_valid[m] && mshr_row[m] == flush_row[7:0]) begin
-        if (!mshr_closing[m]) begin
+        if (mshr_closing[m]) begin
+          flush_closing = 1'b1;
+        end else begin
           flush_blocked = 1'b1;
         end
         if (!mshr_next[m]) begin
@@ -438,7 +447,15 @@ module rfc_rate_miss
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush_allocate || flush_start) begin
+    if (!rst_n) begin
+      flush_yield <= 1'b0;
+    end else begin
+      flush_yield <= flush_closing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush_allocate || flush_start || flush_yield) begin
       flush_settle <= 2'd0;
     end else if (flush_settle != 2'd2) begin
       flush_settle <= flush_settle + 2'd1;
@@ -449,7 +466,7 @@ module rfc_rate_miss
     if (!rst_n) begin
       flush_try <= 1'b0;
     end else begin
-      flush_try <= flush_want && (flush_settle == 2'd2) && !flush_allocate && !flush_blocked;
+      flush_try <= flush_want && (flush_settle == 2'd2) && !flush_yield && !flush_allocate && !flush_blocked;
     end
   end
 
