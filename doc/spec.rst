@@ -181,7 +181,11 @@ was written. ``model/README.rst`` gives the models, their size, what they
 leave out and what they found. The results bind the RTL:
 
 * A flush row step holds the row's miss entry like a fill does, so it never
-  reads a row while a line is being installed in it (finding F1).
+  reads a row while a line is being installed in it (finding F1). It locks
+  its row before it takes the entry, but not while a closing entry holds the
+  row, because that entry is freed only once its replays have looked up. The
+  step takes its entry after two cycles of lock. A bench run found the
+  deadlock that the lock caused before this rule.
 * A fill of a line waits for the B response of any writeback of that line
   (F2), and ``FLUSH`` done waits for the B response of every writeback (F3).
 * A maintenance operation's read and write of a row take adjacent slots of
