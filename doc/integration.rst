@@ -9,18 +9,18 @@ signal.
 Outline and levels
 ------------------
 
-The block is 585.36 x 292.14 um (2.00:1). It contains four copies of the lane
-partition (``u_lane0`` to ``u_lane3``, 82.51 x 250.02 um each, placed R0 from
-the west), the rate partition (``u_rate``, 126.58 x 190.08 um) under the
-sensor column between lanes 1 and 2, the 70 um AXI column at the east end and
-the 40 um south corridor. Channels between partitions are 11.66 um. These
-figures come from the placement of ``runs/placement.rst`` and will be final
-at RTL freeze.
+The block is 594.86 x 292.14 um (2.04:1) in the CI run on commit 2376249. It
+contains four copies of the lane partition (``u_lane0`` to ``u_lane3``,
+250.02 um tall, placed R0 from the west), the rate partition (``u_rate``,
+190.08 um tall) under the sensor column between lanes 1 and 2, the 70 um AXI
+column at the east end and the 40 um south corridor. Channels between
+partitions are 11.66 um. The partitions' widths follow their synthesized
+areas, so the outline is final only at RTL freeze.
 
 North-edge pins
 ---------------
 
-``flow/pins/north_pins.csv`` lists the 2,517 north-edge pins in the fabric's
+``flow/pins/north_pins.csv`` lists the north-edge pins in the fabric's
 order, west to east: lane 0, lane 1, the control group (APB, clocks, resets,
 test), lane 2, lane 3, then AXI4 and ``cong_level``. Within each group bit 0 is
 westmost. The table is generated from the RTL port list by

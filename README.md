@@ -11,29 +11,35 @@ and the top, with the analog team's thermal sensor as a black box.
 
 ![Placed top level](runs/gauze_rfc_placed.png)
 
-**State: milestone 1 in progress, not signed off.** The RTL, the testbench,
-the model checks and the layout flow to placement exist at full size for all
-three levels. No level is routed yet, and no sign-off run has passed.
+**State: not signed off.** The RTL, the testbench, the model checks and the
+layout flow exist at full size for all three levels. Every level meets the
+placement target. The partitions are routed to GDS with setup and hold still
+open; the top stops at global route with overflow. No whole sign-off run has
+been made yet.
 
 ## Targets and measured results
 
-Figures are from commit `COMMIT` unless a row says otherwise. Bench figures
-come from `signoff run --only bench` (Verilator), layout figures from the
-placement runs of `runs/placement.rst` at SS, functional mode, before the
-clock tree.
+Bench figures come from `signoff run --only bench` (Verilator). Layout figures
+come from the CI run on commit `2376249` (8 threads, SS, functional mode);
+`runs/placement.rst` and `runs/routing.rst` record the runs that led there.
+Figures that rest on the memories' typical-only timing views are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock | 1.40 GHz (714 ps) at SS, 0.63 V, 100 C | placed WNS: lane -124 ps, rate -165 ps, top -436 ps | open |
-| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,840 | met |
-| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,979 | met |
-| cells (synthesized) | lane 55,000, rate 40,000, top 30,000 (estimates) | 62,113, 40,287, 26,812 | lane 13% over, see below |
-| SLVT share | at most 35% of cells | placed: 6.7%, 9.8%, 18.9% | met |
-| utilization | lane 62%, rate 60% | 61.7%, 60.0% | met |
-| outline | about 2:1 | 585.36 x 292.14 um (2.00:1) | met |
+| clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane -12.7 ps, rate -9.3 ps, top +4.3 ps (ideal clocks) | met |
+| clock, routed | 714 ps at SS, 0.63 V, 100 C, hold at FF | lane -48.6 ps setup, -9.5 ps hold; rate -80.9 ps setup, hold met; top not routed | open |
+| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,833 | met |
+| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
 | lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
+| cells, first synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 62,113, 40,287, 26,812 | lane 13% over, see below |
+| cells, synthesis on commit 2376249 | | 61,962, 44,283, 22,179 | |
+| SLVT share | at most 35% of cells | synthesized: 9.7%, 7.3%, 0.4% | met |
+| utilization | lane 62%, rate 60% | 61.3%, 59.9% | met |
+| outline | about 2:1 | 594.9 x 292.1 um (2.04:1) | met |
+| router markers | none | lane 6, rate 4 (abutting memories) | open |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 80% and 85%, rate 70% and 60%, top 77% | open |
 | static IR drop | 1% in partitions, 2% at the top | estimates only | open |
-| sign-off | SIGNOFF PASS at every level | not run | open |
+| sign-off | SIGNOFF PASS at every level | not run whole | open |
 
 `LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
@@ -67,14 +73,18 @@ The test command, which CI runs:
 
 It runs the sign-off command's lock, design, bench and mutant checks at every
 level, the four-state reset check, synthesis and equivalence of every level,
-the layout flow to placement, the floorplan check, placed slack and early
-sign-off on each placed DEF. Open items that CI accepts stand in
-`signoff/pending` with their figures.
+the layout flow to placement, the floorplan check, placed slack, early
+sign-off and equivalence on each placed level, then routes the partitions to
+GDS and takes the top as far as it goes. Open items that CI accepts stand in
+`signoff/pending` with their figures. A CI run takes about 40 minutes.
 
 Other targets: `make syn`, `make eq`, `make xcheck`, `make model` (Murphi,
-outside CI), `make -f tools/pnr.mk pnr-all`, `make scan`.
+outside CI), `make -f tools/pnr.mk pnr-all`, `make -f tools/route.mk
+route-all`, `make scan`.
 
 ## Open items
 
-See `signoff/pending`. The main ones: placed timing at every level, mutant
-scores at every level, routing, clock trees, sign-off runs and IR drop.
+See `signoff/pending`. The main ones: routed setup and hold in the partitions
+(mostly the link inputs' share of the port budget), the top's global route,
+router markers between abutting memories, mutant scores, the whole sign-off
+runs, IR drop and the hand-off views. `make signoff` is not written yet.
