@@ -1,0 +1,131 @@
+Runs
+====
+
+Each row is one layout run of a level at SS in functional mode. Placement
+figures use ideal clocks and placement parasitics, routed figures the
+router's extraction, with hold at FF. ``placement.rst`` and ``routing.rst``
+give the failing paths, the diagnosis and the fix behind each change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - first placement, netlists of 02:43
+     - rfc_lane
+     - placed
+     - -124.2
+     - -22.8
+     - 
+     - 
+     - 
+     - 61.7%
+   * - 
+     - rfc_rate
+     - placed
+     - -165.0
+     - -25.8
+     - 
+     - 
+     - 
+     - 60.0%
+   * - 
+     - gauze_rfc
+     - placed
+     - -435.8
+     - -163.4
+     - 
+     - 
+     - 
+     - 585.4 x 292.1 um
+   * - routing, placements of 03:05
+     - rfc_lane
+     - GDS, views
+     - -53.8
+     - -13.64
+     - -5.0
+     - 0
+     - 6
+     - 13,289 um2 (65%)
+   * - 
+     - rfc_rate
+     - GDS, views
+     - -74.1
+     - -39.33
+     - -0.9
+     - 0
+     - 0
+     - 14,906 um2 (63%)
+   * - 
+     - gauze_rfc
+     - global route
+     - -1072.0
+     - -178.26
+     - -19.3
+     - 36,765 tracks
+     - 
+     - 
+   * - placement after the RTL and flow fixes
+     - rfc_lane
+     - placed
+     - -12.4
+     - -0.13
+     - 
+     - 
+     - 
+     - 61.5%
+   * - 
+     - rfc_rate
+     - placed
+     - -22.8
+     - -0.03
+     - 
+     - 
+     - 
+     - 59.8%
+   * - 
+     - gauze_rfc
+     - placed
+     - -2.3
+     - -0.002
+     - 
+     - 
+     - 
+     - 587.5 x 292.1 um
+   * - CI, commit 2376249
+     - rfc_lane
+     - GDS, views
+     - -48.6 (placed -12.7)
+     - 
+     - -9.5
+     - 0
+     - 6
+     - 61.3% placed
+   * - 
+     - rfc_rate
+     - GDS, views
+     - -80.9 (placed -9.3)
+     - 
+     - 0.9
+     - 0
+     - 4
+     - 59.9% placed
+   * - 
+     - gauze_rfc
+     - global route (placed +4.3)
+     - 
+     - 
+     - 
+     - overflow
+     - 
+     - 594.9 x 292.1 um
+
+Blank cells were not measured in that run. The CI rows come from
+``build/ci`` of that run: the flow's own reports, read by ``scripts/ci.sh``.
