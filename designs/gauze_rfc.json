@@ -57,7 +57,10 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=coding",
+      "+test=cache",
+      "+test=flush"
     ]
   },
   "spec": "doc/spec.rst",

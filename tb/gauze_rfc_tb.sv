@@ -14,6 +14,8 @@ module gauze_rfc_tb;
   localparam int META_ID = 4;
   localparam int ID_COUNT = 16;
   localparam int PRESSURE_LAG = 32;              // cycles the DUT may take to see a W beat or cong_level
+  localparam int SWEEP_CYCLES = 256;             // the invalidation sweep after rst_n
+  localparam bit [31:0] LONE_OTHER_TAG = 32'h1000_2000;  // tag bit 7 and line bit 0: same row
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -321,6 +323,7 @@ module gauze_rfc_tb;
   typedef struct packed {
     bit [1:0]   state;
     bit [15:0]  drift;                           // drift values still possible
+    bit [1:0]   mode;
     bit [1:0]   sectors;
     tile_t      rec;
     bit         dirty;                           // changed since the last flush
@@ -331,6 +334,17 @@ module gauze_rfc_tb;
   bit either_open [bit [TILE_BITS-1:0]];          // such writes still in flight
   int write_inflight [bit [TILE_BITS-1:0]];
   longint first_write_cycle [bit [18:0]];        // first row taken for a tile of each line
+  longint first_read_cycle [bit [18:0]];         // first read request taken in each line
+  longint release_cycle;                         // the last release of rst_n
+  bit flushing;                                  // FLUSH started and not yet seen done
+  bit flush_touched [bit [TILE_BITS-1:0]];       // tiles written while a flush ran
+  longint store_checked;                         // entries compared with the store at FLUSH done
+
+  initial begin
+    flushing = 1'b0;
+    store_checked = 0;
+    release_cycle = 0;
+  end
 
   // AXI SLAVE SETTINGS
   int aw_stall;                                  // percent of cycles without ready or valid
@@ -1081,10 +1095,6 @@ module gauze_rfc_tb;
         void'(aw_queue.pop_front());
         if (burst.id < LANES && write_error_tile.exists(tile_of(burst.address))) begin
           burst.error = 1'b1;
-        end else begin
-          for (int beat = 0; beat < burst.beats; beat++) begin
-            memory_write(burst.address + 32 * beat, burst.data[beat], '1);
-          end
         end
         if (burst.id == META_ID) begin
           check_writeback(burst);
@@ -1098,11 +1108,17 @@ module gauze_rfc_tb;
       end
     endtask
 
+    // A write becomes visible with its B response, the latest that AXI allows, so that a read
+    // issued before the B finds the old data.
     static task finish_b();
       rfc_tb_burst burst;
       burst = b_queue[b_id].pop_front();
       if (burst.error) begin
         axi_errors_given++;
+      end else begin
+        for (int beat = 0; beat < burst.beats; beat++) begin
+          memory_write(burst.address + 32 * beat, burst.data[beat], '1);
+        end
       end
       if (burst.id < LANES) begin
         b_sent[burst.id].push_back(burst);
@@ -1350,6 +1366,9 @@ module gauze_rfc_tb;
         write_inflight[tile] = 0;
       end
       write_inflight[tile]++;
+      if (flushing) begin
+        flush_touched[tile] = 1'b1;
+      end
       entry = model_of(tile);
       entry.dirty = 1'b1;
       model[tile] = entry;
@@ -1396,6 +1415,10 @@ module gauze_rfc_tb;
       rfc_tb_write record;
       if (!lanes_may_open) begin
         fail($sformatf("lane %0d took a row before the enable bit was written", lane));
+      end
+      if (cycle < release_cycle + SWEEP_CYCLES) begin
+        fail($sformatf("lane %0d took a row %0d cycles after rst_n, before the sweep could end", lane,
+                       cycle - release_cycle));
       end
       if (run_discard[lane]) begin
         if (wr_last[lane]) begin
@@ -1559,6 +1582,7 @@ module gauze_rfc_tb;
 
       // model
       entry.drift = record.overlap ? 16'hFFFF : possible;
+      entry.mode = mode;
       entry.rec = all[candidate].rec;
       entry.sectors = all[candidate].sectors;
       if (!good || burst.error || (record.overlap && entry.state == TILE_UNKNOWN
@@ -1678,12 +1702,42 @@ module gauze_rfc_tb;
       end
     endfunction
 
-    // Never-written tiles keep a zero entry in a written-back line, and written ones a nonzero one.
+    // An entry byte against the model: zero for a tile never written, and otherwise the mode and
+    // sector count of the last write (of one of the writes that met) with a drift still possible.
+    static function string entry_fault(bit [TILE_BITS-1:0] tile, bit [7:0] entry_byte);
+      tile_model_t entry;
+      bit matched;
+      entry = model[tile];
+      if (entry.state == TILE_UNWRITTEN && entry_byte != 8'd0) begin
+        return $sformatf("unwritten tile %h has the entry %h", tile, entry_byte);
+      end
+      if (entry.state == TILE_KNOWN
+          && (entry_byte[1:0] != entry.mode || entry_byte[3:2] != entry.sectors
+              || !entry.drift[entry_byte[7:4]])) begin
+        return $sformatf("tile %h has the entry %h, expected mode %0d, %0d sectors, drift set %h",
+                         tile, entry_byte, entry.mode, entry.sectors, entry.drift);
+      end
+      if (entry.state == TILE_EITHER) begin
+        matched = 1'b0;
+        for (int index = 0; index < either[tile].size(); index++) begin
+          if (entry_byte[1:0] == either[tile][index].mode
+              && entry_byte[3:2] == either[tile][index].sectors) begin
+            matched = 1'b1;
+          end
+        end
+        if (!matched) begin
+          return $sformatf("tile %h has the entry %h, the mode and sectors of neither write that met on it",
+                           tile, entry_byte);
+        end
+      end
+      return "";
+    endfunction
+
     static function void check_writeback(rfc_tb_burst burst);
       bit [18:0] line;
       bit [TILE_BITS-1:0] tile;
       bit [7:0] entry_byte;
-      tile_model_t entry;
+      string fault;
       line = meta_line(burst.address);
       for (int index = 0; index < LINE_TILES; index++) begin
         tile = {line, 6'(index)};
@@ -1691,15 +1745,37 @@ module gauze_rfc_tb;
         if (write_inflight.exists(tile) || !model.exists(tile)) begin
           continue;
         end
-        entry = model[tile];
-        if (entry.state == TILE_UNWRITTEN && entry_byte != 8'd0) begin
-          fail($sformatf("writeback of line %h gives unwritten tile %h the entry %h", line, tile,
-                         entry_byte));
-        end
-        if ((entry.state == TILE_KNOWN || entry.state == TILE_EITHER) && entry_byte == 8'd0) begin
-          fail($sformatf("writeback of line %h gives written tile %h a zero entry", line, tile));
+        fault = entry_fault(tile, entry_byte);
+        if (fault != "") begin
+          fail({"writeback: ", fault});
         end
       end
+    endfunction
+
+    // The store as software sees it once FLUSH shows done. Tiles written since the flush started
+    // may hold either entry and are left out.
+    static function void check_store();
+      bit [7:0] entry_byte;
+      bit [ADDR_BITS-1:0] address;
+      bit [SECTOR_BITS-1:0] sector;
+      string fault;
+      int checked;
+      checked = 0;
+      foreach (model[tile]) begin
+        if (write_inflight.exists(tile) || flush_touched.exists(tile)
+            || model[tile].state == TILE_UNKNOWN) begin
+          continue;
+        end
+        address = meta_base + ADDR_BITS'(tile);
+        sector = memory_read(address);
+        entry_byte = sector[8*address[4:0] +: 8];
+        fault = entry_fault(tile, entry_byte);
+        if (fault != "") begin
+          fail({"store at FLUSH done: ", fault});
+        end
+        checked++;
+      end
+      store_checked += checked;
     endfunction
 
     static function void write_done(int lane);
@@ -1736,10 +1812,17 @@ module gauze_rfc_tb;
       if (!lanes_may_open) begin
         fail($sformatf("lane %0d took a read request before the enable bit was written", lane));
       end
+      if (cycle < release_cycle + SWEEP_CYCLES) begin
+        fail($sformatf("lane %0d took a read request %0d cycles after rst_n, before the sweep could end",
+                       lane, cycle - release_cycle));
+      end
       record = new;
       record.lane = lane;
       record.address = {rd_req_addr[lane][31:7], 7'd0};
       record.overlap = write_inflight.exists(tile_of(record.address));
+      if (!first_read_cycle.exists(line_of(tile_of(record.address)))) begin
+        first_read_cycle[line_of(tile_of(record.address))] = cycle;
+      end
       r_outstanding[lane].push_back(record);
       trace(record.address, $sformatf("lane %0d read request taken, overlap %0b", lane,
                                       record.overlap));
@@ -1886,6 +1969,7 @@ module gauze_rfc_tb;
       @(posedge clk);
       #(period_ns * 0.3);
       rst_n = 1'b1;
+      release_cycle = cycle;
     endtask
 
     static task core_reset(int hold = 8);
@@ -1902,6 +1986,9 @@ module gauze_rfc_tb;
       while (!status[0] && polls < 200) begin
         apb_read_quiet(REG_STATUS, status);
         polls++;
+        if (status[0] && cycle < release_cycle + SWEEP_CYCLES) begin
+          fail($sformatf("STATUS shows the sweep ended %0d cycles after rst_n", cycle - release_cycle));
+        end
       end
       if (!status[0]) begin
         fail("STATUS never showed the end of the invalidation sweep");
@@ -1950,6 +2037,11 @@ module gauze_rfc_tb;
       bit [31:0] status;
       int polls;
       tile_model_t entry;
+      flush_touched.delete();
+      foreach (write_inflight[tile]) begin
+        flush_touched[tile] = 1'b1;
+      end
+      flushing = 1'b1;
       reg_write(REG_FLUSH, 32'd1);
       polls = 0;
       status = 32'd1;
@@ -1957,9 +2049,13 @@ module gauze_rfc_tb;
         reg_read(REG_FLUSH, status);
         polls++;
       end
+      flushing = 1'b0;
       if (status[0] || !status[1]) begin
         fail($sformatf("FLUSH reads %h, never done", status));
+      end else begin
+        check_store();
       end
+      flush_touched.delete();
       foreach (model[tile]) begin
         if (model[tile].dirty) begin
           entry = model[tile];
@@ -2449,6 +2545,34 @@ module gauze_rfc_tb;
       reg_expect(REG_META_BASE, META_BASE_ADDRESS);
       wait_idle();
       read_back(reset_region(4, 0), 0, 32);
+
+      // enable during the sweep
+      // Software sets the enable bit as soon as the bridge answers after rst_n, with a tile
+      // waiting on lane 0. STATUS must show neither the sweep's end nor open ports for 256
+      // cycles, and the lane must not take the tile before then. The reset configuration
+      // applies, with the backing store at address 0.
+      core_reset();
+      meta_clear(tile_address(reset_region(0, 0), 100), 1);
+      send_tile(0, tile_address(reset_region(0, 0), 100), 3, sequence_random.make_tile(CONTENT_SMOOTH));
+      error = 1'b1;
+      for (int attempt = 0; attempt < 20 && error; attempt++) begin
+        apb(1'b1, REG_CTRL, 32'd1, read_data, error, cut);
+      end
+      if (error) begin
+        fail("the enable bit could not be written after rst_n");
+      end
+      value = '0;
+      for (int polls = 0; polls < 200 && value[1:0] != 2'b11; polls++) begin
+        apb_read_quiet(REG_STATUS, value);
+        if (value[1] && !value[0]) begin
+          fail("STATUS shows the lane ports open before the end of the sweep");
+        end
+        if (value[0] && cycle < release_cycle + SWEEP_CYCLES) begin
+          fail($sformatf("STATUS shows the sweep ended %0d cycles after rst_n", cycle - release_cycle));
+        end
+      end
+      wait_idle();
+      read_back(reset_region(0, 0), 100, 1, 3);
     endtask
 
     static task run_hazards();
@@ -2592,6 +2716,7 @@ module gauze_rfc_tb;
         send_read(3, tile_address(stream_base, index), 0);
       end
       wait_idle();
+      flush();
     endtask
 
     static task run_modes();
@@ -2825,6 +2950,7 @@ module gauze_rfc_tb;
         model[tile_of(address)] = entry;
       end
       read_back(region, 560, 16);
+      flush();
     endtask
 
     static task run_registers();
@@ -2922,6 +3048,23 @@ module gauze_rfc_tb;
         end
         note($sformatf("sensor channel %0d code %h after %0d polls", channel, value[11:0], polls));
       end
+
+      // reads of other registers
+      // A code that arrives before the sensor is disabled stays new through reads of every
+      // other register, and only the read of SENSDATA takes it.
+      reg_write(REG_SENSOR, 32'd1);
+      repeat (24) @(posedge pclk);
+      reg_write(REG_SENSOR, 32'd0);
+      repeat (16) @(posedge pclk);
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_SENSOR, 32'd0, 32'h7);
+      reg_read(REG_STATUS, value);
+      reg_read(REG_STREAM_CFG, value);
+      reg_read(REG_SENSDATA, value);
+      if (!value[16]) begin
+        fail("SENSDATA lost its new code to reads of other registers");
+      end
+
       reg_write(REG_SENSOR, 32'd0);
       repeat (40) @(posedge pclk);
       reg_read(REG_SENSDATA, written);
@@ -2991,14 +3134,730 @@ module gauze_rfc_tb;
       cong_level = 8'd0;
       read_back(pool[0], 0, 128);
       read_back(pool[1], 0, 128);
+      flush();
+    endtask
+
+    // Field widths of the four rows, read from a coded tile's width fields.
+    static function void row_widths(stream_t bits, output int widths [TILE_ROWS]);
+      int position;
+      position = HEADER_BITS;
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        widths[row] = int'(bits[position +: WIDTH_FIELD_BITS]);
+        position += WIDTH_FIELD_BITS + ((row == 0) ? SAMPLE_BITS + (ROW_SAMPLES - 1) * widths[row]
+                                                   : ROW_SAMPLES * widths[row]);
+      end
+    endfunction
+
+    // A residual of exactly the given signed width, or of a smaller one, that keeps the sample
+    // in range. It returns 0 with ok cleared when no such residual exists.
+    static function int pick_residual(int width, bit widest, int prediction, int step,
+                                      output bit ok);
+      int low;
+      int high;
+      int lower [2];
+      int upper [2];
+      int side;
+      low = -(prediction / step);
+      high = (1023 - prediction) / step;
+      ok = 1'b1;
+      if (!widest) begin
+        if (width <= 1) begin
+          return 0;
+        end
+        lower[0] = (-(1 << (width - 2)) > low) ? -(1 << (width - 2)) : low;
+        upper[0] = ((1 << (width - 2)) - 1 < high) ? (1 << (width - 2)) - 1 : high;
+        return sequence_random.range(lower[0], upper[0]);
+      end
+      if (width == 1) begin
+        ok = (low <= -1);
+        return -1;
+      end
+
+      // positive and negative ranges of this width
+      lower[0] = ((1 << (width - 2)) > low) ? (1 << (width - 2)) : low;
+      upper[0] = ((1 << (width - 1)) - 1 < high) ? (1 << (width - 1)) - 1 : high;
+      lower[1] = (-(1 << (width - 1)) > low) ? -(1 << (width - 1)) : low;
+      upper[1] = (-(1 << (width - 2)) - 1 < high) ? -(1 << (width - 2)) - 1 : high;
+      if (lower[0] > upper[0]) begin
+        side = 1;
+      end else if (lower[1] > upper[1]) begin
+        side = 0;
+      end else begin
+        side = int'(sequence_random.chance(50));
+      end
+      if (lower[side] > upper[side]) begin
+        ok = 1'b0;
+        return 0;
+      end
+      return sequence_random.range(lower[side], upper[side]);
+    endfunction
+
+    // A tile that the step codes without error and whose rows take the given field widths there.
+    // In a row of nonzero width the widest field lies in the given column alone.
+    static function bit sized_tile(int shift, int widths [TILE_ROWS], int columns [TILE_ROWS],
+                                   output tile_t tile);
+      int step;
+      int prediction;
+      int residual;
+      bit ok;
+      step = 1 << shift;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        tile = '0;
+        ok = 1'b1;
+        tile = set_sample(tile, 0, 0, sequence_random.range(0, 1023));
+        for (int row = 0; row < TILE_ROWS && ok; row++) begin
+          for (int index = (row == 0) ? 1 : 0; index < ROW_SAMPLES && ok; index++) begin
+            prediction = (row == 0) ? sample(tile, 0, 0) : sample(tile, row - 1, index);
+            residual = pick_residual(widths[row], widths[row] > 0 && index == columns[row],
+                                     prediction, step, ok);
+            tile = set_sample(tile, row, index, prediction + residual * step);
+          end
+        end
+        if (ok) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Row widths that add up to the target, none above the largest, with one row of width zero
+    // where that is possible.
+    static function bit split_widths(int target, int largest, int zero_row,
+                                     output int widths [TILE_ROWS]);
+      int total;
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        total = 0;
+        for (int row = 0; row < TILE_ROWS; row++) begin
+          widths[row] = (row == zero_row) ? 0 : sequence_random.range(1, largest);
+          total += widths[row];
+        end
+        if (total == target) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A tile that fixed ratio codes with the clamped step 16. Its largest clamped error is the
+    // given one, in one sample alone. A helper column carries a field of width 4 at step 16 in
+    // every row with a clamped error of 8, so no unclamped step fits one sector.
+    static function tile_t clamped_tile(int error_row, int column, bit below, int error);
+      tile_t tile;
+      int helper;
+      int helper_unclamped;                    // step 16 reconstruction above, helper column
+      int value;
+      int clamped [ROW_SAMPLES];               // clamped step 16 reconstruction of the row above
+      helper = (column + 8) % ROW_SAMPLES;
+      if (helper == 0) begin
+        helper = 1;
+      end
+      for (int index = 0; index < ROW_SAMPLES; index++) begin
+        clamped[index] = 512;
+      end
+      helper_unclamped = 512;
+      tile = '0;
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        for (int index = 0; index < ROW_SAMPLES; index++) begin
+          value = clamped[index];
+          if (index == column && row == error_row) begin
+            value = below ? clamped[index] - 64 - error : clamped[index] + 48 + error;
+            clamped[index] = below ? clamped[index] - 64 : clamped[index] + 48;
+          end else if (index == helper && helper_unclamped == clamped[index]) begin
+            value = clamped[index] + 56;
+            helper_unclamped = clamped[index] + 64;
+            clamped[index] = clamped[index] + 48;
+          end else if (index == helper) begin
+            value = helper_unclamped - 72;
+            helper_unclamped = helper_unclamped - 80;
+            clamped[index] = helper_unclamped;
+          end
+          tile = set_sample(tile, row, index, value);
+        end
+      end
+      return tile;
+    endfunction
+
+    // Exact at the step but for at most one sample in row 3, which misses by less than a step.
+    static function tile_t inexact_tile(int shift, int column, bit exact);
+      tile_t tile;
+      int widths [TILE_ROWS];
+      int columns [TILE_ROWS];
+      int value;
+      int offset;
+      for (int row = 0; row < TILE_ROWS; row++) begin
+        widths[row] = 3;
+        columns[row] = (row == 0) ? 1 + (column % 15) : column;
+      end
+      if (!sized_tile(shift, widths, columns, tile)) begin
+        fail($sformatf("no tile coded exactly at step index %0d", shift));
+      end
+      if (!exact) begin
+        offset = sequence_random.range(1, (1 << shift) - 1);
+        value = sample(tile, 3, column);
+        tile = set_sample(tile, 3, column, (value + offset <= 1023) ? value + offset : value - offset);
+      end
+      return tile;
+    endfunction
+
+    // A write that must take the decision the reference makes from the tile's known drift.
+    static task send_expected(bit [ADDR_BITS-1:0] address, int stream, tile_t tile, int lane,
+                              bit [31:0] cfg, bit pressure);
+      candidates_t all;
+      decision_t decision;
+      tile_model_t entry;
+      all = encode_all(tile);
+      entry = model_of(tile_of(address));
+      decision = decide(cfg, lowest_drift(entry.drift), pressure, all);
+      expect_outcome(address, int'(decision.mode), int'(decision.candidate));
+      send_tile(lane, address, stream, tile);
+    endtask
+
+    static task wait_pressure(bit high);
+      cong_level = high ? 8'd200 : 8'd0;
+      wait_cycles(2 * PRESSURE_LAG);
+    endtask
+
+    // Tiles whose sizes sit exactly at sector boundaries at every step, errors at the edges of
+    // drift units, and drift run up to every limit on every bank.
+    static task run_coding();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] region;
+      bit [ADDR_BITS-1:0] ladder;
+      int next;
+      int first;
+      int widths [TILE_ROWS];
+      int columns [TILE_ROWS];
+      int seen [TILE_ROWS];
+      int largest;
+      int zero_row;
+      int targets [4];
+      int limits [STREAMS];
+      int units [STREAMS];
+      int rounds;
+      int error;
+      tile_t tile;
+      tile_t boundary [$];
+      int boundary_shift [$];
+      int boundary_target [$];
+      tile_t inexact [$];
+      int ladder_units [STREAMS];
+      tile_t ladder_tile [STREAMS];
+      candidates_t all;
+      decision_t decision;
+
+      slave_settings(5, 4, 24, 4, 10);
+      read_stall = 5;
+      cfg[0] = stream_cfg(1'b0, 1'b0, 0, 15);
+      for (int stream = 1; stream <= 4; stream++) begin
+        cfg[stream] = stream_cfg(1'b1, 1'b0, stream, 15);
+      end
+      cfg[5] = stream_cfg(1'b0, 1'b1, 0, 15);
+      cfg[6] = stream_cfg(1'b0, 1'b0, 0, 15);
+      cfg[7] = stream_cfg(1'b0, 1'b0, 0, 15);
+      region = 32'h0800_0000;
+      ladder = 32'h0900_0000;
+      clear_region(region, 32 * LINE_TILES);
+      clear_region(ladder, 2 * LINE_TILES);
+      ladder_units = '{2, 3, 4, 5, 6, 7, 9, 15};
+      bring_up(cfg, META_BASE_ADDRESS);
+      targets = '{14, 15, 30, 31};
+      next = 0;
+
+      // sector boundaries
+      // Sixteen tiles for each step and boundary put the widest field of each row in every
+      // column in turn, and four of them have a row of zero residuals. A tile coded without
+      // error at step index k has fields of at most 11 - k bits (11 at step 1), so step 16
+      // cannot reach three sectors this way.
+      for (int shift = 0; shift <= 4; shift++) begin
+        largest = (shift == 0) ? 11 : 11 - shift;
+        for (int target = 0; target < 4; target++) begin
+          if (4 * largest < targets[target]) begin
+            continue;
+          end
+          for (int variant = 0; variant < ROW_SAMPLES; variant++) begin
+            zero_row = (variant % 4 == 0) ? (variant / 4) % TILE_ROWS : -1;
+            if (zero_row >= 0 && 3 * largest < targets[target]) begin
+              zero_row = -1;
+            end
+            if (!split_widths(targets[target], largest, zero_row, widths)) begin
+              fail($sformatf("no widths add up to %0d at step index %0d", targets[target], shift));
+              continue;
+            end
+            for (int row = 0; row < TILE_ROWS; row++) begin
+              columns[row] = (variant + 5 * row) % ROW_SAMPLES;
+            end
+            if (columns[0] == 0) begin
+              columns[0] = ROW_SAMPLES - 1;
+            end
+            if (!sized_tile(shift, widths, columns, tile)) begin
+              fail($sformatf("no tile with widths %0d %0d %0d %0d at step index %0d", widths[0],
+                             widths[1], widths[2], widths[3], shift));
+              continue;
+            end
+            all = encode_all(tile);
+            row_widths(all[shift].bits, seen);
+            if (seen != widths) begin
+              fail($sformatf("tile built for widths %0d %0d %0d %0d codes with %0d %0d %0d %0d",
+                             widths[0], widths[1], widths[2], widths[3], seen[0], seen[1],
+                             seen[2], seen[3]));
+            end
+            boundary.push_back(tile);
+            boundary_shift.push_back(shift);
+            boundary_target.push_back(targets[target]);
+            send_expected(tile_address(region, next), shift, tile, next % LANES, cfg[shift], 1'b0);
+            next++;
+          end
+        end
+      end
+      wait_idle();
+
+      // fixed-ratio choice at the one-sector boundary
+      wait_pressure(1'b1);
+      for (int index = 0; index < boundary.size(); index++) begin
+        if (boundary_shift[index] >= 1 && boundary_target[index] <= 15) begin
+          send_expected(tile_address(region, next), 5, boundary[index], next % LANES, cfg[5], 1'b1);
+          next++;
+        end
+      end
+      wait_idle();
+      wait_pressure(1'b0);
+      read_back(region, 0, next);
+
+      // drift units of the unclamped steps
+      // One sample in row 3 misses by less than a step, in each column in turn, or none does.
+      for (int shift = 1; shift <= 4; shift++) begin
+        for (int column = 0; column <= ROW_SAMPLES; column++) begin
+          tile = inexact_tile(shift, column % ROW_SAMPLES, column == ROW_SAMPLES);
+          inexact.push_back(tile);
+          send_expected(tile_address(region, next), shift, tile, next % LANES, cfg[shift], 1'b0);
+          next++;
+        end
+      end
+      wait_idle();
+      wait_pressure(1'b1);
+      foreach (inexact[index]) begin
+        send_expected(tile_address(region, next), 5, inexact[index], next % LANES, cfg[5], 1'b1);
+        next++;
+      end
+      wait_idle();
+
+      // clamped errors at every residue of 8 codes
+      first = next;
+      for (int column = 0; column < ROW_SAMPLES; column++) begin
+        for (int below = 0; below < 2; below++) begin
+          for (int residue = 0; residue < 8; residue++) begin
+            error = 8 * (2 + (column + residue) % 4) + residue;
+            tile = clamped_tile((column == 0) ? 1 + residue % 3 : (residue + below) % TILE_ROWS,
+                                column, 1'(below), error);
+            all = encode_all(tile);
+            decision = decide(cfg[5], 0, 1'b1, all);
+            if (decision.candidate != 3'(CAND_CLAMPED) || all[CAND_CLAMPED].error != 11'(error)) begin
+              fail($sformatf("clamped tile for column %0d error %0d codes at step %0d with error %0d",
+                             column, error, decision.candidate, all[CAND_CLAMPED].error));
+            end
+            send_expected(tile_address(region, next), 5, tile, next % LANES, cfg[5], 1'b1);
+            next++;
+          end
+        end
+      end
+      wait_idle();
+      wait_pressure(1'b0);
+      read_back(region, first, next - first, 5);
+      flush();
+
+      // drift up to every limit on every bank
+      // A tile of one drift unit at step 16 is written again and again under limits 1 to 15, and
+      // clamped tiles of larger units under limit 15, until each refresh.
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          limits[stream] = (phase == 0) ? stream + 1 : (phase == 1) ? ((stream < 7) ? stream + 9 : 15) : 15;
+          units[stream] = (phase < 2) ? 1 : ladder_units[stream];
+          if (phase < 2) begin
+            cfg[stream] = stream_cfg(1'b1, 1'b0, 4, limits[stream]);
+            tile = sequence_random.make_tile(CONTENT_FLAT);
+            tile = set_sample(tile, sequence_random.range(1, 3), sequence_random.range(0, 15),
+                              sample(tile, 0, 0) + ((sample(tile, 0, 0) < 1000) ? 3 : -3));
+          end else begin
+            cfg[stream] = stream_cfg(1'b0, 1'b1, 0, limits[stream]);
+            tile = clamped_tile(1 + stream % 3, (3 * stream + 2) % ROW_SAMPLES, 1'(stream % 2),
+                                8 * units[stream]);
+          end
+          all = encode_all(tile);
+          if ((phase < 2 && all[4].units != 4'd1) || (phase == 2 && all[CAND_CLAMPED].units != 4'(units[stream]))) begin
+            fail($sformatf("ladder tile of stream %0d has %0d drift units", stream,
+                           (phase < 2) ? all[4].units : all[CAND_CLAMPED].units));
+          end
+          ladder_tile[stream] = tile;
+          reg_write(REG_STREAM_CFG + 12'(4 * stream), cfg[stream]);
+        end
+        wait_pressure(phase == 2);
+        rounds = (phase == 0) ? 9 : (phase == 1) ? 16 : 10;
+        for (int round = 0; round < rounds; round++) begin
+          for (int stream = 0; stream < STREAMS; stream++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+              send_expected(tile_address(ladder, 32 * phase + 4 * stream + bank), stream, ladder_tile[stream],
+                            bank, cfg[stream], phase == 2);
+            end
+          end
+          wait_idle();
+        end
+      end
+      wait_pressure(1'b0);
+      read_back(ladder, 0, 3 * 4 * STREAMS);
+      flush();
+    endtask
+
+    // One access on a port, write ports 0 to 3 and read ports 4 to 7.
+    static task port_access(int port, bit [ADDR_BITS-1:0] address, int stream, tile_t tile);
+      if (port < LANES) begin
+        send_tile(port, address, stream, tile);
+      end else begin
+        send_read(port - LANES, address, stream);
+      end
+    endtask
+
+    static task read_counters(output bit [31:0] hits, output bit [31:0] misses);
+      reg_read(REG_HITS, hits);
+      reg_read(REG_MISSES, misses);
+      reg_write(REG_HITS, 32'd0);
+      reg_write(REG_MISSES, 32'd0);
+    endtask
+
+    // A tile of one drift unit at step 16, so that a bounded write adds exactly one.
+    static function tile_t unit_tile();
+      tile_t tile;
+      tile = sequence_random.make_tile(CONTENT_FLAT);
+      return set_sample(tile, sequence_random.range(1, 3), sequence_random.range(0, 15),
+                        sample(tile, 0, 0) + ((sample(tile, 0, 0) < 1000) ? 3 : -3));
+    endfunction
+
+    // Waits until the count of metadata writebacks seen on AW reaches the target.
+    static task wait_writebacks(int target, int limit = 4000);
+      int waited;
+      waited = 0;
+      while (writebacks_seen < target && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (writebacks_seen < target) begin
+        fail($sformatf("only %0d of %0d metadata writebacks after %0d cycles", writebacks_seen,
+                       target, limit));
+      end
+    endtask
+
+    // Next-line prefetch and lone misses on every port, a fill that memory answers ahead of an
+    // older writeback of its line (F2), and a flush whose writebacks memory answers late (F3).
+    static task run_cache();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] lone;
+      bit [ADDR_BITS-1:0] stream_base;
+      bit [ADDR_BITS-1:0] first_frame;
+      bit [ADDR_BITS-1:0] second_frame;
+      bit [ADDR_BITS-1:0] pairs;
+      bit [ADDR_BITS-1:0] crowded;
+      bit [ADDR_BITS-1:0] tag_masks [4];
+      bit [ADDR_BITS-1:0] address;
+      bit [31:0] hits;
+      bit [31:0] misses;
+      bit [18:0] line;
+      int writebacks_before;
+
+      slave_settings(0, 4, 12, 4, 0);
+      default_configs(cfg);
+      cfg[1] = stream_cfg(1'b1, 1'b0, 4, 15);
+      lone = 32'h0A00_0000;
+      stream_base = 32'h0B00_0000;
+      first_frame = 32'h0C00_0000;
+      second_frame = first_frame ^ 32'h0030_0000;
+      pairs = 32'h0E00_0000;
+      clear_region(pairs, 32 * LINE_TILES);
+      crowded = 32'h0F00_0000;
+      tag_masks = '{32'h0000_0000, 32'h0030_0000, 32'h0048_0000, 32'h0078_0000};
+      for (int tag = 0; tag < 4; tag++) begin
+        clear_region(crowded ^ tag_masks[tag], 64 * LINE_TILES);
+        if (row_index(tile_of(crowded ^ tag_masks[tag])) != row_index(tile_of(crowded))
+            || (tag > 0 && tag_of(tile_of(crowded ^ tag_masks[tag])) == tag_of(tile_of(crowded)))) begin
+          fail("the four lines of a crowded row do not share the row under four tags");
+        end
+      end
+      for (int port = 0; port < 2 * LANES; port++) begin
+        clear_region(lone + 32'h0008_0000 * port, 32 * LINE_TILES);
+        clear_region((lone + 32'h0008_0000 * port) ^ LONE_OTHER_TAG, 32 * LINE_TILES);
+        if (row_index(tile_of((lone + 32'h0008_0000 * port) ^ LONE_OTHER_TAG))
+            != row_index(tile_of(lone + 32'h0008_0000 * port))) begin
+          fail("the lines of another tag do not share the rows of the lone misses");
+        end
+        clear_region(stream_base + 32'h0002_0000 * port, 4 * LINE_TILES);
+      end
+      clear_region(first_frame, 16 * LINE_TILES);
+      clear_region(second_frame, 16 * LINE_TILES);
+      bring_up(cfg, META_BASE_ADDRESS);
+
+      // lone misses
+      // The tiles are written and flushed, lines of another tag then take their rows, and rst_n
+      // leaves the cache cold, so a row's stale data never matches the tile looked up. Each port
+      // then takes sixteen tiles one at a time in lines that nothing else touches, so every
+      // reorder slot parks a miss, and each access must miss exactly once and hit once on its
+      // replay. Halfway, two hits on lines already fetched take reorder slots but no MSHR, so
+      // each slot parks on MSHRs of both halves of the table. The write ports find drift 1
+      // under limit 1 and must refresh.
+      for (int port = 0; port < 2 * LANES; port++) begin
+        for (int index = 0; index < 16; index++) begin
+          send_tile(index % LANES, tile_address(lone + 32'h0008_0000 * port, 2 * LINE_TILES * index + index % 4),
+                    1, unit_tile());
+        end
+      end
+      wait_idle();
+      flush();
+      for (int port = 0; port < 2 * LANES; port++) begin
+        for (int index = 0; index < 16; index++) begin
+          send_read(index % LANES, tile_address((lone + 32'h0008_0000 * port) ^ LONE_OTHER_TAG,
+                                                2 * LINE_TILES * index + index % 4), 1);
+        end
+      end
+      wait_idle();
+      core_reset();
+      cfg[1] = stream_cfg(1'b1, 1'b0, 4, 1);
+      bring_up(cfg, META_BASE_ADDRESS);
+      read_counters(hits, misses);
+      for (int port = 0; port < 2 * LANES; port++) begin
+        for (int index = 0; index < 18; index++) begin
+          if (index == 8 || index == 9) begin
+            address = tile_address(lone + 32'h0008_0000 * port, 2 * LINE_TILES * (index - 8) + 8);
+          end else begin
+            address = tile_address(lone + 32'h0008_0000 * port, 2 * LINE_TILES * (index - 2 * (index > 9))
+                                                                + (index - 2 * (index > 9)) % 4);
+          end
+          if (port < LANES) begin
+            send_expected(address, 1, unit_tile(), port, cfg[1], 1'b0);
+          end else begin
+            send_read(port - LANES, address, 1);
+          end
+          wait_idle(3000);
+        end
+        read_counters(hits, misses);
+        if (hits != 32'd18 || misses != 32'd16) begin
+          fail($sformatf("16 lone misses and 2 hits on port %0d counted %0d hits and %0d misses, expected 18 and 16",
+                         port, hits, misses));
+        end
+      end
+
+      // two requests on one cold line
+      // The second request is looked up while the first one's fill holds the row, so each
+      // must miss once and hit once on its replay.
+      latency_min = 40;
+      latency_max = 60;
+      for (int pair = 0; pair < 16; pair++) begin
+        address = tile_address(pairs, 2 * LINE_TILES * pair + pair % 4);
+        port_access(pair % 8, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        port_access((pair + 3) % 8, address + 128 * (1 + pair % 3), 0,
+                    sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle(3000);
+      end
+      read_counters(hits, misses);
+      if (hits != 32'd32 || misses != 32'd32) begin
+        fail($sformatf("16 pairs of requests on cold lines counted %0d hits and %0d misses, expected 32 and 32",
+                       hits, misses));
+      end
+      latency_min = 4;
+      latency_max = 12;
+
+      // next-line prefetch on every port
+      // Each port streams alone over four lines, two tiles a line. Only the first access may
+      // miss, and every later line must be fetched before the stream enters it.
+      for (int port = 0; port < 2 * LANES; port++) begin
+        for (int index = 0; index < 4 * LINE_TILES; index += LINE_TILES / 2) begin
+          port_access(port, tile_address(stream_base + 32'h0002_0000 * port, index + (index / 32) % 4),
+                      0, sequence_random.make_tile(CONTENT_SMOOTH));
+          wait_idle(3000);
+        end
+        read_counters(hits, misses);
+        if (hits != 32'd8 || misses != 32'd1) begin
+          fail($sformatf("stream on port %0d: %0d hits and %0d misses, expected 8 and 1", port,
+                         hits, misses));
+        end
+        for (int index = 1; index < 4; index++) begin
+          line = line_of(tile_of(tile_address(stream_base + 32'h0002_0000 * port, LINE_TILES * index)));
+          if (!fill_cycle.exists(line)
+              || (port < LANES && fill_cycle[line] >= first_write_cycle[line])
+              || (port >= LANES && fill_cycle[line] >= first_read_cycle[line])) begin
+            fail($sformatf("port %0d: line %h was not fetched before the stream entered it", port,
+                           line));
+          end
+        end
+      end
+
+      // fill ahead of an older writeback (F2)
+      // Line A is dirty when a write of line B in the same row evicts it. Memory holds the
+      // writeback's B for 300 cycles and applies the write only then, so a refill of A that
+      // does not wait for that B would bring back A's old entries. A read and a write of A
+      // follow the writeback at once.
+      // One bank at a time, so that the writebacks waiting for B never fill up and hold back
+      // the eviction that the refill needs.
+      meta_b_latency = 300;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        address = tile_address(first_frame, LINE_TILES * bank + bank);
+        send_tile(bank, address, 1, unit_tile());
+        send_tile(bank, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+        writebacks_before = writebacks_seen;
+        send_tile((bank + 1) % LANES, tile_address(second_frame, LINE_TILES * bank + bank), 0,
+                  sequence_random.make_tile(CONTENT_NOISE));
+        wait_writebacks(writebacks_before + 1);
+        send_read((bank + 2) % LANES, address, 1);
+        expect_outcome(address + 128 * 8, MODE_LOSSLESS, 0);
+        send_tile((bank + 3) % LANES, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+      end
+
+      // The same with line B only read, so that no other writeback waits beside A's.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        address = tile_address(first_frame, LINE_TILES * (4 + bank) + bank);
+        send_tile(bank, address, 1, unit_tile());
+        send_tile(bank, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+        writebacks_before = writebacks_seen;
+        send_read((bank + 1) % LANES, tile_address(second_frame, LINE_TILES * (4 + bank) + bank), 0);
+        wait_writebacks(writebacks_before + 1);
+        send_read((bank + 2) % LANES, address, 1);
+        expect_outcome(address + 128 * 8, MODE_LOSSLESS, 0);
+        send_tile((bank + 3) % LANES, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+      end
+      read_back(first_frame, 0, 4 * LINE_TILES);
+      read_back(second_frame, 0, 4 * LINE_TILES);
+
+      // four lines on one row
+      // Four tags share each of four rows. Every tile is written first, and then all eight
+      // ports read the written tiles and write new ones of all four lines at once, so misses
+      // of different lines wait on one row and replays meet new misses.
+      latency_min = 20;
+      latency_max = 40;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int row = 0; row < 4; row++) begin
+          for (int tag = 0; tag < 4; tag++) begin
+            for (int bank = 0; bank < BANKS; bank++) begin
+              address = tile_address(crowded ^ tag_masks[tag], LINE_TILES * 16 * row + 4 * pass + bank);
+              send_tile((tag + bank + row) % LANES, address, 1, unit_tile());
+              if (pass == 1) begin
+                send_read((tag + bank + row + 1) % LANES, address - 4 * 128, 1);
+              end
+            end
+          end
+        end
+        wait_idle();
+      end
+      for (int row = 0; row < 4; row++) begin
+        for (int tag = 0; tag < 4; tag++) begin
+          read_back(crowded ^ tag_masks[tag], LINE_TILES * 16 * row, 8, 1);
+        end
+      end
+
+      // flush against late writeback responses (F3)
+      // Memory answers each writeback 400 cycles late and applies it only then, and the store
+      // is read as soon as FLUSH shows done.
+      meta_b_latency = 400;
+      for (int index = 0; index < 32; index++) begin
+        send_tile(index % LANES, tile_address(first_frame, 8 * LINE_TILES + 5 * index), 1,
+                  unit_tile());
+      end
+      wait_idle();
+      flush();
+      meta_b_latency = 0;
+
+      slave_settings(0, 4, 12, 4, 0);
+      flush();
+    endtask
+
+    // Flushes that meet misses, evictions and installs in the rows they pass (F1).
+    static task run_flush();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] flush_frame;
+      bit [ADDR_BITS-1:0] install_frame;
+      bit [ADDR_BITS-1:0] address;
+      bit [31:0] hits;
+      bit [31:0] misses;
+      int gap;
+
+      slave_settings(0, 4, 12, 4, 0);
+      default_configs(cfg);
+      cfg[1] = stream_cfg(1'b1, 1'b0, 4, 1);
+      flush_frame = 32'h0D00_0000;
+      install_frame = flush_frame ^ 32'h0030_0000;
+      for (int round = 0; round < 4; round++) begin
+        clear_region(flush_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
+        clear_region(install_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
+      end
+      bring_up(cfg, META_BASE_ADDRESS);
+
+      // rounds
+      // Each round writes one tile in each of 64 lines of a frame, starts a flush and at once
+      // reads a tile of another frame in every one of those rows, with writes of that frame
+      // among the reads. The misses evict the dirty lines and install new ones while the flush
+      // passes the rows. The rounds cover all 256 rows, up and down, at different paces and
+      // fill times.
+      for (int round = 0; round < 4; round++) begin
+        latency_min = 4 + 20 * (round % 2);
+        latency_max = latency_min + 8 * round;
+        gap = 2 * round;
+        for (int index = 0; index < 64; index++) begin
+          send_tile(index % LANES, tile_address(flush_frame + 32'h0008_0000 * round, LINE_TILES * index + index % 4),
+                    1, unit_tile());
+        end
+        wait_idle();
+        fork
+          flush();
+          begin
+            for (int step = 0; step < 64; step++) begin
+              int index;
+              index = (round % 2 == 0) ? step : 63 - step;
+              address = tile_address(install_frame + 32'h0008_0000 * round, LINE_TILES * index + (index + 1) % 4);
+              send_read(step % LANES, address, 0);
+              if (step % 4 == 3) begin
+                send_tile((step + 1) % LANES, address + 128 * 4, 0,
+                          sequence_random.make_tile(CONTENT_SMOOTH));
+              end
+              wait_cycles(gap);
+            end
+          end
+        join
+        wait_idle();
+
+        // Every row now holds its new line in all four banks, so each bank's tile hits.
+        read_counters(hits, misses);
+        for (int index = 0; index < 64; index++) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            send_read((index + bank) % LANES,
+                      tile_address(install_frame + 32'h0008_0000 * round, LINE_TILES * index + 8 + bank), 0);
+          end
+        end
+        wait_idle();
+        read_counters(hits, misses);
+        if (hits != 32'd256 || misses != 32'd0) begin
+          fail($sformatf("flush round %0d: lookups of the installed lines gave %0d hits and %0d misses, expected 256 and 0",
+                         round, hits, misses));
+        end
+      end
+      slave_settings(0, 4, 12, 4, 0);
+      for (int round = 0; round < 4; round++) begin
+        for (int index = 0; index < 64; index++) begin
+          address = tile_address(install_frame + 32'h0008_0000 * round, LINE_TILES * index + (index + 1) % 4);
+          send_read(index % LANES, tile_address(flush_frame + 32'h0008_0000 * round, LINE_TILES * index + index % 4), 1);
+          send_read((index + 1) % LANES, address, 0);
+          send_read((index + 2) % LANES, address + 128 * 4, 0);
+        end
+        wait_idle();
+      end
+      flush();
     endtask
 
     static task finish_run();
       if (!apb_dead) begin
         check_counters();
       end
-      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks",
-               test_name, tiles_written, tiles_read, reads_exact, fills_seen, writebacks_seen);
+      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks, %0d store entries checked",
+               test_name, tiles_written, tiles_read, reads_exact, fills_seen, writebacks_seen,
+               store_checked);
       for (int mode = 1; mode < 4; mode++) begin
         for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
           if (outcome_count[mode][candidate] > 0) begin
@@ -3039,6 +3898,9 @@ module gauze_rfc_tb;
       "modes": bench::run_modes();
       "registers": bench::run_registers();
       "random": bench::run_random();
+      "coding": bench::run_coding();
+      "cache": bench::run_cache();
+      "flush": bench::run_flush();
       default: bench::fail($sformatf("no run named %s", test_name));
     endcase
     bench::finish_run();
