@@ -152,7 +152,7 @@ Second review
      - The row is locked when the miss is taken. Every request to a locked
        row waits in the miss buffer until the new line is installed in all
        banks.
-     - Cache model (``model/``) and bench run ``hazards``.
+     - Cache model (``model/``) and bench runs ``hazards`` and ``flush``.
    * - S3
      - Answers from different banks can overtake each other, which mixes up
        decisions, and a read that waits for buffer space behind later hits
