@@ -37,7 +37,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | utilization | lane 62%, rate 60% | 61.3%, 59.9% | met |
 | outline | about 2:1 | 594.9 x 292.1 um (2.04:1) | met |
 | router markers | none | lane 6, rate 4 (abutting memories) | open |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 80% and 85%, rate 70% and 60%, top 77% | open |
+| mutants | 85% of 30, 70% of 20 in control logic | lane 80% and 85%, rate 70% and 60%, top 77% (before the coding, cache and flush runs) | open |
 | static IR drop | 1% in partitions, 2% at the top | estimates only | open |
 | sign-off | SIGNOFF PASS at every level | not run whole | open |
 
@@ -76,7 +76,7 @@ level, the four-state reset check, synthesis and equivalence of every level,
 the layout flow to placement, the floorplan check, placed slack, early
 sign-off and equivalence on each placed level, then routes the partitions to
 GDS and takes the top as far as it goes. Open items that CI accepts stand in
-`signoff/pending` with their figures. A CI run takes about 40 minutes.
+`signoff/pending` with their figures. A CI run takes about 45 minutes, most of it in the top's mutants.
 
 Other targets: `make syn`, `make eq`, `make xcheck`, `make model` (Murphi,
 outside CI), `make -f tools/pnr.mk pnr-all`, `make -f tools/route.mk
