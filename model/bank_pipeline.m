@@ -136,7 +136,7 @@ var
   truth: array [TileId] of Value;
   allowed: array [TileId] of array [Value] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function TileOf(line: LineId; entry: EntryId): TileId;
 begin

@@ -121,7 +121,7 @@ var
   truth: array [TileId] of Value;     -- value of the last committed write
   allowed: array [TileId] of array [Value] of boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function TileOf(line: LineId; bank: BankId): TileId;
 begin
