@@ -3239,22 +3239,22 @@ module gauze_rfc_tb;
     endfunction
 
     // A tile that fixed ratio codes with the clamped step 16. Its largest clamped error is the
-    // given one, in one sample alone. A helper column carries a field of width 4 at step 16 in
+    // given one, in one sample alone. A filler column carries a field of width 4 at step 16 in
     // every row with a clamped error of 8, so no unclamped step fits one sector.
     static function tile_t clamped_tile(int error_row, int column, bit below, int error);
       tile_t tile;
-      int helper;
-      int helper_unclamped;                    // step 16 reconstruction above, helper column
+      int filler;
+      int filler_unclamped;                    // step 16 reconstruction above, filler column
       int value;
       int clamped [ROW_SAMPLES];               // clamped step 16 reconstruction of the row above
-      helper = (column + 8) % ROW_SAMPLES;
-      if (helper == 0) begin
-        helper = 1;
+      filler = (column + 8) % ROW_SAMPLES;
+      if (filler == 0) begin
+        filler = 1;
       end
       for (int index = 0; index < ROW_SAMPLES; index++) begin
         clamped[index] = 512;
       end
-      helper_unclamped = 512;
+      filler_unclamped = 512;
       tile = '0;
       for (int row = 0; row < TILE_ROWS; row++) begin
         for (int index = 0; index < ROW_SAMPLES; index++) begin
@@ -3262,14 +3262,14 @@ module gauze_rfc_tb;
           if (index == column && row == error_row) begin
             value = below ? clamped[index] - 64 - error : clamped[index] + 48 + error;
             clamped[index] = below ? clamped[index] - 64 : clamped[index] + 48;
-          end else if (index == helper && helper_unclamped == clamped[index]) begin
+          end else if (index == filler && filler_unclamped == clamped[index]) begin
             value = clamped[index] + 56;
-            helper_unclamped = clamped[index] + 64;
+            filler_unclamped = clamped[index] + 64;
             clamped[index] = clamped[index] + 48;
-          end else if (index == helper) begin
-            value = helper_unclamped - 72;
-            helper_unclamped = helper_unclamped - 80;
-            clamped[index] = helper_unclamped;
+          end else if (index == filler) begin
+            value = filler_unclamped - 72;
+            filler_unclamped = filler_unclamped - 80;
+            clamped[index] = filler_unclamped;
           end
           tile = set_sample(tile, row, index, value);
         end
