@@ -26,7 +26,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane -12.7 ps, rate -9.3 ps, top +4.3 ps (ideal clocks) | met |
+| clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane -12.7 ps, rate -20.9 ps (after the flush fix), top +4.3 ps (ideal clocks) | met |
 | clock, routed | 714 ps at SS, 0.63 V, 100 C, hold at FF | lane -48.6 ps setup, -9.5 ps hold; rate -80.9 ps setup, hold met; top not routed | open |
 | streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,833 | met |
 | warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
