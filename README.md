@@ -37,7 +37,7 @@ Figures that rest on the memories' typical-only timing views are estimates.
 | utilization | lane 62%, rate 60% | 61.3%, 59.9% | met |
 | outline | about 2:1 | 594.9 x 292.1 um (2.04:1) | met |
 | router markers | none | lane 6, rate 4 (abutting memories) | open |
-| mutants | 85% of 30, 70% of 20 in control logic | lane 80% and 85%, rate 70% and 60%, top 77% (before the coding, cache and flush runs) | open |
+| mutants | 26 of 30, 14 of 20 in control logic | lane 26 and 18, rate 27 and 14, top 28 and 18 (signoff --only mutants on the RTL of commit 99fff98 with the twelve-run bench) | met |
 | static IR drop | 1% in partitions, 2% at the top | estimates only | open |
 | sign-off | SIGNOFF PASS at every level | not run whole | open |
 
@@ -86,5 +86,5 @@ route-all`, `make scan`.
 
 See `signoff/pending`. The main ones: routed setup and hold in the partitions
 (mostly the link inputs' share of the port budget), the top's global route,
-router markers between abutting memories, mutant scores, the whole sign-off
+router markers between abutting memories, the whole sign-off
 runs, IR drop and the hand-off views. `make signoff` is not written yet.
