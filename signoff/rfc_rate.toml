@@ -53,11 +53,11 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizer, and the tester holds rst_n steady while it shifts"
 
 # PORT BUDGETS
-# Links to the lanes, the corridor and the top's registers run flop to flop, with 124 ps inside after an input pin and 214 ps before an output pin.
+# Links to the lanes, the corridor and the top's registers run flop to flop, with 230 ps inside after an input pin and 214 ps before an output pin.
 [[timing.port]]
 name = "mw*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.464]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -65,7 +65,7 @@ load_ff = 5
 [[timing.port]]
 name = "mr*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.464]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -73,7 +73,7 @@ load_ff = 5
 [[timing.port]]
 name = "mem_*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.464]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -81,7 +81,7 @@ load_ff = 5
 [[timing.port]]
 name = "press_*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.464]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -89,7 +89,7 @@ load_ff = 5
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.464]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -98,7 +98,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.464]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
