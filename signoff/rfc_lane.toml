@@ -31,6 +31,8 @@ model = ["views/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "rfc_tsensor"
+lef = "views/rfc_tsensor.lef"
+lib = { slow = "views/rfc_tsensor_ss.lib", typical = "views/rfc_tsensor_tt.lib", fast = "views/rfc_tsensor_ff.lib" }
 model = ["views/models/rfc_tsensor.sv"]
 
 # SCAN

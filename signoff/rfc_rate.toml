@@ -30,6 +30,8 @@ model = ["views/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "rfc_tsensor"
+lef = "views/rfc_tsensor.lef"
+lib = { slow = "views/rfc_tsensor_ss.lib", typical = "views/rfc_tsensor_tt.lib", fast = "views/rfc_tsensor_ff.lib" }
 model = ["views/models/rfc_tsensor.sv"]
 
 # SCAN
