@@ -16,6 +16,8 @@ export DIE_HEIGHT = 250.02
 export CORE_MARGIN = 1.08
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+# Four rows between stacked macros: no row fits between their halos, and the router gets room for their M4 edges.
+export MACRO_GAP = 1.08
 
 # POWER
 export MACRO_POWER =

@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/partition_outline.tcl
 # BUFFER MEMORIES
 # A macro whose read data reach the sw_ pins within a few cells is in the write buffer, one whose write data come
 # from the sr_ pins is in the read buffer. Both columns stand on the south edge, write buffer west and read buffer
-# east, with their pins turned to the logic between them.
+# east, with their pins turned to the logic between them. Stacked macros stand MACRO_GAP apart: abutting, their
+# M4 edge shapes break the spacing rule at the joint (router markers on the lane's first routed run).
 proc near_ports {inst direction depth} {
   set found {}
   set front [list $inst]
@@ -58,13 +59,13 @@ puts "write buffer: [llength $write_buffer] macros, read buffer: [llength $read_
 set bottom $::env(CORE_MARGIN)
 foreach inst $write_buffer {
   place_macro -macro_name [$inst getName] -location [list 0 $bottom] -orientation MY
-  set bottom [ord::dbu_to_microns [[$inst getBBox] yMax]]
+  set bottom [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $::env(MACRO_GAP)}]
 }
 set bottom $::env(CORE_MARGIN)
 foreach inst $read_buffer {
   set x [expr {$width - [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
   place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation R0
-  set bottom [ord::dbu_to_microns [[$inst getBBox] yMax]]
+  set bottom [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $::env(MACRO_GAP)}]
 }
 
 # FABRIC PINS

@@ -3,8 +3,9 @@ source $::env(FLOW_DIR)/partition_outline.tcl
 
 # BANK MEMORIES
 # Each bank's data memory stands on the north edge with its tag memory below it, both flush with the bank's back
-# edge. Banks 0 and 1 face each other across one channel of logic, banks 2 and 3 across another, and the backs of
-# banks 1 and 2 meet in the middle. The band south of the tags holds the lane ports and the crossbar.
+# edge, MACRO_GAP apart (abutting, their M4 edge shapes break the spacing rule at the joint). Banks 0 and 1 face
+# each other across one channel of logic, banks 2 and 3 across another, and the backs of banks 1 and 2 meet in
+# the middle. The band south of the tags holds the lane ports and the crossbar.
 set data_memories {}
 set tag_memories {}
 foreach inst $macros {
@@ -44,7 +45,7 @@ foreach data [lsort -dictionary $data_memories] {
   set tag_width [ord::dbu_to_microns [[$tag_inst getMaster] getWidth]]
   set tag_height [ord::dbu_to_microns [[$tag_inst getMaster] getHeight]]
   set tag_x [expr {$orientation eq "MY" ? $x : $x + $data_width - $tag_width}]
-  set tag_y [expr {[ord::dbu_to_microns [[$data_inst getBBox] yMin]] - $tag_height}]
+  set tag_y [expr {[ord::dbu_to_microns [[$data_inst getBBox] yMin]] - $::env(MACRO_GAP) - $tag_height}]
   place_macro -macro_name $tag -location [list $tag_x $tag_y] -orientation $orientation
   puts "bank $bank: $data over $tag, $orientation"
   incr bank
