@@ -49,6 +49,16 @@ names = ["wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]", "
 reason = "tile addresses are 128-byte slots, so the lane ignores address bits 6 to 0"
 
 [[allow]]
+what = "unread_input"
+names = ["mr_rsp_mode[0]", "mr_rsp_mode[1]"]
+reason = "the read path takes a tile's mode and step from the header in its first sector, and needs only the sector count from the lookup"
+
+[[allow]]
+what = "unread_input"
+names = ["sr_r_last"]
+reason = "beats arrive in the order of the sectors the lane reserved, so each beat goes to the next reserved sector and the burst's last flag adds nothing"
+
+[[allow]]
 what = "constant_output"
 names = ["sw_aw_addr[0]", "sw_aw_addr[1]", "sw_aw_addr[2]", "sw_aw_addr[3]", "sw_aw_addr[4]", "sw_aw_addr[5]", "sw_aw_addr[6]"]
 reason = "a write request carries the address of a tile's slot, whose bits 6 to 0 are zero"
