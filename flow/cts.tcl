@@ -126,6 +126,35 @@ foreach port $bare_ports {
 }
 puts "ports given a buffer: [llength $bare_ports]"
 
+# An output whose net also feeds logic inside gets a buffer of its own at the pin. Otherwise its driver stands by
+# the inner loads, up to 90 um from the pin, and drives the wire to the pin while held as the port's cell.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set core [$block getCoreArea]
+set shared_outputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  if {[llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$index]
+  set port_net [odb::dbNet_create $block port_net_$index]
+  $bterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+  incr shared_outputs
+}
+puts "outputs that also feed logic inside, given a buffer at the pin: $shared_outputs"
+
 # Setup repair takes out buffers that gain it nothing, port buffers too, so the cell at each port is held.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
