@@ -6,7 +6,7 @@ foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/routed.odb
+read_db $::env(RESULTS_DIR)/eco.odb
 
 # FILL
 # Decap cells are left out, since those laid after routing can break spacing to the wires.

@@ -1,0 +1,49 @@
+# LIBRARIES AND DATABASE
+define_corners slow fast
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# TIMING ON THE ROUTED WIRES
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/eco_before.spef
+read_spef $::env(RESULTS_DIR)/eco_before.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+# REPAIR
+# The margins cover the gap between this extraction and the sign-off's, which reads setup a few ps worse at the
+# output ports. Hold keeps the route stage's 10 ps, since more puts hold buffers on the tightest input paths.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -verbose 1
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/eco.spef
+read_spef $::env(RESULTS_DIR)/eco.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(RESULTS_DIR)/eco.odb
