@@ -35,11 +35,17 @@ route: $(RESULTS_DIR)/routed.odb
 $(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/cts.odb flow/route.tcl
 	$(LAYPNR) -log $(RESULTS_DIR)/route.log -metrics $(RESULTS_DIR)/route.json flow/route.tcl
 
+# ECO ON THE ROUTED DATABASE
+.PHONY: eco
+eco: $(RESULTS_DIR)/eco.odb
+$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb $(SDC_FILE) flow/eco.tcl
+	$(LAYPNR) -log $(RESULTS_DIR)/eco.log -metrics $(RESULTS_DIR)/eco.json flow/eco.tcl
+
 # FILL AND FINAL CHECKS
 .PHONY: finish
 finish: $(RESULTS_DIR)/final.odb
 $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/routed.odb $(FUNC_SDC_FILE) flow/finish.tcl
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/eco.odb $(FUNC_SDC_FILE) flow/finish.tcl
 	$(LAYPNR) -log $(RESULTS_DIR)/finish.log -metrics $(RESULTS_DIR)/finish.json flow/finish.tcl
 
 # GDS MERGE
