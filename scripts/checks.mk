@@ -1,0 +1,94 @@
+# OWN CHECKS
+# Flat timing, the clock trees and the sensor's supply run in the layout tool through tools/checks.mk. Results
+# go to CHECKS_DIR.
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 2
+FLAT_INSTANCES := u_lane0:rfc_lane u_lane1:rfc_lane u_lane2:rfc_lane u_lane3:rfc_lane u_rate:rfc_rate
+TYPICAL_ONLY_CELLS := fakeregfile_64x64 fakeram_256x128 fakeram7_256x32
+# The specification gives no skew limit inside a level. Its only figure is the 60 ps that the port budgets leave
+# for the buffer, wire and skew between levels, so no level may spread its sinks wider than that.
+CLOCK_SKEW_LIMIT ?= 60
+SLVT_LIMIT := 35
+
+run_checks = $(MAKE) --no-print-directory -f tools/checks.mk CHECKS_DIR=$(abspath $(CHECKS_DIR)) CHECK_THREADS=$(CHECK_THREADS)
+
+.PHONY: flat-timing clock-tree $(addprefix clock-tree-,$(LEVELS)) sensor-supply vt-share-final
+flat-timing:
+	$(run_checks) PNR_LEVEL=gauze_rfc FLAT_INSTANCES="$(FLAT_INSTANCES)" TYPICAL_ONLY_CELLS="$(TYPICAL_ONLY_CELLS)" flat-timing
+
+$(addprefix clock-tree-,$(LEVELS)): clock-tree-%:
+	$(run_checks) PNR_LEVEL=$* CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) clock-tree
+
+clock-tree:
+	@failed=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory clock-tree-$$level || failed=1; done; \
+	exit $$failed
+
+sensor-supply:
+	$(run_checks) PNR_LEVEL=gauze_rfc sensor-supply
+
+vt-share-final:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    echo "$$level:"; tclsh scripts/vt_share.tcl build/pnr/$$level/final.v $(SLVT_LIMIT) || failed=1; \
+	done; \
+	exit $$failed
+
+# SIGN-OFF
+# Every level is rebuilt to GDS, the partitions first with their routed views. The levels are then signed off one
+# at a time in the same order, and the own checks follow. A failing step does not stop the rest, and the summary
+# counts it.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LOG = $(CHECKS_DIR)/signoff
+PARTITIONS := rfc_lane rfc_rate
+# Named apart from MAKE, so that make -n signoff prints the steps and runs none of them.
+signoff_make = $(MAKE) --no-print-directory
+
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then \
+    echo "PASS $(1)"; \
+else \
+    echo "FAIL $(1) (see $(SIGNOFF_LOG)/$(1).log)"; \
+fi | tee -a $(SIGNOFF_LOG)/summary.txt;
+endef
+
+# The sign-off command exits 0 on OPEN too, so the verdict line decides. Each level keeps the default out folder,
+# build/signoff/LEVEL, where the top's check of its levels looks for the partitions' runs.
+define signoff_level
+status=0; \
+signoff run signoff/$(1).toml > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1 || status=$$?; \
+verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOG)/signoff_$(1).log | tail -n 1); \
+case "$$status:$$verdict" in \
+    "0:SIGNOFF PASS") echo "PASS signoff_$(1)";; \
+    "0:SIGNOFF OPEN") echo "OPEN signoff_$(1): every failure is on the pending list";; \
+    *) echo "FAIL signoff_$(1): $${verdict:-no verdict} (see $(SIGNOFF_LOG)/signoff_$(1).log)";; \
+esac | tee -a $(SIGNOFF_LOG)/summary.txt;
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOG); \
+	rm -f $(SIGNOFF_LOG)/summary.txt; \
+	$(call signoff_step,synthesis,$(signoff_make) syn) \
+	$(foreach level,$(PARTITIONS),\
+	    $(call signoff_step,place_$(level),$(signoff_make) -f tools/pnr.mk PNR_LEVEL=$(level) PNR_THREADS=$(SIGNOFF_THREADS) place) \
+	    $(call signoff_step,route_$(level),$(signoff_make) -f tools/route.mk PNR_LEVEL=$(level) PNR_THREADS=$(SIGNOFF_THREADS) gds views)) \
+	$(call signoff_step,place_gauze_rfc,$(signoff_make) -f tools/pnr.mk PNR_LEVEL=gauze_rfc PNR_THREADS=$(SIGNOFF_THREADS) place) \
+	$(call signoff_step,route_gauze_rfc,$(signoff_make) -f tools/route.mk PNR_LEVEL=gauze_rfc PNR_THREADS=$(SIGNOFF_THREADS) gds) \
+	$(foreach level,$(LEVELS),$(call signoff_level,$(level))) \
+	$(foreach level,$(LEVELS),$(call signoff_step,floorplan_$(level),$(signoff_make) -f flow/layout.mk PNR_LEVEL=$(level) check)) \
+	$(foreach level,$(LEVELS),$(call signoff_step,vt_share_$(level),tclsh scripts/vt_share.tcl build/pnr/$(level)/final.v $(SLVT_LIMIT))) \
+	$(call signoff_step,flat_timing,$(signoff_make) flat-timing) \
+	$(foreach level,$(LEVELS),$(call signoff_step,clock_tree_$(level),$(signoff_make) clock-tree-$(level))) \
+	$(call signoff_step,sensor_supply,$(signoff_make) sensor-supply) \
+	$(call signoff_step,scan,$(signoff_make) scan) \
+	$(call signoff_step,xcheck,$(signoff_make) xcheck) \
+	echo; \
+	echo "SIGN-OFF SUMMARY"; \
+	cat $(SIGNOFF_LOG)/summary.txt; \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_LOG)/summary.txt); \
+	open=$$(grep -c '^OPEN' $(SIGNOFF_LOG)/summary.txt); \
+	passed=$$(grep -c '^PASS' $(SIGNOFF_LOG)/summary.txt); \
+	echo "$$passed passed, $$open open, $$failed failed"; \
+	[ "$$failed" -eq 0 ]
