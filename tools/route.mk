@@ -58,7 +58,7 @@ BLOCK_GDS = $(foreach lef,$(filter $(BUILD_DIR)/pnr/%,$(ADDITIONAL_LEFS)),$(dir 
 
 .PHONY: gds
 gds: $(RESULTS_DIR)/final.gds
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(BLOCK_GDS)
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(BLOCK_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(RESULTS_DIR)/klayout.lyt \
