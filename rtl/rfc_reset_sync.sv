@@ -19,7 +19,30 @@ module rfc_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the pin.
-  assign rst_sync_n = test_mode ? rst_n : second_stage;
+  // TEST BYPASS
+  // Kit cells, so that synthesis keeps the bypass apart from the gates behind it. Mapped freely, the mux became a
+  // gate with a consensus term through which the pin's reset reached the synchronized reset's loads in functional
+  // mode, and the crossing check took that for an unsynchronized reset path. The inverting gate takes the second
+  // stage's inverted output straight from the flop, which keeps the handshake outputs' reset path one stage short.
+  logic functional_mode;
+  logic reset;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  INVx1_ASAP7_75t_R u_reset_inverter (
+    .A (rst_n),
+    .Y (reset)
+  );
+
+  OAI22x1_ASAP7_75t_R u_bypass (
+    .A1 (functional_mode),
+    .A2 (reset),
+    .B1 (test_mode),
+    .B2 (~second_stage),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

@@ -8,8 +8,9 @@ XCHECK_OVERRIDES ?=
 xcheck_bench = rtl/rfc_pkg.sv tests/xcheck/xcheck_pkg.sv tests/xcheck/xcheck_memory_probe.sv \
     tests/xcheck/$(1)_xcheck_tb.sv views/models/rfc_tsensor.sv $(XCHECK_OVERRIDES)
 
-# The clock gate wrapper instantiates the kit's cell, whose model needs the kit's primitives.
-XCHECK_RTL_CELLS := $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+# The clock gate and reset bypass wrappers instantiate the kit's cells, whose models need the kit's primitives.
+XCHECK_RTL_CELLS := $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    $(KIT_CELL_MODELS)/asap7sc7p5t_OA_RVT_TT_201020.v
 
 # NETLISTS
 # The top's netlist holds the partitions as black boxes, so their own netlists complete it.
