@@ -28,8 +28,8 @@ read_sdc -read_dir /opt/signoff constraints/$level.sdc
 # Port budgets count from the registers' mean clock arrival, so no port path pays for the depth of the clock tree.
 set_clock_latency 0 [all_clocks]
 
-# Clock gates stay as written, also where an enable is constant.
-set gates [get_cells -quiet -hierarchical *u_icg]
+# Clock gates and the reset synchronizers' test bypass stay as written, also where an input is constant.
+set gates [get_cells -quiet -hierarchical {*u_icg *u_bypass *u_mode_inverter *u_reset_inverter}]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
