@@ -139,12 +139,15 @@ foreach bterm [$block getBTerms] {
   if {[llength [$net getITerms]] < 2 || [llength [$net getBTerms]] > 1} {
     continue
   }
+  # The driver and the inner loads move to a new net, so that the port's net keeps the port's name.
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$index]
-  set port_net [odb::dbNet_create $block port_net_$index]
-  $bterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block port_feed_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]

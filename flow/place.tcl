@@ -104,6 +104,69 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# PORT CELLS UNDER THEIR PINS
+# The bands hold port registers and gates near their edge, but global placement still leaves many of them tens of
+# um along the edge from their pin, beside the logic that feeds them. That wire then eats the port's share of the
+# budget (214 ps out, 230 ps in), while the register's other side has a whole cycle. Each band cell is moved along
+# the edge to the pin that it serves, within two cells, and legalization spreads them out. A cell whose output
+# feeds more than one cell inside stays where global placement put it, among its loads: a reset synchronizer before
+# the reset ANDs of a group of pins, or an input register that fans out into the logic.
+proc feeds_one_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] == 0 && [$net getITermCount] > 2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc served_pin {inst} {
+  set seen [list $inst]
+  set front [list $inst]
+  for {set hop 0} {$hop < 2} {incr hop} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          return $bterm
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[lsearch -exact $seen $neighbour] < 0 && [dict exists $::banded [$neighbour getName]]} {
+            lappend seen $neighbour
+            lappend next $neighbour
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+set moved 0
+foreach name [dict keys $banded] {
+  set inst [$block findInst $name]
+  if {[$inst isFixed] || ![feeds_one_cell $inst]} {
+    continue
+  }
+  set bterm [served_pin $inst]
+  if {$bterm eq ""} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {min(max($x, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - [[$inst getMaster] getWidth])}]
+  $inst setLocation $x $old_y
+  incr moved
+}
+puts "port cells moved under their pins: $moved"
+
 # REPAIR AND LEGALIZATION
 # scan_en has no setup path in functional mode, so timing repair leaves it alone. A fanout limit gives every wide
 # net, scan_en among them, a tree whose nets drive 64 pins at most.
