@@ -26,16 +26,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # LANE, MEMORY, PRESSURE AND REGISTER LINKS
-# Flop to flop across the boundary, with 230 ps after an input pin, 214 ps before an output pin and 250 ps for the top.
+# Flop to flop across the boundary, with 250 ps after an input pin, 214 ps before an output pin and 230 ps for the top.
 set link_inputs [get_ports {mw*_req_* mr*_req_* mem_aw_credit mem_slot mem_b_valid mem_ar_credit mem_r_* press_* reg_valid reg_write reg_addr* reg_wdata*}]
-set_input_delay {*}$outside -max 464 $link_inputs
+set_input_delay {*}$outside -max 444 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set link_outputs [get_ports {mw*_rsp_* mr*_rsp_* mem_aw_valid mem_aw_addr* mem_wvalid mem_wdata* mem_ar_valid mem_ar_addr* reg_ack reg_rdata* reg_ready}]
 set_output_delay {*}$outside -max 480 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # SCAN
-set_input_delay {*}$outside -max 464 [get_ports scan_in*]
+set_input_delay {*}$outside -max 444 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 480 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

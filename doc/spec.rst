@@ -354,10 +354,10 @@ four positions.
        the levels
    * - lane ``mw_``, ``mr_``, ``sw_``, ``sr_``; rate ``mw*``, ``mr*``,
        ``mem_``, ``press_``, ``reg_``
-     - 464
+     - 444
      - 480
-     - flop to flop across the boundary: 214 ps in the sender, 250 ps of
-       top wire and 230 ps in the receiver, of 694 ps after uncertainty
+     - flop to flop across the boundary: 214 ps in the sender, 230 ps of
+       top wire and 250 ps in the receiver, of 694 ps after uncertainty
 
 The first cut gave the top 356 ps and the receiver 124 ps. Routed, the lanes
 and the rate partition then missed setup on their link inputs by up to 80 ps,
@@ -365,7 +365,11 @@ since 124 ps holds an input buffer, the wire to a port register inside the
 6 um band and the register's setup only at the edge of the band. The top's
 placement measured the farthest lane-to-rate wire (lane 0, 110 to 150 um) at
 132 to 198 ps after the lane's clock-to-output, and a corridor stage to a lane
-pin at 110 ps, so we give the top 250 ps and the receiver the rest.
+pin at 110 ps, so we gave the top 250 ps and the receiver 230 ps. Routed with
+hold repaired at FF, the receivers still missed setup at SS by up to 4 ps,
+because a link input also carries the hold buffers that cover the registers'
+clock skew. The receiver now takes 250 ps and the top 230 ps, which still
+leaves 32 ps over the farthest measured wire.
 
 In shift mode every partition port takes 2.5 ns, the tester's 2.0 ns plus
 0.5 ns for the top's wire.

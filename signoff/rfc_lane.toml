@@ -94,11 +94,11 @@ output_ns = [0.0, 0.310]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Links to the rate partition and the corridor run flop to flop, with 230 ps inside after an input pin and 214 ps before an output pin.
+# Links to the rate partition and the corridor run flop to flop, with 250 ps inside after an input pin and 214 ps before an output pin.
 [[timing.port]]
 name = "mw_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -106,7 +106,7 @@ load_ff = 5
 [[timing.port]]
 name = "mr_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -114,7 +114,7 @@ load_ff = 5
 [[timing.port]]
 name = "sw_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -122,7 +122,7 @@ load_ff = 5
 [[timing.port]]
 name = "sr_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -131,7 +131,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

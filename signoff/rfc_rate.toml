@@ -55,11 +55,11 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizer, and the tester holds rst_n steady while it shifts"
 
 # PORT BUDGETS
-# Links to the lanes, the corridor and the top's registers run flop to flop, with 230 ps inside after an input pin and 214 ps before an output pin.
+# Links to the lanes, the corridor and the top's registers run flop to flop, with 250 ps inside after an input pin and 214 ps before an output pin.
 [[timing.port]]
 name = "mw*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -67,7 +67,7 @@ load_ff = 5
 [[timing.port]]
 name = "mr*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -75,7 +75,7 @@ load_ff = 5
 [[timing.port]]
 name = "mem_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -83,7 +83,7 @@ load_ff = 5
 [[timing.port]]
 name = "press_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -91,7 +91,7 @@ load_ff = 5
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -100,7 +100,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.464]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
