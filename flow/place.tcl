@@ -107,10 +107,10 @@ foreach inst [$block getInsts] {
 # PORT CELLS UNDER THEIR PINS
 # The bands hold port registers and gates near their edge, but global placement still leaves many of them tens of
 # um along the edge from their pin, beside the logic that feeds them. That wire then eats the port's share of the
-# budget (214 ps out, 230 ps in), while the register's other side has a whole cycle. Each band cell is moved along
-# the edge to the pin that it serves, within two cells, and legalization spreads them out. A cell whose output
-# feeds more than one cell inside stays where global placement put it, among its loads: a reset synchronizer before
-# the reset ANDs of a group of pins, or an input register that fans out into the logic.
+# budget (214 ps out, 250 ps in), while the register's other side has a whole cycle. Each band cell is moved along
+# the edge to the pin that it serves, within two cells, and legalization spreads them out. A gate that feeds more
+# than one cell inside stays where global placement put it, among its loads, such as a reset synchronizer's bypass
+# before the reset ANDs of a group of pins.
 proc feeds_one_cell {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -152,7 +152,7 @@ proc served_pin {inst} {
 set moved 0
 foreach name [dict keys $banded] {
   set inst [$block findInst $name]
-  if {[$inst isFixed] || ![feeds_one_cell $inst]} {
+  if {[$inst isFixed] || ([$inst findITerm CLK] eq "NULL" && ![feeds_one_cell $inst])} {
     continue
   }
   set bterm [served_pin $inst]
