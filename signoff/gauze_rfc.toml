@@ -122,3 +122,19 @@ load_ff = 5
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rfc_rate_pressure"
+text = ["if (backlog_sum[11]) begin", "end else if (backlog_sum > 12'd1023) begin"]
+reason = "the backlog never goes below zero or reaches 1,023. A W beat is reported only for a lane sector whose decision was counted many cycles before, rst_n clears both ends, and the four lanes hold fewer than 400 decided sectors in their 64-sector write buffers and staged tiles"
+
+[[coverage.exclude]]
+module = "rfc_rate_registers"
+text = ["default: read_data = 32'd0;"]
+reason = "the APB slave answers 0x138 to 0x1FF itself with pslverr, so reg_addr is 0 to 13 for the rate partition's registers and 0 to 8 for the top's own, all decoded"
+
+[[coverage.exclude]]
+module = "rfc_top_regs"
+text = ["if (state != IDLE && state != ACKNOWLEDGE && !request) begin", "if (request && !cancelled) begin"]
+reason = "a bridge request that presetn cuts falls at the next pclk edge, 4.0 ns on, and reaches the state machine seven clk cycles after its rise at the earliest. The longest access (a rate register) finishes six cycles after the rise, so only a synchronizer that resolves a cycle late, which simulation does not model, meets the cut"

@@ -118,3 +118,14 @@ load_ff = 5
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rfc_rate_pressure"
+text = ["if (backlog_sum[11]) begin", "end else if (backlog_sum > 12'd1023) begin"]
+reason = "the backlog never goes below zero or reaches 1,023. A W beat is reported only for a lane sector whose decision was counted many cycles before, rst_n clears both ends, and the four lanes hold fewer than 400 decided sectors in their 64-sector write buffers and staged tiles"
+
+[[coverage.exclude]]
+module = "rfc_rate_registers"
+text = ["default: read_data = 32'd0;"]
+reason = "the top's APB slave answers 0x138 to 0x1FF itself with pslverr, so reg_addr is 0 to 13 for the partition's registers and 0 to 8 for the top's own, all decoded"

@@ -63,9 +63,16 @@ module gauze_rfc_tb;
     end
   end
 
+  // Both resets are asserted from time 0, and the design's assertions wait two clock edges for them to act, so
+  // that none judges a state that no reset has cleared.
   initial begin
+    $assertoff;
     cycle = 0;
     pclk_cycle = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (2) @(posedge clk);
+    $asserton;
   end
 
   always @(posedge clk) begin
@@ -144,6 +151,11 @@ module gauze_rfc_tb;
   logic                       apb_pready;
   logic                       apb_pslverr;
   logic [SCAN_CHAINS-1:0]     scan_out;
+  logic                       test_mode;
+
+  initial begin
+    test_mode = 1'b0;
+  end
 
   // DUT
   gauze_rfc dut (
@@ -151,7 +163,7 @@ module gauze_rfc_tb;
     .pclk                 (pclk),
     .rst_n                (rst_n),
     .presetn              (presetn),
-    .test_mode            (1'b0),
+    .test_mode            (test_mode),
     .scan_en              (1'b0),
     .scan_in              ({SCAN_CHAINS{1'b0}}),
     .scan_out             (scan_out),
@@ -773,6 +785,10 @@ module gauze_rfc_tb;
   // PROTOCOL CHECKS
   bit x_checks;
   int released_cycles;
+  bit release_in_test;                           // test_mode was set while rst_n was low
+  int ready_rise;                                // cycles from the release to bready and rready
+  int ready_rise_func;
+  int ready_rise_test;
   logic rd_valid_before [LANES];
   logic rd_ready_before [LANES];
   logic [ROW_BITS+1:0] rd_payload_before [LANES];
@@ -786,6 +802,10 @@ module gauze_rfc_tb;
   initial begin
     x_checks = 1'b0;
     released_cycles = 0;
+    release_in_test = 1'b0;
+    ready_rise = 0;
+    ready_rise_func = 0;
+    ready_rise_test = 0;
     aw_stalled = 1'b0;
     ar_stalled = 1'b0;
     w_stalled = 1'b0;
@@ -841,6 +861,33 @@ module gauze_rfc_tb;
     released_cycles = rst_n ? released_cycles + 1 : 0;
     if (released_cycles > 4 && (axi_bready !== 1'b1 || axi_rready !== 1'b1)) begin
       bench::fail($sformatf("bready %b rready %b outside reset", axi_bready, axi_rready));
+    end
+
+    // release of rst_n
+    // A count of 3 sees the outputs of the second edge after the release.
+    if (!rst_n) begin
+      release_in_test = test_mode;
+      ready_rise = 0;
+    end else if (ready_rise == 0 && axi_bready === 1'b1 && axi_rready === 1'b1) begin
+      ready_rise = released_cycles;
+      if (release_in_test) begin
+        ready_rise_test = ready_rise;
+      end else begin
+        ready_rise_func = ready_rise;
+      end
+    end
+    if (rst_n && !release_in_test && released_cycles <= 3) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (wr_ready[lane] === 1'b1 || wr_done[lane] === 1'b1 || rd_req_ready[lane] === 1'b1
+            || rd_valid[lane] === 1'b1) begin
+          bench::fail($sformatf("lane %0d handshake output high within two cycles of the release of rst_n",
+                                lane));
+        end
+      end
+      if (axi_awvalid === 1'b1 || axi_wvalid === 1'b1 || axi_arvalid === 1'b1
+          || axi_bready === 1'b1 || axi_rready === 1'b1) begin
+        bench::fail("AXI handshake output high within two cycles of the release of rst_n");
+      end
     end
 
     // held while stalled
@@ -2573,6 +2620,40 @@ module gauze_rfc_tb;
       end
       wait_idle();
       read_back(reset_region(0, 0), 100, 1, 3);
+
+      // test mode
+      // The tester sets test_mode while rst_n is low, and the reset synchronizers are bypassed.
+      // bready and rready must rise no later after the release than in functional mode. Verilator
+      // does not always re-evaluate the bypass when rst_n changes, so the release is not required
+      // to come sooner, and test_mode is cleared before rst_n is asserted again. With scan_en low
+      // every lane must then work as in functional mode, and again after a functional reset.
+      core_reset_assert();
+      test_mode = 1'b1;
+      wait_cycles(4);
+      core_reset_release();
+      wait_cycles(8);
+      if (ready_rise_func == 0 || ready_rise_test == 0 || ready_rise_test > ready_rise_func) begin
+        fail($sformatf("bready and rready rose %0d cycles after rst_n in test mode and %0d in functional mode",
+                       ready_rise_test, ready_rise_func));
+      end
+      clear_region(tile_address(reset_region(0, 0), 100), 24);
+      bring_up(cfg, META_BASE_ADDRESS);
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_tile(lane, tile_address(reset_region(0, 0), 110 + lane), 0,
+                  sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      read_back(reset_region(0, 0), 110, 4);
+      test_mode = 1'b0;
+      wait_cycles(2);
+      core_reset();
+      bring_up(cfg, META_BASE_ADDRESS);
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_tile(lane, tile_address(reset_region(0, 0), 120 + lane), 0,
+                  sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      read_back(reset_region(0, 0), 120, 4);
     endtask
 
     static task run_hazards();
@@ -2957,7 +3038,7 @@ module gauze_rfc_tb;
       bit [31:0] cfg [STREAMS];
       bit [31:0] value;
       bit [31:0] written;
-      bit [11:0] unmapped [10];
+      bit [11:0] unmapped [14];
       int polls;
       bit [11:0] codes [4];
 
@@ -2981,10 +3062,10 @@ module gauze_rfc_tb;
       reg_write(REG_PRESS_OFF, 32'h5555_5555);
       reg_expect(REG_PRESS_OFF, 32'h555, 32'h7FF);
 
-      // unmapped addresses
+      // unmapped and unaligned addresses
       unmapped = '{12'h00C, 12'h024, 12'h0FC, 12'h138, 12'h1FC, 12'h200, 12'h400, 12'h7FC,
-                   12'h808, 12'hFFC};
-      for (int index = 0; index < 10; index++) begin
+                   12'h808, 12'hFFC, 12'h005, 12'h102, 12'h11F, 12'h803};
+      for (int index = 0; index < 14; index++) begin
         reg_expect_error(1'b1, unmapped[index], 32'hFFFF_FFFF);
         reg_expect_error(1'b0, unmapped[index]);
       end
