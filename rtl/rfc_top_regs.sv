@@ -67,9 +67,11 @@ module rfc_top_regs
   logic [15:0] axierr_count;
 
   // REQUEST SYNCHRONIZER
+  // It keeps sampling through rst_n. Cleared with the state machine, it showed a request that was high during
+  // rst_n as low in the first cycle after it, and that request was then served.
   rfc_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .in    (bridge_request),
     .out   (request)
   );
