@@ -18,7 +18,12 @@ set block [ord::get_db_block]
 # PARTITION PINS
 # A port that lies straight above a partition's pin is wired to it on one layer. Repair at placement, which saw the
 # partitions' clock latency without the tree, put buffers on some of these nets, and a buffer in a channel turns
-# such a wire into a detour along the north edge. Those buffers are taken out and the nets are left alone.
+# such a wire into a detour along the north edge. Those buffers are taken out, and each such port gets one buffer
+# at its pin in the rows between the north edge and the partitions. The buffer is held, and its nets stay open to
+# hold repair, which the lanes' fabric inputs need.
+set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set output_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set core [$block getCoreArea]
 set straight 0
 foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
@@ -84,10 +89,21 @@ foreach bterm [$block getBTerms] {
     }
     $partition_pin connect $port_net
   }
-  $port_net setDoNotTouch 1
+  # The port gets a buffer of its own in the strip between the north edge and the partition, right at its pin.
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set buffer [odb::dbInst_create $block [expr {$input ? $input_master : $output_master}] strip_buffer_$straight]
+  set partition_net [odb::dbNet_create $block strip_net_$straight]
+  $partition_pin disconnect
+  $partition_pin connect $partition_net
+  [$buffer findITerm A] connect [expr {$input ? $port_net : $partition_net}]
+  [$buffer findITerm Y] connect [expr {$input ? $partition_net : $port_net}]
+  set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  $buffer setLocation $x [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr straight
 }
-puts "ports wired straight to a partition pin: $straight"
+puts "ports wired straight to a partition pin, each through a buffer in the strip: $straight"
 
 # PORT BUFFERS
 # Every port that switches is to meet a buffer or an inverter. Placement leaves the valid and ready pins on the
@@ -129,7 +145,6 @@ puts "ports given a buffer: [llength $bare_ports]"
 # An output whose net also feeds logic inside gets a buffer of its own at the pin. Otherwise its driver stands by
 # the inner loads, up to 90 um from the pin, and drives the wire to the pin while held as the port's cell.
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set core [$block getCoreArea]
 set shared_outputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

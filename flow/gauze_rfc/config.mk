@@ -13,6 +13,8 @@ export CHANNEL_WIDTH = 12
 export CORRIDOR_HEIGHT = 40
 export EAST_COLUMN_WIDTH = 70
 export NORTH_MARGIN = 2.16
+# Twelve rows, ten of them clear of the partitions' halo, for the buffers of about 400 fabric pins over each lane.
+export PORT_STRIP = 3.24
 export SENSOR_DEPTH = 30
 export SENSOR_KEEPOUT = 5
 export BUMP_PITCH = 40
@@ -30,7 +32,10 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PORT_BAND = 10
-export PLACE_DENSITY = 0.60
+# The top's own cells fill only a few percent of the free core. At a higher density the corridor logic stood in
+# the 10 um under the partitions' south pins, where the buses and the pins' wires could not pass.
+export PLACE_DENSITY = 0.15
+export AXI_DENSITY = 0.45
 
 # SCAN
 export SCAN_CHAINS = clk:7 pclk:1

@@ -22,7 +22,8 @@ lassign [master_size $sensor] sensor_width sensor_height
 # OUTLINE
 # West to east: lanes 0 and 1, the column of the rate partition and the sensor, lanes 2 and 3, the AXI column.
 # Origins sit on a 0.432 um grid, which both the sites and the M5 tracks divide, so the lanes' fabric pins lie on
-# the top's M5 tracks. The corridor below the partitions carries the buses.
+# the top's M5 tracks. The corridor below the partitions carries the buses, and a strip of rows above them holds
+# the buffers of the ports wired straight to the partitions' pins.
 set grid 0.432
 set channel [expr {floor($::env(CHANNEL_WIDTH) / $grid) * $grid}]
 set bottom [expr {round($::env(CORRIDOR_HEIGHT) / 0.27) * 0.27}]
@@ -33,7 +34,7 @@ foreach name [list [lindex $lanes 0] [lindex $lanes 1] $rate [lindex $lanes 2] [
   set x [expr {$x + [lindex [master_size $name] 0] + $channel}]
 }
 set die_width [expr {ceil(($x + $::env(EAST_COLUMN_WIDTH)) / $grid) * $grid}]
-set core_height [expr {$bottom + $lane_height}]
+set core_height [expr {$bottom + $lane_height + $::env(PORT_STRIP)}]
 set die_height [expr {$core_height + $::env(NORTH_MARGIN)}]
 puts [format "die %.3f x %.3f um, channels %.3f um, corridor %.2f um" $die_width $die_height $channel $bottom]
 initialize_floorplan -site $::env(PLACE_SITE) \
