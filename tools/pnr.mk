@@ -23,9 +23,13 @@ floorplan: $(RESULTS_DIR)/floorplan.odb
 $(RESULTS_DIR)/floorplan.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) \
     flow/platform.mk flow/$(PNR_LEVEL)/config.mk flow/$(PNR_LEVEL)/floorplan.tcl flow/floorplan.tcl \
     flow/partition_outline.tcl flow/$(PDN_TCL) flow/scan_swap.tcl flow/port_bands.tcl \
-    flow/pins/pins.tcl flow/pins/north_pins.csv $(wildcard flow/$(PNR_LEVEL)/regions.tcl)
+    flow/pins/pins.tcl flow/pins/north_pins.csv $(wildcard flow/$(PNR_LEVEL)/regions.tcl) \
+    $(if $(filter gauze_rfc,$(PNR_LEVEL)),tools/top_settings.tcl)
 	mkdir -p $(RESULTS_DIR)
 	$(LAYPNR) -log $(RESULTS_DIR)/floorplan.log flow/floorplan.tcl
+ifeq ($(PNR_LEVEL),gauze_rfc)
+	$(LAYPNR) -log $(RESULTS_DIR)/floorplan_settings.log tools/top_settings.tcl
+endif
 
 # PLACEMENT
 .PHONY: place
