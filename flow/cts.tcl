@@ -308,8 +308,12 @@ report_worst_slack -min
 report_tns
 
 # TIMING REPAIR
-# Hold is repaired at both corners with 10 ps in hand, for the coupling and extraction still to come.
+# Hold is repaired at both corners with 10 ps in hand, for the coupling and extraction still to come. test_mode is
+# held at 0 for timing, which also keeps slew repair off its net, so that net is repaired with the case lifted (the
+# rate partition's reached 391 ps at its synchronizers' bypass gates).
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

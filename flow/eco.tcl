@@ -29,8 +29,20 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 # REPAIR
 # The margins cover the gap between this extraction and the sign-off's, which reads setup a few ps worse at the
 # output ports. Hold keeps the route stage's 10 ps, since more puts hold buffers on the tightest input paths.
+# The cells at the ports are held against buffer removal since the tree step. Here they are freed for sizing alone,
+# since an input's port buffer is often the one cell on its path that is not a hold buffer.
+set port_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && [string match port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend port_cells $inst
+  }
+}
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+foreach inst $port_cells {
+  $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
