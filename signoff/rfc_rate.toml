@@ -41,6 +41,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["mr0_req_stream[0]", "mr0_req_stream[1]", "mr0_req_stream[2]", "mr1_req_stream[0]", "mr1_req_stream[1]", "mr1_req_stream[2]", "mr2_req_stream[0]", "mr2_req_stream[1]", "mr2_req_stream[2]", "mr3_req_stream[0]", "mr3_req_stream[1]", "mr3_req_stream[2]"]
+reason = "a read lookup returns the tile's stored mode and sector count, which no stream setting changes, so the read ports ignore the stream"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_r_resp[0]"]
+reason = "only RRESP bit 1 marks an error (SLVERR or DECERR); bit 0 tells EXOKAY from OKAY, which the metadata fills never ask for"
+
 # RESET
 [[crossing]]
 scheme = "reset"
