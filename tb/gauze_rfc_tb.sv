@@ -2439,6 +2439,8 @@ module gauze_rfc_tb;
       bit [31:0] cfg_before;
       bit [31:0] cfg_written;
       int cut_result;
+      int pulse_result;
+      realtime setup_edge;
 
       slave_settings(10, 4, 40, 4, 10);
       read_stall = 10;
@@ -2592,6 +2594,46 @@ module gauze_rfc_tb;
       reg_expect(REG_META_BASE, META_BASE_ADDRESS);
       wait_idle();
       read_back(reset_region(4, 0), 0, 32);
+
+      // bridge write raised during rst_n
+      // rst_n is asserted less than a clk cycle before the pclk edge at which the slave takes a
+      // PRESS_ON write, so that even a pulse of two cycles covers that edge, and it is released while
+      // the request may still be high. Whatever the pulse, the write must end with pslverr and leave
+      // PRESS_ON at its reset value.
+      for (int hold = 2; hold <= 11; hold++) begin
+        // The slave holds off a new transfer until the last one's acknowledge has fallen, so the
+        // bench idles for four pclk cycles to have the write taken at the first edge of its setup.
+        repeat (4) @(posedge pclk);
+        pulse_result = -1;
+        fork
+          begin
+            bit [31:0] ignored;
+            bit pulse_error;
+            bit pulse_cut;
+            apb(1'b1, REG_PRESS_ON, 32'h2A5, ignored, pulse_error, pulse_cut);
+            pulse_result = pulse_cut ? 2 : (pulse_error ? 1 : 0);
+          end
+        join_none
+        @(posedge apb_psel);
+        setup_edge = $realtime + 4.0;                  // the slave's next pclk edge
+        while ($realtime + 2.4 * period_ns < setup_edge) begin
+          @(posedge clk);
+        end
+        core_reset_assert();
+        wait_cycles(hold);
+        core_reset_release();
+        wait (pulse_result >= 0);
+        if (pulse_result != 1) begin
+          fail($sformatf("PRESS_ON write during a %0d-cycle rst_n %s", hold,
+                         pulse_result == 0 ? "completed without pslverr" : "got no answer"));
+        end
+        wait_sweep();
+        reg_read(REG_PRESS_ON, value);
+        if (value[10:0] != 11'd64) begin
+          fail($sformatf("PRESS_ON reads %0d after a write during a %0d-cycle rst_n, not its reset value 64",
+                         value[10:0], hold));
+        end
+      end
 
       // enable during the sweep
       // Software sets the enable bit as soon as the bridge answers after rst_n, with a tile
