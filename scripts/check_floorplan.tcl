@@ -332,7 +332,7 @@ proc loads_through_buffers {net} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|INV)} [$master getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINVDC)} [$master getName]]} {
       set output [[$iterm getInst] findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[loads_through_buffers [$output getNet]]
@@ -424,7 +424,7 @@ proc enable_tree {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]]} {
       lassign [enable_tree [[$inst findITerm Y] getNet]] more wider
       incr loads $more
       set widest [expr {max($widest, $wider)}]

@@ -302,7 +302,7 @@ proc trace {out_bit} {
           set net [lindex [dict get $bits SI] 0]
         } elseif {[regexp {^(BUF|HB)} $type] && $pin eq "Y"} {
           set net [lindex [dict get $bits A] 0]
-        } elseif {[string match INV* $type] && $pin eq "Y"} {
+        } elseif {[regexp {^(INV|CKINVDC)} $type] && $pin eq "Y"} {
           set inverted [expr {!$inverted}]
           set net [lindex [dict get $bits A] 0]
         } else {
