@@ -174,6 +174,7 @@ foreach bterm [$block getBTerms] {
 puts "outputs that also feed logic inside, given a buffer at the pin: $shared_outputs"
 
 # Setup repair takes out buffers that gain it nothing, port buffers too, so the cell at each port is held.
+set held_port_cells {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [dict exists $clock_ports [$bterm getName]]} {
@@ -187,6 +188,7 @@ foreach bterm [$block getBTerms] {
     set cell [lindex [get_lib_cells */[$master getName]] 0]
     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       [$iterm getInst] setDoNotTouch 1
+      lappend held_port_cells [$iterm getInst]
     }
   }
 }
@@ -309,10 +311,17 @@ report_tns
 
 # TIMING REPAIR
 # Hold is repaired at both corners with 10 ps in hand, for the coupling and extraction still to come. test_mode is
-# held at 0 for timing, which also keeps slew repair off its net, so that net is repaired with the case lifted (the
-# rate partition's reached 391 ps at its synchronizers' bypass gates).
+# held at 0 for timing, which also keeps slew repair off its net, so that net is repaired with the case lifted and
+# its port cell free (the rate partition's reached 391 ps at its synchronizers' bypass gates). Slew repair removes
+# no buffer, so the port cells are held again only after it.
 unset_case_analysis [get_ports test_mode]
+foreach inst $held_port_cells {
+  $inst setDoNotTouch 0
+}
 repair_design
+foreach inst $held_port_cells {
+  $inst setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin 10

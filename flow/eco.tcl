@@ -27,8 +27,8 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
 # REPAIR
-# The margins cover the gap between this extraction and the sign-off's, which reads setup a few ps worse at the
-# output ports. Hold keeps the route stage's 10 ps, since more puts hold buffers on the tightest input paths.
+# The margins cover the gap between this extraction and the sign-off's, which read the link inputs up to 6 ps worse
+# for setup. Hold keeps the route stage's 10 ps, since more puts hold buffers on the tightest input paths.
 # The cells at the ports are held against buffer removal since the tree step. Here they are freed for sizing alone,
 # since an input's port buffer is often the one cell on its path that is not a hold buffer.
 set port_cells {}
@@ -39,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 foreach inst $port_cells {
   $inst setDoNotTouch 1
 }
