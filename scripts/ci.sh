@@ -53,7 +53,7 @@ routed_slack() {
 # FUNCTION
 # The benches, mutants and the lock run beside the flow, two cores each.
 for level in $LEVELS; do
-  step function_$level signoff run signoff/$level.toml --only lock,design,bench,mutants \
+  step function_$level signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage \
     --out $LOG/signoff_$level -j 2 &
 done
 
@@ -66,7 +66,6 @@ for level in $LEVELS; do
   step floorplan_$level make -f flow/layout.mk PNR_LEVEL=$level check
   step placed_slack_$level placed_slack $level
   step early_$level signoff run signoff/$level.toml --early build/pnr/$level/placed.def --out $LOG/early_$level
-  step equivalence_placed_$level make eq-$level EQ_NETLIST=build/pnr/$level/placed.v
 done
 
 # ROUTING
@@ -77,6 +76,15 @@ for level in rfc_lane rfc_rate; do
   step routed_slack_$level routed_slack $level
 done
 step routed_gauze_rfc make -f tools/route.mk PNR_LEVEL=gauze_rfc gds PNR_THREADS=$THREADS
+step router_drc_gauze_rfc router_markers gauze_rfc
+step routed_slack_gauze_rfc routed_slack gauze_rfc
+
+# ROUTED NETLISTS
+# The last netlist of each level against its RTL, and a pattern through every scan chain of the routed levels.
+for level in $LEVELS; do
+  step equivalence_final_$level make eq-$level EQ_NETLIST=build/pnr/$level/final.v
+done
+step scan make scan
 wait
 
 # SUMMARY
