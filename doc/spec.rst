@@ -299,11 +299,16 @@ target (62% in the lane, 60% in the rate partition, cells and macros over the
 core). Its width is that area over the band height, rounded up to the site
 pitch (0.432 um).
 
-The lanes and the rate partition's column share one band of height ``h``. With
-the core areas of the first placement (lane 20,440 um2, rate 23,935 um2), the
-top is ``4 * 20,440 / (h - 2.16) + 23,935 / (h - 62.1) + 5 * 11.66 + 70`` um
-wide and ``h + 42.12`` um tall. The two agree at 2:1 near ``h = 250``, which
-gives:
+The lanes and the rate partition's column share one band of height ``h``.
+Above the band lie a strip of 3.24 um for the buffers of the ports wired
+straight to the partitions (twelve rows) and a margin of 2.16 um to the north
+edge, and below it the corridor of 39.96 um. With the core areas of the first
+placement (lane 20,440 um2, rate 23,935 um2), the top is
+``4 * 20,440 / (h - 2.16) + 23,935 / (h - 62.1) + 5 * 11.66 + 70`` um wide and
+``h + 45.36`` um tall. The two agree at 2:1 near ``h = 250``, which we keep.
+Each partition's width then follows from its own synthesized area, and the
+top's width is the sum of the partitions, five channels and the AXI column,
+rounded up to 0.432 um. The synthesis of the current RTL gives:
 
 .. list-table::
    :header-rows: 1
@@ -311,15 +316,17 @@ gives:
    * - region
      - size (um)
    * - top
-     - 585.36 x 292.14
+     - 594.000 x 295.380 (2.01:1)
    * - lane (four, R0)
-     - 82.51 x 250.02
+     - 82.944 x 250.02
    * - rate partition
-     - 126.58 x 190.08, under a sensor column 59.94 um tall
+     - 133.488 x 190.08, under a sensor column 59.94 um tall
    * - channels
-     - 11.66
+     - 11.664
    * - south corridor
      - 39.96
+   * - port buffer strip and north margin
+     - 3.24 and 2.16
    * - AXI column (east)
      - 70.00
 
