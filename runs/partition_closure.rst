@@ -24,11 +24,15 @@ P7     only point-to-point cells moved             -83.7 / +9.0   not finished  
 P8     gates feeding several cells kept            -3.3 / +12.4   -9.7 / +11.4   -76.6        -13.4        0
 P9     link inputs 444 ps                          +2.1 / +10.1   -7.1 / +10.6   -76.3        -13.7        0
 P10    only gates kept, registers moved            +1.6 / +11.3   -4.1 / +12.8   +11.7        -21.3        0
+P11    test_mode slew repair, port buffers sized   +1.6 / +10.9   -6.4 / +12.8                             0
+       in the ECO
+P12    port cells free during slew repair, ECO     +1.6 / +10.9   -6.4 / +12.8                             0
+       setup margin 10 ps
 =====  ==========================================  =============  =============  ===========  ===========  ===
 
-Hold was not read from the logs of P5. P10 is the build that the whole
-sign-off runs below judge, on commit
-``f350680``. Its lane covers 66% of the core in cells and the rate partition
+Hold was not read from the logs of P5. P11 and P12 start from P10's
+placement, and P12, on commit ``6081d1f``, is the build that the last
+sign-off runs judge. Its lane covers 66% of the core in cells and the rate partition
 63%, with the tree, port and hold buffers. P4 and P5 ran with the OR-form
 bypass, which was later dropped (see below).
 
