@@ -126,6 +126,36 @@ give the failing paths, the diagnosis and the fix behind each change.
      - overflow
      - 
      - 594.9 x 292.1 um
+   * - P12, commit 6081d1f
+     - rfc_lane
+     - GDS, views, sign-off PASS
+     - +1.6 (placed +11.7; sign-off +27.5)
+     - 0
+     - +10.9 (sign-off +12.3)
+     - 0
+     - 0
+     - 61.4% placed
+   * - 
+     - rfc_rate
+     - GDS, views, sign-off open
+     - -6.4 (placed -21.3; sign-off -0.2)
+     - -0.03
+     - +12.8
+     - 0
+     - 0
+     - 59.8% placed
+   * - r11, commit 6081d1f
+     - gauze_rfc
+     - GDS
+     - +11.1 (placed -282.5, after the tree +24.8)
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 594.000 x 295.380 um
 
+The rows of commit 6081d1f come
+from the flow's logs and the sign-off runs named in ``partition_closure.rst``
+and ``top_routing.rst``; the top's TNS and hold are the router's after fill.
 Blank cells were not measured in that run. The CI rows come from
 ``build/ci`` of that run: the flow's own reports, read by ``scripts/ci.sh``.

@@ -160,12 +160,39 @@ these runs. r10 meets hold after routing (+0.2 ps, and +3.2 ps at sign-off),
 but only by that arrival, so the lanes' fabric inputs still need margin
 inside the lane or in the link budget.
 
+Port buffer strip (r11)
+-----------------------
+
+The 1,600 fabric ports and their straight wires fail the sign-off's rule of
+a buffer at every port, and the specification's budget for these ports
+already counts a port buffer at the top. In r11 the top's core reaches 3.24 um
+(twelve rows) above the partitions, and the tree step puts one held buffer
+(BUFx2 in, BUFx4f out) at each such pin in that strip. Its nets stay open to
+hold repair, which the lanes' fabric inputs need: a first trial that also
+held the nets ended at -3.65 ps of hold on ``u_lane3/wr_pixels[125]``.
+
+r11 also reads the partitions of commit ``6081d1f`` and the committed
+``flow/place.tcl`` (band registers always move to their pins), and is the
+build in the README's table:
+
+==============================  ============================================
+stage                           figures (router)
+==============================  ============================================
+placement                       -282.5 ps, before the tree
+after the tree                  +24.8 ps setup, +9.5 ps hold
+first global route              129,351 tracks over the derated capacity,
+                                29 after the router's passes
+after routing, ECO and fill     +11.1 ps setup, +11.6 ps hold, no marker
+cell area                       117,006 um2 with the partitions (67%)
+==============================  ============================================
+
+The die grows to 594.000 x 295.380 um (2.01:1).
+
 Not checked
 -----------
 
 * The sign-off groups other than slack and electrical, among them drc,
   lvs, routing, clocks and antenna.
-* A run with ``flow/place.tcl`` as it stands after 15:22.
 * The floorplan check passes on the placed layouts of r9 and r10 (29 of 29).
   On the final layout of r10 it fails one item, "chains per clock {{} 7 pclk
   1}": it follows a chain's clock back 16 cells at most, and the top's tree
