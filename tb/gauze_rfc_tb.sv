@@ -844,7 +844,9 @@ module gauze_rfc_tb;
     end
 
     // quiet in reset
-    if (!rst_n) begin
+    // Not at the first edge: a synchronizer whose rst_n starts low has no falling edge to clear it, and holds its
+    // start state until that edge.
+    if (!rst_n && cycle > 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (wr_ready[lane] !== 1'b0 || wr_done[lane] !== 1'b0 || rd_req_ready[lane] !== 1'b0
             || rd_valid[lane] !== 1'b0) begin
