@@ -101,12 +101,40 @@ The lane's first whole run (on P1) passed 24 groups and failed four:
   clock edges.
 * record: no row in ``runs/signoff.csv`` yet.
 
-The second whole run (on P9) passed 27 groups, failing only record. The run on
-P10 with ``--record`` is the one that the README's table names.
+The second whole run (on P9) passed 27 groups, failing only record.
+
+Whole sign-off on P12
+---------------------
+
+The lane gives SIGNOFF PASS on P12, with +27.5 ps of setup and +12.3 ps of
+hold slack at sign-off (``runs/signoff/rfc_lane.txt``). Its RTL and bench are
+those of commit ``e756b44``, with the bridge fix and its bench case.
+
+The rate partition passes 24 groups. Two stand open in ``signoff/pending``::
+
+  fail slew/func/SS: 9 pins over; worst g_lane_pair[1].u_reset_sync.u_bypass/A1 0.4013 ns (at most 0.32)
+  fail setup/func/SS: -0.000196 ns (at least 0), mem_r_data[168] to u_miss.r_data_q[168]$_DFF_P_/D; 1 of 23258 endpoints miss
+
+The flow holds test_mode at 0 for timing, and neither lifting the case
+analysis around the tree step's slew repair (P11) nor freeing the port cell
+that drives the net (P12) changed the net: the slew appears only on the
+routed wire, and the routing stages repair with the case in force. The link
+input carries five hold buffers, which the layout tool adds to endpoints
+whose hold margin it finds narrow; sign-off reads 37 ps of hold slack left on
+that path at FF. Both want a rerun from the tree with the case lifted in the
+routing stages and a smaller hold padding on link inputs, which we have not
+made.
+
+The rate run also failed gatesim: from random starts, with the lanes in RTL,
+the bench's quiet-in-reset check read a lane's handshake output high at the
+first clock edge, before a synchronizer whose rst_n starts low has been
+cleared. The check now starts at the second edge, and
+``signoff run signoff/rfc_rate.toml --only gatesim`` then passed 24 of 24.
 
 Not run
 -------
 
-* A whole sign-off of the rate partition before P10. Its slack group passed
-  on P5 (+0.6 ps setup, +13.3 ps hold) and on P9 (+0.2 ps, +11.7 ps).
+* A whole sign-off of the rate partition with the mended bench. Its slack
+  group passed on P5 (+0.6 ps setup, +13.3 ps hold) and on P9 (+0.2 ps,
+  +11.7 ps).
 * Any check of P7, which was stopped after the lane's placement.
