@@ -66,6 +66,14 @@ names = ["apb_penable"]
 reason = "the APB slave starts a transfer on psel and raises pready only in the access phase, so it needs no penable"
 
 # RESETS
+# The partitions release rst_n through synchronizers of their own, which their own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_rate.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own rfc_reset_sync, which the partition's crossing check verifies"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -77,6 +85,12 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+# TIED-LOW LANE OUTPUTS
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.sw_aw_addr[0]", "u_lane*.sw_aw_addr[1]", "u_lane*.sw_aw_addr[2]", "u_lane*.sw_aw_addr[3]", "u_lane*.sw_aw_addr[4]", "u_lane*.sw_aw_addr[5]", "u_lane*.sw_aw_addr[6]"]
+reason = "the lane ties sw_aw_addr[6:0] low, since a write request carries the address of a tile's 128-byte slot, so the lanes' views give these pins no arc"
 
 # APB BRIDGE
 [[crossing]]
