@@ -13,7 +13,8 @@ and the top, with the analog team's thermal sensor as a black box.
 
 **State: not signed off.** All three levels are routed to GDS with no router
 marker. The lane partition gives SIGNOFF PASS. The rate partition and the top
-are open on the items below. RTL freeze is not declared, because one fault of
+are open on the items below; the top's whole run had not finished when this
+commit landed. RTL freeze is not declared, because one fault of
 the APB bridge is still open (see Open items).
 
 ## Targets and measured results
@@ -30,7 +31,7 @@ the memories' typical-only timing views are estimates.
 |---|---|---|---|
 | clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane +11.7 ps, rate -21.3 ps; top -282 ps before the tree (see Open items) | partitions met |
 | clock, routed (router) | 714 ps at SS, 0.63 V, 100 C, hold at FF | lane +1.6 / +10.9 ps, rate -6.4 / +12.8 ps, top +11.1 / +11.6 ps | rate open |
-| clock, sign-off | setup and hold in both modes at SS, TT, FF, 5% OCV | lane +27.5 / +12.3 ps; rate -0.2 / +12.4 ps (one link input misses setup); top TOP_SLACK | rate open |
+| clock, sign-off | setup and hold in both modes at SS, TT, FF, 5% OCV | lane +27.5 / +12.3 ps; rate -0.2 / +12.4 ps (one link input misses setup); top passes slack in both modes at SS, TT and FF (42 of 42 items) | rate open |
 | streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,833 | met |
 | warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
 | lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
@@ -42,8 +43,8 @@ the memories' typical-only timing views are estimates.
 | router markers | none | 0 at every level | met |
 | coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.8% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 28 and 15, top 28 and 17 (`--only mutants` on the bench before the bridge case) | met |
-| static IR drop | 1% in partitions, 2% at the top | lane passes sign-off's ir group; rate passes; top TOP_IR | |
-| sign-off | SIGNOFF PASS at every level | lane PASS; rate FAIL (24 groups pass; slack and electrical open; gatesim failed on a bench check, and passes 24 of 24 with the mended bench in an `--only gatesim` run); top TOP_VERDICT | open |
+| static IR drop | 1% in partitions, 2% at the top | lane passes sign-off's ir group; rate passes; top not reported yet | |
+| sign-off | SIGNOFF PASS at every level | lane PASS; rate FAIL (24 groups pass; slack and electrical open; gatesim failed on a bench check, and passes 24 of 24 with the mended bench in an `--only gatesim` run); top: the whole run was still in its drc group at landing; 12 groups had passed and crossings and electrical failed (`runs/signoff/gauze_rfc.txt`) | open |
 
 `LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
@@ -132,6 +133,12 @@ cell on a chain, and the rate partition's tree at 60.9 ps of skew.
   seven reset position flops unconstrained.
 * The top's placement reads -282 ps before the tree, which the tree step's
   repair closes.
+* The top's whole sign-off failed crossings on rst_n into the partitions'
+  rst_n pins and on the lanes' tied-low sw_aw_addr[6:0]; with the entries of
+  commit `91be909` an `--only crossings` run passes 10 of 10. Its electrical
+  group fails on scan_out[57], which meets a partition pin with no buffer at
+  the top. The rest of that run (drc, ir, clocks, levels and others) had not
+  reported when this commit landed.
 * APB bridge: a bench probe showed that a write which the APB slave takes
   just after rst_n is released, while the core's synchronized reset is still
   low, can take effect while APB answers pslverr. The interface allows
