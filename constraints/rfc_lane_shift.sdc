@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 set inputs [get_ports {scan_in* wr_valid wr_pixels* wr_last wr_addr* wr_stream* rd_req_valid rd_req_addr* rd_req_stream* rd_ready mw_enable mw_rsp_* mr_rsp_* sw_aw_credit sw_slot sw_b_* sr_ar_credit sr_r_*}]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set outputs [get_ports {scan_out* wr_ready wr_done rd_req_ready rd_valid rd_pixels* rd_last rd_error mw_frame_error mw_req_* mr_req_* sw_aw_valid sw_aw_addr* sw_aw_len* sw_wvalid sw_wdata* sr_ar_valid sr_ar_addr* sr_ar_len*}]
+set outputs [get_ports {scan_out* wr_ready wr_done rd_req_ready rd_valid rd_pixels* rd_last rd_error mw_frame_error mw_req_* mr_req_* sw_aw_valid sw_aw_tile* sw_aw_len* sw_wvalid sw_wdata* sr_ar_valid sr_ar_tile* sr_ar_len*}]
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

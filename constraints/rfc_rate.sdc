@@ -30,7 +30,7 @@ set outside [at_mean_arrival clk]
 set link_inputs [get_ports {mw*_req_* mr*_req_* mem_aw_credit mem_slot mem_b_valid mem_ar_credit mem_r_* press_* reg_valid reg_write reg_addr* reg_wdata*}]
 set_input_delay {*}$outside -max 444 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set link_outputs [get_ports {mw*_rsp_* mr*_rsp_* mem_aw_valid mem_aw_addr* mem_wvalid mem_wdata* mem_ar_valid mem_ar_addr* reg_ack reg_rdata* reg_ready}]
+set link_outputs [get_ports {mw*_rsp_* mr*_rsp_* mem_aw_valid mem_aw_line* mem_wvalid mem_wdata* mem_ar_valid mem_ar_line* reg_ack reg_rdata* reg_ready}]
 set_output_delay {*}$outside -max 480 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 

@@ -213,6 +213,19 @@ Collisions and their outcomes
        done bit is set. An entry written during the flush may or may not be.
    * - APB access to a ``clk`` register during ``rst_n``
      - Completes with ``apb_pslverr`` and no effect.
+   * - APB access to a ``clk`` register near the edges of ``rst_n``
+     - The core side decides the outcome and the APB side only reports it.
+       The core side refuses every request that reaches it in reset or in
+       the first four ``clk`` cycles after its reset ends, and serves every
+       later one. A request that the APB slave raises while ``rst_n`` is low
+       reaches the core side within that window, so every access taken during
+       ``rst_n`` completes with ``apb_pslverr`` and has no effect, however
+       short the reset. An access taken within a few cycles after ``rst_n``
+       rises may complete either way, and its effect always matches its
+       answer. An access that the core side finished before ``rst_n``
+       asserted completes without ``apb_pslverr``, and the reset then returns
+       the register to its reset value. A transfer never completes with
+       ``apb_pslverr`` after it took effect.
    * - ``presetn`` during a bridge transfer
      - The APB side drops the transfer. A write that had already reached the
        core side takes effect there once, and no answer is returned.

@@ -140,7 +140,7 @@ module gauze_rfc
 
   localparam int POSITIONS = 5;                  // lane0, lane1, rate, lane2, lane3; the east end follows
   localparam int POSITION_RATE = 2;
-  localparam int REQUEST_BITS = 2 * (ADDR_BITS + 2);
+  localparam int REQUEST_BITS = 2 * (TILE_BITS + 2);
 
   // Position of each lane on the corridor, and the stages from there to the east end.
   function automatic int lane_position(input int lane);
@@ -210,23 +210,23 @@ module gauze_rfc
   logic [3:0][1:0]                    mr_rsp_mode;
   logic [3:0][1:0]                    mr_rsp_sectors;
   logic [3:0]                         sw_aw_valid;
-  logic [3:0][ADDR_BITS-1:0]          sw_aw_addr;
+  logic [3:0][TILE_BITS-1:0]          sw_aw_tile;
   logic [3:0][1:0]                    sw_aw_len;
   logic [3:0]                         sw_aw_credit;
   logic [3:0]                         sw_b_valid;
   logic [3:0]                         sr_ar_valid;
-  logic [3:0][ADDR_BITS-1:0]          sr_ar_addr;
+  logic [3:0][TILE_BITS-1:0]          sr_ar_tile;
   logic [3:0][1:0]                    sr_ar_len;
   logic [3:0]                         sr_ar_credit;
   logic                               mw_enable;
 
   // RATE LINKS
   logic                               mem_aw_valid;
-  logic [ADDR_BITS-1:0]               mem_aw_addr;
+  logic [LINE_ADDR_BITS-1:0]          mem_aw_line;
   logic                               mem_aw_credit;
   logic                               mem_b_valid;
   logic                               mem_ar_valid;
-  logic [ADDR_BITS-1:0]               mem_ar_addr;
+  logic [LINE_ADDR_BITS-1:0]          mem_ar_line;
   logic                               mem_ar_credit;
   logic                               press_wbeat;
   logic [7:0]                         press_cong;
@@ -258,15 +258,15 @@ module gauze_rfc
 
   // EAST END LINKS
   logic [3:0]                         east_aw_valid;
-  logic [3:0][ADDR_BITS-1:0]          east_aw_addr;
+  logic [3:0][TILE_BITS-1:0]          east_aw_tile;
   logic [3:0][1:0]                    east_aw_len;
   logic [3:0]                         east_ar_valid;
-  logic [3:0][ADDR_BITS-1:0]          east_ar_addr;
+  logic [3:0][TILE_BITS-1:0]          east_ar_tile;
   logic [3:0][1:0]                    east_ar_len;
   logic                               east_mem_aw_valid;
-  logic [ADDR_BITS-1:0]               east_mem_aw_addr;
+  logic [LINE_ADDR_BITS-1:0]          east_mem_aw_line;
   logic                               east_mem_ar_valid;
-  logic [ADDR_BITS-1:0]               east_mem_ar_addr;
+  logic [LINE_ADDR_BITS-1:0]          east_mem_ar_line;
   logic [4:0]                         east_aw_credit;
   logic [4:0]                         east_ar_credit;
   logic [4:0]                         east_b_valid;
@@ -288,7 +288,7 @@ module gauze_rfc
   logic [31:0]                        bridge_wdata;
   logic                               bridge_ack;
   logic [31:0]                        bridge_rdata;
-  logic                               bridge_open;
+  logic                               bridge_error;
 
   // ---------------------------------------------------------------- LANES
 
@@ -333,7 +333,7 @@ module gauze_rfc
     .mr_rsp_mode    (mr_rsp_mode[0]),
     .mr_rsp_sectors (mr_rsp_sectors[0]),
     .sw_aw_valid    (sw_aw_valid[0]),
-    .sw_aw_addr     (sw_aw_addr[0]),
+    .sw_aw_tile     (sw_aw_tile[0]),
     .sw_aw_len      (sw_aw_len[0]),
     .sw_aw_credit   (sw_aw_credit[0]),
     .sw_slot        (slot[0]),
@@ -341,7 +341,7 @@ module gauze_rfc
     .sw_wdata       (sender_wdata[0]),
     .sw_b_valid     (sw_b_valid[0]),
     .sr_ar_valid    (sr_ar_valid[0]),
-    .sr_ar_addr     (sr_ar_addr[0]),
+    .sr_ar_tile     (sr_ar_tile[0]),
     .sr_ar_len      (sr_ar_len[0]),
     .sr_ar_credit   (sr_ar_credit[0]),
     .sr_r_valid     (receiver_valid[0]),
@@ -391,7 +391,7 @@ module gauze_rfc
     .mr_rsp_mode    (mr_rsp_mode[1]),
     .mr_rsp_sectors (mr_rsp_sectors[1]),
     .sw_aw_valid    (sw_aw_valid[1]),
-    .sw_aw_addr     (sw_aw_addr[1]),
+    .sw_aw_tile     (sw_aw_tile[1]),
     .sw_aw_len      (sw_aw_len[1]),
     .sw_aw_credit   (sw_aw_credit[1]),
     .sw_slot        (slot[1]),
@@ -399,7 +399,7 @@ module gauze_rfc
     .sw_wdata       (sender_wdata[1]),
     .sw_b_valid     (sw_b_valid[1]),
     .sr_ar_valid    (sr_ar_valid[1]),
-    .sr_ar_addr     (sr_ar_addr[1]),
+    .sr_ar_tile     (sr_ar_tile[1]),
     .sr_ar_len      (sr_ar_len[1]),
     .sr_ar_credit   (sr_ar_credit[1]),
     .sr_r_valid     (receiver_valid[1]),
@@ -449,7 +449,7 @@ module gauze_rfc
     .mr_rsp_mode    (mr_rsp_mode[2]),
     .mr_rsp_sectors (mr_rsp_sectors[2]),
     .sw_aw_valid    (sw_aw_valid[2]),
-    .sw_aw_addr     (sw_aw_addr[2]),
+    .sw_aw_tile     (sw_aw_tile[2]),
     .sw_aw_len      (sw_aw_len[2]),
     .sw_aw_credit   (sw_aw_credit[2]),
     .sw_slot        (slot[3]),
@@ -457,7 +457,7 @@ module gauze_rfc
     .sw_wdata       (sender_wdata[3]),
     .sw_b_valid     (sw_b_valid[2]),
     .sr_ar_valid    (sr_ar_valid[2]),
-    .sr_ar_addr     (sr_ar_addr[2]),
+    .sr_ar_tile     (sr_ar_tile[2]),
     .sr_ar_len      (sr_ar_len[2]),
     .sr_ar_credit   (sr_ar_credit[2]),
     .sr_r_valid     (receiver_valid[3]),
@@ -507,7 +507,7 @@ module gauze_rfc
     .mr_rsp_mode    (mr_rsp_mode[3]),
     .mr_rsp_sectors (mr_rsp_sectors[3]),
     .sw_aw_valid    (sw_aw_valid[3]),
-    .sw_aw_addr     (sw_aw_addr[3]),
+    .sw_aw_tile     (sw_aw_tile[3]),
     .sw_aw_len      (sw_aw_len[3]),
     .sw_aw_credit   (sw_aw_credit[3]),
     .sw_slot        (slot[4]),
@@ -515,7 +515,7 @@ module gauze_rfc
     .sw_wdata       (sender_wdata[4]),
     .sw_b_valid     (sw_b_valid[3]),
     .sr_ar_valid    (sr_ar_valid[3]),
-    .sr_ar_addr     (sr_ar_addr[3]),
+    .sr_ar_tile     (sr_ar_tile[3]),
     .sr_ar_len      (sr_ar_len[3]),
     .sr_ar_credit   (sr_ar_credit[3]),
     .sr_r_valid     (receiver_valid[4]),
@@ -585,14 +585,14 @@ module gauze_rfc
     .mr3_rsp_valid   (mr_rsp_valid[3]),
     .mr3_rsp_mode    (mr_rsp_mode[3]),
     .mr3_rsp_sectors (mr_rsp_sectors[3]),    .mem_aw_valid    (mem_aw_valid),
-    .mem_aw_addr     (mem_aw_addr),
+    .mem_aw_line     (mem_aw_line),
     .mem_aw_credit   (mem_aw_credit),
     .mem_slot        (slot[POSITION_RATE]),
     .mem_wvalid      (sender_wvalid[POSITION_RATE]),
     .mem_wdata       (sender_wdata[POSITION_RATE]),
     .mem_b_valid     (mem_b_valid),
     .mem_ar_valid    (mem_ar_valid),
-    .mem_ar_addr     (mem_ar_addr),
+    .mem_ar_line     (mem_ar_line),
     .mem_ar_credit   (mem_ar_credit),
     .mem_r_valid     (receiver_valid[POSITION_RATE]),
     .mem_r_data      (bcast_data[POSITION_RATE]),
@@ -675,8 +675,8 @@ module gauze_rfc
     ) u_request_data (
       .clk   (clk),
       .rst_n (request_rst_n),
-      .in    ({sw_aw_addr[lane], sw_aw_len[lane], sr_ar_addr[lane], sr_ar_len[lane]}),
-      .out   ({east_aw_addr[lane], east_aw_len[lane], east_ar_addr[lane], east_ar_len[lane]})
+      .in    ({sw_aw_tile[lane], sw_aw_len[lane], sr_ar_tile[lane], sr_ar_len[lane]}),
+      .out   ({east_aw_tile[lane], east_aw_len[lane], east_ar_tile[lane], east_ar_len[lane]})
     );
 
     rfc_top_delay #(
@@ -709,14 +709,14 @@ module gauze_rfc
   );
 
   rfc_top_delay #(
-    .WIDTH (2 * ADDR_BITS),
+    .WIDTH (2 * LINE_ADDR_BITS),
     .DEPTH (POSITIONS - POSITION_RATE),
     .RESET (1'b0)
   ) u_mem_request_data (
     .clk   (clk),
     .rst_n (mem_request_rst_n),
-    .in    ({mem_aw_addr, mem_ar_addr}),
-    .out   ({east_mem_aw_addr, east_mem_ar_addr})
+    .in    ({mem_aw_line, mem_ar_line}),
+    .out   ({east_mem_aw_line, east_mem_ar_line})
   );
 
   rfc_top_delay #(
@@ -748,15 +748,15 @@ module gauze_rfc
     .port_rst_n    (axi_rst_n),
     .scan_en       (scan_en),
     .lane_aw_valid (east_aw_valid),
-    .lane_aw_addr  (east_aw_addr),
+    .lane_aw_tile  (east_aw_tile),
     .lane_aw_len   (east_aw_len),
     .lane_ar_valid (east_ar_valid),
-    .lane_ar_addr  (east_ar_addr),
+    .lane_ar_tile  (east_ar_tile),
     .lane_ar_len   (east_ar_len),
     .mem_aw_valid  (east_mem_aw_valid),
-    .mem_aw_addr   (east_mem_aw_addr),
+    .mem_aw_line   (east_mem_aw_line),
     .mem_ar_valid  (east_mem_ar_valid),
-    .mem_ar_addr   (east_mem_ar_addr),
+    .mem_ar_line   (east_mem_ar_line),
     .aw_credit     (east_aw_credit),
     .ar_credit     (east_ar_credit),
     .b_valid       (east_b_valid),
@@ -826,7 +826,7 @@ module gauze_rfc
     .bridge_wdata   (bridge_wdata),
     .bridge_ack     (bridge_ack),
     .bridge_rdata   (bridge_rdata),
-    .bridge_open    (bridge_open),
+    .bridge_error   (bridge_error),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
@@ -856,7 +856,7 @@ module gauze_rfc
     .bridge_wdata   (bridge_wdata),
     .bridge_ack     (bridge_ack),
     .bridge_rdata   (bridge_rdata),
-    .bridge_open    (bridge_open),
+    .bridge_error   (bridge_error),
     .sensor_en      (sensor_en),
     .sensor_chan    (sensor_chan),
     .sensor_code    (sensor_code),

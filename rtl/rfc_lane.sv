@@ -55,7 +55,7 @@ module rfc_lane
 
   // AXI WRITE AND MERGE BUS
   output logic                     sw_aw_valid,
-  output logic [ADDR_BITS-1:0]     sw_aw_addr,
+  output logic [TILE_BITS-1:0]     sw_aw_tile,
   output logic [1:0]               sw_aw_len,
   input  logic                     sw_aw_credit,
   input  logic                     sw_slot,
@@ -65,7 +65,7 @@ module rfc_lane
 
   // AXI READ AND BROADCAST BUS
   output logic                     sr_ar_valid,
-  output logic [ADDR_BITS-1:0]     sr_ar_addr,
+  output logic [TILE_BITS-1:0]     sr_ar_tile,
   output logic [1:0]               sr_ar_len,
   input  logic                     sr_ar_credit,
   input  logic                     sr_r_valid,
@@ -143,7 +143,7 @@ module rfc_lane
     .mw_rsp_step     (mw_rsp_step),
     .mw_rsp_sectors  (mw_rsp_sectors),
     .sw_aw_valid     (sw_aw_valid),
-    .sw_aw_addr      (sw_aw_addr),
+    .sw_aw_tile      (sw_aw_tile),
     .sw_aw_len       (sw_aw_len),
     .sw_aw_credit    (sw_aw_credit),
     .sw_slot         (sw_slot),
@@ -176,7 +176,7 @@ module rfc_lane
     .mr_rsp_mode    (mr_rsp_mode),
     .mr_rsp_sectors (mr_rsp_sectors),
     .sr_ar_valid    (sr_ar_valid),
-    .sr_ar_addr     (sr_ar_addr),
+    .sr_ar_tile     (sr_ar_tile),
     .sr_ar_len      (sr_ar_len),
     .sr_ar_credit   (sr_ar_credit),
     .sr_r_valid     (sr_r_valid),

@@ -26,7 +26,7 @@ module rfc_lane_rd_lookup
 
   // AXI READ REQUEST
   output logic                   sr_ar_valid,
-  output logic [ADDR_BITS-1:0]   sr_ar_addr,
+  output logic [TILE_BITS-1:0]   sr_ar_tile,
   output logic [1:0]             sr_ar_len,
   input  logic                   sr_ar_credit,
 
@@ -220,7 +220,7 @@ module rfc_lane_rd_lookup
 
   always_ff @(posedge clk) begin
     if (ar_go) begin
-      sr_ar_addr <= {head_tile, LOW_ADDR_BITS'(0)};
+      sr_ar_tile <= head_tile;
       sr_ar_len <= head_sectors - 2'd1;
     end
   end

@@ -33,7 +33,7 @@ module rfc_lane_read
 
   // AXI READ AND BROADCAST BUS
   output logic                   sr_ar_valid,
-  output logic [ADDR_BITS-1:0]   sr_ar_addr,
+  output logic [TILE_BITS-1:0]   sr_ar_tile,
   output logic [1:0]             sr_ar_len,
   input  logic                   sr_ar_credit,
   input  logic                   sr_r_valid,
@@ -69,7 +69,7 @@ module rfc_lane_read
     .mr_rsp_valid   (mr_rsp_valid),
     .mr_rsp_sectors (mr_rsp_sectors),
     .sr_ar_valid    (sr_ar_valid),
-    .sr_ar_addr     (sr_ar_addr),
+    .sr_ar_tile     (sr_ar_tile),
     .sr_ar_len      (sr_ar_len),
     .sr_ar_credit   (sr_ar_credit),
     .tile_valid     (tile_valid),

@@ -23,7 +23,7 @@ module rfc_lane_wr_buffer
 
   // AXI WRITE AND MERGE BUS
   output logic                    sw_aw_valid,
-  output logic [ADDR_BITS-1:0]    sw_aw_addr,
+  output logic [TILE_BITS-1:0]    sw_aw_tile,
   output logic [1:0]              sw_aw_len,
   input  logic                    sw_aw_credit,
   input  logic                    sw_slot,
@@ -140,16 +140,12 @@ module rfc_lane_wr_buffer
     end
   end
 
-  logic [TILE_BITS-1:0] aw_tile_q;
-
   always_ff @(posedge clk) begin
     if (send) begin
-      aw_tile_q <= queue_tile_q[send_index_q];
+      sw_aw_tile <= queue_tile_q[send_index_q];
       sw_aw_len <= queue_len_q[send_index_q];
     end
   end
-
-  assign sw_aw_addr = {aw_tile_q, (ADDR_BITS-TILE_BITS)'(0)};
 
   assign sw_aw_valid = aw_valid_q & link_reset_n;
 

@@ -32,7 +32,7 @@ module rfc_lane_write
 
   // AXI WRITE AND MERGE BUS
   output logic                              sw_aw_valid,
-  output logic [ADDR_BITS-1:0]              sw_aw_addr,
+  output logic [TILE_BITS-1:0]              sw_aw_tile,
   output logic [1:0]                        sw_aw_len,
   input  logic                              sw_aw_credit,
   input  logic                              sw_slot,
@@ -261,7 +261,7 @@ module rfc_lane_write
     .free_sectors    (free_sectors),
     .queue_space     (queue_space),
     .sw_aw_valid     (sw_aw_valid),
-    .sw_aw_addr      (sw_aw_addr),
+    .sw_aw_tile      (sw_aw_tile),
     .sw_aw_len       (sw_aw_len),
     .sw_aw_credit    (sw_aw_credit),
     .sw_slot         (sw_slot),

@@ -14,6 +14,7 @@ package rfc_pkg;
   localparam int TILE_MAX_BITS = SECTOR_BITS * TILE_MAX_SECTORS;
   localparam int ADDR_BITS = 32;
   localparam int TILE_BITS = 25;                 // tile number = address bits 31 to 7
+  localparam int LINE_ADDR_BITS = 26;            // metadata line = address bits 31 to 6
   localparam int STREAM_BITS = 3;
   localparam int STREAMS = 8;
 

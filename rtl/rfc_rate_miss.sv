@@ -51,14 +51,14 @@ module rfc_rate_miss
 
   // MEMORY PORT
   output logic                        mem_aw_valid,
-  output logic [ADDR_BITS-1:0]        mem_aw_addr,
+  output logic [LINE_ADDR_BITS-1:0]   mem_aw_line,
   input  logic                        mem_aw_credit,
   input  logic                        mem_slot,
   output logic                        mem_wvalid,
   output logic [SECTOR_BITS-1:0]      mem_wdata,
   input  logic                        mem_b_valid,
   output logic                        mem_ar_valid,
-  output logic [ADDR_BITS-1:0]        mem_ar_addr,
+  output logic [LINE_ADDR_BITS-1:0]   mem_ar_line,
   input  logic                        mem_ar_credit,
   input  logic                        mem_r_valid,
   input  logic [SECTOR_BITS-1:0]      mem_r_data,
@@ -584,7 +584,7 @@ module rfc_rate_miss
   logic         slot_delay;
   logic         beat_done;
   logic         aw_valid_q;
-  logic [31:0]  aw_addr_q;
+  logic [LINE_ADDR_BITS-1:0] aw_line_q;
   logic         wvalid_q;
   logic [255:0] wdata_q;
 
@@ -645,7 +645,7 @@ module rfc_rate_miss
       writeback_address[writeback_alloc[0]] <= victim_address;
     end
     if (aw_send) begin
-      aw_addr_q <= {writeback_address[writeback_issue[0]], 6'd0};
+      aw_line_q <= writeback_address[writeback_issue[0]];
     end
   end
 
@@ -669,7 +669,7 @@ module rfc_rate_miss
   end
 
   assign mem_aw_valid = aw_valid_q && output_reset_n;
-  assign mem_aw_addr = aw_addr_q;
+  assign mem_aw_line = aw_line_q;
   assign mem_wvalid = wvalid_q && output_reset_n;
   assign mem_wdata = wdata_q;
 
@@ -722,7 +722,7 @@ module rfc_rate_miss
   logic [MSHR_BITS:0]   fill_order_head;
   logic [MSHR_BITS:0]   fill_order_tail;
   logic                 ar_valid_q;
-  logic [31:0]          ar_addr_q;
+  logic [LINE_ADDR_BITS-1:0] ar_line_q;
 
   always_ff @(posedge clk) begin
     fill_flush <= mshr_flush[fill_pointer[MSHR_BITS-1:0]];
@@ -763,12 +763,12 @@ module rfc_rate_miss
   always_ff @(posedge clk) begin
     if (fill_send) begin
       fill_order[fill_order_tail[MSHR_BITS-1:0]] <= fill_pointer[MSHR_BITS-1:0];
-      ar_addr_q <= {fill_address, 6'd0};
+      ar_line_q <= fill_address;
     end
   end
 
   assign mem_ar_valid = ar_valid_q && output_reset_n;
-  assign mem_ar_addr = ar_addr_q;
+  assign mem_ar_line = ar_line_q;
 
   // FILL BEATS AND INSTALL
   // The MSHR of the oldest fill is looked up every cycle. A fill has two beats, so the next last

@@ -19,7 +19,7 @@ module rfc_top_apb (
   output logic [31:0] bridge_wdata,
   input  logic        bridge_ack,                // clk domain
   input  logic [31:0] bridge_rdata,              // clk domain, held while the acknowledge is high
-  input  logic        bridge_open,               // clk domain
+  input  logic        bridge_error,              // clk domain, held while the acknowledge is high
 
   // SENSOR
   output logic        sensor_en,
@@ -40,7 +40,6 @@ module rfc_top_apb (
 
   state_t      state;
   logic        ack;
-  logic        core_open;
   logic        ready;
   logic        word;
   logic        core_register;
@@ -55,16 +54,6 @@ module rfc_top_apb (
     .rst_n (rst_n),
     .in    (bridge_ack),
     .out   (ack)
-  );
-
-  // Reset open: an access that finds the core closed after all ends with pslverr.
-  rfc_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_open_sync (
-    .clk   (pclk),
-    .rst_n (rst_n),
-    .in    (bridge_open),
-    .out   (core_open)
   );
 
   // ADDRESS DECODE
@@ -83,8 +72,7 @@ module rfc_top_apb (
   end
 
   // TRANSFER STATE
-  // A core access waits for the acknowledge, or ends with pslverr as soon as
-  // the core is seen closed (in reset, or not yet past it).
+  // A core access waits for the acknowledge, which the core also gives in reset.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -94,7 +82,7 @@ module rfc_top_apb (
       case (state)
         IDLE: begin
           if (apb_psel) begin
-            if (core_register && core_open) begin
+            if (core_register) begin
               state <= WAIT;
               bridge_request <= 1'b1;
             end else begin
@@ -104,7 +92,7 @@ module rfc_top_apb (
           end
         end
         WAIT: begin
-          if (ack || !core_open) begin
+          if (ack) begin
             state <= RESPOND;
             ready <= 1'b1;
             bridge_request <= 1'b0;
@@ -130,9 +118,9 @@ module rfc_top_apb (
     if (!rst_n) begin
       apb_pslverr <= 1'b0;
     end else if (state == IDLE) begin
-      apb_pslverr <= !(sensor_select || sensdata_select || (core_register && core_open));
-    end else if (state == WAIT) begin
-      apb_pslverr <= !ack;
+      apb_pslverr <= !(sensor_select || sensdata_select || core_register);
+    end else if (state == WAIT && ack) begin
+      apb_pslverr <= bridge_error;
     end
   end
 
@@ -148,7 +136,7 @@ module rfc_top_apb (
         end
       end
       WAIT: begin
-        apb_prdata <= ack ? bridge_rdata : '0;
+        apb_prdata <= ack && !bridge_error ? bridge_rdata : '0;
       end
       default: begin
       end

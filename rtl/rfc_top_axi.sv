@@ -11,15 +11,15 @@ module rfc_top_axi
 
   // REQUEST LINKS
   input  logic [3:0]                    lane_aw_valid,
-  input  logic [3:0][ADDR_BITS-1:0]     lane_aw_addr,
+  input  logic [3:0][TILE_BITS-1:0]     lane_aw_tile,
   input  logic [3:0][1:0]               lane_aw_len,
   input  logic [3:0]                    lane_ar_valid,
-  input  logic [3:0][ADDR_BITS-1:0]     lane_ar_addr,
+  input  logic [3:0][TILE_BITS-1:0]     lane_ar_tile,
   input  logic [3:0][1:0]               lane_ar_len,
   input  logic                          mem_aw_valid,
-  input  logic [ADDR_BITS-1:0]          mem_aw_addr,
+  input  logic [LINE_ADDR_BITS-1:0]     mem_aw_line,
   input  logic                          mem_ar_valid,
-  input  logic [ADDR_BITS-1:0]          mem_ar_addr,
+  input  logic [LINE_ADDR_BITS-1:0]     mem_ar_line,
 
   // RETURN LINKS (bit 4 is the rate partition)
   output logic [4:0]                    aw_credit,
@@ -78,39 +78,45 @@ module rfc_top_axi
 
   logic [REQUESTERS-1:0]                  aw_head_valid;
   logic [REQUESTERS-1:0][ADDR_BITS-1:0]   aw_head_addr;
+  logic [3:0][TILE_BITS-1:0]              aw_head_tile;
+  logic [LINE_ADDR_BITS-1:0]              aw_head_line;
   logic [REQUESTERS-1:0][1:0]             aw_head_len;
   logic [REQUESTERS-1:0]                  aw_grant;
 
   // AW QUEUES
   for (genvar lane = 0; lane < 4; lane++) begin : g_aw_queue
     rfc_top_gated_fifo #(
-      .WIDTH (ADDR_BITS + 2),
+      .WIDTH (TILE_BITS + 2),
       .DEPTH (AW_CREDITS)
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (lane_aw_valid[lane]),
-      .push_data  ({lane_aw_len[lane], lane_aw_addr[lane]}),
+      .push_data  ({lane_aw_len[lane], lane_aw_tile[lane]}),
       .pop        (aw_grant[lane]),
       .head_valid (aw_head_valid[lane]),
-      .head_data  ({aw_head_len[lane], aw_head_addr[lane]})
+      .head_data  ({aw_head_len[lane], aw_head_tile[lane]})
     );
+
+    assign aw_head_addr[lane] = {aw_head_tile[lane], (ADDR_BITS-TILE_BITS)'(0)};
   end
 
   rfc_top_gated_fifo #(
-    .WIDTH (ADDR_BITS),
+    .WIDTH (LINE_ADDR_BITS),
     .DEPTH (MEM_CREDITS)
   ) u_mem_aw_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (mem_aw_valid),
-    .push_data  (mem_aw_addr),
+    .push_data  (mem_aw_line),
     .pop        (aw_grant[4]),
     .head_valid (aw_head_valid[4]),
-    .head_data  (aw_head_addr[4])
+    .head_data  (aw_head_line)
   );
+
+  assign aw_head_addr[4] = {aw_head_line, (ADDR_BITS-LINE_ADDR_BITS)'(0)};
 
   // Metadata lines are two beats.
   assign aw_head_len[4] = 2'd1;
@@ -302,6 +308,8 @@ module rfc_top_axi
 
   logic [REQUESTERS-1:0]                  ar_head_valid;
   logic [REQUESTERS-1:0][ADDR_BITS-1:0]   ar_head_addr;
+  logic [3:0][TILE_BITS-1:0]              ar_head_tile;
+  logic [LINE_ADDR_BITS-1:0]              ar_head_line;
   logic [REQUESTERS-1:0][1:0]             ar_head_len;
   logic [REQUESTERS-1:0]                  ar_grant;
   logic                                   ar_push_ready;
@@ -309,33 +317,37 @@ module rfc_top_axi
   // AR QUEUES
   for (genvar lane = 0; lane < 4; lane++) begin : g_ar_queue
     rfc_top_gated_fifo #(
-      .WIDTH (ADDR_BITS + 2),
+      .WIDTH (TILE_BITS + 2),
       .DEPTH (AR_CREDITS)
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (lane_ar_valid[lane]),
-      .push_data  ({lane_ar_len[lane], lane_ar_addr[lane]}),
+      .push_data  ({lane_ar_len[lane], lane_ar_tile[lane]}),
       .pop        (ar_grant[lane]),
       .head_valid (ar_head_valid[lane]),
-      .head_data  ({ar_head_len[lane], ar_head_addr[lane]})
+      .head_data  ({ar_head_len[lane], ar_head_tile[lane]})
     );
+
+    assign ar_head_addr[lane] = {ar_head_tile[lane], (ADDR_BITS-TILE_BITS)'(0)};
   end
 
   rfc_top_gated_fifo #(
-    .WIDTH (ADDR_BITS),
+    .WIDTH (LINE_ADDR_BITS),
     .DEPTH (MEM_CREDITS)
   ) u_mem_ar_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (mem_ar_valid),
-    .push_data  (mem_ar_addr),
+    .push_data  (mem_ar_line),
     .pop        (ar_grant[4]),
     .head_valid (ar_head_valid[4]),
-    .head_data  (ar_head_addr[4])
+    .head_data  (ar_head_line)
   );
+
+  assign ar_head_addr[4] = {ar_head_line, (ADDR_BITS-LINE_ADDR_BITS)'(0)};
 
   assign ar_head_len[4] = 2'd1;
 

@@ -12,7 +12,7 @@ module rfc_top_regs
   input  logic [31:0]          bridge_wdata,
   output logic                 bridge_ack,
   output logic [31:0]          bridge_rdata,     // held while the acknowledge is high
-  output logic                 bridge_open,      // out of reset and the request seen low
+  output logic                 bridge_error,     // held while the acknowledge is high
 
   // RATE REGISTERS
   output logic                 reg_valid,
@@ -31,6 +31,7 @@ module rfc_top_regs
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5246_4331;
+  localparam logic [2:0]  CLOSED_CYCLES = 3'd4;    // refusal window after reset
 
   // Word addresses (byte address bits 8 to 2).
   localparam logic [6:0] ADDR_ID = 7'h00;
@@ -49,6 +50,7 @@ module rfc_top_regs
   state_t      state;
   logic        request;
   logic        cancelled;
+  logic [2:0]  closed_count;
   logic [6:0]  command_addr;
   logic        command_write;
   logic [31:0] command_wdata;
@@ -77,27 +79,43 @@ module rfc_top_regs
   );
 
   // BRIDGE STATE
-  // A request already high when the core leaves reset is never served: the
-  // pclk side sees bridge_open low, ends it with pslverr and drops the line.
-  // A request that falls before its access ends (presetn cut it) is carried
-  // out whole and not acknowledged.
+  // Every request is answered, also in reset, so that the pclk side learns the
+  // outcome from the answer alone. In reset the acknowledge follows the request
+  // with the error bit set, and a request still high when the core leaves
+  // reset stays refused until it falls. An answer already given keeps its
+  // error bit, since the pclk side may be sampling it. A request that falls
+  // before its access ends (presetn cut it) is carried out whole and not
+  // acknowledged.
+  //
+  // A request that the APB slave raised while rst_n was low can reach this side
+  // up to two cycles after the reset ends, behind its synchronizer and the
+  // reset's. Requests are therefore refused for CLOSED_CYCLES after reset too,
+  // so that every access taken during rst_n ends with pslverr.
   assign finish = (state == ACCESS && !command_addr[6]) || (state == RATE_WAIT && reg_ack);
   assign finish_data = state == RATE_WAIT ? reg_rdata : local_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= request ? ACKNOWLEDGE : IDLE;
       cancelled <= 1'b0;
-      bridge_open <= 1'b0;
-      bridge_ack <= 1'b0;
+      closed_count <= CLOSED_CYCLES;
+      bridge_ack <= request;
+      if (!bridge_ack) begin
+        bridge_error <= 1'b1;
+      end
       reg_valid <= 1'b0;
     end else begin
       reg_valid <= 1'b0;
+      if (closed_count != 3'd0) begin
+        closed_count <= closed_count - 3'd1;
+      end
       case (state)
         IDLE: begin
-          if (!request) begin
-            bridge_open <= 1'b1;
-          end else if (bridge_open) begin
+          if (request && closed_count != 3'd0) begin
+            state <= ACKNOWLEDGE;
+            bridge_ack <= 1'b1;
+            bridge_error <= 1'b1;
+          end else if (request) begin
             state <= ACCESS;
             cancelled <= 1'b0;
           end
@@ -118,6 +136,7 @@ module rfc_top_regs
         if (request && !cancelled) begin
           state <= ACKNOWLEDGE;
           bridge_ack <= 1'b1;
+          bridge_error <= 1'b0;
         end else begin
           state <= IDLE;
         end
@@ -132,7 +151,7 @@ module rfc_top_regs
   // COMMAND CAPTURE
   // The pclk side holds these while the request is high.
   always_ff @(posedge clk) begin
-    if (state == IDLE && request && bridge_open) begin
+    if (state == IDLE && request && closed_count == 3'd0) begin
       command_addr <= bridge_addr;
       command_write <= bridge_write;
       command_wdata <= bridge_wdata;

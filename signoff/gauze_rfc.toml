@@ -57,8 +57,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["axi_awburst", "axi_arburst", "axi_awcache", "axi_arcache", "axi_awlock", "axi_arlock", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos", "axi_awsize", "axi_arsize", "axi_wstrb", "axi_awid[3]", "axi_arid[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
-reason = "fixed AXI4 fields: INCR bursts of one to three 32-byte beats, cache 0011, no lock, prot or qos, full strobes, IDs 0 to 4"
+names = ["axi_awburst", "axi_arburst", "axi_awcache", "axi_arcache", "axi_awlock", "axi_arlock", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos", "axi_awsize", "axi_arsize", "axi_wstrb", "axi_awid[3]", "axi_arid[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "fixed AXI4 fields: INCR bursts of one to three 32-byte beats, cache 0011, no lock, prot or qos, full strobes, IDs 0 to 4, and addresses of 128-byte tile slots and 64-byte metadata lines, so address bits 5 to 0 are zero"
 
 [[allow]]
 what = "unread_input"
@@ -86,12 +86,6 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
 
-# TIED-LOW LANE OUTPUTS
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.sw_aw_addr[0]", "u_lane*.sw_aw_addr[1]", "u_lane*.sw_aw_addr[2]", "u_lane*.sw_aw_addr[3]", "u_lane*.sw_aw_addr[4]", "u_lane*.sw_aw_addr[5]", "u_lane*.sw_aw_addr[6]"]
-reason = "the lane ties sw_aw_addr[6:0] low, since a write request carries the address of a tile's 128-byte slot, so the lanes' views give these pins no arc"
-
 # APB BRIDGE
 [[crossing]]
 scheme = "synchroniser"
@@ -100,8 +94,8 @@ reason = "the request level enters the core through u_regs.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.bridge_ack*", "u_regs.bridge_open*"]
-reason = "the acknowledge and the core's open level enter the APB side through u_apb.u_ack_sync and u_apb.u_open_sync"
+from = ["u_regs.bridge_ack*"]
+reason = "the acknowledge enters the APB side through u_apb.u_ack_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -110,8 +104,8 @@ reason = "the command words are held while the request is high and are taken aft
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.bridge_rdata*"]
-reason = "the read data are held while the acknowledge is high and are taken after the acknowledge's synchronizer"
+from = ["u_regs.bridge_rdata*", "u_regs.bridge_error*"]
+reason = "the read data and the error bit are held while the acknowledge is high and are taken after the acknowledge's synchronizer"
 
 # PORT BUDGETS
 # Scan pins carry no data in functional mode, so the tester's side takes only 100 ps of the cycle.

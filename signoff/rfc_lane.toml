@@ -58,11 +58,6 @@ what = "unread_input"
 names = ["sr_r_last"]
 reason = "beats arrive in the order of the sectors the lane reserved, so each beat goes to the next reserved sector and the burst's last flag adds nothing"
 
-[[allow]]
-what = "constant_output"
-names = ["sw_aw_addr[0]", "sw_aw_addr[1]", "sw_aw_addr[2]", "sw_aw_addr[3]", "sw_aw_addr[4]", "sw_aw_addr[5]", "sw_aw_addr[6]"]
-reason = "a write request carries the address of a tile's slot, whose bits 6 to 0 are zero"
-
 # RESET
 [[crossing]]
 scheme = "reset"

@@ -55,7 +55,7 @@ module rfc_lane_xcheck_tb;
 
   // AXI LINKS AND CORRIDOR BUSES
   logic                    sw_aw_valid;
-  logic [ADDR_BITS-1:0]    sw_aw_addr;
+  logic [TILE_BITS-1:0]    sw_aw_tile;
   logic [1:0]              sw_aw_len;
   logic                    sw_aw_credit = 1'b0;
   logic                    sw_slot = 1'b0;
@@ -63,7 +63,7 @@ module rfc_lane_xcheck_tb;
   logic [SECTOR_BITS-1:0]  sw_wdata;
   logic                    sw_b_valid = 1'b0;
   logic                    sr_ar_valid;
-  logic [ADDR_BITS-1:0]    sr_ar_addr;
+  logic [TILE_BITS-1:0]    sr_ar_tile;
   logic [1:0]              sr_ar_len;
   logic                    sr_ar_credit = 1'b0;
   logic                    sr_r_valid = 1'b0;

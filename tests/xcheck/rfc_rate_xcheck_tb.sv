@@ -81,14 +81,14 @@ module rfc_rate_xcheck_tb;
 
   // MEMORY PORT
   logic                    mem_aw_valid;
-  logic [ADDR_BITS-1:0]    mem_aw_addr;
+  logic [LINE_ADDR_BITS-1:0] mem_aw_line;
   logic                    mem_aw_credit = 1'b0;
   logic                    mem_slot = 1'b0;
   logic                    mem_wvalid;
   logic [SECTOR_BITS-1:0]  mem_wdata;
   logic                    mem_b_valid = 1'b0;
   logic                    mem_ar_valid;
-  logic [ADDR_BITS-1:0]    mem_ar_addr;
+  logic [LINE_ADDR_BITS-1:0] mem_ar_line;
   logic                    mem_ar_credit = 1'b0;
   logic                    mem_r_valid = 1'b0;
   logic [SECTOR_BITS-1:0]  mem_r_data = '0;
