@@ -36,9 +36,11 @@ set_output_delay {*}$outside -min 0 $fabric_outputs
 
 # METADATA, MERGE AND BROADCAST LINKS
 # Flop to flop across the boundary, with 250 ps after an input pin, 214 ps before an output pin and 230 ps for the top.
+# The earliest change at an input pin is 15 ps after the mean clock arrival: the senders' fastest clock-to-output
+# at FF, less the offset allowed between the levels' mean arrivals.
 set link_inputs [get_ports {mw_enable mw_rsp_* mr_rsp_* sw_aw_credit sw_slot sw_b_* sr_ar_credit sr_r_*}]
 set_input_delay {*}$outside -max 444 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min 15 $link_inputs
 set link_outputs [get_ports {mw_frame_error mw_req_* mr_req_* sw_aw_valid sw_aw_tile* sw_aw_len* sw_wvalid sw_wdata* sr_ar_valid sr_ar_tile* sr_ar_len*}]
 set_output_delay {*}$outside -max 480 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs

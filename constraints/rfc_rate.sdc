@@ -27,9 +27,11 @@ set outside [at_mean_arrival clk]
 
 # LANE, MEMORY, PRESSURE AND REGISTER LINKS
 # Flop to flop across the boundary, with 250 ps after an input pin, 214 ps before an output pin and 230 ps for the top.
+# The earliest change at an input pin is 15 ps after the mean clock arrival: the senders' fastest clock-to-output
+# at FF, less the offset allowed between the levels' mean arrivals.
 set link_inputs [get_ports {mw*_req_* mr*_req_* mem_aw_credit mem_slot mem_b_valid mem_ar_credit mem_r_* press_* reg_valid reg_write reg_addr* reg_wdata*}]
 set_input_delay {*}$outside -max 444 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min 15 $link_inputs
 set link_outputs [get_ports {mw*_rsp_* mr*_rsp_* mem_aw_valid mem_aw_line* mem_wvalid mem_wdata* mem_ar_valid mem_ar_line* reg_ack reg_rdata* reg_ready}]
 set_output_delay {*}$outside -max 480 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs

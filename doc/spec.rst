@@ -378,6 +378,20 @@ because a link input also carries the hold buffers that cover the registers'
 clock skew. The receiver now takes 250 ps and the top 230 ps, which still
 leaves 32 ps over the farthest measured wire.
 
+The links' hold budget is derived the same way. The earliest change at a
+receiver's link input is the sender's fastest clock-to-output at FF, counted
+from the sender's mean clock arrival, less the offset that the top's tree
+allows between the mean arrivals of two levels. The routed partitions' FF
+views of commit 6081d1f give 177 ps (lane) and 178 ps (rate) from the clock
+pin to the earliest link output, against a mean insertion delay of 141 ps,
+so 36 ps after the mean. A corridor register of the top adds its own
+clock-to-output and the wire to the pin, and is no earlier. The top's tree is
+built to hold the levels' mean arrivals within 20 ps of each other, so a link
+input takes ``-min 15`` (ps), and hold repair in the receiver works against
+that instead of a change at the mean arrival itself. The fabric ports keep
+``-min 0``, since the fabric's registers are not ours. The top's sign-off
+times every such pair with the real views at FF, which checks the figure.
+
 In shift mode every partition port takes 2.5 ns, the tester's 2.0 ns plus
 0.5 ns for the top's wire.
 

@@ -93,7 +93,7 @@ load_ff = 5
 [[timing.port]]
 name = "mw_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -101,7 +101,7 @@ load_ff = 5
 [[timing.port]]
 name = "mr_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -109,7 +109,7 @@ load_ff = 5
 [[timing.port]]
 name = "sw_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -117,7 +117,7 @@ load_ff = 5
 [[timing.port]]
 name = "sr_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -70,7 +70,7 @@ reason = "test mode bypasses the reset synchronizer, and the tester holds rst_n 
 [[timing.port]]
 name = "mw*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -78,7 +78,7 @@ load_ff = 5
 [[timing.port]]
 name = "mr*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -86,7 +86,7 @@ load_ff = 5
 [[timing.port]]
 name = "mem_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -94,7 +94,7 @@ load_ff = 5
 [[timing.port]]
 name = "press_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -102,7 +102,7 @@ load_ff = 5
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.015, 0.444]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
