@@ -16,15 +16,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 
 # PARTITION PINS
-# A port that lies straight above a partition's pin is wired to it on one layer. Repair at placement, which saw the
-# partitions' clock latency without the tree, put buffers on some of these nets, and a buffer in a channel turns
-# such a wire into a detour along the north edge. Those buffers are taken out, and each such port gets one buffer
-# at its pin in the rows between the north edge and the partitions. The buffer is held, and its nets stay open to
-# hold repair, which the lanes' fabric inputs need.
+# A port that leads to a partition's pin, mostly straight above it, is wired to it on one layer. Repair at
+# placement put buffers on some of these nets, and a buffer in a channel turns such a wire into a detour along the
+# north edge. Those buffers are taken out, and each such port gets one buffer at its pin in the rows between the
+# north edge and the partitions, also where the partition's pin lies to one side (scan_out bits). The buffer is
+# held, and its nets stay open to hold repair, which the lanes' fabric inputs need.
 set input_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set output_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set core [$block getCoreArea]
-set straight 0
+set strip_index 0
+set offset 0
 foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
   if {$port_net eq "NULL" || [$port_net isSpecial]} {
@@ -73,7 +74,7 @@ foreach bterm [$block getBTerms] {
   }
   set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   if {abs([$port_box xMin] - [[$partition_pin getBBox] xMin]) > [ord::microns_to_dbu 1.0]} {
-    continue
+    incr offset
   }
   if {[llength $chain] > 0} {
     $partition_pin disconnect
@@ -91,8 +92,8 @@ foreach bterm [$block getBTerms] {
   }
   # The port gets a buffer of its own in the strip between the north edge and the partition, right at its pin.
   set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set buffer [odb::dbInst_create $block [expr {$input ? $input_master : $output_master}] strip_buffer_$straight]
-  set partition_net [odb::dbNet_create $block strip_net_$straight]
+  set buffer [odb::dbInst_create $block [expr {$input ? $input_master : $output_master}] strip_buffer_$strip_index]
+  set partition_net [odb::dbNet_create $block strip_net_$strip_index]
   $partition_pin disconnect
   $partition_pin connect $partition_net
   [$buffer findITerm A] connect [expr {$input ? $port_net : $partition_net}]
@@ -101,14 +102,14 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
-  incr straight
+  incr strip_index
 }
-puts "ports wired straight to a partition pin, each through a buffer in the strip: $straight"
+puts "ports wired to a partition pin, each through a buffer in the strip: $strip_index, $offset of them to one side"
 
 # PORT BUFFERS
 # Every port that switches is to meet a buffer or an inverter. Placement leaves the valid and ready pins on the
 # reset AND, some inputs on gates and many ports on their registers, so those get a buffer at the pin here. Ports
-# that lead straight to a partition's pin stay as they are.
+# that lead to a partition's pin have their buffer in the strip already.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

@@ -30,7 +30,8 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 # The margins cover the gap between this extraction and the sign-off's, which read the link inputs up to 6 ps worse
 # for setup. Hold keeps the route stage's 10 ps, since more puts hold buffers on the tightest input paths.
 # The cells at the ports are held against buffer removal since the tree step. Here they are freed for sizing alone,
-# since an input's port buffer is often the one cell on its path that is not a hold buffer.
+# since an input's port buffer is often the one cell on its path that is not a hold buffer. Slew is repaired
+# first, with test_mode's case lifted as in the route stage.
 set port_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && [string match port_buffer_* [$inst getName]]} {
@@ -39,6 +40,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 foreach inst $port_cells {
   $inst setDoNotTouch 1

@@ -25,8 +25,11 @@ report_worst_slack -min
 report_tns -min
 
 # REPAIR ON GLOBAL ROUTES
+# test_mode is held at 0 for timing, which would hide its net from slew repair, so the case is lifted around it.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -52,7 +55,9 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
