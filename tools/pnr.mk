@@ -17,6 +17,12 @@ pnr-all:
 	$(MAKE) -f tools/pnr.mk PNR_LEVEL=rfc_rate abstract
 	$(MAKE) -f tools/pnr.mk PNR_LEVEL=gauze_rfc place
 
+# NETLIST
+# Synthesis is brought up to date first, so that a layout never starts from a netlist older than its RTL or
+# constraints (the rate partition was once laid out from a netlist that predated a change of its SDC).
+$(SYNTH_NETLIST_FILES): designs/$(PNR_LEVEL).json constraints/$(PNR_LEVEL).sdc tools/synth.tcl $(wildcard rtl/*.sv)
+	$(MAKE) -f Makefile SYN_DIR=$(BUILD_DIR)/syn $@
+
 # FLOORPLAN
 .PHONY: floorplan
 floorplan: $(RESULTS_DIR)/floorplan.odb
