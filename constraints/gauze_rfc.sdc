@@ -96,15 +96,15 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins {u_regs.u_request_sync.first_stage*/D}]
 # The synchronizer makes the request's arrival time irrelevant to hold.
 set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.u_request_sync.first_stage*/D}]
-# The acknowledge and the core's open level enter the APB side through their synchronizers.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_apb.u_ack_sync.first_stage*/D u_apb.u_open_sync.first_stage*/D}]
-# The synchronizers make these arrival times irrelevant to hold.
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.u_ack_sync.first_stage*/D u_apb.u_open_sync.first_stage*/D}]
+# The acknowledge enters the APB side through its synchronizer.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_apb.u_ack_sync.first_stage*/D}]
+# The synchronizer makes the acknowledge's arrival time irrelevant to hold.
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.u_ack_sync.first_stage*/D}]
 # The command words are held while the request is high and are taken only after its synchronizer.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_pins {u_regs.command_*/D}]
 # Held words cannot change near the capturing edge, so hold is not timed.
 set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.command_*/D}]
-# The read data are held while the acknowledge is high and are taken only after its synchronizer.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_apb.apb_prdata*/D}]
+# The read data and the error bit are held while the acknowledge is high and are taken only after its synchronizer.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_apb.apb_prdata*/D u_apb.apb_pslverr*/D}]
 # Held words cannot change near the capturing edge, so hold is not timed.
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.apb_prdata*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.apb_prdata*/D u_apb.apb_pslverr*/D}]
