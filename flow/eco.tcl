@@ -26,6 +26,74 @@ report_tns -min
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
+# PARTITION CLOCK PINS
+# Routing reaches the partitions' clock pins up to 22 ps apart, where the tree had them balanced, and that adds
+# to the spread of the partitions' registers behind the pins. A pin reached more than 9 ps (half the smallest
+# buffer's delay) before the latest one gets a delay buffer right in front of it, the variant whose delay comes
+# nearest to the gap.
+set block [ord::get_db_block]
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set cell [lindex [get_lib_cells */[$master getName]] 0]
+  if {[get_property $cell is_memory]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    # Only the pins that the core clock's port feeds are compared.
+    for {set depth 0} {$depth < 64 && [llength [$net getBTerms]] == 0} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set net [$input getNet]
+        }
+      }
+    }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $::env(CORE_CLOCK_PORT)] >= 0} {
+      lappend partition_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+puts "partition clock pins on $::env(CORE_CLOCK_PORT): [llength $partition_clock_pins]"
+if {[llength $partition_clock_pins] > 1} {
+  set latest 0
+  foreach pin $partition_clock_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  set index 0
+  foreach pin $partition_clock_pins {
+    set gap [expr {$latest - [get_property $pin arrival_max_rise]}]
+    if {$gap <= 9} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+      -buffer_name partition_clock_delay_$index -net_name partition_clock_$index]
+    set best ""
+    foreach cell $delay_cells {
+      replace_cell $buffer $cell
+      set left [expr {abs($latest - [get_property $pin arrival_max_rise])}]
+      if {$best eq "" || $left < [lindex $best 1]} {
+        set best [list $cell $left]
+      }
+    }
+    replace_cell $buffer [lindex $best 0]
+    puts [format "%s: %.1f ps before the latest partition clock pin, %s in front, %.1f ps left" \
+      [get_full_name $pin] $gap [lindex $best 0] [lindex $best 1]]
+    incr index
+  }
+}
+
 # REPAIR
 # The margins cover the gap between this extraction and the sign-off's, which read the link inputs up to 6 ps worse
 # for setup. Hold keeps the route stage's 10 ps, since more puts hold buffers on the tightest input paths.

@@ -1,3 +1,5 @@
+# The core clock's port, whose partition pins the ECO balances.
+export CORE_CLOCK_PORT = clk
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
