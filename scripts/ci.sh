@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 LOG=build/ci
 THREADS=${CI_THREADS:-8}
+PARTITION_THREADS=${CI_PARTITION_THREADS:-5}
 LEVELS="rfc_lane rfc_rate gauze_rfc"
 mkdir -p $LOG
 rm -f $LOG/*.result
@@ -57,27 +58,32 @@ for level in $LEVELS; do
     --out $LOG/signoff_$level -j 2 &
 done
 
-# FLOW
+# SYNTHESIS
 step xcheck make xcheck
 step synthesis make syn
 step equivalence_synthesis make eq
-step layout make -f tools/pnr.mk pnr-all PNR_THREADS=$THREADS
-for level in $LEVELS; do
+
+# LAYOUT OF ONE LEVEL
+# Placement with its checks, then the routed database to GDS. The partitions also write their routed views.
+layout() {
+  local level=$1 threads=$2 targets=$3
+  step placed_$level make -f tools/pnr.mk PNR_LEVEL=$level place PNR_THREADS=$threads
   step floorplan_$level make -f flow/layout.mk PNR_LEVEL=$level check
   step placed_slack_$level placed_slack $level
   step early_$level signoff run signoff/$level.toml --early build/pnr/$level/placed.def --out $LOG/early_$level
-done
-
-# ROUTING
-# The partitions are routed to GDS first, since the top's tree and timing read their routed views.
-for level in rfc_lane rfc_rate; do
-  step routed_$level make -f tools/route.mk PNR_LEVEL=$level gds views PNR_THREADS=$THREADS
+  step routed_$level make -f tools/route.mk PNR_LEVEL=$level $targets PNR_THREADS=$threads
   step router_drc_$level router_markers $level
   step routed_slack_$level routed_slack $level
-done
-step routed_gauze_rfc make -f tools/route.mk PNR_LEVEL=gauze_rfc gds PNR_THREADS=$THREADS
-step router_drc_gauze_rfc router_markers gauze_rfc
-step routed_slack_gauze_rfc routed_slack gauze_rfc
+}
+
+# The two partitions are laid out side by side, and the top follows, since its floorplan, tree and timing read the
+# partitions' routed abstracts and views.
+layout rfc_lane $PARTITION_THREADS "gds views" &
+lane=$!
+layout rfc_rate $PARTITION_THREADS "gds views" &
+rate=$!
+wait $lane $rate
+layout gauze_rfc $THREADS gds
 
 # ROUTED NETLISTS
 # The last netlist of each level against its RTL, and a pattern through every scan chain of the routed levels.
