@@ -28,9 +28,14 @@ set outside [at_mean_arrival clk]
 
 # PORTS
 # The tester's 2.0 ns at the top's pins plus 500 ps for the top's wire to the lane.
-set inputs [get_ports {scan_in* wr_valid wr_pixels* wr_last wr_addr* wr_stream* rd_req_valid rd_req_addr* rd_req_stream* rd_ready mw_enable mw_rsp_* mr_rsp_* sw_aw_credit sw_slot sw_b_* sr_ar_credit sr_r_*}]
+set inputs [get_ports {scan_in* wr_valid wr_pixels* wr_last wr_addr* wr_stream* rd_req_valid rd_req_addr* rd_req_stream* rd_ready}]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# Link inputs come from the registers of the other levels, which shift on the same clock tree, so their
+# earliest change is that of functional mode.
+set link_inputs [get_ports {mw_enable mw_rsp_* mr_rsp_* sw_aw_credit sw_slot sw_b_* sr_ar_credit sr_r_*}]
+set_input_delay {*}$outside -max 2500 $link_inputs
+set_input_delay {*}$outside -min 15 $link_inputs
 set outputs [get_ports {scan_out* wr_ready wr_done rd_req_ready rd_valid rd_pixels* rd_last rd_error mw_frame_error mw_req_* mr_req_* sw_aw_valid sw_aw_tile* sw_aw_len* sw_wvalid sw_wdata* sr_ar_valid sr_ar_tile* sr_ar_len*}]
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0 $outputs

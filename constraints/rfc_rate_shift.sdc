@@ -28,9 +28,14 @@ set outside [at_mean_arrival clk]
 
 # PORTS
 # The tester's 2.0 ns at the top's pins plus 500 ps for the top's wire to the partition.
-set inputs [get_ports {scan_in* mw*_req_* mr*_req_* mem_aw_credit mem_slot mem_b_valid mem_ar_credit mem_r_* press_* reg_valid reg_write reg_addr* reg_wdata*}]
+set inputs [get_ports {scan_in*}]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# Link inputs come from the registers of the other levels, which shift on the same clock tree, so their
+# earliest change is that of functional mode.
+set link_inputs [get_ports {mw*_req_* mr*_req_* mem_aw_credit mem_slot mem_b_valid mem_ar_credit mem_r_* press_* reg_valid reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$outside -max 2500 $link_inputs
+set_input_delay {*}$outside -min 15 $link_inputs
 set outputs [get_ports {scan_out* mw*_rsp_* mr*_rsp_* mem_aw_valid mem_aw_line* mem_wvalid mem_wdata* mem_ar_valid mem_ar_line* reg_ack reg_rdata* reg_ready}]
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -393,7 +393,8 @@ that instead of a change at the mean arrival itself. The fabric ports keep
 times every such pair with the real views at FF, which checks the figure.
 
 In shift mode every partition port takes 2.5 ns, the tester's 2.0 ns plus
-0.5 ns for the top's wire.
+0.5 ns for the top's wire. Link inputs keep ``-min 15`` there too, since
+their senders shift on the same clock trees.
 
 Power grid and IR drop
 ----------------------

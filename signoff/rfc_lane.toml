@@ -131,6 +131,39 @@ output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# In shift the links keep their functional hold budget, since their senders shift on the same clock tree.
+[[timing.port]]
+name = "mw_*"
+modes = ["shift"]
+input_ns = [0.015, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mr_*"
+modes = ["shift"]
+input_ns = [0.015, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sw_*"
+modes = ["shift"]
+input_ns = [0.015, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sr_*"
+modes = ["shift"]
+input_ns = [0.015, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # In shift the tester takes 2.0 ns at the top's pins, and the top's wire 0.5 ns more.
 [[timing.port]]
 name = "*"
