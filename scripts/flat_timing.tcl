@@ -72,8 +72,8 @@ if {[catch {link_design $::env(FLAT_TOP)} message]} {
   fail "link of $::env(FLAT_TOP): $message"
   finish
 }
-set instances [lsearch -all -inline -not -exact [dict keys $parasitics] .]
-foreach instance $instances {
+set flat_instances [lsearch -all -inline -not -exact [dict keys $parasitics] .]
+foreach instance $flat_instances {
   if {[get_cells -quiet $instance] eq ""} {
     fail "no instance $instance in $::env(FLAT_TOP)"
   }
@@ -81,18 +81,11 @@ foreach instance $instances {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-# The memories have a typical view only. The partitions' constraints derate them by 10% each way, and the top's
-# constraints do not name them, so the same derate is set here for the flat netlist.
-set typical_cells [expr {[info exists ::env(FLAT_TYPICAL_CELLS)] ? $::env(FLAT_TYPICAL_CELLS) : {}}]
-foreach cell $typical_cells {
-  set lib_cells [get_lib_cells -quiet */$cell]
-  if {$lib_cells ne ""} {
-    set_timing_derate -cell_delay -early 0.90 $lib_cells
-    set_timing_derate -cell_delay -late 1.10 $lib_cells
-  }
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+  fail "constraints $::env(FLAT_SDC): $message"
+  finish
 }
+set_propagated_clock [all_clocks]
 
 # PARASITICS
 foreach corner $corners {
@@ -181,7 +174,7 @@ if {[llength $unconstrained] > 0} {
 # Each endpoint's level is the partition instance that holds it, or the top.
 proc level_of {pin_name} {
   set head [lindex [split $pin_name /] 0]
-  if {[string first / $pin_name] > 0 && $head in $::instances} {
+  if {[string first / $pin_name] > 0 && $head in $::flat_instances} {
     return $head
   }
   return top
@@ -207,8 +200,15 @@ foreach corner $corners {
     }
     puts $line
     lappend summary $line
+    set report $report_dir/${check}_$corner.rpt
     report_checks -path_delay $delay -corner $corner -format full_clock_expanded -fields {slew cap fanout} \
-      -digits 1 > $report_dir/${check}_$corner.rpt
+      -digits 1 > $report
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+      fail "no slack in $report"
+    }
     if {$slack < 0} {
       fail [format "%s slack %.1f ps at %s in %s" $check $slack $corner $::env(FLAT_MODE)]
     }
