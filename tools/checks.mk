@@ -36,9 +36,9 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	    echo "flat timing of $(DESIGN_NAME), $$mode mode"; \
 	    rm -f $(CHECKS_DIR)/flat_timing/$(DESIGN_NAME)/$$mode.log; \
-	    FLAT_TOP=$(DESIGN_NAME) FLAT_MODE=$$mode FLAT_SDC=constraints/$(DESIGN_NAME)_$$mode.sdc \
+	    FLAT_TOP=$(DESIGN_NAME) FLAT_MODE=$$mode FLAT_SDC=constraints/$(DESIGN_NAME)_flat_$$mode.sdc \
 	    FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_PARASITICS="$(FLAT_PARASITICS)" \
-	    FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" FLAT_TYPICAL_CELLS="$(TYPICAL_ONLY_CELLS)" \
+	    FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" \
 	    FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_timing/$(DESIGN_NAME)/$$mode \
 	    $(LAYPNR) -log $(CHECKS_DIR)/flat_timing/$(DESIGN_NAME)/$$mode.log scripts/flat_timing.tcl > /dev/null 2>&1 || failed=1; \
 	    grep -E '^(setup|hold|      failing|FAIL|FLAT TIMING|unconstrained|unread|drivers)' $(CHECKS_DIR)/flat_timing/$(DESIGN_NAME)/$$mode.log \
@@ -70,6 +70,23 @@ clock-tree:
 	        || { echo "CLOCK TREE $(DESIGN_NAME) $$corner FAIL: no result in $$log"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# FLOORPLAN OF A ROUTED LEVEL
+# The floorplan check on the layout tool's database of one stage, by default the final one, where the chains'
+# clocks pass the whole routed tree.
+CHECK_STAGE ?= final
+
+.PHONY: floorplan
+floorplan:
+	@mkdir -p $(CHECKS_DIR)/floorplan; \
+	log=$(CHECKS_DIR)/floorplan/$(DESIGN_NAME)_$(CHECK_STAGE).log; \
+	rm -f $$log; \
+	CHECK_DB=$(RESULTS_DIR)/$(CHECK_STAGE).odb CHECK_CONFIG=flow/$(PNR_LEVEL)/config.mk \
+	    $(LAYPNR) -log $$log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	status=$$?; \
+	grep -E '^(pass|FAIL|[0-9]+ passed)' $$log \
+	    || { echo "FLOORPLAN $(DESIGN_NAME) $(CHECK_STAGE) FAIL: no result in $$log"; status=1; }; \
+	exit $$status
 
 # SENSOR SUPPLY
 .PHONY: sensor-supply
