@@ -41,11 +41,21 @@ set chain_setting [join [lmap entry [dict get $settings SCAN_CHAINS] {split $ent
 judge {$chain_setting eq [dict get $target chains]} "SCAN_CHAINS is {$chain_setting}, the target {[dict get $target chains]}"
 
 # DESIGN
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+# A database of the layout tool is read as it stands. A DEF needs the kit's LEFs and the partitions' views.
+set layout [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $::env(CHECK_DEF)}]
+if {![file readable $layout]} {
+  puts "FAIL: no layout $layout"
+  exit 1
 }
-read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_DB)]} {
+  read_db $::env(CHECK_DB)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 proc microns {value} {
@@ -346,25 +356,57 @@ proc loads_through_buffers {net} {
   }
   return $found
 }
+
+# A flop's clock is followed back from its CLK net through buffers, inverters and clock gates to an input port,
+# however deep the routed tree is. A net seen twice ends the trace as a loop.
+set clock_roots {}
 proc clock_root {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+  if {$net eq "NULL"} {
+    return "no clock net"
+  }
+  set start [$net getName]
+  if {[dict exists $::clock_roots $start]} {
+    return [dict get $::clock_roots $start]
+  }
+  set seen {}
+  set root ""
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $seen $name]} {
+      set root "loop at $name"
+      break
+    }
+    dict set seen $name 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root [$bterm getName]
+      }
+    }
+    if {$root ne ""} {
+      break
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return ""
+      set root "no driver on $name"
+      break
     }
-    set input [[$driver getInst] findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [[$driver getInst] findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      set root "$master [$inst getName] on $name"
+      break
     }
     set net [$input getNet]
+    if {$net eq "NULL"} {
+      set root "no net at [$inst getName]"
+    }
   }
-  return ""
+  dict set ::clock_roots $start $root
+  return $root
 }
 
 set scan_flops 0
@@ -402,7 +444,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set clocks [lsort -unique [lmap flop $chain {clock_root [[$flop findITerm CLK] getNet]}]]
-  if {$end eq "" || [llength $clocks] != 1 || [string match *first_stage* [[lindex $chain end] getName]]} {
+  if {$end eq "" || [llength $clocks] != 1 || [$block findBTerm [lindex $clocks 0]] eq "NULL" ||
+      [string match *first_stage* [[lindex $chain end] getName]]} {
     lappend broken "[$bterm getName]:[llength $chain]:$end:$clocks"
     continue
   }

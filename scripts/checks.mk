@@ -1,6 +1,6 @@
 # OWN CHECKS
-# Flat timing, the clock trees and the sensor's supply run in the layout tool through tools/checks.mk. Results
-# go to CHECKS_DIR.
+# Flat timing, the clock trees, the sensor's supply and the routed top's floorplan run in the layout tool through
+# tools/checks.mk. Results go to CHECKS_DIR.
 CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 2
 FLAT_INSTANCES := u_lane0:rfc_lane u_lane1:rfc_lane u_lane2:rfc_lane u_lane3:rfc_lane u_rate:rfc_rate
@@ -12,7 +12,7 @@ SLVT_LIMIT := 35
 
 run_checks = $(MAKE) --no-print-directory -f tools/checks.mk CHECKS_DIR=$(abspath $(CHECKS_DIR)) CHECK_THREADS=$(CHECK_THREADS)
 
-.PHONY: flat-timing clock-tree $(addprefix clock-tree-,$(LEVELS)) sensor-supply vt-share-final
+.PHONY: flat-timing clock-tree $(addprefix clock-tree-,$(LEVELS)) sensor-supply vt-share-final floorplan-routed
 flat-timing:
 	$(run_checks) PNR_LEVEL=gauze_rfc FLAT_INSTANCES="$(FLAT_INSTANCES)" TYPICAL_ONLY_CELLS="$(TYPICAL_ONLY_CELLS)" flat-timing
 
@@ -26,6 +26,10 @@ clock-tree:
 
 sensor-supply:
 	$(run_checks) PNR_LEVEL=gauze_rfc sensor-supply
+
+# The partitions' floorplan targets hold at placement only, since repair and the tree raise their utilization.
+floorplan-routed:
+	$(run_checks) PNR_LEVEL=gauze_rfc floorplan
 
 vt-share-final:
 	@failed=0; \
@@ -78,6 +82,7 @@ signoff:
 	$(call signoff_step,route_gauze_rfc,$(signoff_make) -f tools/route.mk PNR_LEVEL=gauze_rfc PNR_THREADS=$(SIGNOFF_THREADS) gds) \
 	$(foreach level,$(LEVELS),$(call signoff_level,$(level))) \
 	$(foreach level,$(LEVELS),$(call signoff_step,floorplan_$(level),$(signoff_make) -f flow/layout.mk PNR_LEVEL=$(level) check)) \
+	$(call signoff_step,floorplan_routed_gauze_rfc,$(signoff_make) floorplan-routed) \
 	$(foreach level,$(LEVELS),$(call signoff_step,vt_share_$(level),tclsh scripts/vt_share.tcl build/pnr/$(level)/final.v $(SLVT_LIMIT))) \
 	$(call signoff_step,flat_timing,$(signoff_make) flat-timing) \
 	$(foreach level,$(LEVELS),$(call signoff_step,clock_tree_$(level),$(signoff_make) clock-tree-$(level))) \
