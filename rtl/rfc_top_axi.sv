@@ -72,14 +72,14 @@ module rfc_top_axi
 
   localparam int REQUESTERS = 5;
   localparam int RESERVE_BITS = $clog2(W_DEPTH + 1);
-  localparam int REQUEST_BITS = 3 + ADDR_BITS + 2;      // owner, address, beats minus one
+  localparam int REQUEST_BITS = 3 + LINE_ADDR_BITS + 2; // owner, address in 64-byte units, beats minus one
+  localparam int LOW_BITS = ADDR_BITS - LINE_ADDR_BITS;
 
   // ---------------------------------------------------------------- WRITE REQUESTS
 
   logic [REQUESTERS-1:0]                  aw_head_valid;
-  logic [REQUESTERS-1:0][ADDR_BITS-1:0]   aw_head_addr;
+  logic [REQUESTERS-1:0][LINE_ADDR_BITS-1:0] aw_head_addr;      // in 64-byte units
   logic [3:0][TILE_BITS-1:0]              aw_head_tile;
-  logic [LINE_ADDR_BITS-1:0]              aw_head_line;
   logic [REQUESTERS-1:0][1:0]             aw_head_len;
   logic [REQUESTERS-1:0]                  aw_grant;
 
@@ -99,7 +99,7 @@ module rfc_top_axi
       .head_data  ({aw_head_len[lane], aw_head_tile[lane]})
     );
 
-    assign aw_head_addr[lane] = {aw_head_tile[lane], (ADDR_BITS-TILE_BITS)'(0)};
+    assign aw_head_addr[lane] = {aw_head_tile[lane], (LINE_ADDR_BITS-TILE_BITS)'(0)};
   end
 
   rfc_top_gated_fifo #(
@@ -113,10 +113,8 @@ module rfc_top_axi
     .push_data  (mem_aw_line),
     .pop        (aw_grant[4]),
     .head_valid (aw_head_valid[4]),
-    .head_data  (aw_head_line)
+    .head_data  (aw_head_addr[4])
   );
-
-  assign aw_head_addr[4] = {aw_head_line, (ADDR_BITS-LINE_ADDR_BITS)'(0)};
 
   // Metadata lines are two beats.
   assign aw_head_len[4] = 2'd1;
@@ -133,7 +131,7 @@ module rfc_top_axi
   logic                     aw_push_ready;
   logic                     aw_issue_ready;
   logic [2:0]               issue_owner;
-  logic [ADDR_BITS-1:0]     issue_addr;
+  logic [LINE_ADDR_BITS-1:0] issue_addr;
   logic [1:0]               issue_len;
   logic                     issue_fire;
 
@@ -143,7 +141,7 @@ module rfc_top_axi
 
   rfc_top_arbiter #(
     .REQUESTERS (REQUESTERS),
-    .WIDTH      (ADDR_BITS + 2)
+    .WIDTH      (LINE_ADDR_BITS + 2)
   ) u_aw_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -168,10 +166,11 @@ module rfc_top_axi
     .push_data  ({issue_owner, issue_addr, issue_len}),
     .push_ready (aw_push_ready),
     .out_valid  (axi_awvalid),
-    .out_data   ({axi_awid[2:0], axi_awaddr, axi_awlen[1:0]}),
+    .out_data   ({axi_awid[2:0], axi_awaddr[ADDR_BITS-1:LOW_BITS], axi_awlen[1:0]}),
     .out_ready  (axi_awready)
   );
 
+  assign axi_awaddr[LOW_BITS-1:0] = '0;
   assign axi_awid[3] = 1'b0;
   assign axi_awlen[7:2] = '0;
 
@@ -307,9 +306,8 @@ module rfc_top_axi
   // ---------------------------------------------------------------- READ REQUESTS
 
   logic [REQUESTERS-1:0]                  ar_head_valid;
-  logic [REQUESTERS-1:0][ADDR_BITS-1:0]   ar_head_addr;
+  logic [REQUESTERS-1:0][LINE_ADDR_BITS-1:0] ar_head_addr;      // in 64-byte units
   logic [3:0][TILE_BITS-1:0]              ar_head_tile;
-  logic [LINE_ADDR_BITS-1:0]              ar_head_line;
   logic [REQUESTERS-1:0][1:0]             ar_head_len;
   logic [REQUESTERS-1:0]                  ar_grant;
   logic                                   ar_push_ready;
@@ -330,7 +328,7 @@ module rfc_top_axi
       .head_data  ({ar_head_len[lane], ar_head_tile[lane]})
     );
 
-    assign ar_head_addr[lane] = {ar_head_tile[lane], (ADDR_BITS-TILE_BITS)'(0)};
+    assign ar_head_addr[lane] = {ar_head_tile[lane], (LINE_ADDR_BITS-TILE_BITS)'(0)};
   end
 
   rfc_top_gated_fifo #(
@@ -344,16 +342,14 @@ module rfc_top_axi
     .push_data  (mem_ar_line),
     .pop        (ar_grant[4]),
     .head_valid (ar_head_valid[4]),
-    .head_data  (ar_head_line)
+    .head_data  (ar_head_addr[4])
   );
-
-  assign ar_head_addr[4] = {ar_head_line, (ADDR_BITS-LINE_ADDR_BITS)'(0)};
 
   assign ar_head_len[4] = 2'd1;
 
   // AR ARBITER
   logic [2:0]           ar_issue_owner;
-  logic [ADDR_BITS-1:0] ar_issue_addr;
+  logic [LINE_ADDR_BITS-1:0] ar_issue_addr;
   logic [1:0]           ar_issue_len;
   logic                 ar_issue_fire;
 
@@ -361,7 +357,7 @@ module rfc_top_axi
 
   rfc_top_arbiter #(
     .REQUESTERS (REQUESTERS),
-    .WIDTH      (ADDR_BITS + 2)
+    .WIDTH      (LINE_ADDR_BITS + 2)
   ) u_ar_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -386,10 +382,11 @@ module rfc_top_axi
     .push_data  ({ar_issue_owner, ar_issue_addr, ar_issue_len}),
     .push_ready (ar_push_ready),
     .out_valid  (axi_arvalid),
-    .out_data   ({axi_arid[2:0], axi_araddr, axi_arlen[1:0]}),
+    .out_data   ({axi_arid[2:0], axi_araddr[ADDR_BITS-1:LOW_BITS], axi_arlen[1:0]}),
     .out_ready  (axi_arready)
   );
 
+  assign axi_araddr[LOW_BITS-1:0] = '0;
   assign axi_arid[3] = 1'b0;
   assign axi_arlen[7:2] = '0;
 
