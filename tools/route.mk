@@ -4,6 +4,7 @@ PNR_THREADS ?= 8
 
 include flow/platform.mk
 include flow/$(PNR_LEVEL)/config.mk
+include tools/stamps.mk
 
 export FLOW_DIR = $(CURDIR)/flow
 export RESULTS_DIR = $(BUILD_DIR)/pnr/$(PNR_LEVEL)
@@ -26,26 +27,26 @@ route-all:
 # CLOCK TREE
 .PHONY: cts
 cts: $(RESULTS_DIR)/cts.odb
-$(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/placed.odb $(SDC_FILE) $(ADDITIONAL_LIBS) $(FAST_ADDITIONAL_LIBS) flow/cts.tcl
+$(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/placed.odb $(call inputs,$(SDC_FILE) $(ADDITIONAL_LIBS) $(FAST_ADDITIONAL_LIBS) flow/cts.tcl)
 	$(LAYPNR) -log $(RESULTS_DIR)/cts.log -metrics $(RESULTS_DIR)/cts.json flow/cts.tcl
 
 # ROUTING
 .PHONY: route
 route: $(RESULTS_DIR)/routed.odb
-$(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/cts.odb flow/route.tcl
+$(RESULTS_DIR)/routed.odb: $(RESULTS_DIR)/cts.odb $(call inputs,flow/route.tcl)
 	$(LAYPNR) -log $(RESULTS_DIR)/route.log -metrics $(RESULTS_DIR)/route.json flow/route.tcl
 
 # ECO ON THE ROUTED DATABASE
 .PHONY: eco
 eco: $(RESULTS_DIR)/eco.odb
-$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb $(SDC_FILE) flow/eco.tcl
+$(RESULTS_DIR)/eco.odb: $(RESULTS_DIR)/routed.odb $(call inputs,$(SDC_FILE) flow/eco.tcl)
 	$(LAYPNR) -log $(RESULTS_DIR)/eco.log -metrics $(RESULTS_DIR)/eco.json flow/eco.tcl
 
 # FILL AND FINAL CHECKS
 .PHONY: finish
 finish: $(RESULTS_DIR)/final.odb
 $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
-$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/eco.odb $(FUNC_SDC_FILE) flow/finish.tcl
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/eco.odb $(call inputs,$(FUNC_SDC_FILE) flow/finish.tcl)
 	$(LAYPNR) -log $(RESULTS_DIR)/finish.log -metrics $(RESULTS_DIR)/finish.json flow/finish.tcl
 
 # GDS MERGE
@@ -58,7 +59,7 @@ BLOCK_GDS = $(foreach lef,$(filter $(BUILD_DIR)/pnr/%,$(ADDITIONAL_LEFS)),$(dir 
 
 .PHONY: gds
 gds: $(RESULTS_DIR)/final.gds
-$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(BLOCK_GDS)
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(call inputs,$(BLOCK_GDS))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(RESULTS_DIR)/klayout.lyt \
@@ -80,17 +81,17 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb $(BLOCK_GDS)
 .PHONY: views
 views: $(RESULTS_DIR)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(RESULTS_DIR)/$(DESIGN_NAME)_$(corner).lib)
 $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/$(DESIGN_NAME)_slow.lib
-$(RESULTS_DIR)/$(DESIGN_NAME)_slow.lib: $(RESULTS_DIR)/final.odb flow/views.tcl
+$(RESULTS_DIR)/$(DESIGN_NAME)_slow.lib: $(RESULTS_DIR)/final.odb $(call inputs,flow/views.tcl)
 	VIEW_CORNER=slow $(LAYPNR) -log $(RESULTS_DIR)/views_slow.log flow/views.tcl
-$(RESULTS_DIR)/$(DESIGN_NAME)_typical.lib: $(RESULTS_DIR)/final.odb flow/views.tcl
+$(RESULTS_DIR)/$(DESIGN_NAME)_typical.lib: $(RESULTS_DIR)/final.odb $(call inputs,flow/views.tcl)
 	VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIB_FILES)" ADDITIONAL_LIBS="$(TYPICAL_ADDITIONAL_LIBS)" \
 	    $(LAYPNR) -log $(RESULTS_DIR)/views_typical.log flow/views.tcl
-$(RESULTS_DIR)/$(DESIGN_NAME)_fast.lib: $(RESULTS_DIR)/final.odb flow/views.tcl
+$(RESULTS_DIR)/$(DESIGN_NAME)_fast.lib: $(RESULTS_DIR)/final.odb $(call inputs,flow/views.tcl)
 	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_LIBS="$(FAST_ADDITIONAL_LIBS)" \
 	    $(LAYPNR) -log $(RESULTS_DIR)/views_fast.log flow/views.tcl
 
 # PICTURE
 .PHONY: picture
 picture: runs/$(PNR_LEVEL)_routed.png
-runs/$(PNR_LEVEL)_routed.png: $(RESULTS_DIR)/final.def flow/picture.tcl
+runs/$(PNR_LEVEL)_routed.png: $(RESULTS_DIR)/final.def $(call inputs,flow/picture.tcl)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
