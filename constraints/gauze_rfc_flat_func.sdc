@@ -1,4 +1,5 @@
 # TOP
+source [file join [file dirname [info script]] flat_reference.tcl]
 source [file join [file dirname [info script]] gauze_rfc_func.sdc]
 
 # MEMORY DERATES
