@@ -15,6 +15,8 @@ module gauze_rfc_tb;
   localparam int ID_COUNT = 16;
   localparam int PRESSURE_LAG = 32;              // cycles the DUT may take to see a W beat or cong_level
   localparam int SWEEP_CYCLES = 256;             // the invalidation sweep after rst_n
+  localparam int BRIDGE_SERVED_CYCLES = 10;      // a bridge access taken this long after rst_n rises is served
+  localparam int BRIDGE_FINISHED_CYCLES = 12;    // one taken this long before rst_n falls has finished
   localparam bit [31:0] LONE_OTHER_TAG = 32'h1000_2000;  // tag bit 7 and line bit 0: same row
 
   // REGISTER MAP
@@ -54,11 +56,13 @@ module gauze_rfc_tb;
   end
 
   // The APB clock is 4.0 ns and starts at an odd offset, so its edges walk across the core's.
+  localparam real PCLK_PERIOD = 4.0;
+
   initial begin
     pclk = 1'b0;
     #1.313;
     forever begin
-      #2.0;
+      #(PCLK_PERIOD / 2.0);
       pclk = ~pclk;
     end
   end
@@ -559,6 +563,7 @@ module gauze_rfc_tb;
   int apb_state;                                 // 0 idle, 1 setup, 2 access
   int apb_wait;
   bit apb_dead;                                  // a transfer timed out; later ones are not tried
+  realtime apb_take_time;                        // the pclk edge at which the slave saw the last setup
 
   initial begin
     apb_issued = 0;
@@ -566,6 +571,7 @@ module gauze_rfc_tb;
     apb_state = 0;
     apb_wait = 0;
     apb_dead = 1'b0;
+    apb_take_time = 0.0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -598,6 +604,7 @@ module gauze_rfc_tb;
           end
         end
         1: begin
+          apb_take_time = $realtime;
           apb_penable <= 1'b1;
           apb_wait = 0;
           apb_state = 2;
@@ -798,6 +805,8 @@ module gauze_rfc_tb;
   logic [AXI_ID_BITS+ADDR_BITS+7:0] ar_payload_before;
   logic w_stalled;
   logic [AXI_DATA_BITS:0] w_payload_before;
+  bit axi_quiet;                                 // no lane transfer since rst_n
+  logic rst_n_before;
 
   initial begin
     x_checks = 1'b0;
@@ -809,6 +818,8 @@ module gauze_rfc_tb;
     aw_stalled = 1'b0;
     ar_stalled = 1'b0;
     w_stalled = 1'b0;
+    axi_quiet = 1'b1;
+    rst_n_before = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       rd_valid_before[lane] = 1'b0;
       rd_ready_before[lane] = 1'b0;
@@ -845,8 +856,9 @@ module gauze_rfc_tb;
 
     // quiet in reset
     // Not at the first edge: a synchronizer whose rst_n starts low has no falling edge to clear it, and holds its
-    // start state until that edge.
-    if (!rst_n && cycle > 0) begin
+    // start state until that edge. Nor at the first edge of a pulse in test mode, because Verilator updates the
+    // synchronizers' bypass gates only after that edge, where the gates would follow rst_n at once.
+    if (!rst_n && cycle > 0 && !(test_mode && rst_n_before)) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (wr_ready[lane] !== 1'b0 || wr_done[lane] !== 1'b0 || rd_req_ready[lane] !== 1'b0
             || rd_valid[lane] !== 1'b0) begin
@@ -856,6 +868,25 @@ module gauze_rfc_tb;
       if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0
           || axi_bready !== 1'b0 || axi_rready !== 1'b0) begin
         bench::fail("AXI handshake output not low while rst_n is asserted");
+      end
+    end
+
+    // AXI quiet after rst_n
+    // The sweep only invalidates the cache, so the block has nothing to fetch or write back until a lane takes a
+    // row or a read request.
+    if (!rst_n) begin
+      axi_quiet = 1'b1;
+    end else if (axi_quiet) begin
+      if (axi_awvalid === 1'b1 || axi_arvalid === 1'b1) begin
+        bench::fail($sformatf("AXI request (awvalid %b, arvalid %b) %0d cycles after rst_n, before any lane transfer",
+                              axi_awvalid, axi_arvalid, released_cycles));
+        axi_quiet = 1'b0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((wr_valid[lane] && wr_ready[lane] === 1'b1)
+            || (rd_req_valid[lane] && rd_req_ready[lane] === 1'b1)) begin
+          axi_quiet = 1'b0;
+        end
       end
     end
 
@@ -918,6 +949,7 @@ module gauze_rfc_tb;
       rd_ready_before[lane] = rd_ready[lane];
       rd_payload_before[lane] = {rd_last[lane], rd_error[lane], rd_pixels[lane]};
     end
+    rst_n_before = rst_n;
     aw_stalled = axi_awvalid === 1'b1 && axi_awready !== 1'b1 && rst_n;
     aw_payload_before = {axi_awid, axi_awaddr, axi_awlen};
     ar_stalled = axi_arvalid === 1'b1 && axi_arready !== 1'b1 && rst_n;
@@ -2430,6 +2462,112 @@ module gauze_rfc_tb;
       end
     endtask
 
+    // A PRESS_ON write that the APB slave takes at a chosen distance in clk cycles from one edge of a
+    // pulse of rst_n. The pulse is placed from the pclk edge of the take, which lies in the chosen part
+    // of the clk cycle, so that the take can fall before, inside or after the pulse.
+    static task bridge_near_reset(bit at_release, int offset, int hold, int phase, int phases,
+                                  bit [10:0] written, output bit refused);
+      realtime clock_edge;
+      realtime clock_period;
+      realtime take;
+      realtime edge_time;
+      realtime assert_time;
+      realtime release_time;
+      real position;
+      bit [31:0] value;
+      bit [31:0] ignored;
+      bit [10:0] expected;
+      bit error;
+      bit read_error;
+      bit cut;
+      bit taken_low;
+      string where;
+
+      // clock grids
+      wait (apb_requests.size() == 0 && apb_state == 0);
+      repeat (4) @(posedge pclk);
+      take = $realtime;
+      @(posedge clk);
+      clock_edge = $realtime;
+      @(posedge clk);
+      clock_period = $realtime - clock_edge;
+
+      // pulse placement
+      do begin
+        take += PCLK_PERIOD;
+        position = (take - clock_edge) / clock_period;
+        edge_time = clock_edge + $floor(position) * clock_period;
+        position -= $floor(position);
+        if (at_release) begin
+          release_time = edge_time - offset * clock_period + 0.3 * clock_period;
+          assert_time = release_time - hold * clock_period;
+        end else begin
+          assert_time = edge_time - offset * clock_period + 0.4 * clock_period;
+          release_time = assert_time + hold * clock_period - 0.1 * clock_period;
+        end
+      end while (assert_time < $realtime + clock_period || take < $realtime + 2.0 * PCLK_PERIOD
+                 || int'($floor(position * phases)) != phase);
+
+      // The master raises psel at the pclk edge after the request is queued, one period before the take.
+      fork
+        begin
+          #(assert_time - $realtime);
+          rst_n = 1'b0;
+          scoreboard_reset();
+          #(release_time - $realtime);
+          rst_n = 1'b1;
+          release_cycle = cycle;
+        end
+        begin
+          #(take - 1.5 * PCLK_PERIOD - $realtime);
+          apb(1'b1, REG_PRESS_ON, 32'(written), ignored, error, cut);
+        end
+      join
+      where = $sformatf("taken %0.2f cycles after the fall and %0.2f after the rise of a %0d-cycle rst_n",
+                        (take - assert_time) / clock_period, (take - release_time) / clock_period, hold);
+      if (apb_take_time - take > 0.001 || take - apb_take_time > 0.001) begin
+        fail($sformatf("PRESS_ON write taken at %0.3f ns instead of %0.3f ns", apb_take_time, take));
+      end
+
+      // answer
+      refused = error;
+      taken_low = take > assert_time && take < release_time;
+      if (cut) begin
+        fail($sformatf("PRESS_ON write %s got no answer", where));
+      end else if (taken_low && !error) begin
+        fail($sformatf("PRESS_ON write %s completed without pslverr", where));
+      end else if (error && take >= release_time + BRIDGE_SERVED_CYCLES * clock_period) begin
+        fail($sformatf("PRESS_ON write %s was refused", where));
+      end else if (error && take <= assert_time - BRIDGE_FINISHED_CYCLES * clock_period) begin
+        fail($sformatf("PRESS_ON write %s was refused, though it had time to finish before the reset",
+                       where));
+      end
+
+      // effect, and the bridge serving again
+      read_error = 1'b1;
+      for (int attempt = 0; attempt < 4 && read_error; attempt++) begin
+        apb(1'b0, REG_PRESS_ON, '0, value, read_error, cut);
+        if (read_error && apb_take_time >= release_time + BRIDGE_SERVED_CYCLES * clock_period) begin
+          fail($sformatf("PRESS_ON read %0.2f cycles after the rise of rst_n was refused",
+                         (apb_take_time - release_time) / clock_period));
+          break;
+        end
+      end
+      if (read_error) begin
+        fail($sformatf("no PRESS_ON read answered after a write %s", where));
+        return;
+      end
+      expected = (error || take < assert_time) ? 11'd64 : written;
+      if (value[10:0] != expected && error) begin
+        fail($sformatf("PRESS_ON reads %0d after a write of %0d %s that completed with pslverr", value[10:0],
+                       written, where));
+      end else if (value[10:0] != expected) begin
+        fail($sformatf("PRESS_ON reads %0d after a write of %0d %s that completed without pslverr", value[10:0],
+                       written, where));
+      end
+      press_on_value = int'(value[10:0]);
+    endtask
+
     static task run_resets();
       bit [31:0] cfg [STREAMS];
       bit [31:0] read_data;
@@ -2443,6 +2581,14 @@ module gauze_rfc_tb;
       int cut_result;
       int pulse_result;
       realtime setup_edge;
+      int hold_choices [3] = '{2, 3, 6};
+      int served_release [16] = '{default: 0};
+      int served_assert [22] = '{default: 0};
+      int served_count;
+      string served_text;
+      bit refused;
+      bit found;
+      int fill_delay;
 
       slave_settings(10, 4, 40, 4, 10);
       read_stall = 10;
@@ -2637,6 +2783,83 @@ module gauze_rfc_tb;
         end
       end
 
+      // bridge outcome near the edges of rst_n
+      // PRESS_ON writes taken from 3 clk cycles before to 12 after the rise of rst_n, with pulses of 2, 3 and 6
+      // cycles, and from 18 cycles before to 3 after its fall, each with the pclk edge of the take in every
+      // quarter of the clk cycle (half at the fall). The answer must match the effect, a write taken while
+      // rst_n is low must be refused, and the bridge must serve the read that follows.
+      for (int hold_index = 0; hold_index < 3; hold_index++) begin
+        for (int offset = -3; offset <= 12; offset++) begin
+          served_count = 0;
+          for (int phase = 0; phase < 4; phase++) begin
+            bridge_near_reset(1'b1, offset, hold_choices[hold_index], phase, 4,
+                              11'(1024 + 64 * hold_index + 4 * offset + phase), refused);
+            served_count += !refused;
+          end
+          served_release[offset + 3] += served_count;
+        end
+      end
+      for (int offset = -18; offset <= 3; offset++) begin
+        served_count = 0;
+        for (int phase = 0; phase < 2; phase++) begin
+          bridge_near_reset(1'b0, offset, 8, phase, 2, 11'(1536 + 2 * offset + phase), refused);
+          served_count += !refused;
+        end
+        served_assert[offset + 18] = served_count;
+      end
+      served_text = "";
+      foreach (served_release[index]) begin
+        served_text = {served_text, $sformatf(" %0d", served_release[index])};
+      end
+      note({"bridge writes served of 12, taken -3 to 12 cycles after the rise of rst_n:", served_text});
+      served_text = "";
+      foreach (served_assert[index]) begin
+        served_text = {served_text, $sformatf(" %0d", served_assert[index])};
+      end
+      note({"bridge writes served of 2, taken -18 to 3 cycles after the fall of rst_n:", served_text});
+
+      // rst_n while a fill request crosses the corridor
+      // A lone read of a cold line is taken on lane 0. A first pass counts the cycles until its fill reaches
+      // AR, and in each later pass rst_n falls one cycle later after the read is taken, up to the cycle of
+      // the AR. The AXI port must then stay quiet until a lane takes a request again.
+      fill_delay = 0;
+      for (int pass = 0; pass == 0 || pass <= fill_delay + 1; pass++) begin
+        core_reset();
+        wait_sweep();
+        reg_write(REG_META_BASE, META_BASE_ADDRESS);
+        enable();
+        send_read(0, tile_address(reset_region(1, 0), 60), 0);
+        found = 1'b0;
+        for (int waited = 0; waited < 100 && !found; waited++) begin
+          mid_cycle();
+          found = rd_req_valid[0] && rd_req_ready[0] === 1'b1;
+        end
+        if (!found) begin
+          fail("lane 0 took no read request");
+        end
+        if (pass == 0) begin
+          found = 1'b0;
+          for (int waited = 0; waited < 200 && !found; waited++) begin
+            mid_cycle();
+            fill_delay++;
+            found = axi_arvalid === 1'b1 && axi_arid == 4'(META_ID);
+          end
+          if (!found) begin
+            fail("the read of a cold line caused no fill");
+            fill_delay = 0;
+          end
+          wait_idle();
+        end else begin
+          repeat (pass - 1) begin
+            mid_cycle();
+          end
+          rst_n = 1'b0;
+          scoreboard_reset();
+          wait_cycles(4);
+          core_reset_release();
+        end
+      end
+
       // enable during the sweep
       // Software sets the enable bit as soon as the bridge answers after rst_n, with a tile
       // waiting on lane 0. STATUS must show neither the sweep's end nor open ports for 256
@@ -2688,6 +2911,44 @@ module gauze_rfc_tb;
       end
       wait_idle();
       read_back(reset_region(0, 0), 110, 4);
+
+      // rst_n pulses of two cycles in test mode
+      // Lane 0 writes three-sector tiles, and rst_n falls 0 to 7 cycles after one of its AW requests, while the
+      // slots of its bursts pass along the corridor. Without the synchronizers the lanes leave reset one edge
+      // before the corridor, so they would take a slot left over from before the pulse. Every lane must then
+      // write and read as in functional mode.
+      slave_settings(0, 4, 20, 4, 0);
+      clear_region(tile_address(reset_region(0, 0), 128), 128);
+      for (int delay = 0; delay < 8; delay++) begin
+        for (int index = 0; index < 8; index++) begin
+          send_tile(0, tile_address(reset_region(0, 0), 128 + 16 * delay + index), 0,
+                    sequence_random.make_tile(CONTENT_NOISE));
+        end
+        found = 1'b0;
+        for (int waited = 0; waited < 2000 && !found; waited++) begin
+          mid_cycle();
+          found = write_rows[0].size() == 0 && !wr_valid[0] && axi_awvalid === 1'b1
+              && axi_awready === 1'b1 && axi_awid == 4'd0;
+        end
+        if (!found) begin
+          fail("no AW request of lane 0 to place a test-mode rst_n after");
+        end
+        wait_cycles(delay);
+        core_reset_assert();
+        wait_cycles(2);
+        #(period_ns * 0.5);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        bring_up(cfg, META_BASE_ADDRESS);
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(reset_region(0, 0), 136 + 16 * delay + lane), 0,
+                    sequence_random.make_tile(CONTENT_NOISE));
+        end
+        wait_idle();
+        read_back(reset_region(0, 0), 136 + 16 * delay, 4);
+      end
+      slave_settings(10, 4, 40, 4, 10);
+
       test_mode = 1'b0;
       wait_cycles(2);
       core_reset();
