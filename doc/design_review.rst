@@ -182,3 +182,91 @@ Second review
        first enable, as ``doc/interface.rst`` states.
      - Every bench run starts the memory with random data and zeroes the
        store as software would.
+
+Later finding
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A probe of the bench found that an APB write which the slave takes
+       just after ``rst_n`` rises, while the core's synchronized reset is
+       still low, can take effect while APB answers ``apb_pslverr``: the APB
+       side judged the core closed from a stale synchronized copy of its
+       reset state.
+     - serious
+     - The core side answers every request, in reset too, with an error bit
+       held beside the acknowledge, and refuses requests for four cycles
+       after its reset. ``doc/interface.rst`` gives the outcome near each
+       edge of ``rst_n``.
+     - Bench run ``resets`` (the sweep of write moments around ``rst_n``).
+
+Results
+-------
+
+Bench runs are those of the whole sign-off runs recorded in
+``runs/signoff/``: every run passes at RTL (``bench``) and on the final
+netlist (``gatesim``). Layout figures come from the builds of commit
+``3d769dc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - #
+     - result
+   * - R1
+     - ``workload`` and ``hazards`` pass. 1,866 tiles per 1,000 cycles with
+       lanes in step on aligned bases (at least 1,800).
+   * - R2
+     - ``FIGURE tiles_per_kcycle`` 1,866 (at least 1,800),
+       ``FIGURE warm_tiles_per_kcycle`` 1,984 (at least 1,900).
+   * - R3
+     - ``modes`` passes, fixed ratio engages and the rate recovers.
+   * - R4
+     - ``modes`` passes, with the forced refresh and a stream at limit 15.
+   * - R5
+     - Every run passes against the memory model's same-ID runs and
+       reordering. The bench checks that ``axi_rready`` is high outside
+       reset.
+   * - R6, R7, R8
+     - ``resets`` passes.
+   * - R9
+     - Placed utilization 61.4% in the lane (target 62%) and 59.9% in the
+       rate partition (target 60%), by the floorplan check.
+   * - R10
+     - The floorplan check finds the 2,517 north-edge pins in the fabric's
+       order and none off its side.
+   * - R11
+     - The top's last global route left 1 track of overflow on one gcell
+       edge, at the corridor's top edge under lane 3. Detailed routing
+       finished with no violation.
+   * - R12
+     - The rate partition meets setup by 18.8 ps at sign-off. Its placed
+       misses (-38.7 ps) are on the register port's outputs, not in the drift
+       loop.
+   * - R13
+     - ``warm`` passes, 1,984 tiles per 1,000 cycles.
+   * - S1
+     - ``modes`` passes.
+   * - S2, S3
+     - ``hazards`` and ``flush`` pass. The cache model (``make model``) was
+       not rerun for this table.
+   * - S4
+     - ``workload`` passes.
+   * - S5
+     - ``modes`` passes.
+   * - S6
+     - Every run zeroes the store before its first enable and passes.
+   * - B1
+     - ``resets`` passes. The same test run against the RTL before the fix
+       failed with 107 errors, such as a PRESS_ON write taken 1.8 cycles
+       after the rise of a 2-cycle ``rst_n`` that took effect while the
+       access completed with ``apb_pslverr``.
