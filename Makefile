@@ -20,3 +20,8 @@ model:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# HAND-OFF VIEWS
+include tools/handoff.mk
+.PHONY: handoff
+handoff: handoff-all
