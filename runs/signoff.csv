@@ -9,7 +9,7 @@ rfc_lane,core_area_um2,20451.4
 rfc_lane,die_area_um2,20629.7
 rfc_lane,excepted_endpoints,580
 rfc_lane,exceptions,9
-rfc_lane,hold_slack_ns,-0.004175
+rfc_lane,hold_slack_ns,0.010825
 rfc_lane,max_delays_ns,7.142
 rfc_lane,period_ns,0.714
 rfc_lane,power_mw,96.0585
