@@ -5,10 +5,9 @@
 STAMP_DIR = $(BUILD_DIR)/stamps
 inputs = $(foreach file,$(patsubst $(CURDIR)/%,%,$(1)),$(if $(filter /%,$(file)),$(file),$(STAMP_DIR)/$(file).md5))
 
+# The partitions are laid out side by side and stamp the same files, so each writes its own temporary file.
 $(STAMP_DIR)/%.md5: FORCE
 	@mkdir -p $(@D)
-	@md5sum $* > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@md5sum $* > $@.$$$$; if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: FORCE
-FORCE:
