@@ -1,70 +1,433 @@
 Integration notes
 =================
 
-Gauze-RFC is delivered as one hard block, placed twice on the SoC, once beside
-each LPDDR5X controller. Its wide interfaces all leave through the north edge,
-which abuts the fabric. The south edge faces the DRAM PHY and carries no
-signal.
+Gauze-RFC is delivered to SoC integration as one hard block, ``gauze_rfc``,
+placed once beside each LPDDR5X controller. It holds four lane partitions
+(``u_lane0`` to ``u_lane3``), the rate partition (``u_rate``) and the
+analog team's thermal sensor (``u_tsensor``) as a black box. Its wide
+interfaces all leave through the north edge, which abuts the fabric. The
+south edge faces the DRAM PHY and carries no signal.
 
-Outline and levels
-------------------
+These notes give what the SoC needs to place, supply, clock and time the
+block. Unless a figure says otherwise, it comes from the hand-off run of
+23:20 (``make handoff`` on commit ``818c55c``), which read the layouts of
+21:55 (rate partition), 21:58 (lane) and 22:21 (top). Those layouts are
+builds of commit ``3d769dc`` and are being redone. Every figure below is
+therefore provisional, and the last section names the command that gives it
+again from the final runs.
 
-The block is 594.86 x 292.14 um (2.04:1) in the CI run on commit 2376249. It
-contains four copies of the lane partition (``u_lane0`` to ``u_lane3``,
-250.02 um tall, placed R0 from the west), the rate partition (``u_rate``,
-190.08 um tall) under the sensor column between lanes 1 and 2, the 70 um AXI
-column at the east end and the 40 um south corridor. Channels between
-partitions are 11.66 um. The partitions' widths follow their synthesized
-areas, so the outline is final only at RTL freeze.
+Outline and orientation
+-----------------------
 
-North-edge pins
+The block is 591.840 x 295.380 um (2.00:1) and is placed R0, with the pins
+on the north edge. It may not be flipped or turned, because the pin order
+follows the fabric's. The abstract has no symmetry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - origin (um)
+     - size (um)
+   * - ``u_lane0``, ``u_lane1``
+     - (0, 39.96), (94.176, 39.96)
+     - 82.512 x 250.02 each
+   * - ``u_rate``
+     - (188.352, 39.96)
+     - 133.056 x 190.08
+   * - ``u_lane2``, ``u_lane3``
+     - (333.072, 39.96), (427.248, 39.96)
+     - 82.512 x 250.02 each
+   * - AXI column
+     - (509.760, 0)
+     - 82.080 wide, the channel included
+   * - south corridor
+     - (0, 0)
+     - 39.96 tall
+   * - ``u_tsensor``
+     - (239.904, 241.380)
+     - 30 x 24
+
+The channels between partitions are 11.664 um wide. The core starts at the
+die's south edge, so shapes reach up to 0.023 um below the outline there:
+the bottom row's rails and cut layers, and wire ends on M3 to M5. The LEF
+abstract that the layout tool writes by itself shows them, and ours stops at
+the outline.
+
+Pins and layers
 ---------------
 
-``flow/pins/north_pins.csv`` lists the north-edge pins in the fabric's
-order, west to east: lane 0, lane 1, the control group (APB, clocks, resets,
-test), lane 2, lane 3, then AXI4 and ``cong_level``. Within each group bit 0 is
-westmost. The table is generated from the RTL port list by
-``flow/pins/make_north_pins.tcl`` and is the single source of the pin
-placement. The layout check (``scripts/check_floorplan.tcl``) holds the placed
-pins to it.
+All 2,517 signal pins lie on the north edge, 0.2 um deep, in the fabric's
+order from west to east. Within each group bit 0 is westmost.
 
-The AXI4 group has 690 pins: the full AW, W, B, AR and R channels with
-``awlock``, ``awcache``, ``awprot`` and ``awqos`` and their AR twins, and no
-region or user signals.
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins (in, out)
+     - layer
+     - x span (um)
+   * - lane 0
+     - 400 (234, 166)
+     - M5
+     - 0.108 to 82.428
+   * - lane 1
+     - 400 (234, 166)
+     - M5
+     - 94.284 to 176.604
+   * - control: APB, clocks, resets, test, scan
+     - 219 (119, 100)
+     - M5
+     - 177.036 to 332.700
+   * - lane 2
+     - 400 (234, 166)
+     - M5
+     - 333.180 to 415.500
+   * - lane 3
+     - 400 (234, 166)
+     - M5
+     - 427.356 to 509.676
+   * - AXI4
+     - 690 (274, 416)
+     - M5 and M7, alternating
+     - 509.820 to 590.864
+   * - ``cong_level``
+     - 8 (8, 0)
+     - M5 and M7, alternating
+     - 590.940 to 591.760
+
+The east column holds more pins than M5 alone can take, so AXI4 and
+``cong_level`` alternate between M5 and M7. The block routes signals on M2
+to M7. The SoC may route over it on M8 and M9 only, between the block's
+straps. The pin table gives every pin with its direction, layer, centre and
+interface. It is written from the routed DEF by ``scripts/pin_table.py``,
+which fails the hand-off on any pin that is missing, extra, off the north
+edge, out of the fabric's order or on another layer than
+``flow/pins/north_pins.csv`` gives.
 
 Supplies and bumps
 ------------------
 
-=========  ==================================  =====================================
-net        feeds                               bumps
-=========  ==================================  =====================================
-VDD        core cells, SRAMs, partitions       4 um pads on the M9 straps, 40 um pitch
-VSS        ground of all of the above          4 um pads on the M9 straps, 40 um pitch
-VDD_SNS    the thermal sensor only, 0.5 mA     two pads over the sensor
-=========  ==================================  =====================================
+.. list-table::
+   :header-rows: 1
 
-The partitions carry their grid to M6 and their supply pins on M6. The top
-routes signals up to M7 and carries the mesh on M8 and M9. ``VDD_SNS`` runs on
-its own M7 and M9 straps over the sensor and touches no core strap. The
-sensor's ``VSS`` joins the core ground. ``VDD_SNS`` is at the core voltage and
-must come from two dedicated bumps, apart from the core grid.
+   * - net
+     - feeds
+     - bumps on M9
+     - static IR share
+   * - ``VDD``
+     - cells, memories, partitions
+     - 104, 4 um square, at x = 8 + 40k, y = 20 + 40j
+     - 1% in each partition, 2% at the top
+   * - ``VSS``
+     - ground of all the above and of the sensor
+     - 104, 4 um square, at x = 28 + 40k, y = 20 + 40j
+     - 1% in each partition, 2% at the top
+   * - ``VDD_SNS``
+     - the thermal sensor only, 0.5 mA
+     - 2, at (245.404, 253.380) and (260.404, 253.380)
+     - 2% at the top (25 ohm at 0.5 mA)
 
-The static IR budget is 3% on VDD and VSS, shared as 1% inside each
-partition and 2% at the top, and 2% on ``VDD_SNS``, all at SS.
+The core bumps stand on the M9 straps (4 um wide, 40 um pitch per net) in
+seven rows. The two sites over the sensor, ``VDD`` at (248, 260) and ``VSS``
+at (268, 260), are left out, because the core straps stop there for the
+sensor's own straps. ``VDD_SNS`` is at the core voltage, runs on its own M7
+and M9 straps over the sensor and touches no core strap. It must come from
+two bumps of its own.
+
+The IR shares are budgets at SS. The rate partition read 0.47% on ``VDD``
+and 0.42% on ``VSS`` in its whole sign-off on the build of commit
+``6081d1f``, and the lane passed its 1% in the same kind of run. The top's
+drop, and with it both shares on the current layouts, is not reported yet.
+All of these figures assume that every bump is fed, at the positions above,
+from an ideal supply.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - insertion at the pin, SS / TT / FF (ps)
+     - pin capacitance at SS
+   * - ``clk``
+     - 714 ps (1.40 GHz)
+     - 445-495 / 340-389 / 278-335
+     - 1.94 fF
+   * - ``pclk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 62-67 / 48-52 / 40-45
+     - 4.73 fF
+
+Insertion is the timing view's shortest and longest clock tree path for a
+rising edge with a sharp input edge. It grows by about 8 ps at a 40 ps input
+edge. Through the BUFx2 that the constraints put on every input, ``clk``
+reaches the top's registers 480.5 ps after its edge at SS and 308.6 ps at
+FF on average, and ``pclk`` 89.1 and 52.9 ps. The SoC should balance its own
+tree to the view's insertion, not to a latency of zero.
+
+Port timing
+-----------
+
+The port budgets are the specification's, with a BUFx2 driver and a 5 fF
+load, and count from the mean clock arrival at the top's registers. The
+hand-off constraints name the register nearest that mean. The slack below
+is each interface's worst, from the routed top with the partitions' timing
+views and the hand-off constraints (setup at SS, hold at FF, functional
+mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget in / out (ps)
+     - setup in / out (ps)
+     - hold in / out (ps)
+   * - lanes 0, 1, 2, 3
+     - 250 / 250
+     - 3.4, 5.3, 40.3, 12.9 / 69.3 to 73.4
+     - 45.0 to 58.0 / 36.8 to 39.2
+   * - AXI4
+     - 320 / 320
+     - 24.2 / 114.3
+     - 21.0 / 23.0
+   * - ``cong_level``
+     - 320 / -
+     - 42.9 / -
+     - 24.7 / -
+   * - APB
+     - 2,000 / 2,000
+     - 948.4 / 1,382.0
+     - 14.7 / 15.1
+   * - scan, functional mode
+     - 100 / 100
+     - 101.8 / 115.8
+     - 27.8 / 50.5
+
+The lanes' fabric inputs have almost no setup margin: ``lane0_wr_pixels[68]``
+is the worst, at +3.4 ps. The project's flat timing check of 22:15 on the
+same layouts takes its reference register from the late arrivals of the
+top's registers, and reads -3.8 ps on that port and +4.7 ps of hold at
+``axi_awlen[1]``, where the hand-off constraints give +37.9 ps. The budgets
+are thus sensitive to which register stands for the mean, and the SoC should
+judge the block by its timing view against the fabric's real timing, not by
+the budgets alone.
+
+The timing views were compared with flat timing once, in the hand-off run
+above. Every port was timed at SS (setup) and FF (hold) through the view and
+through the flat netlists of all levels with the hand-off SPEF, under the
+same constraints: ports on the clock pins' edges, no uncertainty, the flow's
+5% derates. The view differed from flat timing by at most 0.5 ps at any
+input and 3.0 ps at any output (``scan_out[14]``, setup), and by 1.3 ps for
+hold. The view's setup and hold checks already hold the block's derates,
+but its delay arcs do not, so the SoC derates the block like any cell. When
+the SPEF was extracted without the corner's Liberty loaded, the two sides
+differed by 14 to 18 ps throughout, so each SPEF is extracted in a session
+of its own corner.
+
+The view times ``rst_n`` as a setup check against ``clk`` (359 ps ahead of
+the clock pin's edge at SS), which stands for the block's one-cycle limit on
+the reset's paths to the handshake outputs. The block's own constraints
+allow two cycles into the registers behind the reset synchronizers, an
+exception that the view cannot carry, so the view is the stricter of the
+two there.
+
+Resets and bring-up
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both are active low, assert asynchronously and are released through a
+synchronizer in each level and domain. ``rst_n`` must stay low for at least
+two ``clk`` cycles. Every handshake output falls in the cycle in which its
+reset asserts. The AXI slave must be reset in the same window as ``rst_n``,
+since every accepted but unfinished request is dropped without a response.
+
+Bring-up follows Gauze-RFC interface, section Bring-up:
+
+1. Release ``presetn`` and ``rst_n``.
+2. Software zeroes the metadata backing store for every tile in use, before
+   the first enable. The block's own sweep only invalidates its cache, and a
+   random byte in the store would read back as a written tile.
+3. Wait for ``STATUS`` bit 0 (sweep ended, 256 cycles).
+4. Program ``STREAM_CFG``, ``META_BASE``, ``PRESS_ON`` and ``PRESS_OFF``.
+5. Set ``CTRL.enable``. The lane ports open.
+
+Before a planned ``rst_n``, software writes ``FLUSH`` and waits for its done
+bit. APB accesses to ``clk`` registers during ``rst_n`` complete with
+``apb_pslverr`` and have no effect.
+
+Scan and test mode
+------------------
+
+The block has 66 scan chains of ASAP7 SDFH flops, stitched by placement.
+Each ``scan_in[k]`` feeds ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - flops per chain
+   * - 0 to 47
+     - lanes 0 to 3, twelve each
+     - ``clk``
+     - 1,253
+   * - 48 to 57
+     - rate partition
+     - ``clk``
+     - 1,121 to 1,128
+   * - 58 to 64
+     - top
+     - ``clk``
+     - 1,606 to 1,608
+   * - 65
+     - top
+     - ``pclk``
+     - 97
+
+The chain lengths come from the scan trace of the builds of commit
+``6081d1f`` and change with every layout. ASAP7's scan flop has only an
+inverted output, so a chain may invert, and the trace gives which do. In
+shift mode both clock pins carry the tester's 100 MHz clock and
+``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the reset
+synchronizers and ``scan_en`` opens every clock gate. In functional
+operation both are tied to 0. The tester's side takes 2.0 ns at every pin
+in shift mode.
 
 Thermal sensor
 --------------
 
-``rfc_tsensor`` (instance ``u_tsensor``) is a 30 x 24 um black box placed 30 um
-inside the north edge, centred between lanes 1 and 2, with a 5 um placement
-keep-out and routing blockages on M1 to M5 over it. Its views are in
-``views/``: the LEF abstract, Liberty at SS, TT and FF, and a behavioural
-model. It runs on ``pclk``. Its 12-bit code and ``valid`` launch 1.5 ns after
-the clock pin, and ``en`` and ``chan`` need 0.5 ns setup and 0.1 ns hold.
+``u_tsensor`` stands 30 um inside the north edge, midway between lanes 1 and
+2. Cells keep 5 um away from it. Top-level wires stay off M1 to M4 over it,
+and off M5 up to 0.048 um below its row of pins on its north edge, so the
+control pins pass it on M6 and M7. It runs on ``pclk``. Its 12-bit code and
+``valid`` launch 1.5 ns after its clock pin, and ``en`` and ``chan`` need
+0.5 ns of setup and 0.1 ns of hold.
+
+The sensor's LEF, Liberty at SS, TT and FF and behavioural model are our
+stand-ins, built from the analog team's figures. Each hand-off copy says so
+in its first line. In the GDS the sensor is an empty cell of its own name
+with its 30 x 24 um outline on the die-area layer, for the analog team's
+layout to fill.
+
+Estimates
+---------
+
+The kit's memories (``fakeregfile_64x64`` in the lanes, ``fakeram_256x128``
+and ``fakeram7_256x32`` in the rate partition) have a typical Liberty view
+only and no layout. Every figure that passes through them rests on that
+view: their timing at SS and FF is the typical view derated by 10% each way,
+and their power for the IR figures is 1.0 mW for each SRAM and 2.5 mW for
+each 256x128. The lanes' read paths and the rate partition's lookup run
+through these memories. In the GDS each memory is a cell of its own name
+with the outline and pins of its LEF, to be replaced by the memory's real
+layout.
+
+Checks at the SoC
+-----------------
+
+* Feed every bump at the positions above. The IR shares assume all 104 +
+  104 core bumps and both ``VDD_SNS`` bumps from ideal supplies.
+* Give ``VDD_SNS`` its own two bumps, at the core voltage, joined to no
+  core supply.
+* Time the fabric against the block's timing view at SS and FF, with the
+  view's clock insertion. The lane inputs have a few ps of margin only.
+* Reset the AXI slave with ``rst_n``, and zero the metadata store before
+  the first enable.
+* Route over the block on M8 and M9 only, clear of its straps and bumps,
+  and keep 0.023 um clear below its south edge.
+* Replace the sensor's and the memories' cells with their real layouts, and
+  the sensor's stand-in views with the analog team's.
 
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and
-SDC, built by ``make`` from a clean checkout. The partitions' own views are
-built on the way and are not needed by the SoC.
+``make handoff HANDOFF_DIR=DIR`` builds every view from the current routed
+databases of all levels into ``DIR`` (``build/handoff`` by default). None of
+them is committed. It refuses a set of layouts in which a partition's GDS or
+views are older than its database or the top is older than the partitions'
+views, and fails if any input changes while it runs. ``MANIFEST.txt`` lists
+the inputs with their times and every view with its checksum. The hand-off
+run above took 182 s from an empty folder, on 4 threads, beside a sign-off
+run and a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - GDS
+     - ``gds/gauze_rfc.gds``: the top with the kit's cells, the routed
+       partitions and the stand-ins of the memories and the sensor
+   * - abstract
+     - ``lef/gauze_rfc.lef``: outline, pins in the fabric's order,
+       obstructions on M1 to M7 over the block and on the M8 and M9 straps,
+       supply pins at the bumps
+   * - timing views
+     - ``lib/gauze_rfc_ss.lib``, ``_tt``, ``_ff``, one corner a session,
+       written without the input drivers
+   * - netlists
+     - ``netlist/LEVEL.v`` and ``LEVEL_pg.v`` with supplies, for the top and
+       both partitions, and the partitions' abstracts and timing views in
+       ``partitions/``
+   * - parasitics
+     - ``spef/LEVEL_ss.spef`` and ``_ff``; the kit's rules hold one RC model,
+       so the two differ only by the corners' pin loads
+   * - constraints
+     - ``sdc/gauze_rfc_func.sdc`` and ``_shift``, standalone
+   * - pins
+     - ``pins/gauze_rfc_pins.csv`` and ``gauze_rfc_bumps.csv``
+   * - sensor
+     - ``sensor/``: the stand-in LEF, Liberty and model
+
+The project's constraints fetch a sign-off procedure that picks the
+register nearest the mean clock arrival. The hand-off constraints have that
+register written in, and the run checks that the timer reads them exactly as it reads the
+project's files on the same layout. Plain OpenROAD then reads them with the
+top's netlist and the Liberty and LEF of the kit, the partitions and the
+sensor alone. The procedure is called with SS and FF loaded together, so
+the register is the one nearest the mean at both corners.
+
+The hand-off GDS is streamed from the same DEF, cells and partitions as the
+GDS that sign-off reads. A geometric XOR of the two (KLayout, on the layouts
+of 22:06) found differences only on M4's pin and label layers (40/251 and
+40/2), which are the memories' pins. The outlines of the stand-ins lie
+inside the die area on the same layer and did not show. Sign-off's drc and
+lvs groups read only the flow's GDS, so we ran them there and not on the
+hand-off GDS, once, with 4 cores (``--only drc,lvs``, started at 22:20 on
+the layouts above):
+
+* lvs passed, 7 of 7 items, after 32 minutes.
+* drc did not finish. The run was stopped from outside at 00:07, after
+  106 minutes, with 286 of its 360 windows started, and gave no result. The
+  top's DRC therefore stays open.
+
+The smallest change that would let these groups read the hand-off GDS is an
+entry of the top's sign-off configuration's ``[vars]`` for the GDS path,
+defaulting to the flow's file, so that ``-D`` can point a run at the
+hand-off one. Until then the XOR above is what ties the two files.
+
+Figures to fill from the final runs
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figures
+     - command
+   * - outline, pins, bumps, clock insertion, mean arrival
+     - ``make handoff``, then the pin table, the timing views and the
+       comments of the hand-off constraints
+   * - port slack by interface, view against flat timing
+     - ``make handoff-compare`` after ``make handoff``
+   * - flat timing of all levels
+     - ``make flat-timing``
+   * - IR drop of the top and the partitions
+     - ``signoff run signoff/LEVEL.toml --only ir``
+   * - scan chain lengths
+     - ``make scan``
+   * - DRC and LVS of the top
+     - ``signoff run signoff/gauze_rfc.toml --only drc,lvs``
