@@ -29,9 +29,10 @@ read_sdc $::env(HANDOFF_MODE_SDC)
 write_sdc -no_timestamp $::env(HANDOFF_WRITTEN)
 
 # RESOLVED TEXT
-# The project's files are joined into one. The helper that finds the register nearest the routed tree's mean
-# arrival is called here, at SS and FF together, and each call in the text is replaced by its answer, with the
-# register as a plain pin name. The helper also propagates the clocks, which the hand-off file does itself.
+# The project's files are joined into one. The sign-off procedure that finds the register nearest the routed
+# tree's mean arrival is called here, at SS and FF together, and each call in the text is replaced by its answer,
+# with the register as a plain pin name. The procedure also propagates the clocks, which the hand-off file does
+# itself.
 proc resolved_call {clock} {
   set answer [at_mean_arrival $clock]
   if {[llength $answer] != 4 || [lindex $answer 2] ne "-reference_pin"} {

@@ -1,5 +1,5 @@
 # HAND-OFF FILES ALONE
-# The constraints must read with the netlists and Liberty only, so no line may fetch a helper from elsewhere.
+# The constraints must read with the netlists and Liberty only, so no line may fetch a procedure from elsewhere.
 set handle [open $::env(HANDOFF_SDC)]
 set text [read $handle]
 close $handle
