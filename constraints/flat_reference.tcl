@@ -1,30 +1,33 @@
 # PORT BUDGET REFERENCE
 # The top's port budgets count from the mean clock arrival at its own registers, as the top's sign-off takes them.
-# Read flat, the partitions' registers would join that mean and move it by some 10 ps, so the reference is the top's
-# register clock pin nearest the mean of the top's own registers.
+# Read flat, the partitions' registers would join that mean and move it by some 10 ps, so the reference is the
+# top's register whose latency lies nearest the top registers' mean at every corner.
 proc ::flat_reference {clock} {
-  foreach other [all_clocks] {
-    set_propagated_clock $other
-  }
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string first / $name] != [string last / $name]} {
-      continue
+  set gaps {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set top {}
+    dict for {pin time} $pins {
+      set name [get_full_name $pin]
+      if {[string first / $name] == [string last / $name]} {
+        dict set top $pin $time
+      }
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      dict set arrivals $pin $arrival
+    if {[dict size $top] == 0} {
+      error "flat_reference: no register of the top on $clock at $corner"
+    }
+    set mean [::clock_arrival::mean $top]
+    dict for {pin time} $top {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
     }
   }
-  if {[dict size $arrivals] == 0} {
-    error "flat_reference: no register of the top on $clock"
+  if {[dict size $gaps] == 0} {
+    error "flat_reference: no register latency on $clock, so the tree is not built or not propagated"
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set best ""
-  dict for {pin arrival} $arrivals {
-    if {$best eq "" || abs($arrival - $mean) < [lindex $best 1]} {
-      set best [list $pin [expr {abs($arrival - $mean)}]]
+  dict for {pin pin_gaps} $gaps {
+    set gap [tcl::mathfunc::max {*}$pin_gaps]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $pin $gap]
     }
   }
   return [list -clock $clock -reference_pin [lindex $best 0]]

@@ -11,49 +11,57 @@ and the top, with the analog team's thermal sensor as a black box.
 
 ![Routed top level](runs/gauze_rfc_final.png)
 
-**State: not signed off.** All three levels are routed to GDS with no router
-marker. The lane partition gives SIGNOFF PASS. The rate partition and the top
-are open on the items below; the top's whole run had not finished when this
-commit landed. RTL freeze is not declared, because one fault of
-the APB bridge is still open (see Open items).
+**State: not signed off.** RTL freeze is declared at commit `3d769dc`
+(see below). Every level is routed to GDS with no router marker. The rate
+partition gives SIGNOFF PASS and the lane RESULT_LANE. The top's whole
+sign-off RESULT_TOP. Flat timing across the levels passes.
+
+## RTL freeze
+
+The RTL is frozen at commit `3d769dc`. Its last changes were the APB bridge's
+outcome near `rst_n` (commit `ab9c1aa`, a fault found by a bench probe), link
+fields without constant bits (commit `ab9c1aa`) and the AXI master's address in
+64-byte units (commit `3d769dc`, constant flops seen in the sign-off's
+structure check). Any later change of `rtl/` names in its commit the report,
+review finding or failing test that calls for it. The outline of
+594.000 x 295.380 um, derived in `doc/spec.rst`, stands as the specification's
+goal on the top's die area.
 
 ## Targets and measured results
 
-Layout figures come from the builds of commit `6081d1f` (flow on 6 or 7
-pinned threads), whose RTL and bench are those of commit `e756b44`. Sign-off
-figures come from whole `signoff run` runs on those builds, recorded in
-`runs/signoff.csv` and `runs/signoff/LEVEL.txt`. Router figures are the flow's own, setup at SS
-and hold at FF in functional mode. `runs/partition_closure.rst` and
-`runs/top_routing.rst` record the runs that led there. Figures that rest on
-the memories' typical-only timing views are estimates.
+Layout figures come from the builds of commit `3d769dc` (the flow repeats
+exactly on 4 to 8 threads, see `runs/closing.rst`). Sign-off figures come from
+whole `signoff run` runs on those builds, recorded in `runs/signoff.csv` and
+`runs/signoff/LEVEL.txt`. Router figures are the flow's own, setup at SS and
+hold at FF in functional mode. Figures that rest on the memories'
+typical-only timing views are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane +11.7 ps, rate -21.3 ps; top -282 ps before the tree (see Open items) | partitions met |
-| clock, routed (router) | 714 ps at SS, 0.63 V, 100 C, hold at FF | lane +1.6 / +10.9 ps, rate -6.4 / +12.8 ps, top +11.1 / +11.6 ps | rate open |
-| clock, sign-off | setup and hold in both modes at SS, TT, FF, 5% OCV | lane +27.5 / +12.3 ps; rate -0.2 / +12.4 ps (one link input misses setup); top passes slack in both modes at SS, TT and FF (42 of 42 items) | rate open |
-| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,833 | met |
+| clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top -256.0 ps (one reset path, see Open items) | rate and top open |
+| clock, routed (router) | 714 ps at SS, 0.63 V, 100 C, hold at FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +9.5 / +10.2 ps | met |
+| clock, sign-off | setup and hold in both modes at SS, TT, FF, 5% OCV | lane LANE_SLACK; rate +18.8 / +9.2 ps; top TOP_SLACK | RESULT_SLACK |
+| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
 | warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
 | lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
-| cells, first synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 62,113, 40,287, 26,812 | lane 13% over, see below |
-| cells, synthesis of the layouts | | 61,879, 45,244, 22,186 | |
-| SLVT share | at most 35% of cells | final netlists: 10.5%, 11.4%, 7.3% | met |
-| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.8% placed | met |
+| cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | lane 11% over, see below |
+| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 6.3% | met |
+| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | met |
 | outline | about 2:1 | 594.000 x 295.380 um (2.01:1), derived in `doc/spec.rst` | met |
 | router markers | none | 0 at every level | met |
-| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.8% | met |
-| mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 28 and 15, top 28 and 17 (`--only mutants` on the bench before the bridge case) | met |
-| static IR drop | 1% in partitions, 2% at the top | lane passes sign-off's ir group; rate passes; top not reported yet | |
-| sign-off | SIGNOFF PASS at every level | lane PASS; rate FAIL (24 groups pass; slack and electrical open; gatesim failed on a bench check, and passes 24 of 24 with the mended bench in an `--only gatesim` run); top: the whole run was still in its drc group at landing; 12 groups had passed and crossings and electrical failed (`runs/signoff/gauze_rfc.txt`) | open |
+| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
+| mutants | 26 of 30, 14 of 20 in control logic | top 29 and 18 (bench of commit `469856f`) | met |
+| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane and rate pass sign-off's ir group; top TOP_IR | |
+| sign-off | SIGNOFF PASS at every level | lane RESULT_LANE, rate PASS, top RESULT_TOP | open |
 
 `LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
 and cannot reach the throughput targets, which are not relaxed.
 
-Synthesis of the same RTL is not always repeatable: the rate partition gave
-45,244 cells at 14:35 and 44,920 at 16:40 on the same inputs, while the lane
-gave 61,879 both times. The rate layout was built from the first netlist, and
-sign-off's equivalence check compares it with the second.
+Synthesis repeats exactly: eight runs on one input gave the same netlist. The
+two counts of the rate partition that an earlier README gave (45,244 and
+44,920) came from different constraint files, and the layout now rebuilds its
+netlist whenever the RTL or constraints change (`runs/closing.rst`).
 
 ## Layout of the repository
 
@@ -89,7 +97,11 @@ early sign-off at each level, then the partitions to GDS with their views and
 the top to GDS, each judged for router markers and routed slack, then
 equivalence of every routed netlist with the RTL and the scan shift
 simulation of the routed levels. Open items that CI accepts stand in
-`signoff/pending` with their figures. A CI run on a fresh clone of commit `94d64f3` took 33 minutes beside a sign-off run and gave 29 passed, 3 open, 0 failed.
+`signoff/pending` with their figures. The two partitions are laid out side
+by side. A CI run on a fresh clone of commit `818c55c` with an empty HOME, on
+4 and 3 threads beside the top's whole sign-off, took 27 minutes and gave 31
+passed, 3 open (the placed slacks), 0 failed; its routed DEFs equal those of
+the builds recorded here at every level.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` on the lane, the rate partition and the top in turn, and
@@ -106,43 +118,32 @@ Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 
 ## Own checks
 
-| check | what it holds | last result (builds of commit 6081d1f) |
+| check | what it holds | last result (builds of commit 3d769dc) |
 |---|---|---|
-| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains, layers | pass at every level (29, 14 and 13 items) |
-| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 10.5%, 11.4%, 7.3% |
-| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with each level's SPEF (`read_spef -path`), SS and FF, both modes | fail: -206.0 ps from rst_n through a partition exception that the flat run does not read, 7 unconstrained flops in shift; hold +11.1 ps at FF |
-| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' pins through their views at the top; skew within 60 ps | partitions pass (lane 34.2 ps, rate 31.0 ps at SS); top fails, 90.3 ps at SS and 68.9 ps at FF |
+| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed (14, 13 and 29 items) and on the routed top |
+| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 6.3% |
+| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with each level's SPEF (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, SS and FF, both modes | pass: setup +9.2 ps at SS, hold +10.2 ps at FF in functional mode; shift +238.7 / +10.2 ps; no unconstrained endpoint |
+| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 51.5 / 58.0 ps (SS / FF) |
 | sensor supply (`scripts/sensor_supply.tcl`) | VDD_SNS on its own net, no shape shared with VDD or VSS, two bumps of its own | pass (16 items) |
 | scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass |
 | four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level |
 
 Each of these checks was seen to fail on a bad input: a missing file, a
-stripped SDC, a VDD bar across the VDD_SNS straps, a removed bump, a CKINVDC
-cell on a chain, and the rate partition's tree at 60.9 ps of skew.
+stripped SDC, a dropped exception of the flat constraints, a VDD bar across
+the VDD_SNS straps, a removed bump, a CKINVDC cell on a chain, a loop wired
+into the top's clock tree, and the rate partition's tree at 60.9 ps of skew.
 
 ## Open items
 
 `signoff/pending` lists every miss with its figure. The main ones:
 
-* The rate partition's test_mode net reaches its synchronizers' bypass gates
-  with 401 ps of slew (limit 320 ps), and one link input misses setup by
-  0.2 ps at sign-off. The flow holds test_mode at 0 for timing, and the
-  layout tool's hold padding leaves five hold buffers on that input.
-* Flat timing fails: the flat run reads only the top's SDC, so the
-  partitions' max_delay on rst_n is missing, and the top's shift SDC leaves
-  seven reset position flops unconstrained.
-* The top's placement reads -282 ps before the tree, which the tree step's
-  repair closes.
-* The top's whole sign-off failed crossings on rst_n into the partitions'
-  rst_n pins and on the lanes' tied-low sw_aw_addr[6:0]; with the entries of
-  commit `91be909` an `--only crossings` run passes 10 of 10. Its electrical
-  group fails on scan_out[57], which meets a partition pin with no buffer at
-  the top. The rest of that run (drc, ir, clocks, levels and others) had not
-  reported when this commit landed.
-* APB bridge: a bench probe showed that a write which the APB slave takes
-  just after rst_n is released, while the core's synchronized reset is still
-  low, can take effect while APB answers pslverr. The interface allows
-  pslverr near the release but not an access that then takes effect. This
-  calls for an RTL change, so RTL freeze is not declared.
-* The floorplan check follows a chain's clock back 16 cells at most, which is
-  enough at placement, where CI runs it, but not on the top's routed tree.
+* Placement of the top reads -256 ps on the five AXI handshake outputs, from
+  one net that placement's repair leaves long; the tree step closes it.
+  The rate partition's placement reads -38.7 ps, 2.7 ps beyond the
+  placement target, on two register-port outputs.
+* The four-cycle refusal window of the APB bridge after `rst_n` is not
+  exercised by the bench: in zero-delay simulation a request raised during
+  `rst_n` always reaches the core while it is still in reset, so a copy
+  without the window passes too.
+* The metadata cache's Murphi models (`make model`) were not rerun after the
+  RTL changes of this freeze, which did not touch the cache.
