@@ -275,6 +275,15 @@ declared in the RTL. In ``test_mode`` the reset synchronizers are bypassed
 and every clock gate is enabled by ``scan_en``. No chain ends on a
 synchronizer's first stage.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3d769dc``. From then on a change of ``rtl/``
+needs a reason from a report, a review finding or a failing test, named in
+its commit. The outline below, 594.000 x 295.380 um, was derived from the
+frozen netlists and stands as a goal on the top's die area in the
+specification's limits.
+
 Floorplan
 ---------
 

@@ -111,6 +111,13 @@ and insertion delay at every level, the sensor supply, the scan shift
 simulation and the four-state reset check. It keeps going after a failure and
 prints a summary. It runs outside CI, for about two hours.
 
+`make handoff` builds the views that go to SoC integration into
+`build/handoff` (`HANDOFF_DIR`): the merged GDS with the sensor as an empty
+cell, the top's LEF abstract, Liberty at SS, TT and FF, netlists, SPEF of each
+level at SS and FF, standalone SDC by mode, the pin table checked against the
+fabric's order, and the sensor's stand-in views. `doc/integration.rst` describes
+them. It took 3 minutes on 4 threads from the builds of commit `3d769dc`.
+
 Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 `make flat-timing`, `make clock-tree`, `make sensor-supply`, `make model`
 (Murphi, outside CI), `make -f tools/pnr.mk pnr-all`,
