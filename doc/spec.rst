@@ -280,9 +280,10 @@ RTL freeze
 
 The RTL is frozen at commit ``3d769dc``. From then on a change of ``rtl/``
 needs a reason from a report, a review finding or a failing test, named in
-its commit. The outline below, 594.000 x 295.380 um, was derived from the
-frozen netlists and stands as a goal on the top's die area in the
-specification's limits.
+its commit. The outline below, 591.840 x 295.380 um, follows from the frozen
+netlists. The specification's limits hold the top's die area to at most
+176,000 um2, from the outline of 594.000 x 295.380 um that the netlists before
+the freeze gave.
 
 Floorplan
 ---------
@@ -317,7 +318,7 @@ placement (lane 20,440 um2, rate 23,935 um2), the top is
 ``h + 45.36`` um tall. The two agree at 2:1 near ``h = 250``, which we keep.
 Each partition's width then follows from its own synthesized area, and the
 top's width is the sum of the partitions, five channels and the AXI column,
-rounded up to 0.432 um. The synthesis of the current RTL gives:
+rounded up to 0.432 um. The synthesis of the frozen RTL gives:
 
 .. list-table::
    :header-rows: 1
@@ -325,11 +326,11 @@ rounded up to 0.432 um. The synthesis of the current RTL gives:
    * - region
      - size (um)
    * - top
-     - 594.000 x 295.380 (2.01:1)
+     - 591.840 x 295.380 (2.00:1)
    * - lane (four, R0)
-     - 82.944 x 250.02
+     - 82.512 x 250.02
    * - rate partition
-     - 133.488 x 190.08, under a sensor column 59.94 um tall
+     - 133.056 x 190.08, under a sensor column 59.94 um tall
    * - channels
      - 11.664
    * - south corridor

@@ -23,9 +23,9 @@ outcome near `rst_n` (commit `ab9c1aa`, a fault found by a bench probe), link
 fields without constant bits (commit `ab9c1aa`) and the AXI master's address in
 64-byte units (commit `3d769dc`, constant flops seen in the sign-off's
 structure check). Any later change of `rtl/` names in its commit the report,
-review finding or failing test that calls for it. The outline of
-594.000 x 295.380 um, derived in `doc/spec.rst`, stands as the specification's
-goal on the top's die area.
+review finding or failing test that calls for it. The frozen netlists give an
+outline of 591.840 x 295.380 um (`doc/spec.rst`), within the specification's
+goal of 176,000 um2 on the top's die area.
 
 ## Targets and measured results
 
@@ -47,7 +47,7 @@ typical-only timing views are estimates.
 | cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | lane 11% over, see below |
 | SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 6.3% | met |
 | utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | met |
-| outline | about 2:1 | 594.000 x 295.380 um (2.01:1), derived in `doc/spec.rst` | met |
+| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2), derived in `doc/spec.rst` | met |
 | router markers | none | 0 at every level | met |
 | coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | top 29 and 18 (bench of commit `469856f`) | met |
