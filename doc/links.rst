@@ -132,13 +132,13 @@ mr_req_tile, _stream      out   25, 3
 mr_rsp_valid              in    1      answer, in request order
 mr_rsp_mode, _sectors     in    2, 2
 sw_aw_valid               out   1      AXI write request (credit: 4)
-sw_aw_addr, sw_aw_len     out   32, 2  address, beats minus one
+sw_aw_tile, sw_aw_len     out   25, 2  tile number, beats minus one
 sw_aw_credit              in    1      one request left the top's queue
 sw_slot                   in    1      a merge-bus slot is granted
 sw_wvalid, sw_wdata       out   1, 256 the sector, exactly 3 cycles after sw_slot
 sw_b_valid                in    1      B response of this lane, in order  
 sr_ar_valid               out   1      AXI read request (credit: 4)
-sr_ar_addr, sr_ar_len     out   32, 2
+sr_ar_tile, sr_ar_len     out   25, 2  tile number, beats minus one
 sr_ar_credit              in    1
 sr_r_valid                in    1      a read beat of this lane (ID matched at the top)
 sr_r_data, _last, _resp   in    256, 1, 2
@@ -153,12 +153,12 @@ excepted), and:
 ========================  ====  =====  =============================================
 port                      dir   bits   meaning
 ========================  ====  =====  =============================================
-mem_aw_valid, _addr       out   1, 32  writeback request, 2 beats (credit: 2)
+mem_aw_valid, _line       out   1, 26  writeback request, line address, 2 beats (credit: 2)
 mem_aw_credit             in    1
 mem_slot                  in    1      a merge-bus slot is granted
 mem_wvalid, mem_wdata     out   1, 256 exactly 3 cycles after mem_slot
 mem_b_valid               in    1      B response of a writeback, in order
-mem_ar_valid, _addr       out   1, 32  fill request, 2 beats (credit: 2)
+mem_ar_valid, _line       out   1, 26  fill request, line address, 2 beats (credit: 2)
 mem_ar_credit             in    1
 mem_r_valid               in    1      a read beat with ID 4
 mem_r_data, _last, _resp  in    256, 1, 2
