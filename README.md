@@ -13,7 +13,7 @@ and the top, with the analog team's thermal sensor as a black box.
 
 **State: not signed off.** RTL freeze is declared at commit `3d769dc`
 (see below). Every level is routed to GDS with no router marker. The rate
-partition gives SIGNOFF PASS and the lane RESULT_LANE. The top's whole
+partition and the lane give SIGNOFF PASS. The top's whole
 sign-off RESULT_TOP. Flat timing across the levels passes.
 
 ## RTL freeze
@@ -40,7 +40,7 @@ typical-only timing views are estimates.
 |---|---|---|---|
 | clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top -256.0 ps (one reset path, see Open items) | rate and top open |
 | clock, routed (router) | 714 ps at SS, 0.63 V, 100 C, hold at FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +9.5 / +10.2 ps | met |
-| clock, sign-off | setup and hold in both modes at SS, TT, FF, 5% OCV | lane LANE_SLACK; rate +18.8 / +9.2 ps; top TOP_SLACK | RESULT_SLACK |
+| clock, sign-off | setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top TOP_SLACK | RESULT_SLACK |
 | streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
 | warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
 | lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
@@ -52,7 +52,7 @@ typical-only timing views are estimates.
 | coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | top 29 and 18 (bench of commit `469856f`) | met |
 | static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane and rate pass sign-off's ir group; top TOP_IR | |
-| sign-off | SIGNOFF PASS at every level | lane RESULT_LANE, rate PASS, top RESULT_TOP | open |
+| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top RESULT_TOP | open |
 
 `LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
