@@ -43,6 +43,8 @@ vt-share-final:
 # at a time in the same order, and the own checks follow. A failing step does not stop the rest, and the summary
 # counts it.
 SIGNOFF_THREADS ?= 8
+# Extra options for each level's sign-off run, such as --record or --release (make signoff SIGNOFF_FLAGS=--record).
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff
 PARTITIONS := rfc_lane rfc_rate
 # Named apart from MAKE, so that make -n signoff prints the steps and runs none of them.
@@ -61,7 +63,7 @@ endef
 # build/signoff/LEVEL, where the top's check of its levels looks for the partitions' runs.
 define signoff_level
 status=0; \
-signoff run signoff/$(1).toml > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1 || status=$$?; \
+signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1 || status=$$?; \
 verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOG)/signoff_$(1).log | tail -n 1); \
 case "$$status:$$verdict" in \
     "0:SIGNOFF PASS") echo "PASS signoff_$(1)";; \
