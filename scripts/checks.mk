@@ -43,7 +43,8 @@ vt-share-final:
 # at a time in the same order, and the own checks follow. A failing step does not stop the rest, and the summary
 # counts it.
 SIGNOFF_THREADS ?= 8
-# Extra options for each level's sign-off run, such as --record or --release (make signoff SIGNOFF_FLAGS=--record).
+# Extra options for each level's sign-off run: --record writes the figures to runs/signoff.csv, and a later
+# --release run compares them with that record (the two do not go together).
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff
 PARTITIONS := rfc_lane rfc_rate
