@@ -57,7 +57,7 @@ handoff_sensor := $(addprefix $(handoff_out)/sensor/,rfc_tsensor.lef rfc_tsensor
 handoff_views := $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlists) $(handoff_spefs) $(handoff_sdcs) \
     $(handoff_pins) $(handoff_partition_views) $(handoff_sensor)
 handoff_sources := constraints/gauze_rfc.sdc constraints/gauze_rfc_func.sdc constraints/gauze_rfc_shift.sdc \
-    flow/pins/north_pins.csv views flow/handoff scripts/pin_table.py tools/handoff.mk
+    flow/pins/north_pins.csv views flow/handoff scripts/pin_table.py scripts/gds_compare.py tools/handoff.mk
 handoff_inputs = $(foreach level,$(handoff_levels),$(handoff_pnr)/$(level)/final.odb) \
     $(handoff_pnr)/gauze_rfc/final.def \
     $(foreach level,$(handoff_partitions),$(addprefix $(handoff_pnr)/$(level)/,final.gds $(level).lef \
@@ -127,7 +127,17 @@ handoff-settled:
 handoff-views: $(handoff_views)
 
 handoff-checks: $(handoff_out)/checks/sdc_func.ok $(handoff_out)/checks/sdc_shift.ok \
-    $(handoff_out)/checks/standalone_func.ok $(handoff_out)/checks/standalone_shift.ok
+    $(handoff_out)/checks/standalone_func.ok $(handoff_out)/checks/standalone_shift.ok $(handoff_out)/checks/gds.ok
+
+# The hand-off GDS against the GDS that sign-off reads: equal cell by cell outside the stand-ins, which only the
+# hand-off one draws. Sign-off's drc and lvs groups read the flow's file, and this ties their result to ours.
+$(handoff_out)/checks/gds.ok: $(handoff_gds) $(handoff_pnr)/gauze_rfc/final.gds scripts/gds_compare.py
+	@mkdir -p $(@D) $(handoff_out)/logs
+	@echo "GDS against the signed-off GDS"
+	@$(PYTHON_EXE) scripts/gds_compare.py $(handoff_pnr)/gauze_rfc/final.gds $< gauze_rfc $(handoff_stand_ins) \
+	    > $(handoff_out)/logs/gds_compare.log 2>&1 || { tail -n 25 $(handoff_out)/logs/gds_compare.log; exit 1; }
+	@tail -n 1 $(handoff_out)/logs/gds_compare.log
+	@touch $@
 
 # GDS
 # The top's DEF is streamed with the kit's cells, the routed partitions and the stand-ins of the memories and
