@@ -91,7 +91,10 @@ $(RESULTS_DIR)/$(DESIGN_NAME)_fast.lib: $(RESULTS_DIR)/final.odb $(call inputs,f
 	    $(LAYPNR) -log $(RESULTS_DIR)/views_fast.log flow/views.tcl
 
 # PICTURE
+# The committed pictures in runs/, 900 pixels wide: the placed and the final layout of the level.
 .PHONY: picture
-picture: runs/$(PNR_LEVEL)_routed.png
-runs/$(PNR_LEVEL)_routed.png: $(RESULTS_DIR)/final.def $(call inputs,flow/picture.tcl)
+picture: runs/$(PNR_LEVEL)_placed.png runs/$(PNR_LEVEL)_final.png
+runs/$(PNR_LEVEL)_placed.png: $(RESULTS_DIR)/placed.def $(call inputs,flow/picture.tcl)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+runs/$(PNR_LEVEL)_final.png: $(RESULTS_DIR)/final.def $(call inputs,flow/picture.tcl)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
