@@ -7,6 +7,13 @@ source $::env(SET_RC_TCL)
 # The platform gives M8 and M9 no resistance, which stops the analysis; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# The grid's own resistance, in ohms a square and a cut: the values that sign-off's ir group prints in its
+# script. With the extraction rules' M8 and M9 alone, this estimate read the top's grid far too strong.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+                      M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 estimate_parasitics -placement
 set block [ord::get_db_block]
 

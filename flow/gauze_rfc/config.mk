@@ -22,8 +22,9 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 
 # POWER
-# Partitions draw what their own estimates gave at placement (watts); the sensor draws 0.5 mA at 0.63 V.
-export MACRO_POWER = rfc_lane 0.19 rfc_rate 0.075 rfc_tsensor 0.000315
+# For the IR estimate (make -f tools/pnr.mk ir): each partition draws the power of its recorded sign-off
+# (runs/signoff.csv: lane 96.1 mW, rate partition 58.0 mW, at SS), in watts; the sensor draws 0.5 mA at 0.63 V.
+export MACRO_POWER = rfc_lane 0.0961 rfc_rate 0.058 rfc_tsensor 0.000315
 
 # LAYERS
 export MAX_ROUTING_LAYER = M7

@@ -7,15 +7,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 
 # CORE GRID
 # Rails and M5/M6 straps serve the top's own rows, M7 crosses the partitions and lands on their M6 pins, and the
-# M8/M9 mesh carries the supply from the bumps. An M9 strap lies under each column of bumps.
+# M8/M9 mesh carries the supply from the bumps. Each net has two M9 straps in every BUMP_PITCH, 10 um apart; the
+# first lies under a column of bumps, the second shares its current through the M8 straps. M8 straps of each net
+# repeat every 10 um. The top's first whole sign-off, with one M9 strap and M8 every 20 um, read 2.24% on VDD and
+# 4.02% on VSS (runs/closing.rst). The M8 straps stay at the 2 um that the deck allows, and the M9 straps at the
+# 4 um that passed its check before.
+set m9_width 4.0
+set m9_spacing 16.0
+set m9_offset 8.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.6 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 8.64 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 16.0 -pitch 40.0 -offset 8.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $::env(BUMP_PITCH) \
+  -offset $m9_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $::env(BUMP_PITCH) \
+  -offset [expr {$m9_offset + 10.0}] -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,13 +51,19 @@ add_pdn_connect -grid sensor -layers {M7 M9}
 pdngen
 
 # BUMPS
-# The block's supply pins are its bumps, 4 um squares on the M9 straps: one every BUMP_PITCH along each core
-# strap, and one at the middle of each VDD_SNS strap. The pins that the grid made at the outline are dropped.
+# The block's supply pins are its bumps, 4 um squares on the M9 straps: one every BUMP_PITCH along the first
+# strap of each pair, in rows centred on the die's height, and one at the middle of each VDD_SNS strap. The pins
+# that the grid made at the outline are dropped.
 set block [ord::get_db_block]
 set bump [ord::microns_to_dbu 2.0]
 set bump_pitch [ord::microns_to_dbu $::env(BUMP_PITCH)]
+set bump_columns [dict create VDD [ord::microns_to_dbu $m9_offset] \
+  VSS [ord::microns_to_dbu [expr {$m9_offset + $m9_width + $m9_spacing}]]]
+set die_height [[$block getDieArea] dy]
+set row_count [expr {$die_height / $bump_pitch}]
 set bump_rows {}
-for {set y [expr {$bump_pitch / 2}]} {$y < [[$block getDieArea] yMax]} {incr y $bump_pitch} {
+for {set y [expr {($die_height - ($row_count - 1) * $bump_pitch) / 2}]} {$y < [[$block getDieArea] yMax]} \
+  {incr y $bump_pitch} {
   lappend bump_rows $y
 }
 foreach name {VDD VSS VDD_SNS} {
@@ -71,6 +87,9 @@ foreach name {VDD VSS VDD_SNS} {
         continue
       }
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$name ne "VDD_SNS" && ($x - [dict get $bump_columns $name]) % $bump_pitch != 0} {
+        continue
+      }
       set rows [expr {$name eq "VDD_SNS" ? [list [expr {([$box yMin] + [$box yMax]) / 2}]] : $bump_rows}]
       foreach y $rows {
         if {$y - $bump >= [$box yMin] && $y + $bump <= [$box yMax]} {
