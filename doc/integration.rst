@@ -10,11 +10,10 @@ south edge faces the DRAM PHY and carries no signal.
 
 These notes give what the SoC needs to place, supply, clock and time the
 block. Unless a figure says otherwise, it comes from the hand-off run of
-23:20 (``make handoff`` on commit ``818c55c``), which read the layouts of
-21:55 (rate partition), 21:58 (lane) and 22:21 (top). Those layouts are
-builds of commit ``3d769dc`` and are being redone. Every figure below is
-therefore provisional, and the last section names the command that gives it
-again from the final runs.
+2026-12-23 03:52 UTC (``make handoff`` and ``make handoff-compare`` on commit
+``1b0cdd8``), which read the layouts that ``make signoff`` built at 03:41 to
+03:46 UTC on a fresh clone of the same commit (the release, see the README).
+The last section names the command that gives each figure again.
 
 Outline and orientation
 -----------------------
@@ -117,30 +116,32 @@ Supplies and bumps
      - static IR share
    * - ``VDD``
      - cells, memories, partitions
-     - 104, 4 um square, at x = 8 + 40k, y = 20 + 40j
+     - 104, 4 um square, at x = 8 + 40k, y = 27.69 + 40j
      - 1% in each partition, 2% at the top
    * - ``VSS``
      - ground of all the above and of the sensor
-     - 104, 4 um square, at x = 28 + 40k, y = 20 + 40j
+     - 104, 4 um square, at x = 28 + 40k, y = 27.69 + 40j
      - 1% in each partition, 2% at the top
    * - ``VDD_SNS``
      - the thermal sensor only, 0.5 mA
      - 2, at (245.404, 253.380) and (260.404, 253.380)
      - 2% at the top (25 ohm at 0.5 mA)
 
-The core bumps stand on the M9 straps (4 um wide, 40 um pitch per net) in
-seven rows. The two sites over the sensor, ``VDD`` at (248, 260) and ``VSS``
-at (268, 260), are left out, because the core straps stop there for the
+Each core net has two 4 um M9 straps in every 40 um, 10 um apart, and its
+bumps stand on the first of each pair, in seven rows centred on the die's
+height. M8 straps of 2 um repeat every 10 um for each net. The two sites over
+the sensor, ``VDD`` at (248, 267.69) and ``VSS`` at (268, 267.69), are left
+out, because the core straps stop there for the
 sensor's own straps. ``VDD_SNS`` is at the core voltage, runs on its own M7
 and M9 straps over the sensor and touches no core strap. It must come from
 two bumps of its own.
 
-The IR shares are budgets at SS. The rate partition read 0.47% on ``VDD``
-and 0.42% on ``VSS`` in its whole sign-off on the build of commit
-``6081d1f``, and the lane passed its 1% in the same kind of run. The top's
-drop, and with it both shares on the current layouts, is not reported yet.
-All of these figures assume that every bump is fed, at the positions above,
-from an ideal supply.
+The IR shares are budgets at SS. In the whole sign-offs of the release the
+lane read 0.91% on ``VDD`` and 0.90% on ``VSS``, the rate partition 0.53%
+and 0.46%, and the top @TOP_IR_TEXT@. The top's first grid, with one M9
+strap of each net in 40 um, M8 every 20 um and the bump rows from y = 20 um,
+read 2.24% and 4.02% (``runs/closing.rst``). All of these figures assume
+that every bump is fed, at the positions above, from an ideal supply.
 
 Clocks
 ------
@@ -154,19 +155,20 @@ Clocks
      - pin capacitance at SS
    * - ``clk``
      - 714 ps (1.40 GHz)
-     - 445-495 / 340-389 / 278-335
+     - 449-500 / 342-392 / 280-338
      - 1.94 fF
    * - ``pclk``
      - 4.0 ns, asynchronous to ``clk``
-     - 62-67 / 48-52 / 40-45
+     - 62-67 / 48-53 / 40-45
      - 4.73 fF
 
 Insertion is the timing view's shortest and longest clock tree path for a
 rising edge with a sharp input edge. It grows by about 8 ps at a 40 ps input
-edge. Through the BUFx2 that the constraints put on every input, ``clk``
-reaches the top's registers 480.5 ps after its edge at SS and 308.6 ps at
-FF on average, and ``pclk`` 89.1 and 52.9 ps. The SoC should balance its own
-tree to the view's insertion, not to a latency of zero.
+edge. On the builds of commit ``3d769dc``, through the BUFx2 that the
+constraints put on every input, ``clk`` reached the top's registers 480.5 ps
+after its edge at SS and 308.6 ps at FF on average, and ``pclk`` 89.1 and
+52.9 ps; these averages were not taken again on the release. The SoC should
+balance its own tree to the view's insertion, not to a latency of zero.
 
 Port timing
 -----------
@@ -187,40 +189,40 @@ mode).
      - hold in / out (ps)
    * - lanes 0, 1, 2, 3
      - 250 / 250
-     - 3.4, 5.3, 40.3, 12.9 / 69.3 to 73.4
-     - 45.0 to 58.0 / 36.8 to 39.2
+     - 0.4, 4.7, 39.3, 12.4 / 69.5 to 73.2
+     - 45.2 to 57.8 / 36.4 to 39.0
    * - AXI4
      - 320 / 320
-     - 24.2 / 114.3
-     - 21.0 / 23.0
+     - 23.1 / 114.8
+     - 21.3 / 22.5
    * - ``cong_level``
      - 320 / -
-     - 42.9 / -
+     - 42.2 / -
      - 24.7 / -
    * - APB
      - 2,000 / 2,000
-     - 948.4 / 1,382.0
-     - 14.7 / 15.1
+     - 949.3 / 1,382.0
+     - 14.8 / 12.8
    * - scan, functional mode
      - 100 / 100
-     - 101.8 / 115.8
-     - 27.8 / 50.5
+     - 96.3 / 108.3
+     - 27.8 / 50.8
 
-The lanes' fabric inputs have almost no setup margin: ``lane0_wr_pixels[68]``
-is the worst, at +3.4 ps. The project's flat timing check of 22:15 on the
-same layouts takes its reference register from the late arrivals of the
-top's registers, and reads -3.8 ps on that port and +4.7 ps of hold at
-``axi_awlen[1]``, where the hand-off constraints give +37.9 ps. The budgets
-are thus sensitive to which register stands for the mean, and the SoC should
-judge the block by its timing view against the fabric's real timing, not by
-the budgets alone.
+The lanes' fabric inputs have almost no setup margin: ``lane0_wr_pixels[7]``
+is the worst, at +0.4 ps. On the builds of commit ``3d769dc`` a first
+version of the project's flat timing check, which took its reference
+register from the late arrivals of the top's registers alone, read -3.8 ps
+on the worst lane input and +4.7 ps of hold at ``axi_awlen[1]``, where the
+hand-off constraints gave +37.9 ps. The budgets are thus sensitive to which
+register stands for the mean, and the SoC should judge the block by its
+timing view against the fabric's real timing, not by the budgets alone.
 
 The timing views were compared with flat timing once, in the hand-off run
 above. Every port was timed at SS (setup) and FF (hold) through the view and
 through the flat netlists of all levels with the hand-off SPEF, under the
 same constraints: ports on the clock pins' edges, no uncertainty, the flow's
 5% derates. The view differed from flat timing by at most 0.5 ps at any
-input and 3.0 ps at any output (``scan_out[14]``, setup), and by 1.3 ps for
+input and 3.2 ps at any output (``scan_out[14]``, setup), and by 1.3 ps for
 hold. The view's setup and hold checks already hold the block's derates,
 but its delay arcs do not, so the SoC derates the block like any cell. When
 the SPEF was extracted without the corner's Liberty loaded, the two sides
@@ -351,8 +353,9 @@ them is committed. It refuses a set of layouts in which a partition's GDS or
 views are older than its database or the top is older than the partitions'
 views, and fails if any input changes while it runs. ``MANIFEST.txt`` lists
 the inputs with their times and every view with its checksum. The hand-off
-run above took 182 s from an empty folder, on 4 threads, beside a sign-off
-run and a CI run.
+run above took 242 s from an empty folder, on 3 threads, beside the lane's
+whole sign-off and a sign-off run of the top's ir, grid, slack and
+electrical groups.
 
 .. list-table::
    :header-rows: 1
@@ -392,26 +395,18 @@ sensor alone. The procedure is called with SS and FF loaded together, so
 the register is the one nearest the mean at both corners.
 
 The hand-off GDS is streamed from the same DEF, cells and partitions as the
-GDS that sign-off reads. A geometric XOR of the two (KLayout, on the layouts
-of 22:06) found differences only on M4's pin and label layers (40/251 and
-40/2), which are the memories' pins. The outlines of the stand-ins lie
-inside the die area on the same layer and did not show. Sign-off's drc and
-lvs groups read only the flow's GDS, so we ran them there and not on the
-hand-off GDS, once, with 4 cores (``--only drc,lvs``, started at 22:20 on
-the layouts above):
+GDS that sign-off reads. ``make handoff`` compares the two cell by cell
+(``scripts/gds_compare.py``): with the four stand-in cells emptied in both,
+every shape, text and instance must be equal. In the run above they were
+(GDS COMPARE PASS); the only difference is thus the stand-ins'
+outline and pins, on M4's pin and label layers (40/251 and 40/2). Sign-off's
+drc and lvs groups read the flow's file, in the top's whole sign-off
+(``runs/signoff/gauze_rfc.txt``), and the comparison carries their result
+to the hand-off file. The comparison was seen to fail on an added box, a
+missing stand-in cell and a missing file.
 
-* lvs passed, 7 of 7 items, after 32 minutes.
-* drc did not finish. The run was stopped from outside at 00:07, after
-  106 minutes, with 286 of its 360 windows started, and gave no result. The
-  top's DRC therefore stays open.
-
-The smallest change that would let these groups read the hand-off GDS is an
-entry of the top's sign-off configuration's ``[vars]`` for the GDS path,
-defaulting to the flow's file, so that ``-D`` can point a run at the
-hand-off one. Until then the XOR above is what ties the two files.
-
-Figures to fill from the final runs
------------------------------------
+Where the figures come from
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -430,4 +425,5 @@ Figures to fill from the final runs
    * - scan chain lengths
      - ``make scan``
    * - DRC and LVS of the top
-     - ``signoff run signoff/gauze_rfc.toml --only drc,lvs``
+     - ``signoff run signoff/gauze_rfc.toml``, then ``make handoff`` for the
+       comparison of the two GDS files

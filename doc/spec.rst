@@ -410,8 +410,14 @@ Power grid and IR drop
 ----------------------
 
 The partitions have rails on M1 and M2, straps on M5 and M6, and their supply
-pins on M6. The top has M7 straps at 8.64 um, M8 at 20 um and 4 um M9 straps
-at 40 um, fed from 4 um bumps on the M9 straps every 40 um. ``VDD_SNS`` has
+pins on M6. The top has a pair of M7 straps every 8.64 um, 2 um M8 straps of
+each net every 10 um, and two 4 um M9 straps of each net in every 40 um, 10 um
+apart. The first strap of each pair carries 4 um bumps every 40 um, in seven
+rows centred on the die's height (``VDD`` at x = 8 + 40k um, ``VSS`` at
+x = 28 + 40k um, both at y = 27.69 + 40j um). The first grid of the top, with
+one M9 strap of each net in 40 um and M8 every 20 um, read 2.24% on ``VDD``
+and 4.02% on ``VSS`` in the top's first whole sign-off (``runs/closing.rst``).
+``VDD_SNS`` has
 its own M7 and M9 straps over the sensor, fed from two bumps, and touches no
 core strap. The sensor's ground joins the core's ``VSS``.
 

@@ -185,3 +185,58 @@ late, lies nearest the top registers' mean at every corner.
      - +10.2 ps
 
 Flat timing now passes in both modes with no unconstrained endpoint.
+
+Top: static IR drop
+-------------------
+
+The first whole sign-off of the top ran in ``make signoff`` on a fresh clone
+of commit ``ab77fd8`` (2026-12-23, 02:05 to 03:33 UTC). It passed 28 groups,
+drc and lvs among them, and failed ir alone::
+
+  FAIL  ir           1 of 3 items passed, 4910 s
+        fail drop/VDD: 2.2425 % (at most 2), 14.1 mV at u_lane3 (468.504, 165.144)
+        fail drop/VSS: 4.0183 % (at most 2), 25.3 mV at u_lane0 (41.256, 164.76)
+  SIGNOFF FAIL gauze_rfc (not signed off): 28 passed; failed: ir
+
+Setup and hold passed there at +5.4 and +8.5 ps. The drop at a lane is that
+of its supply pins, so it is the top's share alone: the lanes' own sign-offs
+read 0.91% and 0.90% inside. ``VSS`` dropped about three times as much as
+``VDD`` on average (8.1 against 2.4 mV). Its M8 straps ended 20 um below the
+north edge, where ``VDD`` had one 10 um away, and its first M9 strap lay at
+x = 26 um, so the west edge of lane 0 and the top rows above the lanes were
+fed from one side over 20 to 30 um. The project's IR estimate had not shown
+this: it gave M8 and M9 the extraction rules' wire resistance, far below the
+grid's 0.401 ohm a square. With the sheet resistances that the sign-off
+prints and the partitions' recorded power, the estimate read the old grid at
+1.86% and 3.26%, in the same ratio as the sign-off. Halving one layer's
+resistance at a time showed where the drop lay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate on the placed top, VDD / VSS
+     - old grid
+     - M8 every 10 um
+   * - as drawn
+     - 1.86 / 3.26%
+     - 1.59 / 1.87%
+   * - M9 at half resistance
+     - 1.55 / 2.73%
+     - 1.23 / 1.44%
+   * - M8 at half resistance
+     - 1.62 / 2.84%
+     - 1.45 / 1.60%
+   * - M7 at half resistance
+     - 1.60 / 2.73%
+     - 1.36 / 1.62%
+
+The deck bars M8 wider than 2 um, and the M9 straps already stand at the
+4 um that passed it. So the grid got more straps rather than wider ones, in
+three steps judged by the estimate: M8 of 2 um every 10 um (1.48 / 1.73%), a
+second M9 strap of each net 10 um beside each bump column (1.30 / 1.58%),
+and the seven bump rows centred on the die's height, 27.69 um from each
+edge instead of 20 and 35.4 (1.03 / 1.18%). The bumps keep their number and
+columns. Placement is the same cell for cell, and the router read +6.7 ps
+setup and +10.5 ps hold with no marker, against +9.5 and +10.2 on the old
+grid. ``runs/signoff/gauze_rfc.txt`` gives the whole sign-off of the new
+grid.
