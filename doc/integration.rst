@@ -138,7 +138,8 @@ two bumps of its own.
 
 The IR shares are budgets at SS. In the whole sign-offs of the release the
 lane read 0.91% on ``VDD`` and 0.90% on ``VSS``, the rate partition 0.53%
-and 0.46%, and the top @TOP_IR_TEXT@. The top's first grid, with one M9
+and 0.46%. The top read 0.61% and 0.48% in a sign-off run of its ir group
+on the same layout (``runs/closing.rst``). The top's first grid, with one M9
 strap of each net in 40 um, M8 every 20 um and the bump rows from y = 20 um,
 read 2.24% and 4.02% (``runs/closing.rst``). All of these figures assume
 that every bump is fed, at the positions above, from an ideal supply.

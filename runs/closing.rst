@@ -240,3 +240,22 @@ columns. Placement is the same cell for cell, and the router read +6.7 ps
 setup and +10.5 ps hold with no marker, against +9.5 and +10.2 on the old
 grid. ``runs/signoff/gauze_rfc.txt`` gives the whole sign-off of the new
 grid.
+
+Sign-off's ir, grid, slack and electrical groups ran on the new grid before
+the whole run, in a scratch checkout with the same scripts whose top layout
+equals the release build's DEF (2026-12-23, 03:38 to 04:16 UTC)::
+
+  PASS  electrical   13 of 13 items passed, 1450 s
+  PASS  slack        42 of 42 items passed, 1451 s
+  PASS  grid         9 of 9 items passed, 1721 s
+  PASS  ir           3 of 3 items passed, 2253 s
+  drop/VDD 0.61397 % (at most 2), 3.87 mV at clkbuf_16_13__f_clk (569.052, 282.69)
+  drop/VDD_SNS 0.10413 % (at most 2), 0.656 mV at u_tsensor (254.904, 249.908)
+  drop/VSS 0.48206 % (at most 2), 3.04 mV at clkbuf_16_13__f_clk (569.052, 282.96)
+  figures: period_ns=0.714 setup_slack_ns=0.002303 hold_slack_ns=0.008561
+
+The estimate had read 1.03% and 1.18% on this grid: it gives every top
+input a toggle rate of 0.2 and the partitions their whole power at their
+pins, so it stands above the sign-off by about as much as it stood below
+on the old grid's M8 and M9. The top's setup slack fell from +5.4 to +2.3 ps,
+on a routing that changed with the new M7 to M8 vias.
