@@ -254,8 +254,9 @@ equals the release build's DEF (2026-12-23, 03:38 to 04:16 UTC)::
   drop/VSS 0.48206 % (at most 2), 3.04 mV at clkbuf_16_13__f_clk (569.052, 282.96)
   figures: period_ns=0.714 setup_slack_ns=0.002303 hold_slack_ns=0.008561
 
-The estimate had read 1.03% and 1.18% on this grid: it gives every top
-input a toggle rate of 0.2 and the partitions their whole power at their
-pins, so it stands above the sign-off by about as much as it stood below
-on the old grid's M8 and M9. The top's setup slack fell from +5.4 to +2.3 ps,
-on a routing that changed with the new M7 to M8 vias.
+The estimate had read 1.03% and 1.18% on this grid, more than twice the
+sign-off's figures, where on the old grid it read about a fifth less than
+the sign-off. It gives every top input a toggle rate of 0.2, and it served
+here to rank grids, not to predict the sign-off's figure. The top's setup
+slack fell from +5.4 to +2.3 ps: the placement is the same cell for cell,
+and the routing changed with the new grid.
