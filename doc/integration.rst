@@ -138,8 +138,9 @@ two bumps of its own.
 
 The IR shares are budgets at SS. In the whole sign-offs of the release the
 lane read 0.91% on ``VDD`` and 0.90% on ``VSS``, the rate partition 0.53%
-and 0.46%. The top read 0.61% and 0.48% in a sign-off run of its ir group
-on the same layout (``runs/closing.rst``). The top's first grid, with one M9
+and 0.46%, and the top 2.00% (1.9979%) on ``VDD``, 1.37% on ``VSS`` and
+0.10% on ``VDD_SNS``. The top's ``VDD`` share is thus met with almost no
+margin, at lane 3's supply pins. The top's first grid, with one M9
 strap of each net in 40 um, M8 every 20 um and the bump rows from y = 20 um,
 read 2.24% and 4.02% (``runs/closing.rst``). All of these figures assume
 that every bump is fed, at the positions above, from an ideal supply.
@@ -277,22 +278,22 @@ Each ``scan_in[k]`` feeds ``scan_out[k]``.
    * - 0 to 47
      - lanes 0 to 3, twelve each
      - ``clk``
-     - 1,253
+     - 1,253, the last of each lane 1,246
    * - 48 to 57
      - rate partition
      - ``clk``
-     - 1,121 to 1,128
+     - 1,127, the last 1,118
    * - 58 to 64
      - top
      - ``clk``
-     - 1,606 to 1,608
+     - 1,539, the last 1,535
    * - 65
      - top
      - ``pclk``
-     - 97
+     - 95
 
-The chain lengths come from the scan trace of the builds of commit
-``6081d1f`` and change with every layout. ASAP7's scan flop has only an
+The chain lengths come from the scan trace (``make scan``) of the release
+build and change with every placement. ASAP7's scan flop has only an
 inverted output, so a chain may invert, and the trace gives which do. In
 shift mode both clock pins carry the tester's 100 MHz clock and
 ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the reset

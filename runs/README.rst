@@ -173,15 +173,43 @@ give the failing paths, the diagnosis and the fix behind each change.
      - 59.9% placed, 133.056 x 190.08 um
    * - 
      - gauze_rfc
-     - GDS, sign-off see ``signoff/gauze_rfc.txt``
+     - GDS; whole sign-off on commit ab77fd8 failed ir alone
      - +9.5 (placed -256.0)
      - 0
      - +10.2
      - 1 track on one edge
      - 0
      - 591.840 x 295.380 um
+   * - release, ``make signoff`` on commit 1b0cdd8
+     - rfc_lane
+     - GDS, views, SIGNOFF PASS
+     - +10.0 (placed -3.0; sign-off +13.8)
+     - 0
+     - +11.6 (sign-off +10.8)
+     - 
+     - 0
+     - 61.4% placed, 82.512 x 250.02 um
+   * - 
+     - rfc_rate
+     - GDS, views, SIGNOFF PASS
+     - +1.5 (placed -38.7; sign-off +18.8)
+     - 0
+     - +10.4 (sign-off +9.2)
+     - 
+     - 0
+     - 59.9% placed, 133.056 x 190.08 um
+   * - 
+     - gauze_rfc
+     - GDS, SIGNOFF PASS (IR 2.00% / 1.37%)
+     - +6.7 (placed -256.0; sign-off +2.3)
+     - 0
+     - +10.5 (sign-off +8.6)
+     - 
+     - 0
+     - 591.840 x 295.380 um
 
-The rows of commit 3d769dc are recorded in ``closing.rst``, overflow as the
+The release rows come from the ``make signoff`` run named in the README; their
+blank overflow cells were not read in that run. The rows of commit 3d769dc are recorded in ``closing.rst``, overflow as the
 last global route of the route stage left it. The rows of commit 6081d1f come
 from the flow's logs and the sign-off runs named in ``partition_closure.rst``
 and ``top_routing.rst``; the top's TNS and hold are the router's after fill.

@@ -245,18 +245,31 @@ Sign-off's ir, grid, slack and electrical groups ran on the new grid before
 the whole run, in a scratch checkout with the same scripts whose top layout
 equals the release build's DEF (2026-12-23, 03:38 to 04:16 UTC)::
 
-  PASS  electrical   13 of 13 items passed, 1450 s
-  PASS  slack        42 of 42 items passed, 1451 s
-  PASS  grid         9 of 9 items passed, 1721 s
   PASS  ir           3 of 3 items passed, 2253 s
   drop/VDD 0.61397 % (at most 2), 3.87 mV at clkbuf_16_13__f_clk (569.052, 282.69)
-  drop/VDD_SNS 0.10413 % (at most 2), 0.656 mV at u_tsensor (254.904, 249.908)
   drop/VSS 0.48206 % (at most 2), 3.04 mV at clkbuf_16_13__f_clk (569.052, 282.96)
   figures: period_ns=0.714 setup_slack_ns=0.002303 hold_slack_ns=0.008561
 
-The estimate had read 1.03% and 1.18% on this grid, more than twice the
-sign-off's figures, where on the old grid it read about a fifth less than
-the sign-off. It gives every top input a toggle rate of 0.2, and it served
-here to rank grids, not to predict the sign-off's figure. The top's setup
-slack fell from +5.4 to +2.3 ps: the placement is the same cell for cell,
-and the routing changed with the new grid.
+Those drop figures do not hold: that checkout had no sign-off runs of the
+partitions, so the partitions drew less than the 96.06 and 57.97 mW that
+the whole run gives them from their own runs. The whole run of the release
+(``runs/signoff/gauze_rfc.txt``) read::
+
+  PASS  ir           3 of 3 items passed, 5632 s
+  drop/VDD 1.9979 % (at most 2), 12.6 mV at u_lane3 (468.504, 165.144)
+  drop/VDD_SNS 0.10413 % (at most 2), 0.656 mV at u_tsensor (254.904, 249.908)
+  drop/VSS 1.3716 % (at most 2), 8.64 mV at u_lane0 (41.256, 164.76)
+
+So ``VSS`` fell from 25.3 to 8.6 mV, and ``VDD`` only from 14.1 to 12.6 mV,
+which passes with 0.002 points to spare. The worst ``VDD`` point stays at
+lane 3's supply pins; the new straps served the edges, where ``VSS`` was
+weak, more than the lanes' middle. A grid with more margin on ``VDD`` over
+the lanes has not been tried. The estimate, which gives every top input a
+toggle rate of 0.2, had read 1.03% and 1.18% on this grid; it ranked the
+grids, and did not predict the sign-off's figures. The top's setup slack
+fell from +5.4 to +2.3 ps: the placement is the same cell for cell, and the
+routing changed with the new grid. The drc group passed again; the markers
+in rules that stock blocks break too, which it does not judge, rose from
+277,640 to 364,193 on the 360 windows that the deck ran; the window reports
+put the rise in ``V7.M8.AUX.2``, a rule on the M7 to M8 vias (63,888 markers
+before, 186,451 after).

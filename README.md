@@ -11,10 +11,68 @@ and the top, with the analog team's thermal sensor as a black box.
 
 ![Routed top level](runs/gauze_rfc_final.png)
 
-**State: not signed off.** RTL freeze is declared at commit `3d769dc`
-(see below). Every level is routed to GDS with no router marker. The rate
-partition and the lane give SIGNOFF PASS. The top's whole
-sign-off RESULT_TOP. Flat timing across the levels passes.
+## Targets and measured results
+
+Every figure comes from one `make signoff` run on a fresh clone of commit
+`1b0cdd8` (2026-12-23, 03:40 to 06:23 UTC), which built every level
+from its RTL to GDS and then ran the whole `signoff run --record` on the
+lane, the rate partition and the top, and the own checks. Sign-off figures
+stand in `runs/signoff.csv` and `runs/signoff/LEVEL.txt`, router figures are
+the flow's own (setup at SS, hold at FF, functional mode). Figures that rest
+on the memories' typical-only timing views are estimates.
+
+| target | specification | measured | state |
+|---|---|---|---|
+| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +2.3 / +8.6 ps | met |
+| clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +6.7 / +10.5 ps | met |
+| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top -256.0 ps (one reset net, see Open items) | rate and top open |
+| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
+| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
+| lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
+| cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | lane 11% over, see below |
+| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 6.3% | met |
+| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | met |
+| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2) | met |
+| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 2.00 (1.9979) / 1.37%, VDD_SNS 0.10% (VDD / VSS) | met, VDD at the top with 0.002 points to spare |
+| DRC, LVS | no marker beyond a stock block's; LVS clean | pass at every level (sign-off's drc and lvs groups) | met |
+| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
+| mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 29 and 16, top 29 and 18 | met |
+| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top PASS | met |
+
+`LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
+49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
+and cannot reach the throughput targets, which are not relaxed. Synthesis
+repeats exactly, and so does the layout: the run above gave the partitions
+the same final DEFs as the `make signoff` run on commit `ab77fd8` at 01:23,
+and the CI run below gave the same final DEFs at every level.
+
+## State
+
+**Signed off at every level.** `make signoff` on a fresh clone of commit
+`1b0cdd8` gave SIGNOFF PASS for the lane, the rate partition and the top, on
+builds of that commit, and every own check passed: 24 steps, 0 failed
+(`runs/signoff/LEVEL.txt`, `runs/signoff.csv`). Every level is routed to GDS
+with no router marker, and the hand-off views build and check (`make
+handoff`, `doc/integration.rst`).
+
+Closed since RTL freeze: the top's static IR drop (2.24% on VDD and 4.02% on
+VSS in its first whole sign-off, 2.00% and 1.37% after the grid change of
+commit `1b0cdd8`), the top's clock tree against the partitions, flat timing
+in both modes, the links' hold budget, design-rule repair on nets under case
+analysis, and the mutant survivors (`runs/closing.rst`). The margins at the
+top are thin: setup +2.3 ps, and VDD drop 1.9979% against 2%.
+
+Open: the placed slack of the rate partition and the top, the release bars
+(`signoff run --release`, not run), and the items under Open items.
+
+## Release 1.0
+
+Commit `1b0cdd8` is the candidate for release 1.0: the `make signoff` run
+above is the whole run of that commit from a fresh clone, and this README's
+figures are its figures. Later commits add only its records and
+documentation. Release 1.0 is declared once `signoff run
+--release` passes on every level; those runs compare each level with the
+record that the run above wrote, and have not been made.
 
 ## RTL freeze
 
@@ -23,45 +81,11 @@ outcome near `rst_n` (commit `ab9c1aa`, a fault found by a bench probe), link
 fields without constant bits (commit `ab9c1aa`) and the AXI master's address in
 64-byte units (commit `3d769dc`, constant flops seen in the sign-off's
 structure check). Any later change of `rtl/` names in its commit the report,
-review finding or failing test that calls for it. The frozen netlists give an
-outline of 591.840 x 295.380 um (`doc/spec.rst`), within the specification's
-goal of 176,000 um2 on the top's die area.
-
-## Targets and measured results
-
-Layout figures come from the builds of commit `3d769dc` (the flow repeats
-exactly on 4 to 8 threads, see `runs/closing.rst`). Sign-off figures come from
-whole `signoff run` runs on those builds, recorded in `runs/signoff.csv` and
-`runs/signoff/LEVEL.txt`. Router figures are the flow's own, setup at SS and
-hold at FF in functional mode. Figures that rest on the memories'
-typical-only timing views are estimates.
-
-| target | specification | measured | state |
-|---|---|---|---|
-| clock, placed | 714 ps at SS, WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top -256.0 ps (one reset path, see Open items) | rate and top open |
-| clock, routed (router) | 714 ps at SS, 0.63 V, 100 C, hold at FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +9.5 / +10.2 ps | met |
-| clock, sign-off | setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top TOP_SLACK | RESULT_SLACK |
-| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
-| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
-| lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
-| cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | lane 11% over, see below |
-| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 6.3% | met |
-| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | met |
-| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2), derived in `doc/spec.rst` | met |
-| router markers | none | 0 at every level | met |
-| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
-| mutants | 26 of 30, 14 of 20 in control logic | top 29 and 18 (bench of commit `469856f`) | met |
-| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane and rate pass sign-off's ir group; top TOP_IR | |
-| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top RESULT_TOP | open |
-
-`LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
-49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
-and cannot reach the throughput targets, which are not relaxed.
-
-Synthesis repeats exactly: eight runs on one input gave the same netlist. The
-two counts of the rate partition that an earlier README gave (45,244 and
-44,920) came from different constraint files, and the layout now rebuilds its
-netlist whenever the RTL or constraints change (`runs/closing.rst`).
+review finding or failing test that calls for it; there has been none. The
+frozen netlists give an outline of 591.840 x 295.380 um (`doc/spec.rst`),
+within the specification's goal of 176,000 um2 on the top's die area. After
+the freeze only the top's power grid changed (commit `1b0cdd8`, for the IR
+drop that the top's first whole sign-off showed, `runs/closing.rst`).
 
 ## Layout of the repository
 
@@ -84,7 +108,8 @@ netlist whenever the RTL or constraints change (`runs/closing.rst`).
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
-Verilator, OpenROAD, KLayout and the ASAP7 platform in `$FLOW_HOME`.
+Verilator, OpenROAD, KLayout and the ASAP7 platform in `$FLOW_HOME`; for
+`make model` also the Murphi model checker Rumur (Debian package `rumur`).
 
 The test command, which CI runs:
 
@@ -98,10 +123,10 @@ the top to GDS, each judged for router markers and routed slack, then
 equivalence of every routed netlist with the RTL and the scan shift
 simulation of the routed levels. Open items that CI accepts stand in
 `signoff/pending` with their figures. The two partitions are laid out side
-by side. A CI run on a fresh clone of commit `818c55c` with an empty HOME, on
-4 and 3 threads beside the top's whole sign-off, took 27 minutes and gave 31
-passed, 3 open (the placed slacks), 0 failed; its routed DEFs equal those of
-the builds recorded here at every level.
+by side. `.ci/run` on a fresh clone of commit `1b0cdd8` with an empty HOME,
+on 4 and 3 threads beside the rate partition's whole sign-off, took 26.5
+minutes and gave 31 passed, 3 of them open (the placed slacks), 0 failed;
+its routed DEFs equal those of the release build at every level.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` on the lane, the rate partition and the top in turn, and
@@ -109,48 +134,58 @@ then the own checks: the floorplan check, the SLVT share of the final
 netlists, flat timing across the hierarchy at SS and FF in both modes, skew
 and insertion delay at every level, the sensor supply, the scan shift
 simulation and the four-state reset check. It keeps going after a failure and
-prints a summary. It runs outside CI, for about two hours.
+prints a summary. It runs outside CI, for about three hours on 8 threads
+(on 2026-12-23: builds 7 minutes, the lane 22, the rate partition 25, the top 103 with its drc group, own checks 6). `make signoff SIGNOFF_FLAGS="--record -j 8"` records the
+figures in `runs/signoff.csv`.
 
 `make handoff` builds the views that go to SoC integration into
 `build/handoff` (`HANDOFF_DIR`): the merged GDS with the sensor as an empty
 cell, the top's LEF abstract, Liberty at SS, TT and FF, netlists, SPEF of each
 level at SS and FF, standalone SDC by mode, the pin table checked against the
 fabric's order, and the sensor's stand-in views. `doc/integration.rst` describes
-them. It took 3 minutes on 4 threads from the builds of commit `3d769dc`.
+them, and it compares its GDS with the one that sign-off checks. It took 4
+minutes on 3 threads from the release build.
 
 Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 `make flat-timing`, `make clock-tree`, `make sensor-supply`, `make model`
-(Murphi, outside CI), `make -f tools/pnr.mk pnr-all`,
+(Murphi models, outside CI; both models pass and their ten mutants fail, run
+2026-12-23), `make -f tools/pnr.mk PNR_LEVEL=LEVEL ir` (IR estimate), `make -f tools/pnr.mk pnr-all`,
 `make -f tools/route.mk route-all`.
 
 ## Own checks
 
-| check | what it holds | last result (builds of commit 3d769dc) |
+| check | what it holds | result in `make signoff` on commit 1b0cdd8 |
 |---|---|---|
-| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed (14, 13 and 29 items) and on the routed top |
+| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed (14, 13 and 29 items) and on the routed top (29) |
 | SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 6.3% |
-| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with each level's SPEF (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, SS and FF, both modes | pass: setup +9.2 ps at SS, hold +10.2 ps at FF in functional mode; shift +238.7 / +10.2 ps; no unconstrained endpoint |
-| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 51.5 / 58.0 ps (SS / FF) |
+| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with each level's SPEF (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, SS and FF, both modes | pass: setup +6.8 ps at SS, hold +10.5 ps at FF in functional mode; shift +238.7 / +10.5 ps; no unconstrained endpoint |
+| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 52.3 / 58.8 ps (SS / FF) |
 | sensor supply (`scripts/sensor_supply.tcl`) | VDD_SNS on its own net, no shape shared with VDD or VSS, two bumps of its own | pass (16 items) |
 | scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass |
 | four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level |
+| hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass (hand-off run of 03:52 on commit `1b0cdd8`) |
 
 Each of these checks was seen to fail on a bad input: a missing file, a
 stripped SDC, a dropped exception of the flat constraints, a VDD bar across
 the VDD_SNS straps, a removed bump, a CKINVDC cell on a chain, a loop wired
-into the top's clock tree, and the rate partition's tree at 60.9 ps of skew.
+into the top's clock tree, the rate partition's tree at 60.9 ps of skew, and
+for the GDS comparison an added box, a missing cell and a missing file.
 
 ## Open items
 
-`signoff/pending` lists every miss with its figure. The main ones:
+`signoff/pending` lists every miss that CI accepts, with its figure. The main
+ones and the known weaknesses:
 
 * Placement of the top reads -256 ps on the five AXI handshake outputs, from
   one net that placement's repair leaves long; the tree step closes it.
   The rate partition's placement reads -38.7 ps, 2.7 ps beyond the
   placement target, on two register-port outputs.
+* The release bars (`signoff run --release`) have not been run on any level.
+* The top's margins are thin: setup +2.3 ps at sign-off, the VDD drop at
+  1.9979% against 2% at lane 3's supply pins, and the lane inputs' setup
+  against the hand-off constraints +0.4 ps (`doc/integration.rst`).
 * The four-cycle refusal window of the APB bridge after `rst_n` is not
   exercised by the bench: in zero-delay simulation a request raised during
   `rst_n` always reaches the core while it is still in reset, so a copy
   without the window passes too.
-* The metadata cache's Murphi models (`make model`) were not rerun after the
-  RTL changes of this freeze, which did not touch the cache.
+* The hand-off LEF abstract is not checked against the layout by a script.
