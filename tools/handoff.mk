@@ -57,7 +57,8 @@ handoff_sensor := $(addprefix $(handoff_out)/sensor/,rfc_tsensor.lef rfc_tsensor
 handoff_views := $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlists) $(handoff_spefs) $(handoff_sdcs) \
     $(handoff_pins) $(handoff_partition_views) $(handoff_sensor)
 handoff_sources := constraints/gauze_rfc.sdc constraints/gauze_rfc_func.sdc constraints/gauze_rfc_shift.sdc \
-    flow/pins/north_pins.csv views flow/handoff scripts/pin_table.py scripts/gds_compare.py tools/handoff.mk
+    flow/pins/north_pins.csv views flow/handoff scripts/pin_table.py scripts/gds_compare.py scripts/lef_compare.py \
+    tools/handoff.mk
 handoff_inputs = $(foreach level,$(handoff_levels),$(handoff_pnr)/$(level)/final.odb) \
     $(handoff_pnr)/gauze_rfc/final.def \
     $(foreach level,$(handoff_partitions),$(addprefix $(handoff_pnr)/$(level)/,final.gds $(level).lef \
@@ -127,7 +128,8 @@ handoff-settled:
 handoff-views: $(handoff_views)
 
 handoff-checks: $(handoff_out)/checks/sdc_func.ok $(handoff_out)/checks/sdc_shift.ok \
-    $(handoff_out)/checks/standalone_func.ok $(handoff_out)/checks/standalone_shift.ok $(handoff_out)/checks/gds.ok
+    $(handoff_out)/checks/standalone_func.ok $(handoff_out)/checks/standalone_shift.ok $(handoff_out)/checks/gds.ok \
+    $(handoff_out)/checks/lef.ok
 
 # The hand-off GDS against the GDS that sign-off reads: equal cell by cell outside the stand-ins, which only the
 # hand-off one draws. Sign-off's drc and lvs groups read the flow's file, and this ties their result to ours.
@@ -137,6 +139,16 @@ $(handoff_out)/checks/gds.ok: $(handoff_gds) $(handoff_pnr)/gauze_rfc/final.gds 
 	@$(PYTHON_EXE) scripts/gds_compare.py $(handoff_pnr)/gauze_rfc/final.gds $< gauze_rfc $(handoff_stand_ins) \
 	    > $(handoff_out)/logs/gds_compare.log 2>&1 || { tail -n 25 $(handoff_out)/logs/gds_compare.log; exit 1; }
 	@tail -n 1 $(handoff_out)/logs/gds_compare.log
+	@touch $@
+
+# The abstract against the routed top: outline, pins, bumps, and obstructions that close M1 to M7 but for the pin
+# columns and cover the M8 and M9 straps.
+$(handoff_out)/checks/lef.ok: $(handoff_lef) $(handoff_pnr)/gauze_rfc/final.def scripts/lef_compare.py
+	@mkdir -p $(@D) $(handoff_out)/logs
+	@echo "abstract against the routed DEF"
+	@$(PYTHON_EXE) scripts/lef_compare.py $< $(handoff_pnr)/gauze_rfc/final.def M1,M2,M3,M4,M5,M6,M7 M8,M9 \
+	    > $(handoff_out)/logs/lef_compare.log 2>&1 || { tail -n 25 $(handoff_out)/logs/lef_compare.log; exit 1; }
+	@tail -n 1 $(handoff_out)/logs/lef_compare.log
 	@touch $@
 
 # GDS
