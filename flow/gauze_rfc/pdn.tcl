@@ -9,9 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 # Rails and M5/M6 straps serve the top's own rows, M7 crosses the partitions and lands on their M6 pins, and the
 # M8/M9 mesh carries the supply from the bumps. Each net has two M9 straps in every BUMP_PITCH, 10 um apart; the
 # first lies under a column of bumps, the second shares its current through the M8 straps. M8 straps of each net
-# repeat every 10 um. The top's first whole sign-off, with one M9 strap and M8 every 20 um, read 2.24% on VDD and
-# 4.02% on VSS (runs/closing.rst). The M8 straps stay at the 2 um that the deck allows, and the M9 straps at the
-# 4 um that passed its check before.
+# repeat every 6 um, 1 um apart. Most of the drop lies where the current leaves a bump's strap, so M8 density
+# counts more than M9 width there: in the own estimate, M8 every 6 um in place of 10 took lane 3's VDD drop from
+# 6.5 to 4.9 mV, and a third M9 strap of each net only to 6.3 mV (runs/margin.rst). The M8 straps stay at the 2 um
+# that the deck allows, and the M9 straps at the 4 um that passed its check before.
 set m9_width 4.0
 set m9_spacing 16.0
 set m9_offset 8.0
@@ -21,7 +22,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.6 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 8.64 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $::env(BUMP_PITCH) \
   -offset $m9_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $::env(BUMP_PITCH) \
