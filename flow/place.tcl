@@ -110,7 +110,8 @@ foreach inst [$block getInsts] {
 # budget (214 ps out, 250 ps in), while the register's other side has a whole cycle. Each band cell is moved along
 # the edge to the pin that it serves, within two cells, and legalization spreads them out. A gate that feeds more
 # than one cell inside stays where global placement put it, among its loads, such as a reset synchronizer's bypass
-# before the reset ANDs of a group of pins.
+# before the reset ANDs of a group of pins. Where PORT_MOVES_SKIP_SYNCHRONIZERS is 1, so does a synchronizer's flop,
+# which its reset pin would otherwise lead to the rst_n pin.
 proc feeds_one_cell {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -152,7 +153,9 @@ proc served_pin {inst} {
 set moved 0
 foreach name [dict keys $banded] {
   set inst [$block findInst $name]
-  if {[$inst isFixed] || ([$inst findITerm CLK] eq "NULL" && ![feeds_one_cell $inst])} {
+  if {[$inst isFixed] || ([info exists ::env(PORT_MOVES_SKIP_SYNCHRONIZERS)] && $::env(PORT_MOVES_SKIP_SYNCHRONIZERS)
+      && [$inst findITerm RESETN] ne "NULL")
+      || ([$inst findITerm CLK] eq "NULL" && ![feeds_one_cell $inst])} {
     continue
   }
   set bterm [served_pin $inst]

@@ -33,6 +33,10 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PORT_BAND = 10
+# The reset synchronizers stay among their loads. Led to the rst_n pin by its reset, the AXI reset's second stage
+# stood 225 um from the handshake ANDs while repair buffered it, and legalization then took it back into its band
+# (placed -256 ps, runs/margin.rst). The partitions keep the moves with which they were signed off.
+export PORT_MOVES_SKIP_SYNCHRONIZERS = 1
 # The top's own cells fill only a few percent of the free core. At a higher density the corridor logic stood in
 # the 10 um under the partitions' south pins, where the buses and the pins' wires could not pass.
 export PLACE_DENSITY = 0.15
