@@ -11,6 +11,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -311,10 +312,10 @@ report_worst_slack -min
 report_tns
 
 # TIMING REPAIR
-# Hold is repaired at both corners with 10 ps in hand, for the coupling and extraction still to come. test_mode is
-# held at 0 for timing, which also keeps slew repair off its net, so that net is repaired with the case lifted and
-# its port cell free (the rate partition's reached 391 ps at its synchronizers' bypass gates). Slew repair removes
-# no buffer, so the port cells are held again only after it.
+# Hold is repaired at both corners with 10 ps in hand (HOLD_MARGIN where a level sets it), for the coupling and
+# extraction still to come. test_mode is held at 0 for timing, which also keeps slew repair off its net, so that net
+# is repaired with the case lifted and its port cell free (the rate partition's reached 391 ps at its synchronizers'
+# bypass gates). Slew repair removes no buffer, so the port cells are held again only after it.
 unset_case_analysis [get_ports test_mode]
 foreach inst $held_port_cells {
   $inst setDoNotTouch 0
@@ -325,7 +326,7 @@ foreach inst $held_port_cells {
 }
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -12,6 +12,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -30,7 +31,8 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 # Routing reaches the partitions' clock pins up to 22 ps apart, where the tree had them balanced, and that adds
 # to the spread of the partitions' registers behind the pins. A pin reached more than 9 ps (half the smallest
 # buffer's delay) before the latest one gets a delay buffer right in front of it, the variant whose delay comes
-# nearest to the gap.
+# nearest to the gap without passing it. A buffer that made its pin the latest widened the spread instead: lane 3,
+# 11.3 ps early, came out 8.3 ps late and set the top's skew at SS (63 ps against 60, runs/margin.rst).
 set block [ord::get_db_block]
 set partition_clock_pins {}
 foreach inst [$block getInsts] {
@@ -82,10 +84,26 @@ if {[llength $partition_clock_pins] > 1} {
     set best ""
     foreach cell $delay_cells {
       replace_cell $buffer $cell
-      set left [expr {abs($latest - [get_property $pin arrival_max_rise])}]
-      if {$best eq "" || $left < [lindex $best 1]} {
+      set left [expr {$latest - [get_property $pin arrival_max_rise]}]
+      if {$left >= 0 && ($best eq "" || $left < [lindex $best 1])} {
         set best [list $cell $left]
       }
+    }
+    if {$best eq ""} {
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      set feed [[$buffer_inst findITerm A] getNet]
+      set delayed [[$buffer_inst findITerm Y] getNet]
+      foreach iterm [$delayed getITerms] {
+        if {[$iterm getInst] ne $buffer_inst} {
+          $iterm disconnect
+          $iterm connect $feed
+        }
+      }
+      odb::dbInst_destroy $buffer_inst
+      odb::dbNet_destroy $delayed
+      puts [format "%s: %.1f ps before the latest partition clock pin, left as it is, since every delay buffer passes it" \
+        [get_full_name $pin] $gap]
+      continue
     }
     replace_cell $buffer [lindex $best 0]
     puts [format "%s: %.1f ps before the latest partition clock pin, %s in front, %.1f ps left" \
@@ -96,7 +114,7 @@ if {[llength $partition_clock_pins] > 1} {
 
 # REPAIR
 # The margins cover the gap between this extraction and the sign-off's, which read the link inputs up to 6 ps worse
-# for setup. Hold keeps the route stage's 10 ps, since more puts hold buffers on the tightest input paths.
+# for setup. Hold keeps the route stage's margin, since more puts hold buffers on the tightest input paths.
 # The cells at the ports are held against buffer removal since the tree step. Here they are freed for sizing alone,
 # since an input's port buffer is often the one cell on its path that is not a hold buffer. Slew is repaired
 # first, with test_mode's case lifted as in the route stage.
@@ -115,7 +133,7 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 foreach inst $port_cells {
   $inst setDoNotTouch 1
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt

@@ -12,6 +12,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -26,12 +27,15 @@ report_tns -min
 
 # REPAIR ON GLOBAL ROUTES
 # test_mode is held at 0 for timing, which would hide its net from slew repair, so the case is lifted around it.
+# A level that sets GLOBAL_ROUTE_HOLD to 0 leaves hold to the repair on extracted wires.
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+if {![info exists ::env(GLOBAL_ROUTE_HOLD)] || $::env(GLOBAL_ROUTE_HOLD)} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt
@@ -45,8 +49,9 @@ report_tns -min
 detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED PARASITICS
-# Hold is repaired again on the routed wires, with 10 ps in hand, since the global routes' estimate left some scan
-# paths a few ps short and the sign-off extraction reads up to 5 ps less. The touched nets are then routed again.
+# Hold is repaired again on the routed wires, with 10 ps in hand (or HOLD_MARGIN), since the global routes' estimate
+# left some scan paths a few ps short and the sign-off extraction reads up to 5 ps less. The touched nets are then
+# routed again.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/routed.spef
 read_spef $::env(RESULTS_DIR)/routed.spef
@@ -59,7 +64,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_routed.rpt

@@ -42,5 +42,14 @@ export PORT_MOVES_SKIP_SYNCHRONIZERS = 1
 export PLACE_DENSITY = 0.15
 export AXI_DENSITY = 0.45
 
+# ROUTING
+# The global routes' estimate puts the lanes' clock pins 33 ps later at FF than the placement estimate does, and the
+# extraction 44 ps earlier again. Hold repair on that estimate inserted 8,888 buffers, and the routed top then read
+# 45 to 58 ps of hold and 0.4 ps of setup at the lanes' fabric inputs, up to four hold buffers deep (runs/margin.rst).
+# Hold is repaired after the tree and on the extracted wires only, with 15 ps in hand, so that every port keeps
+# 10 ps of hold against the hand-off constraints after sign-off's extraction.
+export GLOBAL_ROUTE_HOLD = 0
+export HOLD_MARGIN = 15
+
 # SCAN
 export SCAN_CHAINS = clk:7 pclk:1
