@@ -26,12 +26,13 @@ step() {
   fi
 }
 
-# Placed setup slack at SS, from the placement log.
+# Placed setup slack at SS, from the placement log, against the placement target of -36 ps (5% of the period),
+# which the tree step's repair then closes.
 placed_slack() {
   local slack
   slack=$(awk '/^worst slack max/ {value = $4} END {print value}' build/pnr/$1/place.log)
-  echo "placed WNS of $1: ${slack:-none} ps"
-  [ -n "$slack" ] && awk -v value="$slack" 'BEGIN {exit !(value >= 0)}'
+  echo "placed WNS of $1: ${slack:-none} ps (target -36)"
+  [[ "$slack" =~ ^-?[0-9]+(\.[0-9]+)?$ ]] && awk -v value="$slack" 'BEGIN {exit !(value >= -36)}'
 }
 
 # Markers of the router's own check on the filled layout.
