@@ -411,8 +411,8 @@ Power grid and IR drop
 
 The partitions have rails on M1 and M2, straps on M5 and M6, and their supply
 pins on M6. The top has a pair of M7 straps every 8.64 um, 2 um M8 straps of
-each net every 10 um, and two 4 um M9 straps of each net in every 40 um, 10 um
-apart. The first strap of each pair carries 4 um bumps every 40 um, in seven
+each net every 6 um (every 10 um up to release 1.0), and two 4 um M9 straps of
+each net in every 40 um, 10 um apart. The first strap of each pair carries 4 um bumps every 40 um, in seven
 rows centred on the die's height (``VDD`` at x = 8 + 40k um, ``VSS`` at
 x = 28 + 40k um, both at y = 27.69 + 40j um). The first grid of the top, with
 one M9 strap of each net in 40 um and M8 every 20 um, read 2.24% on ``VDD``
@@ -425,3 +425,41 @@ Static IR drop is shared as 1% inside each partition and 2% at the top, 3% in
 all, because the drops of the two levels add. ``VDD_SNS`` is held to 2% at
 the top (25 ohm at 0.5 mA). Memory power for IR is 1.0 mW for each SRAM and
 2.5 mW for each 256x128. IR and power are judged at SS.
+
+Release margins
+---------------
+
+From release 1.1 the top is held to margins of its own beside the
+specification's limits. The SoC times the fabric against the block's views
+and runs IR with its own package and bump model, and needs room for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - setup at SS, top's whole sign-off, both modes
+     - at least +10 ps
+     - sign-off read the top 4.4 ps below the router at release 1.0, and the
+       timing view differs from flat timing by up to 3.2 ps at the outputs
+   * - hold at FF, top's whole sign-off
+     - at least +8 ps
+     - hold inside a partition reads 4 to 6 ps worse in flat timing than in
+       the partition alone, and the view differs by up to 1.3 ps for hold
+   * - setup and hold of every interface against the hand-off constraints,
+       and flat setup at SS in both modes
+     - at least +10 ps
+     - the same 10 ps, counted where the SoC counts it
+   * - static drop at the top, ``VDD`` and ``VSS``
+     - at most 1.8%
+     - a tenth of the top's 2% share kept for the SoC's package model;
+       ``VDD_SNS`` keeps 2% and each partition 1%
+   * - placed WNS at SS, every level
+     - within -36 ps
+     - 5% of the period, which the tree step's repair closes, so that a
+       layout trial can be judged at placement
+
+The figures come from sign-off's reports and the project's own checks, and
+``runs/margin.rst`` records the runs behind the changes.
+
