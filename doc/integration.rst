@@ -11,8 +11,10 @@ south edge faces the DRAM PHY and carries no signal.
 These notes give what the SoC needs to place, supply, clock and time the
 block. Unless a figure says otherwise, it comes from the hand-off run of
 2026-12-23 03:52 UTC (``make handoff`` and ``make handoff-compare`` on commit
-``1b0cdd8``), which read the layouts that ``make signoff`` built at 03:41 to
-03:46 UTC on a fresh clone of the same commit (the release, see the README).
+``1b0cdd8``, release 1.0, see the README). ``make handoff`` ran again at 09:07
+UTC on commit ``d0660a6``, which adds the abstract's check, with the layouts
+of the release runs: every view came out equal byte for byte but the GDS and
+the constraints, which carry their date and commit, and the checks passed.
 The last section names the command that gives each figure again.
 
 Outline and orientation
@@ -166,11 +168,12 @@ Clocks
 
 Insertion is the timing view's shortest and longest clock tree path for a
 rising edge with a sharp input edge. It grows by about 8 ps at a 40 ps input
-edge. On the builds of commit ``3d769dc``, through the BUFx2 that the
-constraints put on every input, ``clk`` reached the top's registers 480.5 ps
-after its edge at SS and 308.6 ps at FF on average, and ``pclk`` 89.1 and
-52.9 ps; these averages were not taken again on the release. The SoC should
-balance its own tree to the view's insertion, not to a latency of zero.
+edge. Through the BUFx2 that the constraints put on every input, ``clk``
+reaches the top's registers 484.6 ps after its edge at SS and 311.2 ps at FF
+on average, and ``pclk`` 89.9 and 53.3 ps (``make handoff`` on the release
+build at 09:07, the means that the hand-off constraints are written from). The SoC
+should balance its own tree to the view's insertion, not to a latency of
+zero.
 
 Port timing
 -----------
@@ -406,6 +409,17 @@ drc and lvs groups read the flow's file, in the top's whole sign-off
 (``runs/signoff/gauze_rfc.txt``), and the comparison carries their result
 to the hand-off file. The comparison was seen to fail on an added box, a
 missing stand-in cell and a missing file.
+
+The hand-off LEF abstract is compared with the routed top's DEF
+(``scripts/lef_compare.py``, also in ``make handoff``): the outline, every
+pin's name, direction, layer and rectangle, each supply pin's rectangles on
+an M9 strap of its own net, M1 to M7 obstructed over the whole die but for
+the columns above the pins of that layer and never over a pin, and M8 and M9
+obstructed exactly where the supply straps run, less the bumps. On the
+release build it passed (LEF COMPARE PASS, 2,520 pins, 3 of them supply
+pins). It was seen to fail on a pin moved by 48 nm, a missing M3
+obstruction, a missing ``VSS`` bump, a ``VDD_SNS`` bump moved off its strap,
+a pin column closed on M5, a wrong size and a missing file.
 
 Where the figures come from
 ---------------------------
