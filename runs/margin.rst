@@ -217,5 +217,13 @@ memories' typical-only views, so it is an estimate, and it misses the
 release's 10 ps target. The partition, its own sign-off (+18.8 ps) and that
 path are those of release 1.0.
 
-Not checked here: sign-off's drc group on the new grid, and every
+A 64 x 46 um window over the sensor, where the sensor's own straps meet the
+core grid, was clipped from the routed GDS of release 1.0 and of the
+candidate and run through the kit's deck in KLayout (12 minutes each). The
+candidate's window broke no M8 or M9 rule, and no rule above M4 that the
+window of release 1.0 did not break too; ``V8.W.1`` rose from 34 to 104
+markers, all at the window's edge, where the clip cuts the denser M8's via
+arrays. Most other counts differ at the edge, where the clip cuts cells.
+
+Not checked here: sign-off's drc group on the whole new grid, and every
 sign-off figure of the top, which come from the whole run.
