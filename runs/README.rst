@@ -207,8 +207,45 @@ give the failing paths, the diagnosis and the fix behind each change.
      - 
      - 0
      - 591.840 x 295.380 um
+   * - release bars, ``signoff run --release`` on the build of commit 1b0cdd8
+     - rfc_lane
+     - SIGNOFF PASS, 07:12 to 07:37
+     - sign-off +13.8
+     - 
+     - sign-off +10.8
+     - 
+     - 
+     - 
+   * - 
+     - rfc_rate
+     - SIGNOFF PASS, 07:12 to 07:37
+     - sign-off +18.8
+     - 
+     - sign-off +9.2
+     - 
+     - 
+     - 
+   * - 
+     - gauze_rfc
+     - SIGNOFF PASS, 08:29 to 09:53
+     - sign-off +2.3
+     - 
+     - sign-off +8.6
+     - 
+     - 
+     - 
+   * - release 1.1 candidate, scratch layout of commit 26a928f
+     - gauze_rfc
+     - GDS, own checks (``margin.rst``)
+     - +27.7 (placed -12.2)
+     - 0
+     - +15.0
+     - 
+     - 0
+     - 591.840 x 295.380 um
 
-The release rows come from the ``make signoff`` run named in the README; their
+The release-bar rows are the runs in ``runs/signoff/LEVEL_release.txt`` (UTC on
+2026-12-23); their figures equal the record. The release rows come from the ``make signoff`` run named in the README; their
 blank overflow cells were not read in that run. The rows of commit 3d769dc are recorded in ``closing.rst``, overflow as the
 last global route of the route stage left it. The rows of commit 6081d1f come
 from the flow's logs and the sign-off runs named in ``partition_closure.rst``

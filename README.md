@@ -25,7 +25,7 @@ on the memories' typical-only timing views are estimates.
 |---|---|---|---|
 | clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +2.3 / +8.6 ps | met |
 | clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +6.7 / +10.5 ps | met |
-| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top -256.0 ps (one reset net, see Open items) | rate and top open |
+| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top -256.0 ps (one reset net, see Open items; -12.2 ps in release 1.1) | rate and top open at 1.0 |
 | streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
 | warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
 | lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
@@ -48,31 +48,39 @@ and the CI run below gave the same final DEFs at every level.
 
 ## State
 
-**Signed off at every level.** `make signoff` on a fresh clone of commit
-`1b0cdd8` gave SIGNOFF PASS for the lane, the rate partition and the top, on
-builds of that commit, and every own check passed: 24 steps, 0 failed
-(`runs/signoff/LEVEL.txt`, `runs/signoff.csv`). Every level is routed to GDS
-with no router marker, and the hand-off views build and check (`make
-handoff`, `doc/integration.rst`).
+**Release 1.0 is commit `1b0cdd8`, signed off at every level.** `make
+signoff` on a fresh clone of that commit gave SIGNOFF PASS for the lane, the
+rate partition and the top, and every own check passed: 24 steps, 0 failed
+(`runs/signoff/LEVEL.txt`, `runs/signoff.csv`). The release bars then passed
+on every level (`signoff run signoff/LEVEL.toml --release`, on a fresh clone
+of commit `417ab05` whose flow rebuilt the layouts of `1b0cdd8` byte for
+byte): the lane and the rate partition side by side from 07:12 to 07:37 UTC,
+the top from 08:29 to 09:53 UTC on 2026-12-23, each SIGNOFF PASS with its
+figures within the record (`runs/signoff/LEVEL_release.txt`). Every level is
+routed to GDS with no router marker, and the hand-off views build and check
+(`make handoff`, `doc/integration.rst`), the abstract now included.
 
-Closed since RTL freeze: the top's static IR drop (2.24% on VDD and 4.02% on
-VSS in its first whole sign-off, 2.00% and 1.37% after the grid change of
-commit `1b0cdd8`), the top's clock tree against the partitions, flat timing
-in both modes, the links' hold budget, design-rule repair on nets under case
-analysis, and the mutant survivors (`runs/closing.rst`). The margins at the
-top are thin: setup +2.3 ps, and VDD drop 1.9979% against 2%.
+Release 1.0's margins at the top are thin: setup +2.3 ps at sign-off, the lane
+0 inputs +0.4 ps against the hand-off constraints, and the VDD drop 1.9979% of
+2%. Release 1.1 works on them and changes only the top's flow and grid
+(commits `f776891` to `26a928f`; the partitions come out equal byte for byte
+to release 1.0). Its layout, before its whole sign-off, reads +27.7 ps setup
+and +15.0 ps hold at the router, -12.2 ps placed, and the lane inputs +20.3
+ps or more against the hand-off constraints (`runs/margin.rst`). Its `make
+signoff` run is recorded below once it has ended; until then every figure in
+the table is release 1.0's.
 
-Open: the placed slack of the rate partition and the top, the release bars
-(`signoff run --release`, not run), and the items under Open items.
+Open: the rate partition's placed slack, release 1.1's sign-off figures and
+release bars, and the items under Open items.
 
 ## Release 1.0
 
-Commit `1b0cdd8` is the candidate for release 1.0: the `make signoff` run
-above is the whole run of that commit from a fresh clone, and this README's
-figures are its figures. Later commits add only its records and
-documentation. Release 1.0 is declared once `signoff run
---release` passes on every level; those runs compare each level with the
-record that the run above wrote, and have not been made.
+Release 1.0 is commit `1b0cdd8`. It rests on four runs: `make signoff
+SIGNOFF_FLAGS="--record -j 8"` on a fresh clone of `1b0cdd8` (03:40 to 06:23
+UTC), and `signoff run --release` on `rfc_lane`, `rfc_rate` and `gauze_rfc`
+(above), all SIGNOFF PASS. Commits after it up to `d0660a6` add only records,
+documentation and the abstract's check; the released commit builds from its
+own checkout with `make`, and later work goes on from it.
 
 ## RTL freeze
 
@@ -164,28 +172,36 @@ Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 | scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass |
 | four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level |
 | hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass (hand-off run of 03:52 on commit `1b0cdd8`) |
+| hand-off abstract (`scripts/lef_compare.py`, in `make handoff`) | outline, every pin's direction, layer and rectangles, bumps on their own net's M9 straps, obstructions against the routed DEF | pass (hand-off run of 09:07 on commit `d0660a6` with the release build) |
 
 Each of these checks was seen to fail on a bad input: a missing file, a
 stripped SDC, a dropped exception of the flat constraints, a VDD bar across
 the VDD_SNS straps, a removed bump, a CKINVDC cell on a chain, a loop wired
 into the top's clock tree, the rate partition's tree at 60.9 ps of skew, and
-for the GDS comparison an added box, a missing cell and a missing file.
+for the GDS comparison an added box, a missing cell and a missing file; the
+abstract's check on a moved pin, a missing M3 obstruction, a missing bump, a
+bump off its strap, a closed pin column, a wrong size and a missing file.
 
 ## Open items
 
 `signoff/pending` lists every miss that CI accepts, with its figure. The main
 ones and the known weaknesses:
 
-* Placement of the top reads -256 ps on the five AXI handshake outputs, from
-  one net that placement's repair leaves long; the tree step closes it.
-  The rate partition's placement reads -38.7 ps, 2.7 ps beyond the
-  placement target, on two register-port outputs.
-* The release bars (`signoff run --release`) have not been run on any level.
-* The top's margins are thin: setup +2.3 ps at sign-off, the VDD drop at
+* Release 1.0's top placement reads -256 ps on the five AXI handshake
+  outputs, from the AXI reset synchronizer that placement moved away from
+  its loads; the tree step closes it, and release 1.1 removes the cause
+  (-12.2 ps). The rate partition's placement reads -38.7 ps, 2.7 ps beyond
+  the placement target, on two register-port outputs; three trials did not
+  mend it (`runs/margin.rst`).
+* Release 1.1's flat timing reads +9.2 ps at SS inside the rate partition
+  (a memory's read port to its write port, on typical-only memory views),
+  short of that release's own 10 ps target.
+* Release 1.0's top margins are thin: setup +2.3 ps at sign-off, the VDD drop at
   1.9979% against 2% at lane 3's supply pins, and the lane inputs' setup
   against the hand-off constraints +0.4 ps (`doc/integration.rst`).
 * The four-cycle refusal window of the APB bridge after `rst_n` is not
   exercised by the bench: in zero-delay simulation a request raised during
   `rst_n` always reaches the core while it is still in reset, so a copy
   without the window passes too.
-* The hand-off LEF abstract is not checked against the layout by a script.
+* The static IR drop of release 1.1's grid is known only from the own
+  estimate until its whole sign-off has ended.
