@@ -64,14 +64,28 @@ Release 1.0's margins at the top are thin: setup +2.3 ps at sign-off, the lane
 0 inputs +0.4 ps against the hand-off constraints, and the VDD drop 1.9979% of
 2%. Release 1.1 works on them and changes only the top's flow and grid
 (commits `f776891` to `26a928f`; the partitions come out equal byte for byte
-to release 1.0). Its layout, before its whole sign-off, reads +27.7 ps setup
-and +15.0 ps hold at the router, -12.2 ps placed, and the lane inputs +20.3
-ps or more against the hand-off constraints (`runs/margin.rst`). Its `make
-signoff` run is recorded below once it has ended; until then every figure in
-the table is release 1.0's.
+to release 1.0, `runs/margin.rst`). `make signoff SIGNOFF_FLAGS="--record -j
+12"` on a fresh clone of commit `7beb349` (10:25 to 12:23 UTC) gave SIGNOFF
+PASS at every level and passed every own check, 24 steps, 0 failed
+(`runs/signoff/LEVEL_1.1.txt`, `runs/signoff.csv` now holds its record):
 
-Open: the rate partition's placed slack, release 1.1's sign-off figures and
-release bars, and the items under Open items.
+| figure | release 1.0 (`1b0cdd8`) | release 1.1 candidate (`7beb349`) |
+|---|---|---|
+| top sign-off setup / hold | +2.3 / +8.6 ps | +17.4 / +13.0 ps |
+| top static drop VDD / VSS / VDD_SNS | 2.00% / 1.37% / 0.10% | 1.09% / 1.13% / 0.10% |
+| top placed WNS | -256.0 ps | -12.2 ps |
+| lane inputs' setup against the hand-off constraints (scratch layout, equal flow) | 0.4 to 39.3 ps | 20.3 to 51.1 ps |
+| flat timing setup at SS, functional / shift | +6.8 / +238.7 ps | +9.2 / +277.0 ps |
+| own clock check, top, SS / FF (limit 60) | 52.3 / 58.8 ps | 54.6 / 59.2 ps |
+| unjudged DRC markers | 364,193 | 464,727 (V7.M8.AUX.2 on the denser M8, `runs/margin.rst`) |
+
+The partitions' figures are those of release 1.0. Release 1.1 is not yet
+declared: its `signoff run --release` runs have not been made, and two of its
+own targets are missed (flat setup +9.2 ps against 10, the rate partition's
+placed -38.7 ps).
+
+Open: the rate partition's placed slack, release 1.1's release bars and flat
+setup margin, and the items under Open items.
 
 ## Release 1.0
 
@@ -203,5 +217,5 @@ ones and the known weaknesses:
   exercised by the bench: in zero-delay simulation a request raised during
   `rst_n` always reaches the core while it is still in reset, so a copy
   without the window passes too.
-* The static IR drop of release 1.1's grid is known only from the own
-  estimate until its whole sign-off has ended.
+* Release 1.1's hand-off views and integration notes have not been made
+  again from its release build; `doc/integration.rst` describes release 1.0.
