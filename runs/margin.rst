@@ -227,3 +227,17 @@ arrays. Most other counts differ at the edge, where the clip cuts cells.
 
 Not checked here: sign-off's drc group on the whole new grid, and every
 sign-off figure of the top, which come from the whole run.
+
+Whole sign-off of the candidate
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` on a fresh clone of commit
+``7beb349`` ran from 10:25 to 12:23 UTC and passed every step (24 passed,
+0 failed, ``runs/signoff/LEVEL_1.1.txt``). The top's sign-off read setup
++17.4 ps and hold +13.0 ps, and a static drop of 1.09% on ``VDD``, 1.13% on
+``VSS`` and 0.10% on ``VDD_SNS``, with the partitions drawing 96.1 mW and
+58.0 mW each as at release 1.0. The grid's drop fell further than the
+estimate's scaling gave (1.5%). The drc group passed, with 464,727 markers in
+the rules that it does not judge against 364,193 at release 1.0, the growth
+that the denser M8 was expected to bring to ``V7.M8.AUX.2``; the counts per
+rule were not read. The own checks gave the candidate's figures above again.
