@@ -13,6 +13,8 @@ export CHANNEL_WIDTH = 12
 export CORRIDOR_HEIGHT = 40
 export EAST_COLUMN_WIDTH = 70
 export NORTH_MARGIN = 2.16
+# Four rows' height between the south edge and the core, which keeps every cell, rail and via inside the outline.
+export CORE_MARGIN = 1.08
 # Twelve rows, ten of them clear of the partitions' halo, for the buffers of about 400 fabric pins over each lane.
 export PORT_STRIP = 3.24
 export SENSOR_DEPTH = 30

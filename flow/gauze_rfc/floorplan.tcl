@@ -37,9 +37,12 @@ set die_width [expr {ceil(($x + $::env(EAST_COLUMN_WIDTH)) / $grid) * $grid}]
 set core_height [expr {$bottom + $lane_height + $::env(PORT_STRIP)}]
 set die_height [expr {$core_height + $::env(NORTH_MARGIN)}]
 puts [format "die %.3f x %.3f um, channels %.3f um, corridor %.2f um" $die_width $die_height $channel $bottom]
+# The core stops CORE_MARGIN short of the south edge, as in the partitions: the bottom row's cells, its rails and
+# the grid's vias onto them reach 23 nm below their row, which on a core from the die's edge put shapes outside
+# the block's outline.
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $core_height]
+  -core_area [list 0 $::env(CORE_MARGIN) $die_width $core_height]
 source $::env(MAKE_TRACKS)
 
 dict for {name x} $origins {
