@@ -58,7 +58,7 @@ handoff_views := $(handoff_gds) $(handoff_lef) $(handoff_libs) $(handoff_netlist
     $(handoff_pins) $(handoff_partition_views) $(handoff_sensor)
 handoff_sources := constraints/gauze_rfc.sdc constraints/gauze_rfc_func.sdc constraints/gauze_rfc_shift.sdc \
     flow/pins/north_pins.csv views flow/handoff scripts/pin_table.py scripts/gds_compare.py scripts/lef_compare.py \
-    tools/handoff.mk
+    scripts/gds_outline.py tools/handoff.mk
 handoff_inputs = $(foreach level,$(handoff_levels),$(handoff_pnr)/$(level)/final.odb) \
     $(handoff_pnr)/gauze_rfc/final.def \
     $(foreach level,$(handoff_partitions),$(addprefix $(handoff_pnr)/$(level)/,final.gds $(level).lef \
@@ -129,7 +129,7 @@ handoff-views: $(handoff_views)
 
 handoff-checks: $(handoff_out)/checks/sdc_func.ok $(handoff_out)/checks/sdc_shift.ok \
     $(handoff_out)/checks/standalone_func.ok $(handoff_out)/checks/standalone_shift.ok $(handoff_out)/checks/gds.ok \
-    $(handoff_out)/checks/lef.ok
+    $(handoff_out)/checks/lef.ok $(handoff_out)/checks/outline.ok
 
 # The hand-off GDS against the GDS that sign-off reads: equal cell by cell outside the stand-ins, which only the
 # hand-off one draws. Sign-off's drc and lvs groups read the flow's file, and this ties their result to ours.
@@ -149,6 +149,15 @@ $(handoff_out)/checks/lef.ok: $(handoff_lef) $(handoff_pnr)/gauze_rfc/final.def 
 	@$(PYTHON_EXE) scripts/lef_compare.py $< $(handoff_pnr)/gauze_rfc/final.def M1,M2,M3,M4,M5,M6,M7 M8,M9 \
 	    > $(handoff_out)/logs/lef_compare.log 2>&1 || { tail -n 25 $(handoff_out)/logs/lef_compare.log; exit 1; }
 	@tail -n 1 $(handoff_out)/logs/lef_compare.log
+	@touch $@
+
+# Every shape of the hand-off GDS, on every layer, inside the abstract's outline.
+$(handoff_out)/checks/outline.ok: $(handoff_gds) $(handoff_lef) scripts/gds_outline.py
+	@mkdir -p $(@D) $(handoff_out)/logs
+	@echo "GDS inside the abstract's outline"
+	@$(PYTHON_EXE) scripts/gds_outline.py $(handoff_gds) $(handoff_lef) \
+	    > $(handoff_out)/logs/gds_outline.log 2>&1 || { tail -n 25 $(handoff_out)/logs/gds_outline.log; exit 1; }
+	@tail -n 1 $(handoff_out)/logs/gds_outline.log
 	@touch $@
 
 # GDS
