@@ -16,13 +16,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 set m9_width 4.0
 set m9_spacing 16.0
 set m9_offset 8.0
+# Offsets count from the core's edge. The horizontal straps are placed from the die's south edge instead, where
+# they stood while the core began there: moved up with the core, an M6 VDD strap covered the tops of the sensor's
+# pins, the router entered them from below, and 68 spacing markers stood against the sensor's obstruction.
+proc die_offset {position pitch} {
+  set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+  return [expr {round(1000 * fmod($position - $core_bottom + ceil($core_bottom / $pitch) * $pitch, $pitch)) / 1000.0}]
+}
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.6 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset [die_offset 0.6 4.32] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 8.64 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset [die_offset 4.0 6.0] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $::env(BUMP_PITCH) \
   -offset $m9_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $::env(BUMP_PITCH) \
