@@ -49,11 +49,12 @@ follows the fabric's. The abstract has no symmetry.
      - (239.904, 241.380)
      - 30 x 24
 
-The channels between partitions are 11.664 um wide. The core starts at the
-die's south edge, so shapes reach up to 0.023 um below the outline there:
-the bottom row's rails and cut layers, and wire ends on M3 to M5. The LEF
-abstract that the layout tool writes by itself shows them, and ours stops at
-the outline.
+The channels between partitions are 11.664 um wide. The core starts 1.08 um
+above the die's south edge and ends 2.16 um below its north edge, so every
+shape of the block lies inside its outline. ``make handoff`` checks this on
+the hand-off GDS, layer by layer (``scripts/gds_outline.py``). Up to release
+1.1's candidate the core started at the south edge, and the bottom row's
+cells, rails and grid vias reached 0.023 um below the outline.
 
 Pins and layers
 ---------------
@@ -344,8 +345,7 @@ Checks at the SoC
   view's clock insertion. The lane inputs have a few ps of margin only.
 * Reset the AXI slave with ``rst_n``, and zero the metadata store before
   the first enable.
-* Route over the block on M8 and M9 only, clear of its straps and bumps,
-  and keep 0.023 um clear below its south edge.
+* Route over the block on M8 and M9 only, clear of its straps and bumps.
 * Replace the sensor's and the memories' cells with their real layouts, and
   the sensor's stand-in views with the analog team's.
 
