@@ -5,10 +5,10 @@ proc fail {text} {
 }
 proc finish {} {
   if {[llength $::failures] > 0} {
-    puts "FLAT TIMING $::env(FLAT_TOP) $::env(FLAT_MODE) FAIL ([llength $::failures] failures)"
+    puts "FLAT TIMING $::env(FLAT_TOP) $::env(FLAT_MODE) $::env(FLAT_CORNER) FAIL ([llength $::failures] failures)"
     exit 1
   }
-  puts "FLAT TIMING $::env(FLAT_TOP) $::env(FLAT_MODE) PASS"
+  puts "FLAT TIMING $::env(FLAT_TOP) $::env(FLAT_MODE) $::env(FLAT_CORNER) PASS"
   exit 0
 }
 proc need_file {path} {
@@ -26,7 +26,7 @@ proc captured {command} {
   return $text
 }
 
-foreach name {FLAT_TOP FLAT_MODE FLAT_SDC FLAT_NETLISTS FLAT_PARASITICS FLAT_SLOW_LIBS FLAT_FAST_LIBS FLAT_REPORT_DIR} {
+foreach name {FLAT_TOP FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_NETLISTS FLAT_PARASITICS FLAT_LIBS FLAT_REPORT_DIR} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -34,9 +34,19 @@ foreach name {FLAT_TOP FLAT_MODE FLAT_SDC FLAT_NETLISTS FLAT_PARASITICS FLAT_SLO
 if {[llength $failures] > 0} {
   finish
 }
-set corners {slow fast}
+# One corner a session, as sign-off times them: with both loaded, the timer took arcs of the fast cells that the
+# slow ones lack, and read delays across the corners.
+set corners [list $::env(FLAT_CORNER)]
 set report_dir $::env(FLAT_REPORT_DIR)
 file mkdir $report_dir
+
+# The net on a pin, or on a port, whose net has the port's name.
+proc net_of {object} {
+  if {[get_ports -quiet [get_full_name $object]] eq $object} {
+    return [get_nets -quiet [get_full_name $object]]
+  }
+  return [get_nets -quiet -of_objects $object]
+}
 
 # INPUTS
 # FLAT_PARASITICS pairs an instance path with its SPEF, and "." stands for the top itself.
@@ -45,10 +55,10 @@ if {[llength $parasitics] % 2 != 0} {
   fail "FLAT_PARASITICS is not a list of instance and file pairs"
   finish
 }
-foreach file [concat $::env(FLAT_SLOW_LIBS) $::env(FLAT_FAST_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC)] {
+foreach {instance file} $parasitics {
   need_file $file
 }
-foreach {instance file} $parasitics {
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC)] {
   need_file $file
 }
 if {[llength $failures] > 0} {
@@ -57,11 +67,8 @@ if {[llength $failures] > 0} {
 
 # LIBRARIES
 define_corners {*}$corners
-foreach lib $::env(FLAT_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FLAT_FAST_LIBS) {
-  read_liberty -corner fast $lib
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty -corner $::env(FLAT_CORNER) $lib
 }
 
 # NETLISTS
@@ -88,13 +95,13 @@ if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-foreach corner $corners {
-  foreach {instance file} $parasitics {
-    if {$instance eq "."} {
-      read_spef -corner $corner $file
-    } else {
-      read_spef -corner $corner -path $instance $file
-    }
+# The session has one corner, and each file is read without naming it: read with -corner, every file replaced
+# the ones read before.
+foreach {instance file} $parasitics {
+  if {$instance eq "."} {
+    read_spef $file
+  } else {
+    read_spef -path $instance $file
   }
 }
 # A driver without parasitics counts only where its net has a load, since unused adder outputs have no wire.
@@ -112,7 +119,7 @@ foreach line [split $annotation \n] {
     if {$pin eq ""} {
       set pin [get_ports -quiet $name]
     }
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set net [expr {$pin eq "" ? "" : [net_of $pin]}]
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
       lappend bare $name
@@ -127,7 +134,7 @@ if {$parsed != 2} {
   fail "annotation report not understood"
 }
 puts "drivers with loads and no parasitics: [llength $bare] [lrange $bare 0 4]"
-set handle [open $report_dir/unannotated.txt w]
+set handle [open $report_dir/unannotated_$::env(FLAT_CORNER).txt w]
 puts $handle [join $bare \n]
 close $handle
 if {[llength $bare] > 0} {
@@ -145,7 +152,7 @@ foreach line [split $report \n] {
     set listed $count
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
     set port [get_ports -quiet $name]
-    set net [expr {$port eq "" ? "" : [get_nets -quiet -of_objects $port]}]
+    set net [expr {$port eq "" ? "" : [net_of $port]}]
     if {$port ne "" && [get_property $port direction] eq "input" &&
         ($net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
       lappend unread $name
@@ -163,7 +170,7 @@ if {$listed != [llength $unconstrained] + [llength $unread]} {
 }
 puts "unread inputs: [llength $unread] [lrange $unread 0 4]"
 puts "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 4]"
-set handle [open $report_dir/unconstrained.txt w]
+set handle [open $report_dir/unconstrained_$::env(FLAT_CORNER).txt w]
 puts $handle [join $unconstrained \n]
 close $handle
 if {[llength $unconstrained] > 0} {
@@ -214,7 +221,7 @@ foreach corner $corners {
     }
   }
 }
-set handle [open $report_dir/summary.txt w]
+set handle [open $report_dir/summary_$::env(FLAT_CORNER).txt w]
 puts $handle [join $summary \n]
 close $handle
 
