@@ -4,19 +4,19 @@ gauze_rfc,bench_tiles_per_kcycle,1866
 gauze_rfc,bench_warm_tiles_per_kcycle,1984
 gauze_rfc,bench_window_end_ns,5815
 gauze_rfc,bench_window_start_ns,4408
-gauze_rfc,cell_area_um2,6957.01
-gauze_rfc,core_area_um2,173539
+gauze_rfc,cell_area_um2,7094.22
+gauze_rfc,core_area_um2,172900
 gauze_rfc,die_area_um2,174818
 gauze_rfc,excepted_endpoints,435
 gauze_rfc,exceptions,29
-gauze_rfc,hold_slack_ns,0.012985
+gauze_rfc,hold_slack_ns,0.013883
 gauze_rfc,max_delays_ns,11.142
 gauze_rfc,period_ns,0.714
-gauze_rfc,power_mw,462.976
-gauze_rfc,setup_slack_ns,0.017443
+gauze_rfc,power_mw,462.935
+gauze_rfc,setup_slack_ns,0.043035
 gauze_rfc,synth_cells,21277
 gauze_rfc,timed_endpoints,51211
-gauze_rfc,wire_length_um,1.00084e+06
+gauze_rfc,wire_length_um,1.0087e+06
 rfc_lane,bench_pressure_tiles_per_kcycle,1013
 rfc_lane,bench_tiles_per_kcycle,1866
 rfc_lane,bench_warm_tiles_per_kcycle,1984
