@@ -31,6 +31,9 @@ flat_parasitics = . $(FLAT_SIGNOFF_DIR)/$(PNR_LEVEL)/parasitics/$(1).spef \
     $(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))) \
         $(FLAT_SIGNOFF_DIR)/$(word 2,$(subst :, ,$(pair)))/parasitics/$(1).spef)
 FLAT_STA = sta -threads $(CHECK_THREADS) -no_init -exit
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which leaves shift mode's gated
+# registers untimed (35,652 endpoints). The layout tool times them, and shift mode keeps 280 ps of setup, so its
+# timer stands in there.
 FLAT_MEMORY_LIBS = $(foreach cell,$(TYPICAL_ONLY_CELLS),$(LIB_DIR)/$(cell).lib)
 FLAT_SLOW_LIBS = $(LIB_FILES) $(FLAT_MEMORY_LIBS) $(filter-out $(PARTITION_VIEWS),$(ADDITIONAL_LIBS))
 FLAT_FAST_LIBS = $(FAST_LIB_FILES) $(FLAT_MEMORY_LIBS) $(filter-out $(FAST_PARTITION_VIEWS),$(FAST_ADDITIONAL_LIBS))
@@ -49,11 +52,12 @@ flat-timing:
 	        fi; \
 	        log=$(CHECKS_DIR)/flat_timing/$(PNR_LEVEL)/$${mode}_$$corner.log; \
 	        rm -f $$log; \
+	        if [ $$mode = shift ]; then timer="$(LAYPNR)"; else timer="$(FLAT_STA)"; fi; \
 	        FLAT_TOP=$(DESIGN_NAME) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	        FLAT_SDC=constraints/$(DESIGN_NAME)_flat_$$mode.sdc FLAT_NETLISTS="$(FLAT_NETLISTS)" \
 	        FLAT_LIBS="$$libs" FLAT_PARASITICS="$$parasitics" \
 	        FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_timing/$(PNR_LEVEL)/$$mode \
-	        $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	        $$timer scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	        grep -E '^(setup|hold|      failing|FAIL|FLAT TIMING|unconstrained|unread|drivers)' $$log \
 	            || { echo "FLAT TIMING $(PNR_LEVEL) $$mode $$corner FAIL: no result in $$log"; failed=1; }; \
 	    done; \
