@@ -157,7 +157,10 @@ The register map is in ``doc/links.rst``. Registers at 0x000 to 0x1FF are on
 ``clk`` and are reached through the APB-to-core bridge. Registers at 0x800
 and 0x804 are on ``pclk``. Every access completes with ``apb_pready``. An
 access to an unmapped address, or to a ``clk`` register while the core is in
-reset, completes with ``apb_pslverr`` and has no effect.
+reset, completes with ``apb_pslverr`` and has no effect. From release 1.2,
+``PRESS_ON`` also reads the pressure level (bits 26:16) and flag (bit 31),
+which are read only. ``doc/links.rst`` gives the cycle whose values a read
+returns.
 
 Bring-up
 --------

@@ -200,7 +200,7 @@ address     name       domain  fields
 0x020       AXIERR     clk     B and R error responses (16 bits, a write clears)
 0x100-11C   STREAM_CFG clk     stream 0 to 7: bits 1:0 policy, 6:4 bound, 11:8 limit
 0x120       META_BASE  clk     backing store base (bits 5 to 0 read as zero)
-0x124       PRESS_ON   clk     bits 10:0
+0x124       PRESS_ON   clk     bits 10:0; from release 1.2, read only: 26:16 level, 31 flag
 0x128       PRESS_OFF  clk     bits 10:0
 0x12C       FLUSH      clk     write bit 0 to start; read bit 0 busy, bit 1 done
 0x130       HITS       clk     lookups that hit (32 bits, a write clears)
@@ -208,6 +208,20 @@ address     name       domain  fields
 0x800       SENSOR     pclk    bit 0 enable, bits 2:1 channel
 0x804       SENSDATA   pclk    bits 11:0 last code, bit 16 a new code since the last read
 ==========  =========  ======  ==================================================
+
+From release 1.2, a read of ``PRESS_ON`` also returns the pressure level in
+bits 26:16 and the pressure flag in bit 31. Both are read only, and a write
+leaves them unchanged. Bits 15:11 and 30:27 read as zero, and releases 1.0
+and 1.1 read bits 31:11 as zero. The level and the flag are those of the
+``clk`` cycle after the rate partition's register port takes the request
+(``reg_valid`` sampled high). The flag in that cycle was decided on the level
+of the cycle before, so while the level moves a read can show a level on one
+side of a threshold and a flag from the other. Seen from APB, that cycle lies
+between the access's setup phase and its completion. With no lane traffic
+the backlog is zero and the level equals ``cong_level``. The level follows
+``cong_level`` six ``clk`` cycles later: a value sampled at the pin at one
+edge stands in the level after the sixth edge. ``rst_n`` clears the level,
+the backlog and the flag.
 
 ``STREAM_CFG`` bound values 5 to 7 read as 4. ``HITS`` counts answered lane
 lookups that hit, ``MISSES`` every lane lookup that missed or found its row

@@ -140,7 +140,8 @@ Pressure is the count of sectors decided and not yet accepted on AXI W plus
 ``cong_level``. The rate partition adds each write decision's sectors, and
 the top reports each W beat that carries a lane sector. Metadata writebacks
 are counted on neither side. ``PRESS_ON`` and ``PRESS_OFF`` give the
-hysteresis.
+hysteresis. From release 1.2 software reads the level and the flag in
+``PRESS_ON``.
 
 Metadata cache
 --------------
@@ -462,4 +463,42 @@ and runs IR with its own package and bump model, and needs room for both.
 
 The figures come from sign-off's reports and the project's own checks, and
 ``runs/margin.rst`` records the runs behind the changes.
+
+Release 1.2 functional ECO
+--------------------------
+
+Release 1.2 makes the pressure level and flag readable in ``PRESS_ON``
+(``doc/links.rst``). It reaches the handed-off block as a functional ECO on the
+rate partition's routed database of release 1.1, and the frozen RTL, bench and
+scripts still rebuild release 1.1. The RTL change stands in
+``eco/rtl.patch``. The changed module, ``rfc_rate_registers``, is synthesized
+alone from the frozen and the patched RTL. The registers whose next state
+differs between the two (twelve ``rdata_q`` bits, found by simulating both
+netlists on random register values) give the cones to build, and their
+old cones are removed as far as nothing else reads them. The new cells are
+placed among their loads and sources, only they are sized and only the nets
+the patch touched are buffered and routed again (``flow/eco_patch.tcl``).
+
+The targets below were set from the size of the change: twelve read bits of
+one multiplexer, about a hundred cells in the patched module's cones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - cells added, repair buffers included
+     - at most 150
+   * - cells removed
+     - at most 60
+   * - nets routed again
+     - at most 300
+   * - cells of the start database moved, resized or removed beyond the old
+       cones, fill aside
+     - none
+   * - clock tree, ports, pins, pin order and outline
+     - unchanged
+   * - sign-off setup and hold of the rate partition and the top
+     - at most 2 ps worse than release 1.1's, and the top's release margins
+       above still met
 
