@@ -16,8 +16,10 @@ MACRO_LIBS_rfc_rate := $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_25
 MACRO_LIBS_gauze_rfc := views/rfc_tsensor_ss.lib
 BLACKBOXES_gauze_rfc := rfc_lane rfc_rate
 
-# RTL files of a level, in the order of its designs/LEVEL.json
-design_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(wildcard $(pattern)))
+# RTL files of a level, in the order of its designs/LEVEL.json. RTL_DIR stands for rtl/, so that the same
+# rules serve the patched copy of a functional ECO.
+RTL_DIR ?= rtl
+design_files = $(foreach pattern,$(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)),$(wildcard $(pattern)))
 
 # SYNTHESIS
 .PHONY: syn $(addprefix syn-,$(SYN_LEVELS))
@@ -28,7 +30,7 @@ $(addprefix syn-,$(SYN_LEVELS)): syn-%: $(SYN_DIR)/%/counts.txt
 
 .SECONDARY: $(foreach level,$(SYN_LEVELS),$(SYN_DIR)/$(level)/synth.v)
 
-$(SYN_DIR)/%/synth.v: designs/%.json constraints/%.sdc tools/synth.tcl $(wildcard rtl/*.sv)
+$(SYN_DIR)/%/synth.v: designs/%.json constraints/%.sdc tools/synth.tcl $(wildcard $(RTL_DIR)/*.sv)
 	rm -f $@
 	mkdir -p $(@D)
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) "$(STD_LIBS) $(MACRO_LIBS_$*)" "$(call design_files,$*)" \

@@ -1,0 +1,83 @@
+# RELEASE 1.2 ECO
+# The frozen RTL, bench and layouts stay as they are. eco/rtl.patch and eco/tb.patch apply to copies of rtl/ and
+# tb/, and the rate partition's routed database of the frozen build is patched by flow/eco_patch.tcl into
+# build/pnr/rfc_rate_eco.
+# The top keeps its routed layout and takes the patched partition's views (build/pnr/gauze_rfc_eco).
+BUILD_DIR ?= $(CURDIR)/build
+ECO_THREADS ?= 4
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_RTL = $(ECO_DIR)/rtl
+ECO_MODULE = rfc_rate_registers
+ECO_LAYPNR = laypnr -threads $(ECO_THREADS) -no_splash -exit
+eco_make = $(MAKE) --no-print-directory
+
+include flow/platform.mk
+include flow/rfc_rate_eco/config.mk
+include tools/stamps.mk
+include tools/tools.mk
+export FLOW_DIR = $(CURDIR)/flow
+export FAST_LIB_FILES
+export FAST_ADDITIONAL_LIBS = $(subst _slow.lib,_fast.lib,$(subst _ss.lib,_ff.lib,$(ADDITIONAL_LIBS)))
+
+.DEFAULT_GOAL := eco
+.PHONY: eco eco-rtl eco-syn eco-layout eco-views eco-eq
+eco: eco-views
+
+# PATCHED RTL AND BENCH
+eco-rtl: $(ECO_RTL)/patched
+$(ECO_RTL)/patched: $(wildcard rtl/*.sv tb/*) eco/rtl.patch eco/tb.patch
+	rm -rf $(ECO_RTL) $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_RTL)
+	cp -r tb $(ECO_DIR)/tb
+	cd $(ECO_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch > rtl_patch.log
+	cd $(ECO_DIR) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch > tb_patch.log
+	touch $@
+
+# SYNTHESIS
+# The whole partition from the patched RTL, the netlist that equivalence and sign-off compare with, and the
+# changed module alone from both RTLs, whose difference gives the patch.
+eco-syn: $(ECO_DIR)/syn/rfc_rate/synth.v $(ECO_DIR)/rfc_rate_patch.tcl
+$(ECO_DIR)/syn/rfc_rate/synth.v: $(ECO_RTL)/patched
+	$(eco_make) $(ECO_DIR)/syn/rfc_rate/counts.txt SYN_DIR=$(ECO_DIR)/syn RTL_DIR=$(ECO_RTL)
+
+$(ECO_DIR)/module/%/synth.v: $(ECO_RTL)/patched tools/eco_synth.tcl
+	mkdir -p $(@D)
+	rtl=$(if $(filter patched,$*),$(ECO_RTL),rtl); \
+	gatesyn --run-record $(@D)/run.json tools/eco_synth.tcl $(ECO_MODULE) $(@D) "$(STD_LIBS)" \
+	    "$$rtl/rfc_pkg.sv $$rtl/$(ECO_MODULE).sv" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+
+$(ECO_DIR)/rfc_rate_patch.tcl: $(ECO_DIR)/module/frozen/synth.v $(ECO_DIR)/module/patched/synth.v eco/rfc_rate.eco \
+    scripts/eco_cones.py $(BUILD_DIR)/syn/rfc_rate/registers.tsv
+	python3 scripts/eco_cones.py eco/rfc_rate.eco $(ECO_DIR)/module/frozen/synth.v $(ECO_DIR)/module/patched/synth.v \
+	    $(BUILD_DIR)/syn/rfc_rate/registers.tsv $@ $(STD_LIBS) | tee $(ECO_DIR)/rfc_rate_patch.log
+	grep -q "^ECO CONES:" $(ECO_DIR)/rfc_rate_patch.log
+
+# LAYOUT
+# The start is the rate partition's final database of the frozen build.
+eco-layout: $(BUILD_DIR)/pnr/rfc_rate_eco/final.odb
+$(BUILD_DIR)/pnr/rfc_rate_eco/final.odb: $(BUILD_DIR)/pnr/rfc_rate/final.odb $(ECO_DIR)/rfc_rate_patch.tcl \
+    flow/eco_patch.tcl flow/rfc_rate_eco/config.mk
+	mkdir -p $(@D)
+	rm -f $(@D)/final.gds $(@D)/rfc_rate.lef $(@D)/rfc_rate_*.lib
+	RESULTS_DIR=$(@D) ECO_START=$< ECO_PATCH=$(ECO_DIR)/rfc_rate_patch.tcl \
+	    $(ECO_LAYPNR) -log $(@D)/eco_patch.log flow/eco_patch.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(@D)/eco_patch.log; rm -f $@; false; }
+
+# VIEWS
+# The partition's GDS, abstract and timing views as for any routed partition, then the top's GDS with them.
+eco-views: $(BUILD_DIR)/pnr/rfc_rate_eco/final.odb
+	$(eco_make) -f tools/route.mk PNR_LEVEL=rfc_rate_eco PNR_THREADS=$(ECO_THREADS) \
+	    -o $(BUILD_DIR)/pnr/rfc_rate_eco/final.odb -o $(BUILD_DIR)/pnr/rfc_rate_eco/final.def gds views
+	mkdir -p $(BUILD_DIR)/pnr/gauze_rfc_eco
+	for file in final.odb final.def final.v final.spef; do \
+	    cmp -s $(BUILD_DIR)/pnr/gauze_rfc/$$file $(BUILD_DIR)/pnr/gauze_rfc_eco/$$file \
+	        || cp $(BUILD_DIR)/pnr/gauze_rfc/$$file $(BUILD_DIR)/pnr/gauze_rfc_eco/$$file; \
+	done
+	$(eco_make) -f tools/route.mk PNR_LEVEL=gauze_rfc_eco PNR_THREADS=$(ECO_THREADS) \
+	    -o $(BUILD_DIR)/pnr/gauze_rfc_eco/final.odb -o $(BUILD_DIR)/pnr/gauze_rfc_eco/final.def gds
+
+# EQUIVALENCE
+# The patched partition's final netlist against the patched RTL, as CI proves every level.
+eco-eq: $(BUILD_DIR)/pnr/rfc_rate_eco/final.odb $(ECO_DIR)/syn/rfc_rate/synth.v
+	$(eco_make) eq-rfc_rate SYN_DIR=$(ECO_DIR)/syn RTL_DIR=$(ECO_RTL) EQ_NETLIST=$(BUILD_DIR)/pnr/rfc_rate_eco/final.v
