@@ -9,14 +9,18 @@ TYPICAL_ONLY_CELLS := fakeregfile_64x64 fakeram_256x128 fakeram7_256x32
 # for the buffer, wire and skew between levels, so no level may spread its sinks wider than that.
 CLOCK_SKEW_LIMIT ?= 60
 SLVT_LIMIT := 35
+# Release 1.2's functional ECO: the patched rate partition and the top around it.
+ECO_LEVELS := rfc_rate_eco gauze_rfc_eco
+ECO_FLAT_INSTANCES := $(subst u_rate:rfc_rate,u_rate:rfc_rate_eco,$(FLAT_INSTANCES))
 
 run_checks = $(MAKE) --no-print-directory -f tools/checks.mk CHECKS_DIR=$(abspath $(CHECKS_DIR)) CHECK_THREADS=$(CHECK_THREADS)
 
-.PHONY: flat-timing clock-tree $(addprefix clock-tree-,$(LEVELS)) sensor-supply vt-share-final floorplan-routed
+.PHONY: flat-timing clock-tree $(addprefix clock-tree-,$(LEVELS) $(ECO_LEVELS)) sensor-supply vt-share-final \
+    floorplan-routed
 flat-timing:
 	$(run_checks) PNR_LEVEL=gauze_rfc FLAT_INSTANCES="$(FLAT_INSTANCES)" TYPICAL_ONLY_CELLS="$(TYPICAL_ONLY_CELLS)" flat-timing
 
-$(addprefix clock-tree-,$(LEVELS)): clock-tree-%:
+$(addprefix clock-tree-,$(LEVELS) $(ECO_LEVELS)): clock-tree-%:
 	$(run_checks) PNR_LEVEL=$* CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) clock-tree
 
 clock-tree:
@@ -31,6 +35,23 @@ sensor-supply:
 floorplan-routed:
 	$(run_checks) PNR_LEVEL=gauze_rfc floorplan
 
+# OWN CHECKS OF THE ECO BUILD
+.PHONY: flat-timing-eco floorplan-routed-eco scan-eco xcheck-eco
+flat-timing-eco:
+	$(run_checks) PNR_LEVEL=gauze_rfc_eco FLAT_INSTANCES="$(ECO_FLAT_INSTANCES)" \
+	    TYPICAL_ONLY_CELLS="$(TYPICAL_ONLY_CELLS)" flat-timing
+
+floorplan-routed-eco:
+	$(run_checks) PNR_LEVEL=gauze_rfc_eco CHECK_CONFIG=flow/gauze_rfc/config.mk floorplan
+
+scan-eco:
+	$(MAKE) --no-print-directory scan-rfc_rate scan-gauze_rfc SCAN_DIR=build/scan_eco \
+	    SCAN_NETLIST_rfc_rate=build/pnr/rfc_rate_eco/final.v SCAN_NETLIST_gauze_rfc=build/pnr/gauze_rfc_eco/final.v
+
+xcheck-eco:
+	$(MAKE) --no-print-directory xcheck-rtl-rfc_rate xcheck-rtl-gauze_rfc XCHECK_DIR=build/xcheck_eco \
+	    XCHECK_RTL_DIR=build/eco/rtl
+
 vt-share-final:
 	@failed=0; \
 	for level in $(LEVELS); do \
@@ -40,8 +61,8 @@ vt-share-final:
 
 # SIGN-OFF
 # Every level is rebuilt to GDS, the partitions first with their routed views. The levels are then signed off one
-# at a time in the same order, and the own checks follow. A failing step does not stop the rest, and the summary
-# counts it.
+# at a time in the same order, and the own checks follow. Release 1.2's ECO is then built on those layouts, signed
+# off and checked alike. A failing step does not stop the rest, and the summary counts it.
 SIGNOFF_THREADS ?= 8
 # Extra options for each level's sign-off run: --record writes the figures to runs/signoff.csv, and a later
 # --release run compares them with that record (the two do not go together).
@@ -92,6 +113,15 @@ signoff:
 	$(call signoff_step,sensor_supply,$(signoff_make) sensor-supply) \
 	$(call signoff_step,scan,$(signoff_make) scan) \
 	$(call signoff_step,xcheck,$(signoff_make) xcheck) \
+	$(call signoff_step,eco_build,$(signoff_make) -f tools/eco.mk eco ECO_THREADS=$(SIGNOFF_THREADS)) \
+	$(call signoff_step,eco_equivalence,$(signoff_make) -f tools/eco.mk eco-eq) \
+	$(foreach level,$(ECO_LEVELS),$(call signoff_level,$(level))) \
+	$(call signoff_step,floorplan_routed_gauze_rfc_eco,$(signoff_make) floorplan-routed-eco) \
+	$(foreach level,$(ECO_LEVELS),$(call signoff_step,vt_share_$(level),tclsh scripts/vt_share.tcl build/pnr/$(level)/final.v $(SLVT_LIMIT))) \
+	$(call signoff_step,flat_timing_eco,$(signoff_make) flat-timing-eco) \
+	$(foreach level,$(ECO_LEVELS),$(call signoff_step,clock_tree_$(level),$(signoff_make) clock-tree-$(level))) \
+	$(call signoff_step,scan_eco,$(signoff_make) scan-eco) \
+	$(call signoff_step,xcheck_eco,$(signoff_make) xcheck-eco) \
 	echo; \
 	echo "SIGN-OFF SUMMARY"; \
 	cat $(SIGNOFF_LOG)/summary.txt; \

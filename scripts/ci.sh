@@ -1,6 +1,7 @@
 #!/bin/bash
 # Landing checks: the sign-off command's function groups, the full-size flow
-# as far as it goes, and the project's own checks. Each step is counted once.
+# as far as it goes, release 1.2's ECO stage, and the project's own checks.
+# Each step is counted once.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -59,6 +60,12 @@ for level in $LEVELS; do
     --out $LOG/signoff_$level -j 2 &
 done
 
+# RELEASE 1.2 ECO, FUNCTION
+# The patched RTL and bench first, then the ECO configuration's lock, design and bench beside the flow.
+step eco_rtl make -f tools/eco.mk eco-rtl
+step function_rfc_rate_eco signoff run signoff/rfc_rate_eco.toml --only lock,design,bench \
+  --out $LOG/signoff_rfc_rate_eco -j 2 &
+
 # SYNTHESIS
 step xcheck make xcheck
 step synthesis make syn
@@ -85,6 +92,11 @@ layout rfc_rate $PARTITION_THREADS "gds views" &
 rate=$!
 wait $lane $rate
 layout gauze_rfc $THREADS gds
+
+# RELEASE 1.2 ECO, LAYOUT
+# The ECO stage on the routed rate partition, and its netlist against the patched RTL.
+step eco_layout make -f tools/eco.mk eco-layout ECO_THREADS=$THREADS
+step eco_equivalence make -f tools/eco.mk eco-eq
 
 # ROUTED NETLISTS
 # The last netlist of each level against its RTL, and a pattern through every scan chain of the routed levels.

@@ -5,7 +5,9 @@ KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # SOURCES
 # Files in XCHECK_OVERRIDES come ahead of the searched folders, so their modules replace those in rtl/.
 XCHECK_OVERRIDES ?=
-xcheck_bench = rtl/rfc_pkg.sv tests/xcheck/xcheck_pkg.sv tests/xcheck/xcheck_memory_probe.sv \
+# XCHECK_RTL_DIR stands for rtl/, so that a functional ECO's patched copy is checked alike.
+XCHECK_RTL_DIR ?= rtl
+xcheck_bench = $(XCHECK_RTL_DIR)/rfc_pkg.sv tests/xcheck/xcheck_pkg.sv tests/xcheck/xcheck_memory_probe.sv \
     tests/xcheck/$(1)_xcheck_tb.sv views/models/rfc_tsensor.sv $(XCHECK_OVERRIDES)
 
 # The clock gate and reset bypass wrappers instantiate the kit's cells, whose models need the kit's primitives.
@@ -50,7 +52,7 @@ else \
 fi;
 endef
 
-xcheck_rtl = $(call xcheck_level,rtl,$(1),$(call xcheck_bench,$(1)),$(XCHECK_RTL_CELLS),rtl views/models)
+xcheck_rtl = $(call xcheck_level,rtl,$(1),$(call xcheck_bench,$(1)),$(XCHECK_RTL_CELLS),$(XCHECK_RTL_DIR) views/models)
 xcheck_netlist = $(call xcheck_level,netlist,$(1),$(call xcheck_bench,$(1)) $(call xcheck_netlists,$(1)),$(XCHECK_CELLS),views/models)
 
 # TARGETS
