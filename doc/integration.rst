@@ -9,13 +9,11 @@ interfaces all leave through the north edge, which abuts the fabric. The
 south edge faces the DRAM PHY and carries no signal.
 
 These notes give what the SoC needs to place, supply, clock and time the
-block. Unless a figure says otherwise, it comes from the hand-off run of
-2026-12-23 03:52 UTC (``make handoff`` and ``make handoff-compare`` on commit
-``1b0cdd8``, release 1.0, see the README). ``make handoff`` ran again at 09:07
-UTC on commit ``d0660a6``, which adds the abstract's check, with the layouts
-of the release runs: every view came out equal byte for byte but the GDS and
-the constraints, which carry their date and commit, and the checks passed.
-The last section names the command that gives each figure again.
+block, as of release 1.1 (see the README). Unless a figure says otherwise, it
+comes from the hand-off run of release 1.1: ``make handoff`` and ``make
+handoff-compare`` on the build of the release runs, a fresh clone of commit
+``20a472b``, 19:47 to 19:52 UTC on 2026-12-23. The last
+section names the command that gives each figure again.
 
 Outline and orientation
 -----------------------
@@ -132,21 +130,21 @@ Supplies and bumps
 
 Each core net has two 4 um M9 straps in every 40 um, 10 um apart, and its
 bumps stand on the first of each pair, in seven rows centred on the die's
-height. M8 straps of 2 um repeat every 10 um for each net. The two sites over
+height. M8 straps of 2 um repeat every 6 um for each net, 1 um apart. The two sites over
 the sensor, ``VDD`` at (248, 267.69) and ``VSS`` at (268, 267.69), are left
 out, because the core straps stop there for the
 sensor's own straps. ``VDD_SNS`` is at the core voltage, runs on its own M7
 and M9 straps over the sensor and touches no core strap. It must come from
 two bumps of its own.
 
-The IR shares are budgets at SS. In the whole sign-offs of the release the
+The IR shares are budgets at SS. In the whole sign-off of release 1.1 the
 lane read 0.91% on ``VDD`` and 0.90% on ``VSS``, the rate partition 0.53%
-and 0.46%, and the top 2.00% (1.9979%) on ``VDD``, 1.37% on ``VSS`` and
-0.10% on ``VDD_SNS``. The top's ``VDD`` share is thus met with almost no
-margin, at lane 3's supply pins. The top's first grid, with one M9
+and 0.46%, and the top 1.09% on ``VDD`` (at lane 3's supply pins), 1.13% on
+``VSS`` (at lane 0's) and 0.10% on ``VDD_SNS``. Release 1.0, with M8 every
+10 um, read 2.00% and 1.37% at the top, and the top's first grid, with one M9
 strap of each net in 40 um, M8 every 20 um and the bump rows from y = 20 um,
-read 2.24% and 4.02% (``runs/closing.rst``). All of these figures assume
-that every bump is fed, at the positions above, from an ideal supply.
+2.24% and 4.02% (``runs/closing.rst``). All of these figures assume that
+every bump is fed, at the positions above, from an ideal supply.
 
 Clocks
 ------
@@ -160,21 +158,56 @@ Clocks
      - pin capacitance at SS
    * - ``clk``
      - 714 ps (1.40 GHz)
-     - 449-500 / 342-392 / 280-338
-     - 1.94 fF
+     - 471-522 / 372-410 / 319-355
+     - 2.00 fF
    * - ``pclk``
      - 4.0 ns, asynchronous to ``clk``
-     - 62-67 / 48-53 / 40-45
-     - 4.73 fF
+     - 61-66 / 47-52 / 40-44
+     - 6.05 fF
 
 Insertion is the timing view's shortest and longest clock tree path for a
 rising edge with a sharp input edge. It grows by about 8 ps at a 40 ps input
 edge. Through the BUFx2 that the constraints put on every input, ``clk``
-reaches the top's registers 484.6 ps after its edge at SS and 311.2 ps at FF
-on average, and ``pclk`` 89.9 and 53.3 ps (``make handoff`` on the release
-build at 09:07, the means that the hand-off constraints are written from). The SoC
-should balance its own tree to the view's insertion, not to a latency of
-zero.
+reaches the top's registers 512.4 ps after its edge at SS and 343.1 ps at FF
+on average, and ``pclk`` 93.5 and 55.0 ps (the means that the hand-off
+constraints are written from). The SoC should balance its own tree to the
+view's insertion, not to a latency of zero.
+
+Inside the block, the top's tree reaches the five partitions' clock pins
+within 3 ps of each other, and each partition's own tree adds the rest
+(the project's clock check on the routed top, early to late arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition pin
+     - at the pin, SS (ps)
+     - at the pin, FF (ps)
+     - at the partition's registers, SS / FF (ps)
+   * - ``u_lane0/clk``
+     - 273.7 to 282.1
+     - 192.5 to 197.7
+     - 484.3-525.1 / 328.5-357.4
+   * - ``u_lane1/clk``
+     - 274.5 to 283.0
+     - 195.5 to 200.9
+     - 483.7-524.6 / 331.4-360.4
+   * - ``u_lane2/clk``
+     - 275.9 to 284.6
+     - 192.1 to 197.5
+     - 483.9-525.1 / 327.1-356.1
+   * - ``u_lane3/clk``
+     - 274.1 to 282.6
+     - 192.2 to 197.5
+     - 482.9-523.9 / 327.7-356.7
+   * - ``u_rate/clk``
+     - 276.6 to 284.9
+     - 195.3 to 200.6
+     - 481.8-522.6 / 324.3-351.9
+
+The pins' mean arrival is 279.2 ps at SS and 196.2 ps at FF. The clock's
+registers of all levels spread over 52.3 ps at SS and 36.1 ps at FF, within
+the 60 ps that the port budgets leave for skew between levels.
 
 Port timing
 -----------
@@ -195,47 +228,50 @@ mode).
      - hold in / out (ps)
    * - lanes 0, 1, 2, 3
      - 250 / 250
-     - 0.4, 4.7, 39.3, 12.4 / 69.5 to 73.2
-     - 45.2 to 57.8 / 36.4 to 39.0
+     - 79.2, 73.4, 83.8, 80.3 / 80.4, 80.8, 87.2, 88.5
+     - 31.0, 30.9, 26.4, 29.2 / 40.8, 28.9, 39.0, 29.9
    * - AXI4
      - 320 / 320
-     - 23.1 / 114.8
-     - 21.3 / 22.5
+     - 41.2 / 86.7
+     - 14.9 / 38.4
    * - ``cong_level``
      - 320 / -
-     - 42.2 / -
-     - 24.7 / -
+     - 49.5 / -
+     - 23.8 / -
    * - APB
      - 2,000 / 2,000
-     - 949.3 / 1,382.0
-     - 14.8 / 12.8
+     - 959.9 / 1,327.1
+     - 15.0 / 24.6
    * - scan, functional mode
      - 100 / 100
-     - 96.3 / 108.3
-     - 27.8 / 50.8
+     - 72.2 / 89.3
+     - 32.6 / 36.7
 
-The lanes' fabric inputs have almost no setup margin: ``lane0_wr_pixels[7]``
-is the worst, at +0.4 ps. On the builds of commit ``3d769dc`` a first
-version of the project's flat timing check, which took its reference
-register from the late arrivals of the top's registers alone, read -3.8 ps
-on the worst lane input and +4.7 ps of hold at ``axi_awlen[1]``, where the
-hand-off constraints gave +37.9 ps. The budgets are thus sensitive to which
-register stands for the mean, and the SoC should judge the block by its
-timing view against the fabric's real timing, not by the budgets alone.
+Every interface keeps at least 14.9 ps of hold (``axi_rdata[108]``) and
+41.2 ps of setup (``axi_rdata[94]``), against the release's own target of
+10 ps. Release 1.0 read +0.4 ps at ``lane0_wr_pixels[7]``; the top's hold
+repair on the global routes' estimate had put four hold buffers on the lane
+inputs, which release 1.1's flow no longer does (``runs/margin.rst``). The
+budgets are sensitive to which register stands for the mean: on the builds of
+commit ``3d769dc`` a first version of the project's flat timing check, which
+took its reference register from the late arrivals of the top's registers
+alone, read -3.8 ps on the worst lane input where the hand-off constraints
+gave +0.4 ps. The SoC should judge the block
+by its timing view against the fabric's real timing, not by the budgets
+alone.
 
-The timing views were compared with flat timing once, in the hand-off run
-above. Every port was timed at SS (setup) and FF (hold) through the view and
+The timing views are compared with flat timing in every hand-off run. Every port was timed at SS (setup) and FF (hold) through the view and
 through the flat netlists of all levels with the hand-off SPEF, under the
 same constraints: ports on the clock pins' edges, no uncertainty, the flow's
-5% derates. The view differed from flat timing by at most 0.5 ps at any
-input and 3.2 ps at any output (``scan_out[14]``, setup), and by 1.3 ps for
-hold. The view's setup and hold checks already hold the block's derates,
+5% derates. In the run above the view differed from flat timing by at most
+0.2 ps at any input and 3.2 ps at any output (``scan_out[15]``, setup), and
+by 0.2 ps at inputs and 3.4 ps at outputs for hold (``scan_out[28]``). The view's setup and hold checks already hold the block's derates,
 but its delay arcs do not, so the SoC derates the block like any cell. When
 the SPEF was extracted without the corner's Liberty loaded, the two sides
 differed by 14 to 18 ps throughout, so each SPEF is extracted in a session
 of its own corner.
 
-The view times ``rst_n`` as a setup check against ``clk`` (359 ps ahead of
+The view times ``rst_n`` as a setup check against ``clk`` (378 ps ahead of
 the clock pin's edge at SS), which stands for the block's one-cycle limit on
 the reset's paths to the handshake outputs. The block's own constraints
 allow two cycles into the registers behind the reset synchronizers, an
@@ -342,7 +378,7 @@ Checks at the SoC
 * Give ``VDD_SNS`` its own two bumps, at the core voltage, joined to no
   core supply.
 * Time the fabric against the block's timing view at SS and FF, with the
-  view's clock insertion. The lane inputs have a few ps of margin only.
+  view's clock insertion.
 * Reset the AXI slave with ``rst_n``, and zero the metadata store before
   the first enable.
 * Route over the block on M8 and M9 only, clear of its straps and bumps.
@@ -417,9 +453,19 @@ an M9 strap of its own net, M1 to M7 obstructed over the whole die but for
 the columns above the pins of that layer and never over a pin, and M8 and M9
 obstructed exactly where the supply straps run, less the bumps. On the
 release build it passed (LEF COMPARE PASS, 2,520 pins, 3 of them supply
-pins). It was seen to fail on a pin moved by 48 nm, a missing M3
+pins), and so did the outline check, which holds every shape of the hand-off
+GDS, on all 48 layers, inside the abstract's outline (GDS OUTLINE PASS). The
+outline check failed on release 1.0's GDS, on 13 layers, and on small test
+layouts with a shape across an edge, a missing file, macro or size. It was seen to fail on a pin moved by 48 nm, a missing M3
 obstruction, a missing ``VSS`` bump, a ``VDD_SNS`` bump moved off its strap,
 a pin column closed on M5, a wrong size and a missing file.
+
+Against the hand-off of release 1.0, the top's GDS, abstract, Liberty at
+all three corners, netlists, SPEF and standalone constraints changed; the
+abstract for its M8 obstructions over the denser straps. The partitions'
+views, netlists and SPEF, the pin and bump tables and the sensor's views are
+equal byte for byte to release 1.0's (``MANIFEST.txt`` of both runs, the one
+of release 1.0 from a fresh clone of ``417ab05``).
 
 Where the figures come from
 ---------------------------
