@@ -53,3 +53,21 @@ rfc_rate,setup_slack_ns,0.018794
 rfc_rate,synth_cells,44854
 rfc_rate,timed_endpoints,47297
 rfc_rate,wire_length_um,476406
+rfc_rate_eco,bench_pressure_tiles_per_kcycle,1013
+rfc_rate_eco,bench_tiles_per_kcycle,1866
+rfc_rate_eco,bench_warm_tiles_per_kcycle,1984
+rfc_rate_eco,bench_window_end_ns,5815
+rfc_rate_eco,bench_window_start_ns,4408
+rfc_rate_eco,cell_area_um2,8598.58
+rfc_rate_eco,core_area_um2,25003.9
+rfc_rate_eco,die_area_um2,25291.3
+rfc_rate_eco,excepted_endpoints,2414
+rfc_rate_eco,exceptions,9
+rfc_rate_eco,hold_slack_ns,0.009481
+rfc_rate_eco,max_delays_ns,7.142
+rfc_rate_eco,period_ns,0.714
+rfc_rate_eco,power_mw,57.9758
+rfc_rate_eco,setup_slack_ns,0.018786
+rfc_rate_eco,synth_cells,44907
+rfc_rate_eco,timed_endpoints,47297
+rfc_rate_eco,wire_length_um,477983
