@@ -243,9 +243,73 @@ give the failing paths, the diagnosis and the fix behind each change.
      - 
      - 0
      - 591.840 x 295.380 um
+   * - release 1.1, ``make signoff`` on commit f303559
+     - rfc_lane
+     - GDS, SIGNOFF PASS
+     - +10.0 (placed -3.0; sign-off +13.8)
+     - 0
+     - +11.6 (sign-off +10.8)
+     - 
+     - 0
+     - 61.4% placed
+   * - 
+     - rfc_rate
+     - GDS, SIGNOFF PASS
+     - +1.5 (placed -38.7; sign-off +18.8)
+     - 0
+     - +10.4 (sign-off +9.2)
+     - 
+     - 0
+     - 59.9% placed
+   * - 
+     - gauze_rfc
+     - GDS, SIGNOFF PASS (IR 1.09% / 1.13%)
+     - +44.0 (placed +42.3; sign-off +43.0)
+     - 0
+     - +15.3 (sign-off +13.9)
+     - 
+     - 0
+     - 591.840 x 295.380 um, core from y = 1.08 um
+   * - release bars, ``signoff run --release`` on the build of commit 20a472b
+     - rfc_lane
+     - SIGNOFF PASS, 18:53 to 19:22
+     - sign-off +13.8
+     - 
+     - sign-off +10.8
+     - 
+     - 
+     - 
+   * - 
+     - rfc_rate
+     - SIGNOFF PASS, 18:53 to 19:16
+     - sign-off +18.8
+     - 
+     - sign-off +9.2
+     - 
+     - 
+     - 
+   * - 
+     - gauze_rfc
+     - SIGNOFF PASS, 19:27 to 21:17
+     - sign-off +43.0
+     - 
+     - sign-off +13.9
+     - 
+     - 
+     - 
+   * - release 1.2 ECO on the release 1.1 build (working checkout)
+     - rfc_rate_eco
+     - GDS, sign-off 29 passed, failed ``record`` (no row yet)
+     - +63.6 on the read data paths (was +69.8); sign-off +18.8
+     - 0
+     - sign-off +9.5
+     - 
+     - 0
+     - 108 cells added, 42 removed, 257 nets routed again
 
-The release-bar rows are the runs in ``runs/signoff/LEVEL_release.txt`` (UTC on
-2026-12-23); their figures equal the record. The release rows come from the ``make signoff`` run named in the README; their
+The release-bar rows are the runs in ``runs/signoff/LEVEL_release.txt`` and
+``runs/signoff/LEVEL_1.1_release.txt`` (UTC on 2026-12-23); their figures
+equal the record. The release rows come from the ``make signoff`` run named in the README; their
 blank overflow cells were not read in that run. The rows of commit 3d769dc are recorded in ``closing.rst``, overflow as the
 last global route of the route stage left it. The rows of commit 6081d1f come
 from the flow's logs and the sign-off runs named in ``partition_closure.rst``

@@ -271,4 +271,31 @@ markers it leaves out of that note.
 Release bars
 ------------
 
-See ``runs/signoff/LEVEL_1.1_release.txt`` and the README.
+``signoff run signoff/LEVEL.toml --release`` ran on a fresh clone of commit
+``20a472b``, whose builds were copied from a second fresh clone and
+checked equal to the record run's: final DEFs, netlists, timing views and
+abstracts byte for byte, GDS files cell by cell. The two partitions ran side
+by side on 7 threads each, the top after them on 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run (UTC)
+     - verdict
+   * - ``rfc_lane``
+     - 18:53 to 19:22
+     - SIGNOFF PASS, 28 checks, figures within the record
+   * - ``rfc_rate``
+     - 18:53 to 19:16
+     - SIGNOFF PASS, 28 checks, figures within the record
+   * - ``gauze_rfc``
+     - 19:27 to 21:17
+     - SIGNOFF PASS, 30 checks, figures within the record
+
+A first start of the partitions' release runs, at 18:42 on a clone of commit
+``a2ae90d``, was stopped after ten minutes: the flat check of that commit left
+shift mode's gated registers untimed, and the release runs were moved to the
+commit that mends it, so that the released commit passes its own
+``make signoff`` whole. The outputs stand in
+``runs/signoff/LEVEL_1.1_release.txt``.

@@ -14,26 +14,26 @@ and the top, with the analog team's thermal sensor as a black box.
 ## Targets and measured results
 
 Every figure comes from one `make signoff` run on a fresh clone of commit
-`1b0cdd8` (2026-12-23, 03:40 to 06:23 UTC), which built every level
-from its RTL to GDS and then ran the whole `signoff run --record` on the
-lane, the rate partition and the top, and the own checks. Sign-off figures
-stand in `runs/signoff.csv` and `runs/signoff/LEVEL.txt`, router figures are
-the flow's own (setup at SS, hold at FF, functional mode). Figures that rest
-on the memories' typical-only timing views are estimates.
+`f303559` (2026-12-23, 16:05 to 18:26 UTC), which built every level from its
+RTL to GDS and then ran the whole `signoff run --record` on the lane, the
+rate partition and the top, and the own checks. Sign-off figures stand in
+`runs/signoff.csv` and `runs/signoff/LEVEL_1.1.txt`, router figures are the
+flow's own (setup at SS, hold at FF, functional mode). Figures that rest on
+the memories' typical-only timing views are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +2.3 / +8.6 ps | met |
-| clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +6.7 / +10.5 ps | met |
-| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top -256.0 ps (one reset net, see Open items; -12.2 ps in release 1.1) | rate and top open at 1.0 |
+| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +43.0 / +13.9 ps | met |
+| clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +44.0 / +15.3 ps | met |
+| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top +42.3 ps | rate open, see Open items |
 | streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
 | warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
 | lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
 | cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | lane 11% over, see below |
-| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 6.3% | met |
+| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 5.8% | met |
 | utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | met |
-| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2) | met |
-| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 2.00 (1.9979) / 1.37%, VDD_SNS 0.10% (VDD / VSS) | met, VDD at the top with 0.002 points to spare |
+| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2), every shape inside | met |
+| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 1.09 / 1.13%, VDD_SNS 0.10% (VDD / VSS) | met |
 | DRC, LVS | no marker beyond a stock block's; LVS clean | pass at every level (sign-off's drc and lvs groups) | met |
 | coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
 | mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 29 and 16, top 29 and 18 | met |
@@ -43,58 +43,107 @@ on the memories' typical-only timing views are estimates.
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
 and cannot reach the throughput targets, which are not relaxed. Synthesis
 repeats exactly, and so does the layout: the run above gave the partitions
-the same final DEFs as the `make signoff` run on commit `ab77fd8` at 01:23,
-and the CI run below gave the same final DEFs at every level.
+the same final DEFs as the `make signoff` run of release 1.0, and a rebuild
+from a second fresh clone gave the same DEFs, netlists and views at every
+level.
 
 ## State
 
-**Release 1.0 is commit `1b0cdd8`, signed off at every level.** `make
-signoff` on a fresh clone of that commit gave SIGNOFF PASS for the lane, the
-rate partition and the top, and every own check passed: 24 steps, 0 failed
-(`runs/signoff/LEVEL.txt`, `runs/signoff.csv`). The release bars then passed
-on every level (`signoff run signoff/LEVEL.toml --release`, on a fresh clone
-of commit `417ab05` whose flow rebuilt the layouts of `1b0cdd8` byte for
-byte): the lane and the rate partition side by side from 07:12 to 07:37 UTC,
-the top from 08:29 to 09:53 UTC on 2026-12-23, each SIGNOFF PASS with its
-figures within the record (`runs/signoff/LEVEL_release.txt`). Every level is
-routed to GDS with no router marker, and the hand-off views build and check
-(`make handoff`, `doc/integration.rst`), the abstract now included.
+**Release 1.1 is commit `20a472b`, signed off at every level.** It rests on
+four runs:
 
-Release 1.0's margins at the top are thin: setup +2.3 ps at sign-off, the lane
-0 inputs +0.4 ps against the hand-off constraints, and the VDD drop 1.9979% of
-2%. Release 1.1 works on them and changes only the top's flow and grid
-(commits `f776891` to `26a928f`; the partitions come out equal byte for byte
-to release 1.0, `runs/margin.rst`). `make signoff SIGNOFF_FLAGS="--record -j
-12"` on a fresh clone of commit `7beb349` (10:25 to 12:23 UTC) gave SIGNOFF
-PASS at every level and passed every own check, 24 steps, 0 failed
-(`runs/signoff/LEVEL_1.1.txt`, `runs/signoff.csv` now holds its record):
+* `make signoff SIGNOFF_FLAGS="--record -j 10" SIGNOFF_THREADS=10` on a
+  fresh clone of commit `f303559`, 16:05 to 18:26 UTC on 2026-12-23: SIGNOFF
+  PASS for the lane, the rate partition and the top, and all 24 steps passed
+  (`runs/signoff/LEVEL_1.1.txt`, `runs/signoff.csv`).
+* `signoff run signoff/LEVEL.toml --release` on `rfc_lane` and `rfc_rate`
+  side by side (7 threads each), 18:53 to 19:22 UTC, and on `gauze_rfc` (12
+  threads), 19:27 to 21:17 UTC, on a fresh clone of `20a472b` whose builds equal those of the
+  record run (`runs/signoff/LEVEL_1.1_release.txt`): SIGNOFF PASS at every
+  level, figures within the record.
 
-| figure | release 1.0 (`1b0cdd8`) | release 1.1 candidate (`7beb349`) |
-|---|---|---|
-| top sign-off setup / hold | +2.3 / +8.6 ps | +17.4 / +13.0 ps |
-| top static drop VDD / VSS / VDD_SNS | 2.00% / 1.37% / 0.10% | 1.09% / 1.13% / 0.10% |
-| top placed WNS | -256.0 ps | -12.2 ps |
-| lane inputs' setup against the hand-off constraints (scratch layout, equal flow) | 0.4 to 39.3 ps | 20.3 to 51.1 ps |
-| flat timing setup at SS, functional / shift | +6.8 / +238.7 ps | +9.2 / +277.0 ps |
-| own clock check, top, SS / FF (limit 60) | 52.3 / 58.8 ps | 54.6 / 59.2 ps |
-| unjudged DRC markers | 364,193 | 464,727 (V7.M8.AUX.2 on the denser M8, `runs/margin.rst`) |
+Commits `8bd314b` to `20a472b` between the record run and the release change
+only the project's flat timing check and add the record; the design, its
+constraints and its flow are those of `f303559`. Later commits add
+documentation and release 1.2's ECO work, which leaves the frozen design as it
+is, and split the rate partition's and the top's sign-off configurations into
+a common part and a part for each build, with the same settings. The hand-off views of release 1.1 pass their checks (`make handoff`,
+19:47 to 19:52 UTC on the release build), and `doc/integration.rst` carries their figures.
 
-The partitions' figures are those of release 1.0. Release 1.1 is not yet
-declared: its `signoff run --release` runs have not been made, and two of its
-own targets are missed (flat setup +9.2 ps against 10, the rate partition's
-placed -38.7 ps).
+Release 1.1 keeps release 1.0's partitions and changes only the top: its
+flow and grid (`runs/margin.rst`) and its core, which now starts 1.08 um
+inside the south edge so that every shape lies inside the block's outline
+(`runs/release_1.1.rst`).
 
-Open: the rate partition's placed slack, release 1.1's release bars and flat
-setup margin, and the items under Open items.
+| figure | release 1.0 (`417ab05`) | release 1.1 (`20a472b`) | release target |
+|---|---|---|---|
+| top sign-off setup / hold | +2.3 / +8.6 ps | +43.0 / +13.9 ps | +10 / +8 ps |
+| top static drop VDD / VSS / VDD_SNS | 2.00% / 1.37% / 0.10% | 1.09% / 1.13% / 0.10% | 1.8% / 1.8% / 2% |
+| top placed WNS | -256.0 ps | +42.3 ps | within -36 ps |
+| interfaces against the hand-off constraints, setup / hold | +0.4 / +12.8 ps | +41.2 / +14.9 ps | +10 / +10 ps |
+| flat timing setup at SS, functional / shift | +6.8 / +238.7 ps (old check) | +13.8 / +290.6 ps | +10 ps |
+| flat timing hold at FF | +10.5 ps (old check) | +10.6 ps | +10 ps |
+| own clock check, top, SS / FF (limit 60) | 52.3 / 58.8 ps | 52.3 / 36.1 ps | 60 ps |
+| GDS inside the outline | no, 23 nm below the south edge | yes, all 48 layers | |
+| unjudged DRC markers (sign-off's note) | 364,193 | 461,729 in 15 rules | |
+
+The flat timing check now reads sign-off's own extraction and times
+functional mode in OpenSTA, one corner a session, as sign-off does; its
+release 1.0 figures come from the old check, which read the router's
+extraction in the router's timer and gave the candidate of release 1.1
++9.2 ps on a path that sign-off reads at +18.8 ps (`runs/release_1.1.rst`).
+The release 1.1 figures of the flat check come from the corrected check on
+the release build's layouts and sign-off parasitics.
+
+Open: the rate partition's placed slack and the items under Open items.
+Release 1.2 (the pressure level and flag in `PRESS_ON`, as a functional
+ECO) is under way and not signed off, see Release 1.2 below.
 
 ## Release 1.0
 
-Release 1.0 is commit `1b0cdd8`. It rests on four runs: `make signoff
-SIGNOFF_FLAGS="--record -j 8"` on a fresh clone of `1b0cdd8` (03:40 to 06:23
-UTC), and `signoff run --release` on `rfc_lane`, `rfc_rate` and `gauze_rfc`
-(above), all SIGNOFF PASS. Commits after it up to `d0660a6` add only records,
-documentation and the abstract's check; the released commit builds from its
-own checkout with `make`, and later work goes on from it.
+Release 1.0 is commit `417ab05`, whose design is that of `1b0cdd8` and which
+holds that design's record (`runs/signoff.csv`) and the README's figures. It
+rests on `make signoff SIGNOFF_FLAGS="--record -j 8"` on a fresh clone of
+`1b0cdd8` (03:40 to 06:23 UTC on 2026-12-23) and on `signoff run --release`
+on `rfc_lane`, `rfc_rate` (07:12 to 07:37 UTC) and `gauze_rfc` (08:29 to
+09:53 UTC), all SIGNOFF PASS, made on a fresh clone of `417ab05` whose flow
+rebuilt the layouts of `1b0cdd8` byte for byte (`runs/signoff/LEVEL.txt`,
+`runs/signoff/LEVEL_release.txt`). `1b0cdd8` itself lacks the top's record,
+so its own `make signoff` ends in SIGNOFF FAIL on the check `record` for the
+top while every other check passes.
+
+## Release 1.2, under way
+
+Release 1.2 makes the pressure level and flag readable in `PRESS_ON`
+(`doc/links.rst`) as a functional ECO on the rate partition's routed
+database of release 1.1. The frozen `rtl/`, `tb/` and scripts still rebuild
+release 1.1; the change stands in `eco/rtl.patch` and `eco/tb.patch`, and
+`make -f tools/eco.mk` builds it (`doc/spec.rst`, Release 1.2 functional
+ECO). What has run, on the release 1.1 build in the working checkout:
+
+* The bench's new checks (`+test=pressure`, and at the start of the
+  `registers` run) pass on the patched RTL and fail on the frozen RTL with
+  113 errors, the first at the read with `cong_level` 31, which shows level 0.
+* The changed module's two syntheses differ in exactly the twelve expected
+  `rdata_q` registers; their cones (114 cells, 29 of whose inverters the
+  layout already had) and 23 repair buffers replaced 42 old cells. The ECO netlist is EQUIVALENT to the
+  patched RTL (eqcheck) and NOT-EQUIVALENT to the frozen RTL.
+* `signoff run signoff/rfc_rate_eco.toml` (18:54 to 19:52 UTC): 29 checks
+  passed, among them frozen (ports, pins, order, outline, tree and placement
+  unchanged), equiv, rtl, bench, gatesim, mutants, drc, lvs and slack; it
+  failed only `record`, since the configuration had no row yet. Its goals
+  hold: 108 cells added (at most 150), 42 removed (60), 257 nets routed again
+  (300), none moved, setup +18.8 ps and hold +9.5 ps against release 1.1's
+  +18.8 / +9.2 ps. The read data paths that the change widens read +63.6 ps
+  in the router after the ECO against +69.8 ps before.
+* `signoff run signoff/rfc_rate_eco.toml --record` (19:54 to 20:54 UTC):
+  SIGNOFF PASS, 29 checks passed, with the same figures; its row stands in
+  `runs/signoff.csv` (`runs/signoff/rfc_rate_eco.txt`).
+
+Not finished: the top's ECO configuration (`signoff/gauze_rfc_eco.toml`)
+was started at 21:17 UTC and had not ended when this README was written. Not
+run: a whole `make signoff --record` with the ECO steps, the release runs of
+1.2, its hand-off and CI with the ECO steps. Release 1.2 is not declared.
 
 ## RTL freeze
 
@@ -106,8 +155,11 @@ structure check). Any later change of `rtl/` names in its commit the report,
 review finding or failing test that calls for it; there has been none. The
 frozen netlists give an outline of 591.840 x 295.380 um (`doc/spec.rst`),
 within the specification's goal of 176,000 um2 on the top's die area. After
-the freeze only the top's power grid changed (commit `1b0cdd8`, for the IR
-drop that the top's first whole sign-off showed, `runs/closing.rst`).
+the freeze only the top's layout changed: its power grid (commit `1b0cdd8`,
+for the IR drop that the top's first whole sign-off showed,
+`runs/closing.rst`; commit `f776891`, M8 every 6 um), its flow
+(`runs/margin.rst`) and its core's inset from the south edge (commits
+`7d3ec95` and `5c22723`, `runs/release_1.1.rst`).
 
 ## Layout of the repository
 
@@ -115,6 +167,7 @@ drop that the top's first whole sign-off showed, `runs/closing.rst`).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking top-level testbench |
+| `eco/` | release 1.2's change: patches on `rtl/` and `tb/`, and the ports its cones read |
 | `model/` | model checks of the metadata cache protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan and placement scripts |
@@ -143,22 +196,26 @@ level, the layout flow to placement with the floorplan check, placed slack and
 early sign-off at each level, then the partitions to GDS with their views and
 the top to GDS, each judged for router markers and routed slack, then
 equivalence of every routed netlist with the RTL and the scan shift
-simulation of the routed levels. Open items that CI accepts stand in
-`signoff/pending` with their figures. The two partitions are laid out side
-by side. `.ci/run` on a fresh clone of commit `1b0cdd8` with an empty HOME,
-on 4 and 3 threads beside the rate partition's whole sign-off, took 26.5
-minutes and gave 31 passed, 3 of them open (the placed slacks), 0 failed;
-its routed DEFs equal those of the release build at every level.
+simulation of the routed levels, and release 1.2's ECO: its configuration's
+lock, design and bench checks, the ECO stage on the routed rate partition and
+the ECO netlist's equivalence with the patched RTL. Open items that CI
+accepts stand in `signoff/pending` with their figures. The two partitions
+are laid out side by side. The last CI run that landed took 24 minutes on
+the machine of that session (1,427 s); the ECO steps added since take a few
+minutes more where they were run by hand here, and CI has not yet run them.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` on the lane, the rate partition and the top in turn, and
 then the own checks: the floorplan check, the SLVT share of the final
 netlists, flat timing across the hierarchy at SS and FF in both modes, skew
 and insertion delay at every level, the sensor supply, the scan shift
-simulation and the four-state reset check. It keeps going after a failure and
-prints a summary. It runs outside CI, for about three hours on 8 threads
-(on 2026-12-23: builds 7 minutes, the lane 22, the rate partition 25, the top 103 with its drc group, own checks 6). `make signoff SIGNOFF_FLAGS="--record -j 8"` records the
-figures in `runs/signoff.csv`.
+simulation and the four-state reset check. It then builds release 1.2's ECO
+on those layouts, signs off its two configurations and runs the own checks
+on it. It keeps going after a failure and prints a summary. It runs outside
+CI. On commit `f303559`, before the ECO steps were added, it took 2 hours 20
+minutes on 10 threads (builds 12 minutes, the lane 18, the rate partition 21,
+the top 90 with its drc group, own checks a few). `make signoff
+SIGNOFF_FLAGS="--record -j 10"` records the figures in `runs/signoff.csv`.
 
 `make handoff` builds the views that go to SoC integration into
 `build/handoff` (`HANDOFF_DIR`): the merged GDS with the sensor as an empty
@@ -176,17 +233,18 @@ Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 
 ## Own checks
 
-| check | what it holds | result in `make signoff` on commit 1b0cdd8 |
+| check | what it holds | result in `make signoff` on commit f303559 (release 1.1) |
 |---|---|---|
 | floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed (14, 13 and 29 items) and on the routed top (29) |
-| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 6.3% |
-| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with each level's SPEF (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, SS and FF, both modes | pass: setup +6.8 ps at SS, hold +10.5 ps at FF in functional mode; shift +238.7 / +10.5 ps; no unconstrained endpoint |
-| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 52.3 / 58.8 ps (SS / FF) |
+| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 5.8% |
+| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with sign-off's extraction of each level (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, one mode and corner a session, functional mode in OpenSTA | pass with the old check (+9.2 ps setup); the corrected check on the same build: setup +13.8 ps at SS, hold +10.6 ps at FF in functional mode, shift +290.6 / +10.6 ps, no unconstrained endpoint (`runs/release_1.1.rst`) |
+| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 52.3 / 36.1 ps (SS / FF) |
 | sensor supply (`scripts/sensor_supply.tcl`) | VDD_SNS on its own net, no shape shared with VDD or VSS, two bumps of its own | pass (16 items) |
 | scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass |
 | four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level |
-| hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass (hand-off run of 03:52 on commit `1b0cdd8`) |
-| hand-off abstract (`scripts/lef_compare.py`, in `make handoff`) | outline, every pin's direction, layer and rectangles, bumps on their own net's M9 straps, obstructions against the routed DEF | pass (hand-off run of 09:07 on commit `d0660a6` with the release build) |
+| hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass (hand-off run of release 1.1) |
+| hand-off abstract (`scripts/lef_compare.py`, in `make handoff`) | outline, every pin's direction, layer and rectangles, bumps on their own net's M9 straps, obstructions against the routed DEF | pass (hand-off run of release 1.1) |
+| GDS inside the outline (`scripts/gds_outline.py`, in `make handoff`) | every shape of the hand-off GDS, on every layer, inside the abstract's outline | pass on all 48 layers (hand-off run of release 1.1) |
 
 Each of these checks was seen to fail on a bad input: a missing file, a
 stripped SDC, a dropped exception of the flat constraints, a VDD bar across
@@ -194,28 +252,29 @@ the VDD_SNS straps, a removed bump, a CKINVDC cell on a chain, a loop wired
 into the top's clock tree, the rate partition's tree at 60.9 ps of skew, and
 for the GDS comparison an added box, a missing cell and a missing file; the
 abstract's check on a moved pin, a missing M3 obstruction, a missing bump, a
-bump off its strap, a closed pin column, a wrong size and a missing file.
+bump off its strap, a closed pin column, a wrong size and a missing file; the
+outline check on release 1.0's GDS (13 layers below the south edge), a shape
+across an edge, a missing file, macro or size; the corrected flat check on
+missing sign-off parasitics, on SPEF files that replaced each other and on
+shift mode's untimed gated registers; the ECO's cone script on two equal
+netlists and on an unmapped port.
 
 ## Open items
 
 `signoff/pending` lists every miss that CI accepts, with its figure. The main
 ones and the known weaknesses:
 
-* Release 1.0's top placement reads -256 ps on the five AXI handshake
-  outputs, from the AXI reset synchronizer that placement moved away from
-  its loads; the tree step closes it, and release 1.1 removes the cause
-  (-12.2 ps). The rate partition's placement reads -38.7 ps, 2.7 ps beyond
-  the placement target, on two register-port outputs; three trials did not
-  mend it (`runs/margin.rst`).
-* Release 1.1's flat timing reads +9.2 ps at SS inside the rate partition
-  (a memory's read port to its write port, on typical-only memory views),
-  short of that release's own 10 ps target.
-* Release 1.0's top margins are thin: setup +2.3 ps at sign-off, the VDD drop at
-  1.9979% against 2% at lane 3's supply pins, and the lane inputs' setup
-  against the hand-off constraints +0.4 ps (`doc/integration.rst`).
+* The rate partition's placement reads -38.7 ps, 2.7 ps beyond the
+  placement target, on two register-port outputs; three trials did not mend
+  it (`runs/margin.rst`). The tree step closes it (sign-off +18.8 ps), and a
+  fix belongs to a release that lays the rate partition out again.
 * The four-cycle refusal window of the APB bridge after `rst_n` is not
   exercised by the bench: in zero-delay simulation a request raised during
   `rst_n` always reaches the core while it is still in reset, so a copy
   without the window passes too.
-* Release 1.1's hand-off views and integration notes have not been made
-  again from its release build; `doc/integration.rst` describes release 1.0.
+* The flat timing check times shift mode in the layout tool, whose timer read
+  one cell 6.3 ps slower than sign-off's; OpenSTA leaves the gated registers
+  of shift mode untimed. Shift mode keeps about 280 ps of setup.
+* Unjudged DRC markers were compared by rule between releases 1.0 and 1.1 on
+  32 of the deck's 360 windows only (`runs/release_1.1.rst`).
+* Release 1.2 is not signed off (below).
