@@ -296,6 +296,7 @@ by side on 7 threads each, the top after them on 12.
 A first start of the partitions' release runs, at 18:42 on a clone of commit
 ``a2ae90d``, was stopped after ten minutes: the flat check of that commit left
 shift mode's gated registers untimed, and the release runs were moved to the
-commit that mends it, so that the released commit passes its own
-``make signoff`` whole. The outputs stand in
+commit that mends it, whose flat check passes on the release build (above).
+``make signoff`` as a whole was not run again on ``20a472b``; its steps other
+than the flat check are those of the record run. The outputs stand in
 ``runs/signoff/LEVEL_1.1_release.txt``.
