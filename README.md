@@ -143,7 +143,7 @@ ECO). What has run, on the release 1.1 build in the working checkout:
 Not finished: the top's ECO configuration (`signoff/gauze_rfc_eco.toml`)
 was started at 21:17 UTC and had not ended when this README was written. Not
 run: a whole `make signoff --record` with the ECO steps, the release runs of
-1.2, its hand-off and CI with the ECO steps. Release 1.2 is not declared.
+1.2 and its hand-off. Release 1.2 is not declared.
 
 ## RTL freeze
 
@@ -200,9 +200,10 @@ simulation of the routed levels, and release 1.2's ECO: its configuration's
 lock, design and bench checks, the ECO stage on the routed rate partition and
 the ECO netlist's equivalence with the patched RTL. Open items that CI
 accepts stand in `signoff/pending` with their figures. The two partitions
-are laid out side by side. The last CI run that landed took 24 minutes on
-the machine of that session (1,427 s); the ECO steps added since take a few
-minutes more where they were run by hand here, and CI has not yet run them.
+are laid out side by side. `.ci/run` on a fresh clone of commit `4bc3859`
+with an empty HOME, on 4 and 3 threads beside the top's ECO sign-off, took
+29.5 minutes and gave 35 passed, one of them open (the rate partition's
+placed slack), 0 failed, the ECO steps included.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` on the lane, the rate partition and the top in turn, and
