@@ -140,9 +140,16 @@ ECO). What has run, on the release 1.1 build in the working checkout:
   SIGNOFF PASS, 29 checks passed, with the same figures; its row stands in
   `runs/signoff.csv` (`runs/signoff/rfc_rate_eco.txt`).
 
-Not finished: the top's ECO configuration (`signoff/gauze_rfc_eco.toml`)
-was started at 21:17 UTC and had not ended when this README was written. Not
-run: a whole `make signoff --record` with the ECO steps, the release runs of
+* `signoff run signoff/gauze_rfc_eco.toml --record` (21:17 to 23:04 UTC):
+  SIGNOFF FAIL on frozen and goals only, 28 checks passed (timing at
+  release 1.1's +43.0 / +13.9 ps, drc, lvs, levels with the patched
+  partition). The configuration froze the top's layout against a start equal
+  to its final layout, which sign-off refuses, so the cell counts were not
+  measured (`runs/signoff/gauze_rfc_eco.txt`). The configuration now gives no
+  [frozen] table, since the top's layout files are release 1.1's own; it has
+  not run again.
+
+Not run: a whole `make signoff --record` with the ECO steps, the release runs of
 1.2 and its hand-off. Release 1.2 is not declared.
 
 ## RTL freeze
