@@ -502,3 +502,31 @@ one multiplexer, about a hundred cells in the patched module's cones.
      - at most 2 ps worse than release 1.1's, and the top's release margins
        above still met
 
+
+Which check shows each target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - shown by
+   * - the rate partition's cells added and removed, nets routed again, no
+       start cell moved, clock tree, ports, pins, pin order and outline
+     - sign-off's ``frozen`` check and goals in ``signoff/rfc_rate_eco.toml``,
+       against release 1.1's routed DEF of the partition
+   * - the top's ports, every cell and connection, and its clock tree; no
+       cell of the top added, removed or resized
+     - sign-off's ``frozen`` check and goals in ``signoff/gauze_rfc_eco.toml``,
+       against release 1.1's routed netlist of the top (a start equal to the
+       final layout file is refused by sign-off)
+   * - the top's placement, wires and parasitics equal to release 1.1's
+     - ``make -f tools/eco.mk eco-release-check``, which the ECO build runs
+       first: the frozen build's netlists, DEFs, abstracts, timing views and
+       the top's SPEF against their checksums from release 1.1's build
+       (``eco/release_1.1.sha256``); the ECO build copies the top's layout
+       files only after it passes
+   * - setup and hold of the rate partition and the top
+     - goals on ``setup_slack_ns`` and ``hold_slack_ns`` in both
+       configurations: release 1.1's sign-off less 2 ps (partition +16.8 /
+       +7.2 ps, top +41.0 / +11.9 ps), which also hold the top's release
+       margins above (+10 / +8 ps)

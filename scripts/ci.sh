@@ -94,7 +94,9 @@ wait $lane $rate
 layout gauze_rfc $THREADS gds
 
 # RELEASE 1.2 ECO, LAYOUT
-# The ECO stage on the routed rate partition, and its netlist against the patched RTL.
+# The layouts just built against release 1.1's checksums, on which the ECO stands; the ECO stage on the routed
+# rate partition, and its netlist against the patched RTL.
+step release_1_1_build make -f tools/eco.mk eco-release-check
 step eco_layout make -f tools/eco.mk eco-layout ECO_THREADS=$THREADS
 step eco_equivalence make -f tools/eco.mk eco-eq
 
