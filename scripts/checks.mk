@@ -60,73 +60,16 @@ vt-share-final:
 	exit $$failed
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, the partitions first with their routed views. The levels are then signed off one
-# at a time in the same order, and the own checks follow. Release 1.2's ECO is then built on those layouts, signed
-# off and checked alike. A failing step does not stop the rest, and the summary counts it.
-SIGNOFF_THREADS ?= 8
-# Extra options for each level's sign-off run: --record writes the figures to runs/signoff.csv, and a later
-# --release run compares them with that record (the two do not go together).
+# scripts/signoff_all.sh rebuilds every level to GDS, builds release 1.2's ECO on those layouts, signs off all
+# five configurations and runs the own checks on both builds, with independent runs side by side and their thread
+# counts pinned. A failing step does not stop the rest, and the summary counts it.
+# Extra options for each sign-off run: --record writes the figures to runs/signoff.csv, and a later --release run
+# compares them with that record (the two do not go together). Thread counts: LAYOUT_THREADS, SIGNOFF_J_PARTITION,
+# SIGNOFF_J_TOP, SIGNOFF_J_RATE_ECO and SIGNOFF_J_TOP_ECO (defaults in the script).
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff
-PARTITIONS := rfc_lane rfc_rate
-# Named apart from MAKE, so that make -n signoff prints the steps and runs none of them.
-signoff_make = $(MAKE) --no-print-directory
-
-# $(call signoff_step,NAME,COMMAND)
-define signoff_step
-if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then \
-    echo "PASS $(1)"; \
-else \
-    echo "FAIL $(1) (see $(SIGNOFF_LOG)/$(1).log)"; \
-fi | tee -a $(SIGNOFF_LOG)/summary.txt;
-endef
-
-# The sign-off command exits 0 on OPEN too, so the verdict line decides. Each level keeps the default out folder,
-# build/signoff/LEVEL, where the top's check of its levels looks for the partitions' runs.
-define signoff_level
-status=0; \
-signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG)/signoff_$(1).log 2>&1 || status=$$?; \
-verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_LOG)/signoff_$(1).log | tail -n 1); \
-case "$$status:$$verdict" in \
-    "0:SIGNOFF PASS") echo "PASS signoff_$(1)";; \
-    "0:SIGNOFF OPEN") echo "OPEN signoff_$(1): every failure is on the pending list";; \
-    *) echo "FAIL signoff_$(1): $${verdict:-no verdict} (see $(SIGNOFF_LOG)/signoff_$(1).log)";; \
-esac | tee -a $(SIGNOFF_LOG)/summary.txt;
-endef
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_LOG); \
-	rm -f $(SIGNOFF_LOG)/summary.txt; \
-	$(call signoff_step,synthesis,$(signoff_make) syn) \
-	$(foreach level,$(PARTITIONS),\
-	    $(call signoff_step,place_$(level),$(signoff_make) -f tools/pnr.mk PNR_LEVEL=$(level) PNR_THREADS=$(SIGNOFF_THREADS) place) \
-	    $(call signoff_step,route_$(level),$(signoff_make) -f tools/route.mk PNR_LEVEL=$(level) PNR_THREADS=$(SIGNOFF_THREADS) gds views)) \
-	$(call signoff_step,place_gauze_rfc,$(signoff_make) -f tools/pnr.mk PNR_LEVEL=gauze_rfc PNR_THREADS=$(SIGNOFF_THREADS) place) \
-	$(call signoff_step,route_gauze_rfc,$(signoff_make) -f tools/route.mk PNR_LEVEL=gauze_rfc PNR_THREADS=$(SIGNOFF_THREADS) gds) \
-	$(foreach level,$(LEVELS),$(call signoff_level,$(level))) \
-	$(foreach level,$(LEVELS),$(call signoff_step,floorplan_$(level),$(signoff_make) -f flow/layout.mk PNR_LEVEL=$(level) check)) \
-	$(call signoff_step,floorplan_routed_gauze_rfc,$(signoff_make) floorplan-routed) \
-	$(foreach level,$(LEVELS),$(call signoff_step,vt_share_$(level),tclsh scripts/vt_share.tcl build/pnr/$(level)/final.v $(SLVT_LIMIT))) \
-	$(call signoff_step,flat_timing,$(signoff_make) flat-timing) \
-	$(foreach level,$(LEVELS),$(call signoff_step,clock_tree_$(level),$(signoff_make) clock-tree-$(level))) \
-	$(call signoff_step,sensor_supply,$(signoff_make) sensor-supply) \
-	$(call signoff_step,scan,$(signoff_make) scan) \
-	$(call signoff_step,xcheck,$(signoff_make) xcheck) \
-	$(call signoff_step,eco_build,$(signoff_make) -f tools/eco.mk eco ECO_THREADS=$(SIGNOFF_THREADS)) \
-	$(call signoff_step,eco_equivalence,$(signoff_make) -f tools/eco.mk eco-eq) \
-	$(foreach level,$(ECO_LEVELS),$(call signoff_level,$(level))) \
-	$(call signoff_step,floorplan_routed_gauze_rfc_eco,$(signoff_make) floorplan-routed-eco) \
-	$(foreach level,$(ECO_LEVELS),$(call signoff_step,vt_share_$(level),tclsh scripts/vt_share.tcl build/pnr/$(level)/final.v $(SLVT_LIMIT))) \
-	$(call signoff_step,flat_timing_eco,$(signoff_make) flat-timing-eco) \
-	$(foreach level,$(ECO_LEVELS),$(call signoff_step,clock_tree_$(level),$(signoff_make) clock-tree-$(level))) \
-	$(call signoff_step,scan_eco,$(signoff_make) scan-eco) \
-	$(call signoff_step,xcheck_eco,$(signoff_make) xcheck-eco) \
-	echo; \
-	echo "SIGN-OFF SUMMARY"; \
-	cat $(SIGNOFF_LOG)/summary.txt; \
-	failed=$$(grep -c '^FAIL' $(SIGNOFF_LOG)/summary.txt); \
-	open=$$(grep -c '^OPEN' $(SIGNOFF_LOG)/summary.txt); \
-	passed=$$(grep -c '^PASS' $(SIGNOFF_LOG)/summary.txt); \
-	echo "$$passed passed, $$open open, $$failed failed"; \
-	[ "$$failed" -eq 0 ]
+	SIGNOFF_LOG=$(abspath $(SIGNOFF_LOG)) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SLVT_LIMIT=$(SLVT_LIMIT) \
+	    MAKE="$(MAKE)" bash scripts/signoff_all.sh
