@@ -1,5 +1,18 @@
+# HANDOFF_RELEASE selects the build: 1.1 (the default) takes the frozen layouts in build/pnr; 1.2 takes release
+# 1.2's ECO build, the top's release 1.1 layout with the patched rate partition (build/pnr/gauze_rfc_eco and
+# rfc_rate_eco), through a folder of links that names its levels as the rules below expect.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DIR ?= build/handoff_1.2
+HANDOFF_PNR ?= build/pnr_1.2
+handoff_link_dirs := gauze_rfc:gauze_rfc_eco rfc_lane:rfc_lane rfc_rate:rfc_rate_eco
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR ?= build/handoff
 HANDOFF_PNR ?= build/pnr
+handoff_link_dirs :=
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.2, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_THREADS ?= 4
 
 handoff_out := $(abspath $(HANDOFF_DIR))
@@ -72,6 +85,9 @@ endif
 .PHONY: handoff-all handoff-start handoff-views handoff-checks handoff-settled handoff-compare
 handoff-all:
 	@start=$$(date +%s); \
+	for pair in $(handoff_link_dirs); do \
+	    mkdir -p $(handoff_pnr) && ln -sfn $(abspath build/pnr)/$${pair#*:} $(handoff_pnr)/$${pair%%:*} || exit 1; \
+	done; \
 	$(handoff_make) handoff-start && \
 	$(handoff_make) handoff-views && \
 	$(handoff_make) handoff-checks && \
