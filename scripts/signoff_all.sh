@@ -13,6 +13,7 @@
 #              (which reads the frozen levels' sign-off parasitics); then flat timing of the ECO build
 #
 # The machine's used memory is logged every 30 s to memory.log, and its peak is printed with the summary.
+# Each phase waits for its own runs by process id, since the memory logger runs to the end.
 # A failing step does not stop the rest; the summary counts it, and the script exits 1 if any step failed.
 #
 # Environment: SIGNOFF_LOG (folder for logs and summary), SIGNOFF_FLAGS (extra options for every sign-off run,
@@ -105,26 +106,26 @@ began=$(date -u +%s)
 
 # LAYOUT
 step synthesis make_q -j 3 syn
-step layout_rfc_lane partition_layout rfc_lane &
-step layout_rfc_rate partition_layout rfc_rate &
-wait
+step layout_rfc_lane partition_layout rfc_lane & first=$!
+step layout_rfc_rate partition_layout rfc_rate & second=$!
+wait $first $second
 step layout_gauze_rfc top_layout
 step eco_build make_q -f tools/eco.mk eco ECO_THREADS=$((2 * LAYOUT_THREADS))
 
 # PHASE 1
-level rfc_lane "$J_PARTITION" &
-level rfc_rate "$J_PARTITION" &
-wait
+level rfc_lane "$J_PARTITION" & first=$!
+level rfc_rate "$J_PARTITION" & second=$!
+wait $first $second
 
 # PHASE 2
-level gauze_rfc "$J_TOP" &
-( level rfc_rate_eco "$J_RATE_ECO"; own_checks ) &
-wait
+level gauze_rfc "$J_TOP" & first=$!
+( level rfc_rate_eco "$J_RATE_ECO"; own_checks ) & second=$!
+wait $first $second
 
 # PHASE 3
-level gauze_rfc_eco "$J_TOP_ECO" &
-step flat_timing make_q flat-timing &
-wait
+level gauze_rfc_eco "$J_TOP_ECO" & first=$!
+step flat_timing make_q flat-timing & second=$!
+wait $first $second
 step flat_timing_eco make_q flat-timing-eco
 
 minutes=$(( ($(date -u +%s) - began) / 60 ))
