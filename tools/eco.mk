@@ -21,9 +21,11 @@ export FAST_ADDITIONAL_LIBS = $(subst _slow.lib,_fast.lib,$(subst _ss.lib,_ff.li
 
 .DEFAULT_GOAL := eco
 .PHONY: eco eco-rtl eco-syn eco-layout eco-views eco-eq
+# The ECO build: every file that the ECO's sign-off configurations read, the patched partition's whole synthesis
+# (files.synth) among them.
 eco:
 	$(eco_make) -f tools/eco.mk eco-release-check
-	$(eco_make) -f tools/eco.mk eco-views
+	$(eco_make) -f tools/eco.mk eco-views $(ECO_DIR)/syn/rfc_rate/synth.v
 
 # PATCHED RTL AND BENCH
 eco-rtl: $(ECO_RTL)/patched
