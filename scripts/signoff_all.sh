@@ -24,9 +24,9 @@ FLAGS=${SIGNOFF_FLAGS:-}
 MAKE_CMD=${MAKE:-make}
 LAYOUT_THREADS=${LAYOUT_THREADS:-7}         # each partition's layout; the top and the ECO take twice that
 J_PARTITION=${SIGNOFF_J_PARTITION:-7}       # each partition's sign-off in phase 1
-J_TOP=${SIGNOFF_J_TOP:-10}                  # gauze_rfc in phase 2
+J_TOP=${SIGNOFF_J_TOP:-11}                  # gauze_rfc in phase 2
 J_RATE_ECO=${SIGNOFF_J_RATE_ECO:-4}         # rfc_rate_eco in phase 2
-J_TOP_ECO=${SIGNOFF_J_TOP_ECO:-12}          # gauze_rfc_eco in phase 3
+J_TOP_ECO=${SIGNOFF_J_TOP_ECO:-13}          # gauze_rfc_eco in phase 3
 SLVT_LIMIT=${SLVT_LIMIT:-35}
 SUMMARY=$LOG/summary.txt
 
