@@ -9,7 +9,8 @@ interfaces all leave through the north edge, which abuts the fabric. The
 south edge faces the DRAM PHY and carries no signal.
 
 These notes give what the SoC needs to place, supply, clock and time the
-block, as of release 1.1 (see the README). Unless a figure says otherwise, it
+block, as of release 1.1 (see the README); the part Release 1.2 gives what
+the ECO of release 1.2 changes. Unless a figure says otherwise, it
 comes from the hand-off run of release 1.1: ``make handoff`` and ``make
 handoff-compare`` on the build of the release runs, a fresh clone of commit
 ``20a472b``, 19:47 to 19:52 UTC on 2026-12-23. The last
@@ -467,6 +468,53 @@ views, netlists and SPEF, the pin and bump tables and the sensor's views are
 equal byte for byte to release 1.0's (``MANIFEST.txt`` of both runs, the one
 of release 1.0 from a fresh clone of ``417ab05``).
 
+Release 1.2
+-----------
+
+Release 1.2 makes the pressure level and flag readable in ``PRESS_ON``
+(``doc/links.rst``) through a functional ECO on the rate partition; the
+top's own layout is release 1.1's. ``make handoff HANDOFF_RELEASE=1.2`` writes
+its views into ``build/handoff_1.2``. The figures below come from that run and
+``make handoff-compare HANDOFF_RELEASE=1.2`` in the working checkout at commit
+``4d60747``, on a build whose frozen levels matched release 1.1's checksums
+and whose ECO DEFs equal those of the release 1.2 record run's build, 03:54 to
+04:24 UTC on 2026-12-24: HAND-OFF PASS, LEF COMPARE PASS, GDS OUTLINE PASS,
+GDS COMPARE PASS, PIN TABLE PASS, both modes' constraints read back and read
+in plain OpenROAD. Release 1.1's views, ``make handoff`` on the same build,
+passed the same checks.
+
+Against release 1.1's views (the two ``MANIFEST.txt`` files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+   * - merged GDS of the top
+     - changed: the rate partition's cells and wires inside ``u_rate``
+   * - rate partition's netlist, power netlist, SPEF at SS and FF, and
+       Liberty at SS, TT and FF
+     - changed
+   * - top's Liberty at SS, TT and FF
+     - changed only on the rate partition's scan ports (``scan_in`` and
+       ``scan_out`` 48 to 57), ``rst_n`` and ``clk``: up to 9.7 ps at SS on
+       ``scan_out[50]``; the area grows by 5.0 um2. No functional port's arc
+       moved
+   * - top's LEF, netlist, power netlist and SPEF; the lane's views; the rate
+       partition's LEF; pin and bump tables; the sensor's stand-in views
+     - equal
+   * - constraints of both modes
+     - equal but for the header line that gives the routed database's date,
+       which is that of the ECO build's copy of release 1.1's database
+
+The port slack by interface is that of release 1.1 to the tenth of a
+picosecond (setup at least +41.2 ps at ``axi_rdata[94]``, hold at least
++14.9 ps at ``axi_rdata[108]``), and the views differ from flat timing by at
+most 3.2 ps (setup, ``scan_out[15]``) and 3.4 ps (hold, ``scan_out[28]``), as
+in release 1.1. Clock insertion, the partitions' clock-pin arrivals, the
+supplies and the bumps are unchanged: sign-off's frozen checks hold the rate
+partition's clock tree, pins and outline and the top's netlist and tree.
+
 Where the figures come from
 ---------------------------
 
@@ -489,3 +537,6 @@ Where the figures come from
    * - DRC and LVS of the top
      - ``signoff run signoff/gauze_rfc.toml``, then ``make handoff`` for the
        comparison of the two GDS files
+   * - release 1.2's views
+     - ``make handoff HANDOFF_RELEASE=1.2`` and ``make handoff-compare
+       HANDOFF_RELEASE=1.2`` after ``make -f tools/eco.mk``
