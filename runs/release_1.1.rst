@@ -265,8 +265,10 @@ different placement under the windows; we did not trace it further. The record's
 the main rule and wrong to put the whole rise there.
 
 The window reports count every marker, 697,420 in all. Sign-off's note
-counts 461,729 in the 15 rules it does not judge; we did not find which
-markers it leaves out of that note.
+counts 461,729 in the 15 rules it does not judge; which markers it leaves out
+of that note, and why, is traced in ``runs/release_1.2.rst`` (Unjudged DRC
+markers): those whose box does not touch their window, and those on a
+macro's pin shapes.
 
 Release bars
 ------------

@@ -96,6 +96,91 @@ rate partition's scan ports (``scan_in`` and ``scan_out`` 48 to 57), ``rst_n``
 and ``clk``: up to 9.7 ps at SS on ``scan_out[50]`` and ``scan_out[52]``, 6.3
 ps on ``scan_in[56]``'s setup. No functional port's arc moved.
 
+Unjudged DRC markers
+--------------------
+
+Release 1.1's record noted 461,729 markers in 15 rules where the top's drc
+window reports held 697,420 in 25 rules, and the difference was not traced.
+The release 1.2 record run's top (``gauze_rfc``, same layout) gives the same
+counts, and its reports explain them.
+
+Sign-off's drc group ran the kit's deck on 360 of the die's 1,800 windows of
+about 10 um, drawn by its seed (``signoff help decks``). For each window it
+cuts a GDS that carries the cells and wires touching the window whole, so that
+shapes near the cut lack their neighbours, and the deck's report for that
+window (``drc/windowN.lyrdb``) holds every marker of that GDS. Sign-off counts
+a marker only when its box touches the window itself and does not lie on one
+of a macro's pin shapes on its own layer, which it draws from the macro's LEF;
+it lists the counted markers in ``drc/violations.txt``, fails on a counted
+marker of any rule outside its list of rules that stock blocks break (STOCK in
+``/opt/signoff/signoff/asap7.py``, whose drc code we read for this), and
+counts the rest in its note.
+
+``scripts/drc_marker_places.py`` matched every one of the 461,729 markers of
+``violations.txt`` to a window marker by its box and sorted the 235,691 that
+were not counted by place: inside the lanes 43,246, inside the rate partition
+12,173, over the sensor 165, in the top's own area 180,107. 72,725 of them
+lie at the side of their window (within 0.3 um of the box of the window's
+vias, or beyond it); the rest lie between the window and that box, which
+overstates the window since the vias of cut wires reach past it.
+
+Ten rules have markers only among those not counted, 1,456 in all, and so are
+missing from the note:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - in lanes / rate partition / sensor / top's own area
+   * - ``GATE.S.1`` (in the stock list)
+     - 987
+     - 356 / 87 / 0 / 544
+   * - ``GCUT.AUX.1``
+     - 374
+     - 154 / 15 / 0 / 205
+   * - ``M2.A.1``
+     - 25
+     - 9 / 1 / 0 / 15
+   * - ``M4.W.5``
+     - 20
+     - 6 / 0 / 0 / 14
+   * - ``M5.W.5``
+     - 14
+     - 2 / 2 / 0 / 10
+   * - ``V1.M2.EN.2``
+     - 13
+     - 4 / 0 / 0 / 9
+   * - ``M3.A.1``
+     - 8
+     - 2 / 0 / 0 / 6
+   * - ``M6.W.5``
+     - 8
+     - 0 / 0 / 0 / 8
+   * - ``M3.W.1``
+     - 4
+     - 0 / 0 / 0 / 4
+   * - ``M6.W.2``
+     - 3
+     - 0 / 0 / 3 / 0
+
+1,453 of them lie at the sides of their windows, where the cut left a gate
+row, a cut-gate shape, a wire or a via without its neighbour or its other
+end; sign-off does not count them. That none of these rules has a marker
+touching its own window in 360 windows points to the cut as their cause, but
+a marker in a window's surroundings is not proven clean by that. The
+three ``M6.W.2`` markers are the sensor's M6 supply pins (two ``VDD_SNS`` and
+one ``VSS`` bar of 1.024 um against the rule's 0.64 um), which sign-off
+draws from the sensor's LEF and leaves out as pin shapes. None of the ten is
+judged, and none of their markers stands in the note. The partitions' cells
+and wires are part of the top's GDS and are cut and counted at the top like
+the top's own, so the note counts markers of all levels inside the 360 windows
+drawn, not of the whole die. The window counts of the by-rule comparison in
+``runs/release_1.1.rst`` are those of the reports, counted or not.
+
+``scripts/drc_marker_places.py`` was seen failing on a missing
+``violations.txt`` and on counted markers without their window.
+
 Whole sign-off
 --------------
 
