@@ -13,41 +13,96 @@ and the top, with the analog team's thermal sensor as a black box.
 
 ## Targets and measured results
 
-Every figure comes from one `make signoff` run on a fresh clone of commit
-`f303559` (2026-12-23, 16:05 to 18:26 UTC), which built every level from its
-RTL to GDS and then ran the whole `signoff run --record` on the lane, the
-rate partition and the top, and the own checks. Sign-off figures stand in
-`runs/signoff.csv` and `runs/signoff/LEVEL_1.1.txt`, router figures are the
-flow's own (setup at SS, hold at FF, functional mode). Figures that rest on
-the memories' typical-only timing views are estimates.
+Every figure comes from the release 1.2 record run: one `make signoff
+SIGNOFF_FLAGS="--record"` on a fresh clone of commit `8360530`, 05:19 to
+(running) UTC on 2026-12-24, which built every level from its RTL to GDS, built
+release 1.2's ECO on those layouts, ran the whole `signoff run --record` on
+all five configurations and the own checks on both builds
+(`runs/signoff/LEVEL_1.2.txt`, `runs/signoff.csv`, `runs/release_1.2.rst`).
+Its frozen levels are release 1.1: their netlists, DEFs, abstracts, timing
+views and the top's SPEF matched release 1.1's checksums, and their sign-off
+figures equal those of release 1.1's record run (fresh clone of `f303559`,
+16:05 to 18:26 UTC on 2026-12-23) to the last digit. Release 1.2 replaces the
+rate partition with its ECO (`rfc_rate_eco`) and signs off the top with it
+(`gauze_rfc_eco`). Router figures are the flow's own (setup at SS, hold at
+FF, functional mode). Figures that rest on the memories' typical-only timing
+views are estimates.
 
-| target | specification | measured | state |
-|---|---|---|---|
-| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +43.0 / +13.9 ps | met |
-| clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +44.0 / +15.3 ps | met |
-| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top +42.3 ps | rate open, see Open items |
-| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
-| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
-| lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
-| cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | lane 11% over, see below |
-| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 5.8% | met |
-| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | met |
-| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2), every shape inside | met |
-| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 1.09 / 1.13%, VDD_SNS 0.10% (VDD / VSS) | met |
-| DRC, LVS | no marker beyond a stock block's; LVS clean | pass at every level (sign-off's drc and lvs groups) | met |
-| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
-| mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 29 and 16, top 29 and 18 | met |
-| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top PASS | met |
+| target | specification | release 1.1 (lane, rate, top) | release 1.2 (rate ECO, top with it) | state |
+|---|---|---|---|---|
+| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +43.0 / +13.9 ps | rate +18.8 / +9.5 ps; top running | met |
+| clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +44.0 / +15.3 ps | rate +1.4 / +10.4 ps after the ECO; top as 1.1 | met |
+| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top +42.3 ps | as 1.1 (the ECO starts from the routed layout) | rate open, see Open items |
+| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | 1,866 | met |
+| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | 1,984 | met |
+| lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | 7 | met in simulation |
+| cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | rate 44,907 | lane 11% over, see below |
+| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 5.8% | rate 10.1%, top 5.8% | met |
+| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | as 1.1 | met |
+| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2), every shape inside | same | met |
+| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 1.09 / 1.13%, VDD_SNS 0.10% (VDD / VSS) | rate 0.53% and top (running) (worst rail) | met |
+| DRC, LVS | no marker beyond a stock block's; LVS clean | pass at every level (sign-off's drc and lvs groups) | pass | met |
+| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | rate 100% and 100%; top running | met |
+| mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 29 and 16, top 29 and 18 | rate 29 and 17; top running | met |
+| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top PASS | rate ECO PASS, top running | 1.1 met; 1.2 running |
 
 `LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
 and cannot reach the throughput targets, which are not relaxed. Synthesis
-repeats exactly, and so does the layout: the run above gave the partitions
-the same final DEFs as the `make signoff` run of release 1.0, and a rebuild
-from a second fresh clone gave the same DEFs, netlists and views at every
-level.
+repeats exactly, and so does the layout: release 1.1's commit rebuilt from a
+fresh clone on 7 and 14 threads, the record run's clone on the same counts,
+and CI's build on 2 and 4 threads gave the same netlists, DEFs, views and
+SPEF, and a second build of the lane on 10 threads the same lane.
 
 ## State
+
+**Release 1.1 is commit `20a472b`, signed off at every level** (below).
+Release 1.2's record run (`make signoff SIGNOFF_FLAGS="--record"` on a fresh
+clone of `8360530`, from 05:19 UTC on 2026-12-24) is under way: at 09:00 UTC
+the lane, the rate partition, the top and the rate ECO had SIGNOFF PASS, all
+own steps and flat timing of the frozen build had passed, and the top ECO's
+sign-off was running. The table's release 1.2 column says running where that
+run has not reported. Release 1.2 is not declared.
+
+## Release 1.2
+
+Release 1.2 makes the pressure level and flag readable in `PRESS_ON`
+(`doc/links.rst`) as a functional ECO on the rate partition's routed
+database of release 1.1. The frozen `rtl/`, `tb/` and scripts still rebuild
+release 1.1; the change stands in `eco/rtl.patch` and `eco/tb.patch`, and
+`make -f tools/eco.mk` builds it on release 1.1's build, after checking that
+build against release 1.1's checksums (`eco/release_1.1.sha256`).
+`doc/spec.rst` (Release 1.2 functional ECO) gives its targets and which check
+shows each.
+
+* The bench's new checks (`+test=pressure`, and at the start of the
+  `registers` run) pass on the patched RTL and fail on the frozen RTL with
+  113 errors, the first at the read with `cong_level` 31, which shows level 0
+  (run on 2026-12-23).
+* The changed module's two syntheses differ in exactly the twelve expected
+  `rdata_q` registers; their cones (114 cells, 29 of whose inverters the
+  layout already had) and 23 repair buffers replaced 42 old cells
+  (`runs/rfc_rate_eco_cells.png`). The ECO netlist is EQUIVALENT to the
+  patched RTL (eqcheck, in the record run and in CI) and NOT-EQUIVALENT to
+  the frozen RTL (run on 2026-12-23).
+* Record run, `rfc_rate_eco`: SIGNOFF PASS, 29 checks; its goals hold: 108
+  cells added (at most 150), 42 removed (60), 257 nets routed again (300),
+  none moved, setup +18.8 ps and hold +9.5 ps against release 1.1's +18.8 /
+  +9.2 ps. Its figures equal those of its first record (2026-12-23). The
+  read data paths that the change widens read +63.6 ps in the router after
+  the ECO against +69.8 ps before.
+* Record run, `gauze_rfc_eco`: running at 09:00 UTC.
+* `make handoff HANDOFF_RELEASE=1.2` passed its checks (HAND-OFF, LEF
+  COMPARE, GDS OUTLINE, GDS COMPARE, PIN TABLE). Against release 1.1 the rate
+  partition's netlist, SPEF and Liberty, the merged GDS and the top's Liberty
+  on the rate partition's scan ports changed; the top's LEF, netlist, SPEF,
+  pin table and constraints did not (`doc/integration.rst`, Release 1.2).
+* The first ECO sign-off of the top (2026-12-23, `runs/signoff/gauze_rfc_eco.txt`)
+  failed its frozen check on a start equal to the final layout; the
+  configuration now freezes the top's ports, netlist and clock tree against
+  release 1.1's routed netlist and holds its cells and slack by goals.
+
+## Release 1.1
 
 **Release 1.1 is commit `20a472b`, signed off at every level.** It rests on
 four runs:
@@ -58,17 +113,15 @@ four runs:
   (`runs/signoff/LEVEL_1.1.txt`, `runs/signoff.csv`).
 * `signoff run signoff/LEVEL.toml --release` on `rfc_lane` and `rfc_rate`
   side by side (7 threads each), 18:53 to 19:22 UTC, and on `gauze_rfc` (12
-  threads), 19:27 to 21:17 UTC, on a fresh clone of `20a472b` whose builds equal those of the
-  record run (`runs/signoff/LEVEL_1.1_release.txt`): SIGNOFF PASS at every
-  level, figures within the record.
+  threads), 19:27 to 21:17 UTC, on a fresh clone of `20a472b` whose builds
+  equal those of the record run (`runs/signoff/LEVEL_1.1_release.txt`):
+  SIGNOFF PASS at every level, figures within the record.
 
 Commits `8bd314b` to `20a472b` between the record run and the release change
 only the project's flat timing check and add the record; the design, its
-constraints and its flow are those of `f303559`. Later commits add
-documentation and release 1.2's ECO work, which leaves the frozen design as it
-is, and split the rate partition's and the top's sign-off configurations into
-a common part and a part for each build, with the same settings. The hand-off views of release 1.1 pass their checks (`make handoff`,
-19:47 to 19:52 UTC on the release build), and `doc/integration.rst` carries their figures.
+constraints and its flow are those of `f303559`. The hand-off views of
+release 1.1 pass their checks (`make handoff`, 19:47 to 19:52 UTC on the
+release build), and `doc/integration.rst` carries their figures.
 
 Release 1.1 keeps release 1.0's partitions and changes only the top: its
 flow and grid (`runs/margin.rst`) and its core, which now starts 1.08 um
@@ -85,7 +138,7 @@ inside the south edge so that every shape lies inside the block's outline
 | flat timing hold at FF | +10.5 ps (old check) | +10.6 ps | +10 ps |
 | own clock check, top, SS / FF (limit 60) | 52.3 / 58.8 ps | 52.3 / 36.1 ps | 60 ps |
 | GDS inside the outline | no, 23 nm below the south edge | yes, all 48 layers | |
-| unjudged DRC markers (sign-off's note) | 364,193 | 461,729 in 15 rules | |
+| unjudged DRC markers (sign-off's note) | 364,193 | 461,729 in 15 rules (traced in `runs/release_1.2.rst`) | |
 
 The flat timing check now reads sign-off's own extraction and times
 functional mode in OpenSTA, one corner a session, as sign-off does; its
@@ -94,10 +147,6 @@ extraction in the router's timer and gave the candidate of release 1.1
 +9.2 ps on a path that sign-off reads at +18.8 ps (`runs/release_1.1.rst`).
 The release 1.1 figures of the flat check come from the corrected check on
 the release build's layouts and sign-off parasitics.
-
-Open: the rate partition's placed slack and the items under Open items.
-Release 1.2 (the pressure level and flag in `PRESS_ON`, as a functional
-ECO) is under way and not signed off, see Release 1.2 below.
 
 ## Release 1.0
 
@@ -111,46 +160,6 @@ rebuilt the layouts of `1b0cdd8` byte for byte (`runs/signoff/LEVEL.txt`,
 `runs/signoff/LEVEL_release.txt`). `1b0cdd8` itself lacks the top's record,
 so its own `make signoff` ends in SIGNOFF FAIL on the check `record` for the
 top while every other check passes.
-
-## Release 1.2, under way
-
-Release 1.2 makes the pressure level and flag readable in `PRESS_ON`
-(`doc/links.rst`) as a functional ECO on the rate partition's routed
-database of release 1.1. The frozen `rtl/`, `tb/` and scripts still rebuild
-release 1.1; the change stands in `eco/rtl.patch` and `eco/tb.patch`, and
-`make -f tools/eco.mk` builds it (`doc/spec.rst`, Release 1.2 functional
-ECO). What has run, on the release 1.1 build in the working checkout:
-
-* The bench's new checks (`+test=pressure`, and at the start of the
-  `registers` run) pass on the patched RTL and fail on the frozen RTL with
-  113 errors, the first at the read with `cong_level` 31, which shows level 0.
-* The changed module's two syntheses differ in exactly the twelve expected
-  `rdata_q` registers; their cones (114 cells, 29 of whose inverters the
-  layout already had) and 23 repair buffers replaced 42 old cells. The ECO netlist is EQUIVALENT to the
-  patched RTL (eqcheck) and NOT-EQUIVALENT to the frozen RTL.
-* `signoff run signoff/rfc_rate_eco.toml` (18:54 to 19:52 UTC): 29 checks
-  passed, among them frozen (ports, pins, order, outline, tree and placement
-  unchanged), equiv, rtl, bench, gatesim, mutants, drc, lvs and slack; it
-  failed only `record`, since the configuration had no row yet. Its goals
-  hold: 108 cells added (at most 150), 42 removed (60), 257 nets routed again
-  (300), none moved, setup +18.8 ps and hold +9.5 ps against release 1.1's
-  +18.8 / +9.2 ps. The read data paths that the change widens read +63.6 ps
-  in the router after the ECO against +69.8 ps before.
-* `signoff run signoff/rfc_rate_eco.toml --record` (19:54 to 20:54 UTC):
-  SIGNOFF PASS, 29 checks passed, with the same figures; its row stands in
-  `runs/signoff.csv` (`runs/signoff/rfc_rate_eco.txt`).
-
-* `signoff run signoff/gauze_rfc_eco.toml --record` (21:17 to 23:04 UTC):
-  SIGNOFF FAIL on frozen and goals only, 28 checks passed (timing at
-  release 1.1's +43.0 / +13.9 ps, drc, lvs, levels with the patched
-  partition). The configuration froze the top's layout against a start equal
-  to its final layout, which sign-off refuses, so the cell counts were not
-  measured (`runs/signoff/gauze_rfc_eco.txt`). The configuration now gives no
-  [frozen] table, since the top's layout files are release 1.1's own; it has
-  not run again.
-
-Not run: a whole `make signoff --record` with the ECO steps, the release runs of
-1.2 and its hand-off. Release 1.2 is not declared.
 
 ## RTL freeze
 
@@ -205,25 +214,31 @@ the top to GDS, each judged for router markers and routed slack, then
 equivalence of every routed netlist with the RTL and the scan shift
 simulation of the routed levels, and release 1.2's ECO: its configuration's
 lock, design and bench checks, the ECO stage on the routed rate partition and
-the ECO netlist's equivalence with the patched RTL. Open items that CI
-accepts stand in `signoff/pending` with their figures. The two partitions
-are laid out side by side. `.ci/run` on a fresh clone of commit `4bc3859`
-with an empty HOME, on 4 and 3 threads beside the top's ECO sign-off, took
-29.5 minutes and gave 35 passed, one of them open (the rate partition's
-placed slack), 0 failed, the ECO steps included.
+the ECO netlist's equivalence with the patched RTL, after checking the
+layouts it built against release 1.1's checksums. Open items that CI accepts
+stand in `signoff/pending` with their figures. The two partitions are laid
+out side by side. `.ci/run` on a fresh clone of commit `4c95ced` with an
+empty HOME, on 4 and 2 threads beside the top's sign-off of the record run,
+took 29 minutes and gave 36 passed, one of them open (the rate partition's
+placed slack), 0 failed.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-whole `signoff run` on the lane, the rate partition and the top in turn, and
-then the own checks: the floorplan check, the SLVT share of the final
-netlists, flat timing across the hierarchy at SS and FF in both modes, skew
-and insertion delay at every level, the sensor supply, the scan shift
-simulation and the four-state reset check. It then builds release 1.2's ECO
-on those layouts, signs off its two configurations and runs the own checks
-on it. It keeps going after a failure and prints a summary. It runs outside
-CI. On commit `f303559`, before the ECO steps were added, it took 2 hours 20
-minutes on 10 threads (builds 12 minutes, the lane 18, the rate partition 21,
-the top 90 with its drc group, own checks a few). `make signoff
-SIGNOFF_FLAGS="--record -j 10"` records the figures in `runs/signoff.csv`.
+`make signoff` rebuilds every level from a clean checkout to GDS, builds
+release 1.2's ECO on those layouts, runs the whole `signoff run` on all five
+configurations (`rfc_lane`, `rfc_rate`, `gauze_rfc`, `rfc_rate_eco`,
+`gauze_rfc_eco`) and the own checks on both builds: the floorplan check,
+the SLVT share of the final netlists, flat timing across the hierarchy at SS
+and FF in both modes, skew and insertion delay at every level, the sensor
+supply, the scan shift simulation, the four-state reset check and the ECO's
+equivalence. Independent runs go side by side with their thread counts
+pinned (`scripts/signoff_all.sh`): the partitions' layouts; the partitions'
+sign-off (7 threads each); the top's (11) beside the rate ECO's (4) and the
+own checks; the top ECO's (13) beside flat timing; then the ECO build's flat
+timing. It keeps going after a failure, prints a summary with each step's
+times and the peak memory in use, and runs outside CI. The record run took
+(running) minutes (layouts and ECO build 8, partitions 29, top 106 beside
+the rate ECO's 37, top ECO (running), last flat timing (running)), with at most
+(running) GiB in use. `make signoff SIGNOFF_FLAGS="--record"` records the figures in
+`runs/signoff.csv`.
 
 `make handoff` builds the views that go to SoC integration into
 `build/handoff` (`HANDOFF_DIR`): the merged GDS with the sensor as an empty
@@ -231,7 +246,9 @@ cell, the top's LEF abstract, Liberty at SS, TT and FF, netlists, SPEF of each
 level at SS and FF, standalone SDC by mode, the pin table checked against the
 fabric's order, and the sensor's stand-in views. `doc/integration.rst` describes
 them, and it compares its GDS with the one that sign-off checks. It took 4
-minutes on 3 threads from the release build.
+minutes on 3 threads from the release build. `make handoff
+HANDOFF_RELEASE=1.2` writes release 1.2's views, from the ECO build, into
+`build/handoff_1.2` (about 6 minutes on one thread).
 
 Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 `make flat-timing`, `make clock-tree`, `make sensor-supply`, `make model`
@@ -241,18 +258,21 @@ Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 
 ## Own checks
 
-| check | what it holds | result in `make signoff` on commit f303559 (release 1.1) |
+| check | what it holds | result in the release 1.2 record run (fresh clone of `8360530`), frozen build and ECO build |
 |---|---|---|
-| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed (14, 13 and 29 items) and on the routed top (29) |
-| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 5.8% |
-| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with sign-off's extraction of each level (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, one mode and corner a session, functional mode in OpenSTA | pass with the old check (+9.2 ps setup); the corrected check on the same build: setup +13.8 ps at SS, hold +10.6 ps at FF in functional mode, shift +290.6 / +10.6 ps, no unconstrained endpoint (`runs/release_1.1.rst`) |
-| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 52.3 / 36.1 ps (SS / FF) |
+| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed and on the routed top, on both builds |
+| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 5.8%; ECO build rate 10.1%, top 5.8% |
+| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with sign-off's extraction of each level (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, one mode and corner a session, functional mode in OpenSTA | frozen build: pass, setup +13.8 ps at SS, hold +10.6 ps at FF in functional mode, shift +290.6 / +10.6 ps, no unconstrained endpoint; ECO build: running |
+| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 52.3 / 36.1 ps (SS / FF); ECO build rate 33.7 / 22.5 ps, top 52.3 / 36.1 ps |
 | sensor supply (`scripts/sensor_supply.tcl`) | VDD_SNS on its own net, no shape shared with VDD or VSS, two bumps of its own | pass (16 items) |
-| scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass |
-| four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level |
-| hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass (hand-off run of release 1.1) |
-| hand-off abstract (`scripts/lef_compare.py`, in `make handoff`) | outline, every pin's direction, layer and rectangles, bumps on their own net's M9 straps, obstructions against the routed DEF | pass (hand-off run of release 1.1) |
-| GDS inside the outline (`scripts/gds_outline.py`, in `make handoff`) | every shape of the hand-off GDS, on every layer, inside the abstract's outline | pass on all 48 layers (hand-off run of release 1.1) |
+| scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass on both builds |
+| four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level, on the frozen and the patched RTL |
+| hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass (hand-off runs of releases 1.1 and 1.2) |
+| hand-off abstract (`scripts/lef_compare.py`, in `make handoff`) | outline, every pin's direction, layer and rectangles, bumps on their own net's M9 straps, obstructions against the routed DEF | pass (hand-off runs of releases 1.1 and 1.2) |
+| GDS inside the outline (`scripts/gds_outline.py`, in `make handoff`) | every shape of the hand-off GDS, on every layer, inside the abstract's outline | pass on all 48 layers (hand-off runs of releases 1.1 and 1.2) |
+| release 1.1 build (`make -f tools/eco.mk eco-release-check`, first step of the ECO build and in CI) | netlists, DEFs, abstracts, timing views and the top's SPEF equal to release 1.1's checksums (`eco/release_1.1.sha256`), before the ECO build copies the top's layout | pass (18 files) in the record run and in CI |
+| ECO equivalence (`make -f tools/eco.mk eco-eq`) | the patched partition's routed netlist against the patched RTL (eqcheck) | EQUIVALENT |
+| DRC markers by place (`scripts/drc_marker_places.py`, run by hand) | each drc window marker matched to sign-off's counted markers, sorted by rule and place | run on the record run's top (`runs/signoff/gauze_rfc_drc_places_1.2.txt`) |
 
 Each of these checks was seen to fail on a bad input: a missing file, a
 stripped SDC, a dropped exception of the flat constraints, a VDD bar across
@@ -265,7 +285,11 @@ outline check on release 1.0's GDS (13 layers below the south edge), a shape
 across an edge, a missing file, macro or size; the corrected flat check on
 missing sign-off parasitics, on SPEF files that replaced each other and on
 shift mode's untimed gated registers; the ECO's cone script on two equal
-netlists and on an unmapped port.
+netlists and on an unmapped port; the release 1.1 build check on a changed
+checksum of the top's DEF; the DRC marker script on a missing
+`violations.txt` and on counted markers without their window; the ECO
+picture script (`scripts/eco_picture.py`) on a DEF against itself and on a
+missing LEF.
 
 ## Open items
 
@@ -283,6 +307,21 @@ ones and the known weaknesses:
 * The flat timing check times shift mode in the layout tool, whose timer read
   one cell 6.3 ps slower than sign-off's; OpenSTA leaves the gated registers
   of shift mode untimed. Shift mode keeps about 280 ps of setup.
-* Unjudged DRC markers were compared by rule between releases 1.0 and 1.1 on
-  32 of the deck's 360 windows only (`runs/release_1.1.rst`).
-* Release 1.2 is not signed off (below).
+* Unjudged DRC markers: the by-rule comparison between releases 1.0 and 1.1
+  covers 32 of the deck's 360 windows only (`runs/release_1.1.rst`). The
+  markers that sign-off leaves out of its note are traced on one run
+  (`runs/release_1.2.rst`), by an approximate box for each window: that
+  none of the ten rules missing from the note has a marker touching its own
+  window points to the windows' cut, but does not prove the surroundings
+  clean.
+* Surviving mutants, within the specification's kill rates but without a
+  test that kills them (the bench is frozen for these releases): at the top
+  `rfc_rate_pressure.sv:46` (bit 9 of the backlog's 1,023 bound, which the
+  coverage note says the backlog never reaches), `rfc_lane_rd_rebuild.sv:253`
+  and `rfc_rate_port.sv:333`; in the lane `rfc_lane_wr_measure.sv:151`,
+  `rfc_lane.sv:111`, `rfc_lane_wr_buffer.sv:144`, `rfc_lane_wr_encoder.sv:90`
+  and `rfc_lane_rd_unpack.sv:92`; in the rate partition
+  `rfc_rate_miss.sv:858`, `:458`, `:435` and `:733` and
+  `rfc_rate_bank.sv:335` (the ECO's draw has the first four and the bank's).
+  From sign-off's mutants notes in the record run (`runs/signoff/`).
+* Release 1.2: the record run is under way; its release runs and the hand-off on the release build have not run.
