@@ -184,4 +184,71 @@ drawn, not of the whole die. The window counts of the by-rule comparison in
 Whole sign-off
 --------------
 
-RECORD RUN TO BE FILLED
+``make signoff SIGNOFF_FLAGS="--record"`` on a fresh clone of commit
+``8360530`` ran from 05:19 to 09:29 (249 minutes) and passed all 33 steps
+(``runs/signoff/make_signoff_1.2.txt``; each sign-off's output in
+``runs/signoff/LEVEL_1.2.txt``; rows in ``runs/signoff.csv``). At most
+37,515 MiB were in use, at 06:13, with the top's sign-off beside the rate
+ECO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (UTC)
+     - result
+   * - synthesis, layouts (partitions side by side on 7 threads, top on 14),
+       ECO build on 14
+     - 05:19 to 05:27
+     - pass; the frozen build matched release 1.1's checksums (18 files)
+   * - ``rfc_lane`` and ``rfc_rate``, 7 threads each
+     - 05:27 to 05:52 and 05:56
+     - SIGNOFF PASS, figures equal to release 1.1's record
+   * - ``gauze_rfc``, 11 threads
+     - 05:56 to 07:42
+     - SIGNOFF PASS, setup +43.0 ps, hold +13.9 ps, as release 1.1
+   * - ``rfc_rate_eco``, 4 threads, then the own checks that read no
+       sign-off output, on both builds
+     - 05:56 to 06:33, 06:33 to 06:35
+     - SIGNOFF PASS (29 checks, goals held, figures equal to its first
+       record); every own check passed, ECO netlist EQUIVALENT to the
+       patched RTL
+   * - ``gauze_rfc_eco``, 13 threads, beside flat timing of the frozen build
+     - 07:42 to 09:17, 07:42 to 07:53
+     - SIGNOFF PASS (30 checks): frozen 0 cells added, removed or resized,
+       goals held (+43.0 / +13.9 ps against +41.0 / +11.9), levels with the
+       patched partition's run; flat timing pass
+   * - flat timing of the ECO build
+     - 09:17 to 09:29
+     - pass
+
+A first start from a fresh clone of ``6873eff`` stalled after the partitions'
+layouts (a bare ``wait`` also waited for the memory logger) and was stopped;
+a second, from ``1eb5e0e`` at 04:02, was stopped at about 05:19, after the
+rate ECO's sign-off had failed (05:11) ``size``, ``equiv`` and ``gatesim`` on
+its missing
+``files.synth``, which only the equivalence step had made before the steps
+ran side by side. The ECO build now makes it (commit ``d31834c``). Neither
+run is part of the record.
+
+Flat timing gave the same figures on both builds: setup +13.8 ps at SS and
+hold +10.6 ps at FF in functional mode, shift +290.6 / +10.6 ps, no
+unconstrained endpoint; only the functional setup at FF moved, +192.9 to
++193.4 ps, on a path inside the rate partition's memory. The own clock
+check read 33.7 / 22.5 ps on the rate ECO (release 1.1: 33.5 / 22.6) and
+52.3 / 36.1 ps at the top on both builds.
+
+The frozen levels rebuilt release 1.1 byte for byte (checksums), and the
+record rows of ``rfc_lane``, ``rfc_rate``, ``gauze_rfc`` and
+``rfc_rate_eco`` came out unchanged, so ``runs/signoff.csv`` gains only the
+rows of ``gauze_rfc_eco``. The ECO's DEFs equal those of an ECO build made
+earlier the same day in the working checkout on release 1.1's rebuild; the
+ECO build of 2026-12-23, on which the rate ECO's first record ran, was on
+another machine and is gone, so only its figures could be compared, and they
+are equal.
+
+Release bars
+------------
+
+Not run yet: ``signoff run --release`` on ``rfc_lane``, ``rfc_rate_eco`` and
+``gauze_rfc_eco`` on a fresh clone of the commit that holds the record.

@@ -17,6 +17,24 @@ gauze_rfc,setup_slack_ns,0.043035
 gauze_rfc,synth_cells,21277
 gauze_rfc,timed_endpoints,51211
 gauze_rfc,wire_length_um,1.0087e+06
+gauze_rfc_eco,bench_pressure_tiles_per_kcycle,1013
+gauze_rfc_eco,bench_tiles_per_kcycle,1866
+gauze_rfc_eco,bench_warm_tiles_per_kcycle,1984
+gauze_rfc_eco,bench_window_end_ns,5815
+gauze_rfc_eco,bench_window_start_ns,4408
+gauze_rfc_eco,cell_area_um2,7094.22
+gauze_rfc_eco,core_area_um2,172900
+gauze_rfc_eco,die_area_um2,174818
+gauze_rfc_eco,excepted_endpoints,435
+gauze_rfc_eco,exceptions,29
+gauze_rfc_eco,hold_slack_ns,0.013883
+gauze_rfc_eco,max_delays_ns,11.142
+gauze_rfc_eco,period_ns,0.714
+gauze_rfc_eco,power_mw,462.94
+gauze_rfc_eco,setup_slack_ns,0.043035
+gauze_rfc_eco,synth_cells,21277
+gauze_rfc_eco,timed_endpoints,51211
+gauze_rfc_eco,wire_length_um,1.0087e+06
 rfc_lane,bench_pressure_tiles_per_kcycle,1013
 rfc_lane,bench_tiles_per_kcycle,1866
 rfc_lane,bench_warm_tiles_per_kcycle,1984

@@ -15,7 +15,7 @@ and the top, with the analog team's thermal sensor as a black box.
 
 Every figure comes from the release 1.2 record run: one `make signoff
 SIGNOFF_FLAGS="--record"` on a fresh clone of commit `8360530`, 05:19 to
-(running) UTC on 2026-12-24, which built every level from its RTL to GDS, built
+09:29 UTC on 2026-12-24, which built every level from its RTL to GDS, built
 release 1.2's ECO on those layouts, ran the whole `signoff run --record` on
 all five configurations and the own checks on both builds
 (`runs/signoff/LEVEL_1.2.txt`, `runs/signoff.csv`, `runs/release_1.2.rst`).
@@ -30,7 +30,7 @@ views are estimates.
 
 | target | specification | release 1.1 (lane, rate, top) | release 1.2 (rate ECO, top with it) | state |
 |---|---|---|---|---|
-| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +43.0 / +13.9 ps | rate +18.8 / +9.5 ps; top running | met |
+| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +43.0 / +13.9 ps | rate +18.8 / +9.5 ps; top +43.0 / +13.9 ps | met |
 | clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +44.0 / +15.3 ps | rate +1.4 / +10.4 ps after the ECO; top as 1.1 | met |
 | clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top +42.3 ps | as 1.1 (the ECO starts from the routed layout) | rate open, see Open items |
 | streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | 1,866 | met |
@@ -40,11 +40,11 @@ views are estimates.
 | SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 5.8% | rate 10.1%, top 5.8% | met |
 | utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | as 1.1 | met |
 | outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2), every shape inside | same | met |
-| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 1.09 / 1.13%, VDD_SNS 0.10% (VDD / VSS) | rate 0.53% and top (running) (worst rail) | met |
+| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 1.09 / 1.13%, VDD_SNS 0.10% (VDD / VSS) | rate 0.53% and top 1.13% (worst rail) | met |
 | DRC, LVS | no marker beyond a stock block's; LVS clean | pass at every level (sign-off's drc and lvs groups) | pass | met |
-| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | rate 100% and 100%; top running | met |
-| mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 29 and 16, top 29 and 18 | rate 29 and 17; top running | met |
-| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top PASS | rate ECO PASS, top running | 1.1 met; 1.2 running |
+| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | rate 100% and 100%; top 100% and 99.9% | met |
+| mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 29 and 16, top 29 and 18 | rate 29 and 17; top 29 and 18 | met |
+| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top PASS | rate ECO PASS, top PASS | met |
 
 `LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
@@ -57,12 +57,22 @@ SPEF, and a second build of the lane on 10 threads the same lane.
 ## State
 
 **Release 1.1 is commit `20a472b`, signed off at every level** (below).
-Release 1.2's record run (`make signoff SIGNOFF_FLAGS="--record"` on a fresh
-clone of `8360530`, from 05:19 UTC on 2026-12-24) is under way: at 09:00 UTC
-the lane, the rate partition, the top and the rate ECO had SIGNOFF PASS, all
-own steps and flat timing of the frozen build had passed, and the top ECO's
-sign-off was running. The table's release 1.2 column says running where that
-run has not reported. Release 1.2 is not declared.
+
+**Release 1.2's record stands in the commit that adds
+`runs/signoff/make_signoff_1.2.txt` (`git log -1 --format=%h --
+runs/signoff/make_signoff_1.2.txt` names it), the release candidate. Its
+release runs have not run, so release 1.2 is not declared.** The record run,
+`make signoff SIGNOFF_FLAGS="--record"` on a fresh clone of `8360530`, 05:19
+to 09:29 UTC on 2026-12-24, gave SIGNOFF PASS for all five configurations
+(`rfc_lane`, `rfc_rate`, `gauze_rfc`, `rfc_rate_eco`, `gauze_rfc_eco`) and
+passed all 33 steps: layouts, the ECO build (whose release 1.1 check passed
+on 18 files), the five sign-offs and every own check on both builds
+(`runs/signoff/make_signoff_1.2.txt`, `runs/signoff/LEVEL_1.2.txt`,
+`runs/release_1.2.rst`). The frozen levels' figures equal release 1.1's
+record, and the rate ECO's equal its first record. Commits after `8360530`
+change neither design nor flow: they add the record, the DRC trace and the
+documentation. Still to run on a fresh clone of that commit: `signoff run
+--release` on `rfc_lane`, `rfc_rate_eco` and `gauze_rfc_eco`.
 
 ## Release 1.2
 
@@ -91,7 +101,11 @@ shows each.
   +9.2 ps. Its figures equal those of its first record (2026-12-23). The
   read data paths that the change widens read +63.6 ps in the router after
   the ECO against +69.8 ps before.
-* Record run, `gauze_rfc_eco`: running at 09:00 UTC.
+* Record run, `gauze_rfc_eco`: SIGNOFF PASS, 30 checks, among them frozen (ports,
+  netlist and clock tree against release 1.1's routed netlist: 0 cells added,
+  removed or resized), levels with the patched partition's run, drc and lvs;
+  its goals hold (setup +43.0 ps and hold +13.9 ps against at least +41.0 /
+  +11.9 ps), and its figures equal release 1.1's top.
 * `make handoff HANDOFF_RELEASE=1.2` passed its checks (HAND-OFF, LEF
   COMPARE, GDS OUTLINE, GDS COMPARE, PIN TABLE). Against release 1.1 the rate
   partition's netlist, SPEF and Liberty, the merged GDS and the top's Liberty
@@ -235,9 +249,9 @@ sign-off (7 threads each); the top's (11) beside the rate ECO's (4) and the
 own checks; the top ECO's (13) beside flat timing; then the ECO build's flat
 timing. It keeps going after a failure, prints a summary with each step's
 times and the peak memory in use, and runs outside CI. The record run took
-(running) minutes (layouts and ECO build 8, partitions 29, top 106 beside
-the rate ECO's 37, top ECO (running), last flat timing (running)), with at most
-(running) GiB in use. `make signoff SIGNOFF_FLAGS="--record"` records the figures in
+249 minutes (layouts and ECO build 8, partitions 29, top 106 beside
+the rate ECO's 37, top ECO 95, last flat timing 12), with at most
+36.6 GiB in use (at 06:13, the top's sign-off beside the rate ECO's). `make signoff SIGNOFF_FLAGS="--record"` records the figures in
 `runs/signoff.csv`.
 
 `make handoff` builds the views that go to SoC integration into
@@ -262,7 +276,7 @@ Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 |---|---|---|
 | floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed and on the routed top, on both builds |
 | SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 5.8%; ECO build rate 10.1%, top 5.8% |
-| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with sign-off's extraction of each level (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, one mode and corner a session, functional mode in OpenSTA | frozen build: pass, setup +13.8 ps at SS, hold +10.6 ps at FF in functional mode, shift +290.6 / +10.6 ps, no unconstrained endpoint; ECO build: running |
+| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with sign-off's extraction of each level (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, one mode and corner a session, functional mode in OpenSTA | pass on both builds: setup +13.8 ps at SS, hold +10.6 ps at FF in functional mode, shift +290.6 / +10.6 ps, no unconstrained endpoint (ECO build: functional setup at FF +193.4 ps against +192.9, the rest equal) |
 | clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 52.3 / 36.1 ps (SS / FF); ECO build rate 33.7 / 22.5 ps, top 52.3 / 36.1 ps |
 | sensor supply (`scripts/sensor_supply.tcl`) | VDD_SNS on its own net, no shape shared with VDD or VSS, two bumps of its own | pass (16 items) |
 | scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass on both builds |
@@ -324,4 +338,4 @@ ones and the known weaknesses:
   `rfc_rate_miss.sv:858`, `:458`, `:435` and `:733` and
   `rfc_rate_bank.sv:335` (the ECO's draw has the first four and the bank's).
   From sign-off's mutants notes in the record run (`runs/signoff/`).
-* Release 1.2: the record run is under way; its release runs and the hand-off on the release build have not run.
+* Release 1.2 is not declared: the release runs (`--release` on `rfc_lane`, `rfc_rate_eco` and `gauze_rfc_eco` on a fresh clone of the record commit) have not run.
