@@ -481,7 +481,12 @@ and whose ECO DEFs equal those of the release 1.2 record run's build, 03:54 to
 04:24 UTC on 2026-12-24: HAND-OFF PASS, LEF COMPARE PASS, GDS OUTLINE PASS,
 GDS COMPARE PASS, PIN TABLE PASS, both modes' constraints read back and read
 in plain OpenROAD. Release 1.1's views, ``make handoff`` on the same build,
-passed the same checks.
+passed the same checks. ``make handoff HANDOFF_RELEASE=1.2`` on the build
+of the release 1.2 record run (fresh clone of ``8360530``, 09:38 to 09:42 UTC,
+4 threads) passed the same checks, and its views equal those above byte for
+byte but for the merged GDS, which differs only in its file header (the
+GDS comparison holds it equal cell by cell to sign-off's GDS), and the
+constraints' header line with the database's date.
 
 Against release 1.1's views (the two ``MANIFEST.txt`` files):
 

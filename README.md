@@ -107,7 +107,9 @@ shows each.
   its goals hold (setup +43.0 ps and hold +13.9 ps against at least +41.0 /
   +11.9 ps), and its figures equal release 1.1's top.
 * `make handoff HANDOFF_RELEASE=1.2` passed its checks (HAND-OFF, LEF
-  COMPARE, GDS OUTLINE, GDS COMPARE, PIN TABLE). Against release 1.1 the rate
+  COMPARE, GDS OUTLINE, GDS COMPARE, PIN TABLE) in the working checkout
+  (03:54 UTC) and on the record run's build (09:38 to 09:42 UTC), with the
+  same views but for the GDS file header and the SDC's date line. Against release 1.1 the rate
   partition's netlist, SPEF and Liberty, the merged GDS and the top's Liberty
   on the rate partition's scan ports changed; the top's LEF, netlist, SPEF,
   pin table and constraints did not (`doc/integration.rst`, Release 1.2).
