@@ -306,10 +306,58 @@ give the failing paths, the diagnosis and the fix behind each change.
      - 
      - 0
      - 108 cells added, 42 removed, 257 nets routed again
+   * - release 1.2, ``make signoff`` on commit 8360530
+     - rfc_rate_eco
+     - GDS, SIGNOFF PASS
+     - +1.4 (sign-off +18.8)
+     - 0
+     - +10.4 (sign-off +9.5)
+     - 
+     - 0
+     - 108 cells added, 42 removed
+   * - 
+     - gauze_rfc_eco
+     - GDS, SIGNOFF PASS (IR 1.13%)
+     - +44.0, layout of release 1.1 (sign-off +43.0)
+     - 0
+     - +15.3 (sign-off +13.9)
+     - 
+     - 0
+     - 591.840 x 295.380 um, 0 cells added, removed or resized
+   * - release 1.2 bars, ``signoff run --release`` on a fresh clone of commit b86fd74
+     - rfc_lane
+     - SIGNOFF PASS, 14:40 to 15:10
+     - sign-off +13.8
+     - 
+     - sign-off +10.8
+     - 
+     - 
+     - 
+   * - 
+     - rfc_rate_eco
+     - SIGNOFF PASS, 14:40 to 15:10
+     - sign-off +18.8
+     - 
+     - sign-off +9.5
+     - 
+     - 
+     - 
+   * - 
+     - gauze_rfc_eco
+     - SIGNOFF PASS, 15:10 to 16:58
+     - sign-off +43.0
+     - 
+     - sign-off +13.9
+     - 
+     - 
+     - 
 
-The release-bar rows are the runs in ``runs/signoff/LEVEL_release.txt`` and
-``runs/signoff/LEVEL_1.1_release.txt`` (UTC on 2026-12-23); their figures
-equal the record. The release rows come from the ``make signoff`` run named in the README; their
+The release-bar rows are the runs in ``runs/signoff/LEVEL_release.txt``,
+``runs/signoff/LEVEL_1.1_release.txt`` (UTC on 2026-12-23) and
+``runs/signoff/LEVEL_1.2_release.txt`` (UTC on 2026-12-24); their figures
+equal the record. The release 1.2 rows come from its record run
+(``runs/release_1.2.rst``); the rate ECO's router figures are those of the
+ECO build after the patch. The release rows come from the ``make signoff`` run named in the README; their
 blank overflow cells were not read in that run. The rows of commit 3d769dc are recorded in ``closing.rst``, overflow as the
 last global route of the route stage left it. The rows of commit 6081d1f come
 from the flow's logs and the sign-off runs named in ``partition_closure.rst``

@@ -250,5 +250,41 @@ are equal.
 Release bars
 ------------
 
-Not run yet: ``signoff run --release`` on ``rfc_lane``, ``rfc_rate_eco`` and
-``gauze_rfc_eco`` on a fresh clone of the commit that holds the record.
+``signoff run signoff/LEVEL.toml --release`` ran on a fresh clone of the
+record commit ``b86fd74`` on 2026-12-24. The clone first built the layouts
+and the ECO with the commands of ``make signoff``'s layout phase (7 threads a
+partition, 14 for the top and the ECO, 14:32 to 14:40 UTC). Its ECO build
+found the frozen levels equal to ``eco/release_1.1.sha256`` (18 files), and
+the ECO's DEFs, netlists, abstract and timing views came out byte for byte
+equal to the record run's. Its ECO GDS files are equal to the record run's
+cell by cell (``scripts/gds_compare.py``, stand-in cells emptied) and differ
+only in the file header. The two partition runs ran side by side on 6
+threads each, and the top's after them on 12, since its levels check reads
+the rate ECO's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - run (UTC)
+     - threads
+     - verdict
+   * - ``rfc_lane``
+     - 14:40 to 15:10
+     - 6
+     - SIGNOFF PASS, 28 checks
+   * - ``rfc_rate_eco``
+     - 14:40 to 15:10
+     - 6
+     - SIGNOFF PASS, 30 checks
+   * - ``gauze_rfc_eco``
+     - 15:10 to 16:58
+     - 12
+     - SIGNOFF PASS, 31 checks (frozen 0 added, removed or resized; goals 8 of 8)
+
+Every figure line equals the record run's, and each run's record check
+compared its figures with ``runs/signoff.csv`` and passed. Peak memory in use
+was 36,520 MiB with the two partitions side by side, and 35,409 MiB during
+the top's run, which shared the machine with bench and mutant simulations of
+the next release's testbench on up to 3 threads. The top's run took 107 minutes against the record's 95
+on 13 threads. The outputs stand in ``runs/signoff/LEVEL_1.2_release.txt``.

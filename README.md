@@ -58,21 +58,22 @@ SPEF, and a second build of the lane on 10 threads the same lane.
 
 **Release 1.1 is commit `20a472b`, signed off at every level** (below).
 
-**Release 1.2's record stands in the commit that adds
-`runs/signoff/make_signoff_1.2.txt` (`git log -1 --format=%h --
-runs/signoff/make_signoff_1.2.txt` names it), the release candidate. Its
-release runs have not run, so release 1.2 is not declared.** The record run,
-`make signoff SIGNOFF_FLAGS="--record"` on a fresh clone of `8360530`, 05:19
-to 09:29 UTC on 2026-12-24, gave SIGNOFF PASS for all five configurations
-(`rfc_lane`, `rfc_rate`, `gauze_rfc`, `rfc_rate_eco`, `gauze_rfc_eco`) and
-passed all 33 steps: layouts, the ECO build (whose release 1.1 check passed
-on 18 files), the five sign-offs and every own check on both builds
-(`runs/signoff/make_signoff_1.2.txt`, `runs/signoff/LEVEL_1.2.txt`,
-`runs/release_1.2.rst`). The frozen levels' figures equal release 1.1's
-record, and the rate ECO's equal its first record. Commits after `8360530`
-change neither design nor flow: they add the record, the DRC trace and the
-documentation. Still to run on a fresh clone of that commit: `signoff run
---release` on `rfc_lane`, `rfc_rate_eco` and `gauze_rfc_eco`.
+**Release 1.2 is commit `b86fd74`, signed off at every configuration.** It
+rests on four runs. The record run, `make signoff SIGNOFF_FLAGS="--record"`
+on a fresh clone of `8360530`, 05:19 to 09:29 UTC on 2026-12-24, gave
+SIGNOFF PASS for all five configurations (`rfc_lane`, `rfc_rate`,
+`gauze_rfc`, `rfc_rate_eco`, `gauze_rfc_eco`) and passed all 33 steps:
+layouts, the ECO build (whose release 1.1 check passed on 18 files), the five
+sign-offs and every own check on both builds
+(`runs/signoff/make_signoff_1.2.txt`, `runs/signoff/LEVEL_1.2.txt`). The
+frozen levels' figures equal release 1.1's record, and the rate ECO's equal
+its first record. Commits after `8360530` change neither design nor flow.
+The three release runs, `signoff run --release` on a fresh clone of
+`b86fd74` later the same day, gave SIGNOFF PASS for `rfc_lane` (14:40 to
+15:10 UTC), `rfc_rate_eco` (14:40 to 15:10) and `gauze_rfc_eco` (15:10 to
+16:58), with every figure equal to the record
+(`runs/signoff/LEVEL_1.2_release.txt`). That clone's build matched release
+1.1's checksums and the record run's ECO DEFs (`runs/release_1.2.rst`).
 
 ## Release 1.2
 
@@ -340,4 +341,3 @@ ones and the known weaknesses:
   `rfc_rate_miss.sv:858`, `:458`, `:435` and `:733` and
   `rfc_rate_bank.sv:335` (the ECO's draw has the first four and the bank's).
   From sign-off's mutants notes in the record run (`runs/signoff/`).
-* Release 1.2 is not declared: the release runs (`--release` on `rfc_lane`, `rfc_rate_eco` and `gauze_rfc_eco` on a fresh clone of the record commit) have not run.
