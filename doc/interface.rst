@@ -162,6 +162,19 @@ reset, completes with ``apb_pslverr`` and has no effect. From release 1.2,
 which are read only. ``doc/links.rst`` gives the cycle whose values a read
 returns.
 
+The APB slave takes an access to a ``clk`` register at the rising edge of
+``pclk`` that ends its setup phase. The bridge's core side samples the
+request at the third rising edge of ``clk`` after that edge. The core side's
+reset ends at the third rising edge of ``clk`` after ``rst_n`` rises. A
+request sampled at the nth edge after that one reaches the core side in the
+nth cycle after its reset ends, and a request sampled at that edge or earlier
+reaches it in reset. An access taken in the nth ``clk`` cycle after the one
+in which ``rst_n`` rises therefore reaches the core side in the nth cycle
+after its reset ends. These counts hold for edges of ``pclk`` and ``rst_n``
+that are clear of the rising edges of ``clk``. An edge that meets a rising
+edge of ``clk`` may be counted from the next one, so either count can be one
+larger.
+
 Bring-up
 --------
 
