@@ -2568,6 +2568,134 @@ module gauze_rfc_tb;
       press_on_value = int'(value[10:0]);
     endtask
 
+    // A PRESS_ON write placed to reach the bridge's core side in a chosen cycle after its reset ends, from the
+    // bridge timing of the interface note: the core side samples a request at the third clk edge after the take
+    // and leaves reset at the third clk edge after the rise of rst_n, so a take in the nth clk cycle after the
+    // one holding the rise reaches it in cycle n. The rise lies 0.3 of a clk cycle after an edge and the take
+    // 0.4 to 0.6 (band 0) or 0.6 to 0.8 (band 1) of its cycle, clear of the edges that could shift a count.
+    static task bridge_window_case(int reach, int hold, int band, bit [10:0] written, output bit refused);
+      realtime clock_edge;
+      realtime clock_period;
+      realtime take;
+      realtime edge_time;
+      realtime assert_time;
+      realtime release_time;
+      real position;
+      longint release_count;
+      longint take_count;
+      int read_reach;
+      bit [31:0] value;
+      bit [31:0] ignored;
+      bit error;
+      bit read_error;
+      bit cut;
+      bit must_refuse;
+      string where;
+
+      // clock grids
+      wait (apb_requests.size() == 0 && apb_state == 0);
+      repeat (4) @(posedge pclk);
+      take = $realtime;
+      @(posedge clk);
+      clock_edge = $realtime;
+      @(posedge clk);
+      clock_period = $realtime - clock_edge;
+
+      // placement
+      do begin
+        take += PCLK_PERIOD;
+        position = (take - clock_edge) / clock_period;
+        edge_time = clock_edge + $floor(position) * clock_period;
+        position -= $floor(position);
+        release_time = edge_time - reach * clock_period + 0.3 * clock_period;
+        assert_time = release_time - hold * clock_period;
+      end while (assert_time < $realtime + clock_period || take < $realtime + 2.0 * PCLK_PERIOD
+                 || position < 0.4 + 0.2 * band || position >= 0.6 + 0.2 * band);
+
+      fork
+        begin
+          #(assert_time - $realtime);
+          rst_n = 1'b0;
+          scoreboard_reset();
+          #(release_time - $realtime);
+          rst_n = 1'b1;
+          release_cycle = cycle;
+          release_count = cycle;
+        end
+        begin
+          #(take - $realtime);
+          take_count = cycle;
+        end
+        begin
+          #(take - 1.5 * PCLK_PERIOD - $realtime);
+          apb(1'b1, REG_PRESS_ON, 32'(written), ignored, error, cut);
+        end
+      join
+      must_refuse = reach <= 4;
+      where = reach <= 0 ? "in reset" : $sformatf("in cycle %0d after its reset ends", reach);
+      where = $sformatf("reaching the core side %s (taken %0.2f clk cycles after the rise of a %0d-cycle rst_n)",
+                        where, (take - release_time) / clock_period, hold);
+
+      // placement seen at the ports
+      if (apb_take_time - take > 0.001 || take - apb_take_time > 0.001) begin
+        fail($sformatf("PRESS_ON write taken at %0.3f ns instead of %0.3f ns", apb_take_time, take));
+      end
+      if (take_count - release_count != reach) begin
+        fail($sformatf("PRESS_ON write taken %0d clk edges after the rise of rst_n, planned %0d",
+                       take_count - release_count, reach));
+      end
+
+      // answer
+      refused = error;
+      if (cut) begin
+        fail($sformatf("PRESS_ON write %s got no answer", where));
+      end else if (must_refuse && !error) begin
+        fail($sformatf("PRESS_ON write %s completed without pslverr", where));
+      end else if (!must_refuse && error) begin
+        fail($sformatf("PRESS_ON write %s completed with pslverr", where));
+      end
+
+      // effect
+      // The read is taken long after the write's answer, so it reaches the core side after the window.
+      apb(1'b0, REG_PRESS_ON, '0, value, read_error, cut);
+      read_reach = int'($floor((apb_take_time - release_time + 0.3 * clock_period) / clock_period));
+      if (read_error || cut) begin
+        fail($sformatf("PRESS_ON read reaching the core side in cycle %0d after its reset ends was refused",
+                       read_reach));
+        return;
+      end
+      if (value[10:0] != (error ? 11'd64 : written)) begin
+        fail($sformatf("PRESS_ON reads %0d after a write of %0d %s that completed %s pslverr", value[10:0],
+                       written, where, error ? "with" : "without"));
+      end
+      press_on_value = int'(value[10:0]);
+    endtask
+
+    // Writes reaching the core side in reset (sampled at the last edge of its reset and one edge before) and in
+    // each of the first five cycles after its reset ends, with pulses of 2 and 6 cycles and takes in both bands.
+    static task bridge_window();
+      int hold_choices [2] = '{2, 6};
+      int served [7] = '{default: 0};
+      string served_text;
+      bit refused;
+
+      for (int hold_index = 0; hold_index < 2; hold_index++) begin
+        for (int reach = -1; reach <= 5; reach++) begin
+          for (int band = 0; band < 2; band++) begin
+            bridge_window_case(reach, hold_choices[hold_index], band,
+                               11'(1280 + 32 * hold_index + 4 * (reach + 1) + band), refused);
+            served[reach + 1] += !refused;
+          end
+        end
+      end
+      served_text = "";
+      foreach (served[index]) begin
+        served_text = {served_text, $sformatf(" %0d", served[index])};
+      end
+      note({"bridge writes served of 4, reaching the core side in reset (twice) and in cycles 1 to 5 after it:",
+            served_text});
+    endtask
+
     static task run_resets();
       bit [31:0] cfg [STREAMS];
       bit [31:0] read_data;
@@ -2817,6 +2945,9 @@ module gauze_rfc_tb;
         served_text = {served_text, $sformatf(" %0d", served_assert[index])};
       end
       note({"bridge writes served of 2, taken -18 to 3 cycles after the fall of rst_n:", served_text});
+
+      // bridge refusal window after rst_n
+      bridge_window();
 
       // rst_n while a fill request crosses the corridor
       // A lone read of a cold line is taken on lane 0. A first pass counts the cycles until its fill reaches
