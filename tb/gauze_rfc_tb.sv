@@ -2696,6 +2696,71 @@ module gauze_rfc_tb;
             served_text});
     endtask
 
+    // presetn alone with nothing in flight, and an APB access whose setup phase starts in the first pclk cycle
+    // after it. The slave and the sensor controller start from reset, and the core keeps its configuration and
+    // traffic. Then rst_n alone, which leaves the pclk domain as it was.
+    static task resets_alone(bit [31:0] cfg [STREAMS]);
+      int first_result;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        clear_region(reset_region(5, lane), 1);
+      end
+      reg_write(REG_PRESS_ON, 32'd100);
+      reg_write(REG_SENSOR, 32'h5);
+      wait_idle();
+      wait (apb_requests.size() == 0 && apb_state == 0);
+
+      // presetn alone
+      @(posedge pclk);
+      #1.0;
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      first_result = -1;
+      fork
+        begin
+          bit [31:0] sensor;
+          bit sensor_error;
+          bit sensor_cut;
+          apb(1'b0, REG_SENSOR, '0, sensor, sensor_error, sensor_cut);
+          if (sensor_error || sensor_cut || sensor[2:0] != 3'd0) begin
+            fail($sformatf("SENSOR read in the first pclk cycle after presetn alone: %h error %b cut %b, expected 0",
+                           sensor, sensor_error, sensor_cut));
+          end
+          first_result = 1;
+        end
+      join_none
+      #1.3;
+      presetn = 1'b1;
+      @(posedge pclk);
+      #0.1;
+      if (!apb_psel || apb_penable) begin
+        fail("the SENSOR read after presetn did not start its setup phase in the first pclk cycle");
+      end
+      wait (first_result >= 0);
+      reg_write(REG_SENSOR, 32'h3);
+      reg_expect(REG_SENSOR, 32'h3, 32'h7);
+      reg_expect(REG_CTRL, 32'd1, 32'd1);
+      reg_expect(REG_STATUS, 32'd3, 32'd3);
+      reg_expect(REG_PRESS_ON, 32'd100, 32'h7FF);
+      reg_expect(REG_META_BASE, META_BASE_ADDRESS);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        reg_expect(REG_STREAM_CFG + 12'(4 * stream), cfg_mirror[stream], STREAM_CFG_MASK);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_tile(lane, tile_address(reset_region(5, lane), 0), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_read(lane, tile_address(reset_region(5, (lane + 1) % LANES), 0), 0);
+      end
+      wait_idle();
+
+      // rst_n alone
+      core_reset();
+      reg_expect(REG_SENSOR, 32'h3, 32'h7);
+      bring_up(cfg, META_BASE_ADDRESS);
+    endtask
+
     static task run_resets();
       bit [31:0] cfg [STREAMS];
       bit [31:0] read_data;
@@ -3090,6 +3155,9 @@ module gauze_rfc_tb;
       end
       wait_idle();
       read_back(reset_region(0, 0), 120, 4);
+
+      // each reset alone
+      resets_alone(cfg);
     endtask
 
     static task run_hazards();
