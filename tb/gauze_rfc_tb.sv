@@ -2583,6 +2583,7 @@ module gauze_rfc_tb;
       real position;
       longint release_count;
       longint take_count;
+      bit placed;
       int read_reach;
       bit [31:0] value;
       bit [31:0] ignored;
@@ -2602,15 +2603,22 @@ module gauze_rfc_tb;
       clock_period = $realtime - clock_edge;
 
       // placement
-      do begin
+      placed = 1'b0;
+      for (int tries = 0; tries < 1000 && !placed; tries++) begin
         take += PCLK_PERIOD;
         position = (take - clock_edge) / clock_period;
         edge_time = clock_edge + $floor(position) * clock_period;
         position -= $floor(position);
         release_time = edge_time - reach * clock_period + 0.3 * clock_period;
         assert_time = release_time - hold * clock_period;
-      end while (assert_time < $realtime + clock_period || take < $realtime + 2.0 * PCLK_PERIOD
-                 || position < 0.4 + 0.2 * band || position >= 0.6 + 0.2 * band);
+        placed = assert_time >= $realtime + clock_period && take >= $realtime + 2.0 * PCLK_PERIOD
+            && position >= 0.4 + 0.2 * band && position < 0.6 + 0.2 * band;
+      end
+      if (!placed) begin
+        fail($sformatf("no pclk edge 0.%0d to 0.%0d of a clk cycle after its edge", 4 + 2 * band, 6 + 2 * band));
+        refused = 1'b1;
+        return;
+      end
 
       fork
         begin
