@@ -2916,7 +2916,8 @@ module gauze_rfc_tb;
       // Lane 0 writes three-sector tiles, and rst_n falls 0 to 7 cycles after one of its AW requests, while the
       // slots of its bursts pass along the corridor. Without the synchronizers the lanes leave reset one edge
       // before the corridor, so they would take a slot left over from before the pulse. Every lane must then
-      // write and read as in functional mode.
+      // write and read as in functional mode. The next tile and a read of an unwritten tile wait at every lane
+      // from the fall of rst_n, because the lane ports must stay closed until the enable bit is written again.
       slave_settings(0, 4, 20, 4, 0);
       clear_region(tile_address(reset_region(0, 0), 128), 128);
       for (int delay = 0; delay < 8; delay++) begin
@@ -2935,15 +2936,16 @@ module gauze_rfc_tb;
         end
         wait_cycles(delay);
         core_reset_assert();
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(reset_region(0, 0), 136 + 16 * delay + lane), 0,
+                    sequence_random.make_tile(CONTENT_NOISE));
+          send_read(lane, tile_address(reset_region(0, 0), 140 + 16 * delay + lane), 0);
+        end
         wait_cycles(2);
         #(period_ns * 0.5);
         rst_n = 1'b1;
         release_cycle = cycle;
         bring_up(cfg, META_BASE_ADDRESS);
-        for (int lane = 0; lane < LANES; lane++) begin
-          send_tile(lane, tile_address(reset_region(0, 0), 136 + 16 * delay + lane), 0,
-                    sequence_random.make_tile(CONTENT_NOISE));
-        end
         wait_idle();
         read_back(reset_region(0, 0), 136 + 16 * delay, 4);
       end
