@@ -389,6 +389,7 @@ module gauze_rfc_tb;
   longint r_last_ready [ID_COUNT];
   int writeback_pending [bit [18:0]];
   longint fill_cycle [bit [18:0]];               // first fill of each line
+  int fill_count [bit [18:0]];
   int axi_errors_given;
   longint r_beats;
   longint w_beats;
@@ -1234,6 +1235,7 @@ module gauze_rfc_tb;
         if (!fill_cycle.exists(line)) begin
           fill_cycle[line] = cycle;
         end
+        fill_count[line]++;
         fills_seen++;
       end else begin
         fail($sformatf("AR with ID %0d", axi_arid));
@@ -3940,6 +3942,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] first_frame;
       bit [ADDR_BITS-1:0] second_frame;
       bit [ADDR_BITS-1:0] pairs;
+      bit [ADDR_BITS-1:0] turns;
       bit [ADDR_BITS-1:0] crowded;
       bit [ADDR_BITS-1:0] tag_masks [4];
       bit [ADDR_BITS-1:0] address;
@@ -3957,6 +3960,9 @@ module gauze_rfc_tb;
       second_frame = first_frame ^ 32'h0030_0000;
       pairs = 32'h0E00_0000;
       clear_region(pairs, 32 * LINE_TILES);
+      turns = 32'h0900_0000;
+      clear_region(turns, 32 * LINE_TILES);
+      clear_region(turns ^ 32'h0030_0000, 32 * LINE_TILES);
       crowded = 32'h0F00_0000;
       tag_masks = '{32'h0000_0000, 32'h0030_0000, 32'h0048_0000, 32'h0078_0000};
       for (int tag = 0; tag < 4; tag++) begin
@@ -4043,6 +4049,32 @@ module gauze_rfc_tb;
       read_counters(hits, misses);
       if (hits != 32'd32 || misses != 32'd32) begin
         fail($sformatf("16 pairs of requests on cold lines counted %0d hits and %0d misses, expected 32 and 32",
+                       hits, misses));
+      end
+
+      // two lines of one row in turn
+      // Line A misses, and line B of the same row misses 16 cycles later, while A's fill holds
+      // the row. The row must stay A's until A's replay has looked up, so each line is fetched
+      // once and each request misses once and hits once. B's next line shares the row of A's
+      // next line, whose prefetch holds it, so B's touch is dropped and every turn takes three
+      // MSHRs, which moves line A over every MSHR of the table.
+      for (int turn = 0; turn < 16; turn++) begin
+        address = tile_address(turns, 2 * LINE_TILES * turn + turn % 4);
+        port_access(turn % 8, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_cycles(16);
+        port_access((turn + 5) % 8, (address ^ 32'h0030_0000) + 128 * (1 + turn % 3), 0,
+                    sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle(3000);
+        if (fill_count[line_of(tile_of(address))] != 1
+            || fill_count[line_of(tile_of(address ^ 32'h0030_0000))] != 1) begin
+          fail($sformatf("turn %0d on row %0d: line A fetched %0d times and line B %0d times, expected once each",
+                         turn, row_index(tile_of(address)), fill_count[line_of(tile_of(address))],
+                         fill_count[line_of(tile_of(address ^ 32'h0030_0000))]));
+        end
+      end
+      read_counters(hits, misses);
+      if (hits != 32'd32 || misses != 32'd32) begin
+        fail($sformatf("16 turns of two lines on one row counted %0d hits and %0d misses, expected 32 and 32",
                        hits, misses));
       end
       latency_min = 4;
