@@ -3946,6 +3946,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] crowded;
       bit [ADDR_BITS-1:0] tag_masks [4];
       bit [ADDR_BITS-1:0] address;
+      bit [ADDR_BITS-1:0] other;
       bit [31:0] hits;
       bit [31:0] misses;
       bit [18:0] line;
@@ -3983,6 +3984,7 @@ module gauze_rfc_tb;
       end
       clear_region(first_frame, 16 * LINE_TILES);
       clear_region(second_frame, 16 * LINE_TILES);
+      clear_region(first_frame ^ LONE_OTHER_TAG, 18 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // lone misses
@@ -4136,6 +4138,25 @@ module gauze_rfc_tb;
         wait_idle();
         writebacks_before = writebacks_seen;
         send_read((bank + 1) % LANES, tile_address(second_frame, LINE_TILES * (4 + bank) + bank), 0);
+        wait_writebacks(writebacks_before + 1);
+        send_read((bank + 2) % LANES, address, 1);
+        expect_outcome(address + 128 * 8, MODE_LOSSLESS, 0);
+        send_tile((bank + 3) % LANES, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+      end
+
+      // The same with line B's next line fetched beforehand, so that B takes no prefetch MSHR
+      // and the refill of A is the next fill after B's.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        address = tile_address(first_frame, LINE_TILES * (12 + bank) + bank);
+        other = address ^ LONE_OTHER_TAG;
+        send_read((bank + 1) % LANES, other + 128 * LINE_TILES, 0);
+        wait_idle();
+        send_tile(bank, address, 1, unit_tile());
+        send_tile(bank, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+        writebacks_before = writebacks_seen;
+        send_read((bank + 1) % LANES, other, 0);
         wait_writebacks(writebacks_before + 1);
         send_read((bank + 2) % LANES, address, 1);
         expect_outcome(address + 128 * 8, MODE_LOSSLESS, 0);
