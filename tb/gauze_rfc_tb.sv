@@ -2971,6 +2971,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] address;
       bit [ADDR_BITS-1:0] evicted;
       bit [ADDR_BITS-1:0] stream_base;
+      bit [ADDR_BITS-1:0] racing;
       bit [31:0] hits;
       bit [31:0] misses;
       int writebacks_before;
@@ -2996,6 +2997,9 @@ module gauze_rfc_tb;
       clear_region(evicted, 64);
       clear_region(evicted ^ 32'h0030_0000, 64);
       clear_region(stream_base, 8 * LINE_TILES);
+      racing = 32'h3C00_0000;
+      clear_region(racing, 8 * LINE_TILES);
+      clear_region(racing ^ 32'h0030_0000, 8 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // frame F-1 under frame F
@@ -3105,6 +3109,37 @@ module gauze_rfc_tb;
       end
       wait_idle();
       flush();
+
+      // write during an eviction, cycle by cycle
+      // Each trial starts from rst_n, so that the first MSHRs of the table serve it. Line X is
+      // written in bank 2, a read of line Y in the same row evicts it, and the rows of a write
+      // of another tile of X in bank 2 start from 2 cycles after to 3 cycles before that read.
+      // Its lookup then meets bank 2 in each cycle around the eviction's read and write of the
+      // row, and the tile must read back as written.
+      slave_settings(0, 8, 8, 1, 0);
+      read_stall = 0;
+      for (int lead = -2; lead <= 3; lead++) begin
+        address = tile_address(racing, LINE_TILES * (lead + 2) + 2);
+        core_reset(2);
+        wait_sweep();
+        reg_write(REG_META_BASE, META_BASE_ADDRESS);
+        enable();
+        send_tile(0, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle();
+        if (lead >= 0) begin
+          send_tile(1, address + 128 * 4, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+          wait_cycles(lead);
+          send_read(2, address ^ 32'h0030_0000, 0);
+        end else begin
+          send_read(2, address ^ 32'h0030_0000, 0);
+          wait_cycles(-lead);
+          send_tile(1, address + 128 * 4, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        end
+        wait_idle();
+        send_read(3, address + 128 * 4, 0);
+        send_read(3, address, 0);
+        wait_idle();
+      end
     endtask
 
     static task run_modes();
