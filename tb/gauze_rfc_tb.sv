@@ -370,6 +370,7 @@ module gauze_rfc_tb;
   int b_stall;
   int latency_min;
   int latency_max;
+  int meta_r_latency;                            // added to metadata fills
   int meta_b_latency;                            // added to metadata write responses
   int run_max;                                   // bursts of one ID in a row on R
   int interleave;                                // percent of beats that switch ID in a burst
@@ -1098,6 +1099,7 @@ module gauze_rfc_tb;
       run_max = runs;
       interleave = switching;
       meta_b_latency = 0;
+      meta_r_latency = 0;
     endfunction
 
     static function void slave_reset();
@@ -1243,7 +1245,7 @@ module gauze_rfc_tb;
       for (int beat = 0; beat < burst.beats; beat++) begin
         burst.data.push_back(memory_read(burst.address + 32 * beat));
       end
-      burst.ready_cycle = cycle + latency();
+      burst.ready_cycle = cycle + latency() + ((burst.id == META_ID) ? meta_r_latency : 0);
       if (burst.ready_cycle < r_last_ready[burst.id]) begin
         burst.ready_cycle = r_last_ready[burst.id];
       end
@@ -4249,6 +4251,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] flush_frame;
       bit [ADDR_BITS-1:0] install_frame;
       bit [ADDR_BITS-1:0] address;
+      bit [ADDR_BITS-1:0] held;
       bit [31:0] hits;
       bit [31:0] misses;
       int gap;
@@ -4262,7 +4265,30 @@ module gauze_rfc_tb;
         clear_region(flush_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
         clear_region(install_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
       end
+      held = 32'h0D86_4000;
+      clear_region(held, LINE_TILES);
+      if (row_index(tile_of(held)) != 8'd4) begin
+        fail("the read behind the flush is not on row 4");
+      end
       bring_up(cfg, META_BASE_ADDRESS);
+
+      // flush behind a replay
+      // A lone read misses on a cold line of row 4, and memory holds the fill for 300 cycles,
+      // so the flush waits on that row. Once the line is installed, the flush step must leave
+      // the row open until the read's replay has looked up, so the read misses once and hits
+      // once.
+      read_counters(hits, misses);
+      meta_r_latency = 300;
+      send_read(0, held + 128, 0);
+      wait_cycles(40);
+      flush();
+      wait_idle();
+      meta_r_latency = 0;
+      read_counters(hits, misses);
+      if (hits != 32'd1 || misses != 32'd1) begin
+        fail($sformatf("a read whose fill the flush waited for counted %0d hits and %0d misses, expected 1 and 1",
+                       hits, misses));
+      end
 
       // rounds
       // Each round writes one tile in each of 64 lines of a frame, starts a flush and at once
