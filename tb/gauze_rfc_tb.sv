@@ -4090,32 +4090,6 @@ module gauze_rfc_tb;
         fail($sformatf("16 pairs of requests on cold lines counted %0d hits and %0d misses, expected 32 and 32",
                        hits, misses));
       end
-
-      // two lines of one row in turn
-      // Line A misses, and line B of the same row misses 16 cycles later, while A's fill holds
-      // the row. The row must stay A's until A's replay has looked up, so each line is fetched
-      // once and each request misses once and hits once. B's next line shares the row of A's
-      // next line, whose prefetch holds it, so B's touch is dropped and every turn takes three
-      // MSHRs, which moves line A over every MSHR of the table.
-      for (int turn = 0; turn < 16; turn++) begin
-        address = tile_address(turns, 2 * LINE_TILES * turn + turn % 4);
-        port_access(turn % 8, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
-        wait_cycles(16);
-        port_access((turn + 5) % 8, (address ^ 32'h0030_0000) + 128 * (1 + turn % 3), 0,
-                    sequence_random.make_tile(CONTENT_SMOOTH));
-        wait_idle(3000);
-        if (fill_count[line_of(tile_of(address))] != 1
-            || fill_count[line_of(tile_of(address ^ 32'h0030_0000))] != 1) begin
-          fail($sformatf("turn %0d on row %0d: line A fetched %0d times and line B %0d times, expected once each",
-                         turn, row_index(tile_of(address)), fill_count[line_of(tile_of(address))],
-                         fill_count[line_of(tile_of(address ^ 32'h0030_0000))]));
-        end
-      end
-      read_counters(hits, misses);
-      if (hits != 32'd32 || misses != 32'd32) begin
-        fail($sformatf("16 turns of two lines on one row counted %0d hits and %0d misses, expected 32 and 32",
-                       hits, misses));
-      end
       latency_min = 4;
       latency_max = 12;
 
@@ -4181,25 +4155,6 @@ module gauze_rfc_tb;
         send_tile((bank + 3) % LANES, address + 128 * 8, 1, unit_tile());
         wait_idle();
       end
-
-      // The same with line B's next line fetched beforehand, so that B takes no prefetch MSHR
-      // and the refill of A is the next fill after B's.
-      for (int bank = 0; bank < BANKS; bank++) begin
-        address = tile_address(first_frame, LINE_TILES * (12 + bank) + bank);
-        other = address ^ LONE_OTHER_TAG;
-        send_read((bank + 1) % LANES, other + 128 * LINE_TILES, 0);
-        wait_idle();
-        send_tile(bank, address, 1, unit_tile());
-        send_tile(bank, address + 128 * 8, 1, unit_tile());
-        wait_idle();
-        writebacks_before = writebacks_seen;
-        send_read((bank + 1) % LANES, other, 0);
-        wait_writebacks(writebacks_before + 1);
-        send_read((bank + 2) % LANES, address, 1);
-        expect_outcome(address + 128 * 8, MODE_LOSSLESS, 0);
-        send_tile((bank + 3) % LANES, address + 128 * 8, 1, unit_tile());
-        wait_idle();
-      end
       read_back(first_frame, 0, 4 * LINE_TILES);
       read_back(second_frame, 0, 4 * LINE_TILES);
 
@@ -4243,6 +4198,57 @@ module gauze_rfc_tb;
 
       slave_settings(0, 4, 12, 4, 0);
       flush();
+
+      // refill right behind the evicting fill (F2)
+      // As in the F2 cases above, on clean rows and with line B's next line fetched first, so
+      // that B takes no prefetch MSHR and the refill of A is the next fill after B's. A is only
+      // read afterwards, so each trial adds exactly one writeback, A's.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        address = tile_address(first_frame, LINE_TILES * (12 + bank) + bank);
+        other = address ^ LONE_OTHER_TAG;
+        send_read((bank + 1) % LANES, other + 128 * LINE_TILES, 0);
+        wait_idle();
+        send_tile(bank, address, 1, unit_tile());
+        send_tile(bank, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+        meta_b_latency = 300;
+        writebacks_before = writebacks_seen;
+        send_read((bank + 1) % LANES, other, 0);
+        wait_writebacks(writebacks_before + 1);
+        send_read((bank + 2) % LANES, address, 1);
+        send_read((bank + 3) % LANES, address + 128 * 8, 1);
+        wait_idle();
+        meta_b_latency = 0;
+      end
+
+      // two lines of one row in turn
+      // Line A misses, and line B of the same row misses 16 cycles later, while A's fill holds
+      // the row. The row must stay A's until A's replay has looked up, so each line is fetched
+      // once and each request misses once and hits once. B's next line shares the row of A's
+      // next line, whose prefetch holds it, so B's touch is dropped and every turn takes three
+      // MSHRs, which moves line A over every MSHR of the table.
+      latency_min = 40;
+      latency_max = 60;
+      read_counters(hits, misses);
+      for (int turn = 0; turn < 16; turn++) begin
+        address = tile_address(turns, 2 * LINE_TILES * turn + turn % 4);
+        port_access(turn % 8, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_cycles(16);
+        port_access((turn + 5) % 8, (address ^ 32'h0030_0000) + 128 * (1 + turn % 3), 0,
+                    sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle(3000);
+        if (fill_count[line_of(tile_of(address))] != 1
+            || fill_count[line_of(tile_of(address ^ 32'h0030_0000))] != 1) begin
+          fail($sformatf("turn %0d on row %0d: line A fetched %0d times and line B %0d times, expected once each",
+                         turn, row_index(tile_of(address)), fill_count[line_of(tile_of(address))],
+                         fill_count[line_of(tile_of(address ^ 32'h0030_0000))]));
+        end
+      end
+      read_counters(hits, misses);
+      if (hits != 32'd32 || misses != 32'd32) begin
+        fail($sformatf("16 turns of two lines on one row counted %0d hits and %0d misses, expected 32 and 32",
+                       hits, misses));
+      end
     endtask
 
     // Flushes that meet misses, evictions and installs in the rows they pass (F1).
@@ -4266,29 +4272,11 @@ module gauze_rfc_tb;
         clear_region(install_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
       end
       held = 32'h0D86_4000;
-      clear_region(held, LINE_TILES);
-      if (row_index(tile_of(held)) != 8'd4) begin
-        fail("the read behind the flush is not on row 4");
+      clear_region(held - 2 * 128 * LINE_TILES, 4 * LINE_TILES);
+      if (row_index(tile_of(held)) != 8'd4 || row_index(tile_of(held - 2 * 128 * LINE_TILES)) != 8'd6) begin
+        fail("the reads behind the flush are not on rows 4 and 6");
       end
       bring_up(cfg, META_BASE_ADDRESS);
-
-      // flush behind a replay
-      // A lone read misses on a cold line of row 4, and memory holds the fill for 300 cycles,
-      // so the flush waits on that row. Once the line is installed, the flush step must leave
-      // the row open until the read's replay has looked up, so the read misses once and hits
-      // once.
-      read_counters(hits, misses);
-      meta_r_latency = 300;
-      send_read(0, held + 128, 0);
-      wait_cycles(40);
-      flush();
-      wait_idle();
-      meta_r_latency = 0;
-      read_counters(hits, misses);
-      if (hits != 32'd1 || misses != 32'd1) begin
-        fail($sformatf("a read whose fill the flush waited for counted %0d hits and %0d misses, expected 1 and 1",
-                       hits, misses));
-      end
 
       // rounds
       // Each round writes one tile in each of 64 lines of a frame, starts a flush and at once
@@ -4347,6 +4335,32 @@ module gauze_rfc_tb;
           send_read((index + 2) % LANES, address + 128 * 4, 0);
         end
         wait_idle();
+      end
+      flush();
+
+      // flush behind a replay
+      // After rst_n, a read misses on a cold line of row 4 and takes the first MSHR, and a
+      // read 60 cycles later misses on row 6. Memory holds their fills 300 and 450 cycles, and
+      // the flush waits on row 4. Once that line is installed, the flush step must leave the row
+      // open until the read's replay has looked up, so the read misses once and hits once. A
+      // step that took the row early would keep it locked until the second fill, well past the
+      // replay.
+      core_reset();
+      bring_up(cfg, META_BASE_ADDRESS);
+      read_counters(hits, misses);
+      meta_r_latency = 300;
+      send_read(0, held + 128, 0);
+      wait_cycles(60);
+      meta_r_latency = 450;
+      send_read(1, held - 2 * 128 * LINE_TILES, 0);
+      wait_cycles(60);
+      flush();
+      wait_idle();
+      meta_r_latency = 0;
+      read_counters(hits, misses);
+      if (hits != 32'd2 || misses != 32'd2) begin
+        fail($sformatf("two reads whose fills the flush waited for counted %0d hits and %0d misses, expected 2 and 2",
+                       hits, misses));
       end
       flush();
     endtask
