@@ -370,6 +370,7 @@ module gauze_rfc_tb;
   int b_stall;
   int latency_min;
   int latency_max;
+  int meta_r_latency;                            // added to metadata fills
   int meta_b_latency;                            // added to metadata write responses
   int run_max;                                   // bursts of one ID in a row on R
   int interleave;                                // percent of beats that switch ID in a burst
@@ -389,6 +390,7 @@ module gauze_rfc_tb;
   longint r_last_ready [ID_COUNT];
   int writeback_pending [bit [18:0]];
   longint fill_cycle [bit [18:0]];               // first fill of each line
+  int fill_count [bit [18:0]];
   int axi_errors_given;
   longint r_beats;
   longint w_beats;
@@ -1097,6 +1099,7 @@ module gauze_rfc_tb;
       run_max = runs;
       interleave = switching;
       meta_b_latency = 0;
+      meta_r_latency = 0;
     endfunction
 
     static function void slave_reset();
@@ -1234,6 +1237,7 @@ module gauze_rfc_tb;
         if (!fill_cycle.exists(line)) begin
           fill_cycle[line] = cycle;
         end
+        fill_count[line]++;
         fills_seen++;
       end else begin
         fail($sformatf("AR with ID %0d", axi_arid));
@@ -1241,7 +1245,7 @@ module gauze_rfc_tb;
       for (int beat = 0; beat < burst.beats; beat++) begin
         burst.data.push_back(memory_read(burst.address + 32 * beat));
       end
-      burst.ready_cycle = cycle + latency();
+      burst.ready_cycle = cycle + latency() + ((burst.id == META_ID) ? meta_r_latency : 0);
       if (burst.ready_cycle < r_last_ready[burst.id]) begin
         burst.ready_cycle = r_last_ready[burst.id];
       end
@@ -3178,6 +3182,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] address;
       bit [ADDR_BITS-1:0] evicted;
       bit [ADDR_BITS-1:0] stream_base;
+      bit [ADDR_BITS-1:0] racing;
       bit [31:0] hits;
       bit [31:0] misses;
       int writebacks_before;
@@ -3203,6 +3208,9 @@ module gauze_rfc_tb;
       clear_region(evicted, 64);
       clear_region(evicted ^ 32'h0030_0000, 64);
       clear_region(stream_base, 8 * LINE_TILES);
+      racing = 32'h3C00_0000;
+      clear_region(racing, 8 * LINE_TILES);
+      clear_region(racing ^ 32'h0030_0000, 8 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // frame F-1 under frame F
@@ -3312,6 +3320,37 @@ module gauze_rfc_tb;
       end
       wait_idle();
       flush();
+
+      // write during an eviction, cycle by cycle
+      // Each trial starts from rst_n, so that the first MSHRs of the table serve it. Line X is
+      // written in bank 2, a read of line Y in the same row evicts it, and the rows of a write
+      // of another tile of X in bank 2 start from 2 cycles after to 3 cycles before that read.
+      // Its lookup then meets bank 2 in each cycle around the eviction's read and write of the
+      // row, and the tile must read back as written.
+      slave_settings(0, 8, 8, 1, 0);
+      read_stall = 0;
+      for (int lead = -2; lead <= 3; lead++) begin
+        address = tile_address(racing, LINE_TILES * (lead + 2) + 2);
+        core_reset(2);
+        wait_sweep();
+        reg_write(REG_META_BASE, META_BASE_ADDRESS);
+        enable();
+        send_tile(0, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle();
+        if (lead >= 0) begin
+          send_tile(1, address + 128 * 4, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+          wait_cycles(lead);
+          send_read(2, address ^ 32'h0030_0000, 0);
+        end else begin
+          send_read(2, address ^ 32'h0030_0000, 0);
+          wait_cycles(-lead);
+          send_tile(1, address + 128 * 4, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        end
+        wait_idle();
+        send_read(3, address + 128 * 4, 0);
+        send_read(3, address, 0);
+        wait_idle();
+      end
     endtask
 
     static task run_modes();
@@ -4149,9 +4188,11 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] first_frame;
       bit [ADDR_BITS-1:0] second_frame;
       bit [ADDR_BITS-1:0] pairs;
+      bit [ADDR_BITS-1:0] turns;
       bit [ADDR_BITS-1:0] crowded;
       bit [ADDR_BITS-1:0] tag_masks [4];
       bit [ADDR_BITS-1:0] address;
+      bit [ADDR_BITS-1:0] other;
       bit [31:0] hits;
       bit [31:0] misses;
       bit [18:0] line;
@@ -4166,6 +4207,9 @@ module gauze_rfc_tb;
       second_frame = first_frame ^ 32'h0030_0000;
       pairs = 32'h0E00_0000;
       clear_region(pairs, 32 * LINE_TILES);
+      turns = 32'h0900_0000;
+      clear_region(turns, 32 * LINE_TILES);
+      clear_region(turns ^ 32'h0030_0000, 32 * LINE_TILES);
       crowded = 32'h0F00_0000;
       tag_masks = '{32'h0000_0000, 32'h0030_0000, 32'h0048_0000, 32'h0078_0000};
       for (int tag = 0; tag < 4; tag++) begin
@@ -4186,6 +4230,7 @@ module gauze_rfc_tb;
       end
       clear_region(first_frame, 16 * LINE_TILES);
       clear_region(second_frame, 16 * LINE_TILES);
+      clear_region(first_frame ^ LONE_OTHER_TAG, 18 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // lone misses
@@ -4362,6 +4407,57 @@ module gauze_rfc_tb;
 
       slave_settings(0, 4, 12, 4, 0);
       flush();
+
+      // refill right behind the evicting fill (F2)
+      // As in the F2 cases above, on clean rows and with line B's next line fetched first, so
+      // that B takes no prefetch MSHR and the refill of A is the next fill after B's. A is only
+      // read afterwards, so each trial adds exactly one writeback, A's.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        address = tile_address(first_frame, LINE_TILES * (12 + bank) + bank);
+        other = address ^ LONE_OTHER_TAG;
+        send_read((bank + 1) % LANES, other + 128 * LINE_TILES, 0);
+        wait_idle();
+        send_tile(bank, address, 1, unit_tile());
+        send_tile(bank, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+        meta_b_latency = 300;
+        writebacks_before = writebacks_seen;
+        send_read((bank + 1) % LANES, other, 0);
+        wait_writebacks(writebacks_before + 1);
+        send_read((bank + 2) % LANES, address, 1);
+        send_read((bank + 3) % LANES, address + 128 * 8, 1);
+        wait_idle();
+        meta_b_latency = 0;
+      end
+
+      // two lines of one row in turn
+      // Line A misses, and line B of the same row misses 16 cycles later, while A's fill holds
+      // the row. The row must stay A's until A's replay has looked up, so each line is fetched
+      // once and each request misses once and hits once. B's next line shares the row of A's
+      // next line, whose prefetch holds it, so B's touch is dropped and every turn takes three
+      // MSHRs, which moves line A over every MSHR of the table.
+      latency_min = 40;
+      latency_max = 60;
+      read_counters(hits, misses);
+      for (int turn = 0; turn < 16; turn++) begin
+        address = tile_address(turns, 2 * LINE_TILES * turn + turn % 4);
+        port_access(turn % 8, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_cycles(16);
+        port_access((turn + 5) % 8, (address ^ 32'h0030_0000) + 128 * (1 + turn % 3), 0,
+                    sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle(3000);
+        if (fill_count[line_of(tile_of(address))] != 1
+            || fill_count[line_of(tile_of(address ^ 32'h0030_0000))] != 1) begin
+          fail($sformatf("turn %0d on row %0d: line A fetched %0d times and line B %0d times, expected once each",
+                         turn, row_index(tile_of(address)), fill_count[line_of(tile_of(address))],
+                         fill_count[line_of(tile_of(address ^ 32'h0030_0000))]));
+        end
+      end
+      read_counters(hits, misses);
+      if (hits != 32'd32 || misses != 32'd32) begin
+        fail($sformatf("16 turns of two lines on one row counted %0d hits and %0d misses, expected 32 and 32",
+                       hits, misses));
+      end
     endtask
 
     // Flushes that meet misses, evictions and installs in the rows they pass (F1).
@@ -4370,6 +4466,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] flush_frame;
       bit [ADDR_BITS-1:0] install_frame;
       bit [ADDR_BITS-1:0] address;
+      bit [ADDR_BITS-1:0] held;
       bit [31:0] hits;
       bit [31:0] misses;
       int gap;
@@ -4382,6 +4479,11 @@ module gauze_rfc_tb;
       for (int round = 0; round < 4; round++) begin
         clear_region(flush_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
         clear_region(install_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
+      end
+      held = 32'h0D86_4000;
+      clear_region(held - 2 * 128 * LINE_TILES, 4 * LINE_TILES);
+      if (row_index(tile_of(held)) != 8'd4 || row_index(tile_of(held - 2 * 128 * LINE_TILES)) != 8'd6) begin
+        fail("the reads behind the flush are not on rows 4 and 6");
       end
       bring_up(cfg, META_BASE_ADDRESS);
 
@@ -4442,6 +4544,32 @@ module gauze_rfc_tb;
           send_read((index + 2) % LANES, address + 128 * 4, 0);
         end
         wait_idle();
+      end
+      flush();
+
+      // flush behind a replay
+      // After rst_n, a read misses on a cold line of row 4 and takes the first MSHR, and a
+      // read 60 cycles later misses on row 6. Memory holds their fills 300 and 450 cycles, and
+      // the flush waits on row 4. Once that line is installed, the flush step must leave the row
+      // open until the read's replay has looked up, so the read misses once and hits once. A
+      // step that took the row early would keep it locked until the second fill, well past the
+      // replay.
+      core_reset();
+      bring_up(cfg, META_BASE_ADDRESS);
+      read_counters(hits, misses);
+      meta_r_latency = 300;
+      send_read(0, held + 128, 0);
+      wait_cycles(60);
+      meta_r_latency = 450;
+      send_read(1, held - 2 * 128 * LINE_TILES, 0);
+      wait_cycles(60);
+      flush();
+      wait_idle();
+      meta_r_latency = 0;
+      read_counters(hits, misses);
+      if (hits != 32'd2 || misses != 32'd2) begin
+        fail($sformatf("two reads whose fills the flush waited for counted %0d hits and %0d misses, expected 2 and 2",
+                       hits, misses));
       end
       flush();
     endtask
