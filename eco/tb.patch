@@ -12,9 +12,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``tb/rfc_tb_pkg.sv``        random numbers, tile content, transaction records
  ``tb/gauze_rfc_tb.sv``      clocks, resets, memory model, AXI slave, APB master,
                              lane drivers, scoreboard and the runs
-@@ -125,6 +127,34 @@
- The pulse and the take are timed from measured clock edges, and the bench
- checks that the slave took the write at the planned pclk edge.
+@@ -145,6 +147,34 @@
+   ``PRESS_ON`` then reads the written value
+ * the read that follows completes without ``pslverr``
  
 +Pressure level in ``PRESS_ON``
 +------------------------------
@@ -47,7 +47,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Memory model and AXI slave
  --------------------------
  
-@@ -221,6 +251,20 @@
+@@ -257,6 +287,20 @@
                                    misses evict dirty lines and install new ones in them, over all
                                    256 rows, up and down, at different paces and fill times, each
                                    followed by lookups that must all hit the installed lines.
@@ -68,7 +68,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ================================  ===============================================================
  
  Further plusargs: ``+seed=N``, ``+lines=N`` (lines per lane and direction in
-@@ -310,6 +354,20 @@
+@@ -366,6 +410,20 @@
    line.
  * The sensor check expects the codes of the sensor's behavioural model, which
    carry the channel in bits 5 and 4 above 0x800.
@@ -89,9 +89,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Results
  -------
-@@ -404,6 +462,27 @@
- reset ends. The window covers a synchronizer that resolves a cycle late, which
- simulation does not model.
+@@ -475,6 +533,27 @@
+ the effect. The writes reaching the core side in reset were refused there
+ too. On the RTL of commit 3d769dc all 28 writes pass.
  
 +Pressure level
 +~~~~~~~~~~~~~~
@@ -117,7 +117,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Checks seen to fail
  ~~~~~~~~~~~~~~~~~~~
  
-@@ -474,6 +553,14 @@
+@@ -565,6 +644,14 @@
  set-up of the new cases                     the AW of lane 0, the fill's AR and lane 0's
                                              read request looked for under other IDs or
                                              lanes
@@ -135,7 +135,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
 --- a/tb/gauze_rfc_tb.sv
 +++ b/tb/gauze_rfc_tb.sv
-@@ -373,10 +373,12 @@
+@@ -374,10 +374,12 @@
    int meta_b_latency;                            // added to metadata write responses
    int run_max;                                   // bursts of one ID in a row on R
    int interleave;                                // percent of beats that switch ID in a burst
@@ -148,7 +148,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
      bench::slave_settings(0, 4, 20, 4, 0);
    end
  
-@@ -533,7 +535,8 @@
+@@ -535,7 +537,8 @@
        // next cycle
        awready_q <= !slave_random.chance(aw_stall);
        arready_q <= !slave_random.chance(ar_stall);
@@ -158,7 +158,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
        if (!axi_bvalid || axi_bready) begin
          present_b();
        end
-@@ -564,6 +567,8 @@
+@@ -566,6 +569,8 @@
    int apb_wait;
    bit apb_dead;                                  // a transfer timed out; later ones are not tried
    realtime apb_take_time;                        // the pclk edge at which the slave saw the last setup
@@ -167,7 +167,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
  
    initial begin
      apb_issued = 0;
-@@ -572,6 +577,8 @@
+@@ -574,6 +579,8 @@
      apb_wait = 0;
      apb_dead = 1'b0;
      apb_take_time = 0.0;
@@ -176,7 +176,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
      apb_psel = 1'b0;
      apb_penable = 1'b0;
      apb_pwrite = 1'b0;
-@@ -596,6 +603,7 @@
+@@ -598,6 +605,7 @@
              apb_pwrite <= apb_requests[0].write;
              apb_paddr <= apb_requests[0].address;
              apb_pwdata <= apb_requests[0].data;
@@ -184,7 +184,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
              if (apb_requests[0].write && apb_requests[0].address == REG_CTRL
                  && apb_requests[0].data[0]) begin
                lanes_may_open = 1'b1;
-@@ -612,6 +620,7 @@
+@@ -614,6 +622,7 @@
          default: begin
            apb_wait++;
            if (apb_pready === 1'b1) begin
@@ -192,7 +192,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
              bench::apb_finish(apb_prdata, apb_pslverr, 1'b0);
              apb_psel <= 1'b0;
              apb_penable <= 1'b0;
-@@ -767,6 +776,49 @@
+@@ -769,6 +778,49 @@
      cong_level = 8'd0;
    end
  
@@ -242,7 +242,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
    // SCOREBOARD
  
    always @(posedge clk) begin
-@@ -989,6 +1041,8 @@
+@@ -991,6 +1043,8 @@
  
    // RANDOM
  
@@ -251,7 +251,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
    // RUN
  
    // BENCH PROCEDURES
-@@ -1369,6 +1423,7 @@
+@@ -1373,6 +1427,7 @@
  
      static function void pressure_wbeat();
        pressure_release[(cycle + PRESSURE_LAG) % 64]++;
@@ -259,7 +259,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
      endfunction
  
      static function void pressure_reset();
-@@ -1377,6 +1432,12 @@
+@@ -1381,6 +1436,12 @@
        for (int index = 0; index < 64; index++) begin
          pressure_release[index] = 0;
        end
@@ -272,7 +272,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
      endfunction
  
      static function void pressure_cycle();
-@@ -1415,6 +1476,56 @@
+@@ -1419,6 +1480,56 @@
        end
      endfunction
  
@@ -329,7 +329,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
      static function void mark_overlaps(bit [TILE_BITS-1:0] tile, rfc_tb_write record);
        for (int lane = 0; lane < LANES; lane++) begin
          if (w_current[lane] != null && run_rows[lane] > 0 && tile_of(w_current[lane].address) == tile) begin
-@@ -1480,6 +1591,7 @@
+@@ -1484,6 +1595,7 @@
          record.expect_candidate = directed_candidate[tile].pop_front();
        end
        pressure_bound += TILE_MAX_SECTORS;
@@ -337,7 +337,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
        w_outstanding[lane].push_back(record);
        w_current[lane] = null;
      endfunction
-@@ -1546,6 +1658,7 @@
+@@ -1550,6 +1662,7 @@
            record.burst = burst;
            trace(record.address, $sformatf("lane %0d AW, %0d beats", lane, burst.beats));
            pressure_bound -= TILE_MAX_SECTORS - burst.beats;
@@ -345,7 +345,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
            return;
          end
        end
-@@ -2115,15 +2228,23 @@
+@@ -2119,15 +2232,23 @@
      endtask
  
      static task flush();
@@ -372,7 +372,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
        polls = 0;
        status = 32'd1;
        while ((status[0] || !status[1]) && polls < 500) begin
-@@ -4237,6 +4358,448 @@
+@@ -4574,6 +4695,448 @@
        flush();
      endtask
  
@@ -821,7 +821,7 @@ diff -ruN a/tb/gauze_rfc_tb.sv b/tb/gauze_rfc_tb.sv
      static task finish_run();
        if (!apb_dead) begin
          check_counters();
-@@ -4282,11 +4845,15 @@
+@@ -4619,11 +5182,15 @@
        "resets": bench::run_resets();
        "hazards": bench::run_hazards();
        "modes": bench::run_modes();
