@@ -206,7 +206,46 @@ Later finding
        held beside the acknowledge, and refuses requests for four cycles
        after its reset. ``doc/interface.rst`` gives the outcome near each
        edge of ``rst_n``.
-     - Bench run ``resets`` (the sweep of write moments around ``rst_n``).
+     - Bench run ``resets`` (the sweep of write moments around ``rst_n``,
+       and the writes placed to reach the core side in reset and in each of
+       cycles 1 to 5 after it).
+   * - B2
+     - The bench never placed a request into the core side's four-cycle
+       refusal window: in zero-delay simulation a request raised during
+       ``rst_n`` reaches the core side while it is still in reset, and
+       writes taken just after the rise could complete either way. A copy of
+       the RTL without the window passed every run. ``doc/interface.rst``
+       gave no latency from the take to the core side, so the window could
+       not be checked from the ports.
+     - serious
+     - ``doc/interface.rst`` gives the bridge's timing in ``clk`` edges. The
+       bench places writes to reach the core side in reset and in each of
+       cycles 1 to 5 after its reset ends, and requires refusal without
+       effect through cycle 4 and service in cycle 5.
+     - Bench run ``resets`` (bridge refusal window).
+   * - B3
+     - No run pulsed ``presetn`` or ``rst_n`` alone with the other domain
+       checked, so a sensor controller that ``rst_n`` also reset passed every
+       run.
+     - minor
+     - ``presetn`` alone, with a ``SENSOR`` read in the first pclk cycle
+       after it, and ``rst_n`` alone, which must keep ``SENSOR``.
+     - Bench run ``resets`` (resets alone).
+   * - B4
+     - Release 1.2's record run left 13 mutants alive over its five
+       configurations. Six of them change the ports: the lane's port enable
+       without reset opens every port for a cycle after a test-mode pulse, and
+       four changes in the rate partition's miss logic fetch a line twice,
+       lose a write during an eviction, let a flush step take a row that an
+       MSHR holds, or issue a refill ahead of its writeback's B. The sixth,
+       the flush step's settle time, only delays a miss, which the
+       specification does not bound.
+     - serious
+     - A test for each of the first five, written from the interface note's
+       rules. The other survivors change nothing at the ports, and each has
+       its argument in ``tb/README.rst`` and a proof in ``tests/mutants/``.
+     - Bench runs ``resets``, ``cache``, ``hazards`` and ``flush``;
+       ``make mutant-proofs``.
 
 Results
 -------
@@ -270,3 +309,15 @@ netlist (``gatesim``). Layout figures come from the builds of commit
        failed with 107 errors, such as a PRESS_ON write taken 1.8 cycles
        after the rise of a 2-cycle ``rst_n`` that took effect while the
        access completed with ``apb_pslverr``.
+   * - B2
+     - ``resets`` passes. On a copy of the RTL whose core side serves a
+       request as soon as its reset ends, the 16 writes that reach it in
+       cycles 1 to 4 complete without ``apb_pslverr``.
+   * - B3
+     - ``resets`` passes. A copy whose sensor controller ``rst_n`` also
+       resets fails it.
+   * - B4
+     - With the bench of release 1.3, the draws of release 1.2's record run
+       catch 28, 30 and 29 of 30 over all modules in ``rfc_lane``,
+       ``rfc_rate`` and ``gauze_rfc`` (was 27, 29 and 29), and 18, 19 and 18
+       of 20 in control logic (was 18, 16 and 18); see ``tb/README.rst``.
