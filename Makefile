@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan.mk
+include tools/proofs.mk
 include tests/mutants/mutants.mk
 include scripts/checks.mk
 

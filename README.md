@@ -267,6 +267,8 @@ HANDOFF_RELEASE=1.2` writes release 1.2's views, from the ECO build, into
 `build/handoff_1.2` (about 6 minutes on one thread).
 
 Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
+`make mutant-proofs` (proofs that five surviving mutants change no port, about
+4 minutes, `tests/mutants/README.rst`),
 `make flat-timing`, `make clock-tree`, `make sensor-supply`, `make model`
 (Murphi models, outside CI; both models pass and their ten mutants fail, run
 2026-12-23), `make -f tools/pnr.mk PNR_LEVEL=LEVEL ir` (IR estimate), `make -f tools/pnr.mk pnr-all`,
@@ -339,5 +341,10 @@ ones and the known weaknesses:
   and `rfc_lane_rd_unpack.sv:92`; in the rate partition
   `rfc_rate_miss.sv:858`, `:458`, `:435` and `:733` and
   `rfc_rate_bank.sv:335` (the ECO's draw has the first four and the bank's).
-  From sign-off's mutants notes in the record run (`runs/signoff/`).
+  From sign-off's mutants notes in the record run (`runs/signoff/`). Those at
+  `rfc_lane_rd_rebuild.sv:253`, `rfc_lane_wr_measure.sv:151`,
+  `rfc_lane_wr_buffer.sv:144`, `rfc_lane_wr_encoder.sv:90` and
+  `rfc_lane_rd_unpack.sv:92` are proved to change no output of their block for
+  any cycle after a reset (`make mutant-proofs`, `tests/mutants/`); the last
+  holds under the loader's rule that only a free tile buffer is loaded.
 * Release 1.2 is not declared: the release runs (`--release` on `rfc_lane`, `rfc_rate_eco` and `gauze_rfc_eco` on a fresh clone of the record commit) have not run.
