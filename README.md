@@ -267,8 +267,8 @@ HANDOFF_RELEASE=1.2` writes release 1.2's views, from the ECO build, into
 `build/handoff_1.2` (about 6 minutes on one thread).
 
 Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
-`make mutant-proofs` (proofs that five surviving mutants change no port, about
-4 minutes, `tests/mutants/README.rst`),
+`make mutant-proofs` (proofs that five surviving mutants change no port, 4 to 6
+minutes, `tests/mutants/README.rst`),
 `make flat-timing`, `make clock-tree`, `make sensor-supply`, `make model`
 (Murphi models, outside CI; both models pass and their ten mutants fail, run
 2026-12-23), `make -f tools/pnr.mk PNR_LEVEL=LEVEL ir` (IR estimate), `make -f tools/pnr.mk pnr-all`,
