@@ -35,14 +35,31 @@ else \
 fi;
 endef
 
+# WRITE PORT'S MISS FLAG
+# top96 is proved by k-induction on the rate write port (port_missed.py). Its control drops the bound of two
+# edges on the reset, which the design keeps by its synchronizer.
+MUTANT_PORT_ITEMS := top96 top96_control
+
+# $(call mutant_port_check,NAME) prints the item's verdict line and counts it in passed or failed.
+define mutant_port_check
+rm -rf $(MUTANT_DIR)/$(1); mkdir -p $(MUTANT_DIR)/$(1); \
+if tests/mutants/port_missed.sh $(1) $(call mutant_expect,$(1)) $(MUTANT_DIR)/$(1) \
+        $(if $(filter %_control,$(1)),--one-edge-reset); then \
+    passed=$$((passed + 1)); \
+else \
+    failed=$$((failed + 1)); \
+fi;
+endef
+
 # TARGETS
 # make mutant-proofs runs every item, those that the equivalence check decides (tools/proofs.mk) first.
-.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_MODEL_ITEMS) $(MUTANT_EQUIVALENCE_ITEMS))
+.PHONY: mutant-proofs $(addprefix mutant-proof-,$(MUTANT_MODEL_ITEMS) $(MUTANT_EQUIVALENCE_ITEMS) $(MUTANT_PORT_ITEMS))
 
 mutant-proofs:
 	@passed=0; failed=0; \
 	$(foreach item,$(MUTANT_EQUIVALENCE_ITEMS),$(call mutant_equivalence,$(item))) \
 	$(foreach item,$(MUTANT_MODEL_ITEMS),$(call mutant_model_check,$(item))) \
+	$(foreach item,$(MUTANT_PORT_ITEMS),$(call mutant_port_check,$(item))) \
 	echo "mutant proofs: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -51,3 +68,6 @@ $(addprefix mutant-proof-,$(MUTANT_MODEL_ITEMS)): mutant-proof-%:
 
 $(addprefix mutant-proof-,$(MUTANT_EQUIVALENCE_ITEMS)): mutant-proof-%:
 	@passed=0; failed=0; $(call mutant_equivalence,$*) [ $$failed = 0 ]
+
+$(addprefix mutant-proof-,$(MUTANT_PORT_ITEMS)): mutant-proof-%:
+	@passed=0; failed=0; $(call mutant_port_check,$*) [ $$failed = 0 ]

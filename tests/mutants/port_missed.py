@@ -8,6 +8,7 @@ here = pathlib.Path(__file__).resolve().parent
 parser = argparse.ArgumentParser()
 parser.add_argument('folder')
 parser.add_argument('--slots', default='0,1,2,3,4,5,6,7', help='slots whose miss flag loses its reset')
+parser.add_argument('--one-edge-reset', action='store_true', help='drop the bound of two edges on the reset')
 arguments = parser.parse_args()
 folder = pathlib.Path(arguments.folder).resolve()
 folder.mkdir(parents=True, exist_ok=True)
@@ -83,6 +84,7 @@ unreset = replace(source, '''      if (!rst_n) begin
 
 files = [root / 'rtl/rfc_pkg.sv', root / 'rtl/rfc_rate_fixed_choice.sv', folder / 'port_reset.sv',
          folder / 'port_unreset.sv', here / 'port_missed_miter.sv']
+defines = '-D ONE_EDGE_RESET ' if arguments.one_edge_reset else ''
 (folder / 'port_missed.sby').write_text(f'''[tasks]
 prove
 cover
@@ -98,7 +100,7 @@ smtbmc yices
 
 [script]
 plugin -i slang
-read_slang {' '.join(path.name for path in files)} --top port_missed_miter
+read_slang {defines}{' '.join(path.name for path in files)} --top port_missed_miter
 prep -top port_missed_miter
 
 [files]

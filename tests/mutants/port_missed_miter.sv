@@ -51,11 +51,13 @@ module port_missed_miter
     end
   end
 
+`ifndef ONE_EDGE_RESET
   always_comb begin
     if (low_run == 2'd1) begin
       assume (!rst_n);
     end
   end
+`endif
 
   // PORTS
   typedef struct packed {
