@@ -66,6 +66,9 @@ step eco_rtl make -f tools/eco.mk eco-rtl
 step function_rfc_rate_eco signoff run signoff/rfc_rate_eco.toml --only lock,design,bench \
   --out $LOG/signoff_rfc_rate_eco -j 2 &
 
+# MUTANT PROOFS
+step mutant_proofs make mutant-proofs
+
 # SYNTHESIS
 step xcheck make xcheck
 step synthesis make syn
