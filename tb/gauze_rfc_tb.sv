@@ -370,6 +370,7 @@ module gauze_rfc_tb;
   int b_stall;
   int latency_min;
   int latency_max;
+  int meta_r_latency;                            // added to metadata fills
   int meta_b_latency;                            // added to metadata write responses
   int run_max;                                   // bursts of one ID in a row on R
   int interleave;                                // percent of beats that switch ID in a burst
@@ -389,6 +390,7 @@ module gauze_rfc_tb;
   longint r_last_ready [ID_COUNT];
   int writeback_pending [bit [18:0]];
   longint fill_cycle [bit [18:0]];               // first fill of each line
+  int fill_count [bit [18:0]];
   int axi_errors_given;
   longint r_beats;
   longint w_beats;
@@ -1097,6 +1099,7 @@ module gauze_rfc_tb;
       run_max = runs;
       interleave = switching;
       meta_b_latency = 0;
+      meta_r_latency = 0;
     endfunction
 
     static function void slave_reset();
@@ -1234,6 +1237,7 @@ module gauze_rfc_tb;
         if (!fill_cycle.exists(line)) begin
           fill_cycle[line] = cycle;
         end
+        fill_count[line]++;
         fills_seen++;
       end else begin
         fail($sformatf("AR with ID %0d", axi_arid));
@@ -1241,7 +1245,7 @@ module gauze_rfc_tb;
       for (int beat = 0; beat < burst.beats; beat++) begin
         burst.data.push_back(memory_read(burst.address + 32 * beat));
       end
-      burst.ready_cycle = cycle + latency();
+      burst.ready_cycle = cycle + latency() + ((burst.id == META_ID) ? meta_r_latency : 0);
       if (burst.ready_cycle < r_last_ready[burst.id]) begin
         burst.ready_cycle = r_last_ready[burst.id];
       end
@@ -2568,6 +2572,207 @@ module gauze_rfc_tb;
       press_on_value = int'(value[10:0]);
     endtask
 
+    // A PRESS_ON write placed to reach the bridge's core side in a chosen cycle after its reset ends, from the
+    // bridge timing of the interface note: the core side samples a request at the third clk edge after the take
+    // and leaves reset at the third clk edge after the rise of rst_n, so a take in the nth clk cycle after the
+    // one holding the rise reaches it in cycle n. The rise lies 0.3 of a clk cycle after an edge and the take
+    // 0.4 to 0.6 (band 0) or 0.6 to 0.8 (band 1) of its cycle, clear of the edges that could shift a count.
+    static task bridge_window_case(int reach, int hold, int band, bit [10:0] written, output bit refused);
+      realtime clock_edge;
+      realtime clock_period;
+      realtime take;
+      realtime edge_time;
+      realtime assert_time;
+      realtime release_time;
+      real position;
+      longint release_count;
+      longint take_count;
+      bit placed;
+      int read_reach;
+      bit [31:0] value;
+      bit [31:0] ignored;
+      bit error;
+      bit read_error;
+      bit cut;
+      bit must_refuse;
+      string where;
+
+      // clock grids
+      wait (apb_requests.size() == 0 && apb_state == 0);
+      repeat (4) @(posedge pclk);
+      take = $realtime;
+      @(posedge clk);
+      clock_edge = $realtime;
+      @(posedge clk);
+      clock_period = $realtime - clock_edge;
+
+      // placement
+      placed = 1'b0;
+      for (int tries = 0; tries < 1000 && !placed; tries++) begin
+        take += PCLK_PERIOD;
+        position = (take - clock_edge) / clock_period;
+        edge_time = clock_edge + $floor(position) * clock_period;
+        position -= $floor(position);
+        release_time = edge_time - reach * clock_period + 0.3 * clock_period;
+        assert_time = release_time - hold * clock_period;
+        placed = assert_time >= $realtime + clock_period && take >= $realtime + 2.0 * PCLK_PERIOD
+            && position >= 0.4 + 0.2 * band && position < 0.6 + 0.2 * band;
+      end
+      if (!placed) begin
+        fail($sformatf("no pclk edge 0.%0d to 0.%0d of a clk cycle after its edge", 4 + 2 * band, 6 + 2 * band));
+        refused = 1'b1;
+        return;
+      end
+
+      fork
+        begin
+          #(assert_time - $realtime);
+          rst_n = 1'b0;
+          scoreboard_reset();
+          #(release_time - $realtime);
+          rst_n = 1'b1;
+          release_cycle = cycle;
+          release_count = cycle;
+        end
+        begin
+          #(take - $realtime);
+          take_count = cycle;
+        end
+        begin
+          #(take - 1.5 * PCLK_PERIOD - $realtime);
+          apb(1'b1, REG_PRESS_ON, 32'(written), ignored, error, cut);
+        end
+      join
+      must_refuse = reach <= 4;
+      where = reach <= 0 ? "in reset" : $sformatf("in cycle %0d after its reset ends", reach);
+      where = $sformatf("reaching the core side %s (taken %0.2f clk cycles after the rise of a %0d-cycle rst_n)",
+                        where, (take - release_time) / clock_period, hold);
+
+      // placement seen at the ports
+      if (apb_take_time - take > 0.001 || take - apb_take_time > 0.001) begin
+        fail($sformatf("PRESS_ON write taken at %0.3f ns instead of %0.3f ns", apb_take_time, take));
+      end
+      if (take_count - release_count != reach) begin
+        fail($sformatf("PRESS_ON write taken %0d clk edges after the rise of rst_n, planned %0d",
+                       take_count - release_count, reach));
+      end
+
+      // answer
+      refused = error;
+      if (cut) begin
+        fail($sformatf("PRESS_ON write %s got no answer", where));
+      end else if (must_refuse && !error) begin
+        fail($sformatf("PRESS_ON write %s completed without pslverr", where));
+      end else if (!must_refuse && error) begin
+        fail($sformatf("PRESS_ON write %s completed with pslverr", where));
+      end
+
+      // effect
+      // The read is taken long after the write's answer, so it reaches the core side after the window.
+      apb(1'b0, REG_PRESS_ON, '0, value, read_error, cut);
+      read_reach = int'($floor((apb_take_time - release_time + 0.3 * clock_period) / clock_period));
+      if (read_error || cut) begin
+        fail($sformatf("PRESS_ON read reaching the core side in cycle %0d after its reset ends was refused",
+                       read_reach));
+        return;
+      end
+      if (value[10:0] != (error ? 11'd64 : written)) begin
+        fail($sformatf("PRESS_ON reads %0d after a write of %0d %s that completed %s pslverr", value[10:0],
+                       written, where, error ? "with" : "without"));
+      end
+      press_on_value = int'(value[10:0]);
+    endtask
+
+    // Writes reaching the core side in reset (sampled at the last edge of its reset and one edge before) and in
+    // each of the first five cycles after its reset ends, with pulses of 2 and 6 cycles and takes in both bands.
+    static task bridge_window();
+      int hold_choices [2] = '{2, 6};
+      int served [7] = '{default: 0};
+      string served_text;
+      bit refused;
+
+      for (int hold_index = 0; hold_index < 2; hold_index++) begin
+        for (int reach = -1; reach <= 5; reach++) begin
+          for (int band = 0; band < 2; band++) begin
+            bridge_window_case(reach, hold_choices[hold_index], band,
+                               11'(1280 + 32 * hold_index + 4 * (reach + 1) + band), refused);
+            served[reach + 1] += !refused;
+          end
+        end
+      end
+      served_text = "";
+      foreach (served[index]) begin
+        served_text = {served_text, $sformatf(" %0d", served[index])};
+      end
+      note({"bridge writes served of 4, reaching the core side in reset (twice) and in cycles 1 to 5 after it:",
+            served_text});
+    endtask
+
+    // presetn alone with nothing in flight, and an APB access whose setup phase starts in the first pclk cycle
+    // after it. The slave and the sensor controller start from reset, and the core keeps its configuration and
+    // traffic. Then rst_n alone, which leaves the pclk domain as it was.
+    static task resets_alone(bit [31:0] cfg [STREAMS]);
+      int first_result;
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        clear_region(reset_region(5, lane), 1);
+      end
+      reg_write(REG_PRESS_ON, 32'd100);
+      reg_write(REG_SENSOR, 32'h5);
+      wait_idle();
+      wait (apb_requests.size() == 0 && apb_state == 0);
+
+      // presetn alone
+      @(posedge pclk);
+      #1.0;
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      first_result = -1;
+      fork
+        begin
+          bit [31:0] sensor;
+          bit sensor_error;
+          bit sensor_cut;
+          apb(1'b0, REG_SENSOR, '0, sensor, sensor_error, sensor_cut);
+          if (sensor_error || sensor_cut || sensor[2:0] != 3'd0) begin
+            fail($sformatf("SENSOR read in the first pclk cycle after presetn alone: %h error %b cut %b, expected 0",
+                           sensor, sensor_error, sensor_cut));
+          end
+          first_result = 1;
+        end
+      join_none
+      #1.3;
+      presetn = 1'b1;
+      @(posedge pclk);
+      #0.1;
+      if (!apb_psel || apb_penable) begin
+        fail("the SENSOR read after presetn did not start its setup phase in the first pclk cycle");
+      end
+      wait (first_result >= 0);
+      reg_write(REG_SENSOR, 32'h3);
+      reg_expect(REG_SENSOR, 32'h3, 32'h7);
+      reg_expect(REG_CTRL, 32'd1, 32'd1);
+      reg_expect(REG_STATUS, 32'd3, 32'd3);
+      reg_expect(REG_PRESS_ON, 32'd100, 32'h7FF);
+      reg_expect(REG_META_BASE, META_BASE_ADDRESS);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        reg_expect(REG_STREAM_CFG + 12'(4 * stream), cfg_mirror[stream], STREAM_CFG_MASK);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_tile(lane, tile_address(reset_region(5, lane), 0), 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      end
+      wait_idle();
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_read(lane, tile_address(reset_region(5, (lane + 1) % LANES), 0), 0);
+      end
+      wait_idle();
+
+      // rst_n alone
+      core_reset();
+      reg_expect(REG_SENSOR, 32'h3, 32'h7);
+      bring_up(cfg, META_BASE_ADDRESS);
+    endtask
+
     static task run_resets();
       bit [31:0] cfg [STREAMS];
       bit [31:0] read_data;
@@ -2818,6 +3023,9 @@ module gauze_rfc_tb;
       end
       note({"bridge writes served of 2, taken -18 to 3 cycles after the fall of rst_n:", served_text});
 
+      // bridge refusal window after rst_n
+      bridge_window();
+
       // rst_n while a fill request crosses the corridor
       // A lone read of a cold line is taken on lane 0. A first pass counts the cycles until its fill reaches
       // AR, and in each later pass rst_n falls one cycle later after the read is taken, up to the cycle of
@@ -2916,7 +3124,8 @@ module gauze_rfc_tb;
       // Lane 0 writes three-sector tiles, and rst_n falls 0 to 7 cycles after one of its AW requests, while the
       // slots of its bursts pass along the corridor. Without the synchronizers the lanes leave reset one edge
       // before the corridor, so they would take a slot left over from before the pulse. Every lane must then
-      // write and read as in functional mode.
+      // write and read as in functional mode. The next tile and a read of an unwritten tile wait at every lane
+      // from the fall of rst_n, because the lane ports must stay closed until the enable bit is written again.
       slave_settings(0, 4, 20, 4, 0);
       clear_region(tile_address(reset_region(0, 0), 128), 128);
       for (int delay = 0; delay < 8; delay++) begin
@@ -2935,15 +3144,16 @@ module gauze_rfc_tb;
         end
         wait_cycles(delay);
         core_reset_assert();
+        for (int lane = 0; lane < LANES; lane++) begin
+          send_tile(lane, tile_address(reset_region(0, 0), 136 + 16 * delay + lane), 0,
+                    sequence_random.make_tile(CONTENT_NOISE));
+          send_read(lane, tile_address(reset_region(0, 0), 140 + 16 * delay + lane), 0);
+        end
         wait_cycles(2);
         #(period_ns * 0.5);
         rst_n = 1'b1;
         release_cycle = cycle;
         bring_up(cfg, META_BASE_ADDRESS);
-        for (int lane = 0; lane < LANES; lane++) begin
-          send_tile(lane, tile_address(reset_region(0, 0), 136 + 16 * delay + lane), 0,
-                    sequence_random.make_tile(CONTENT_NOISE));
-        end
         wait_idle();
         read_back(reset_region(0, 0), 136 + 16 * delay, 4);
       end
@@ -2959,6 +3169,9 @@ module gauze_rfc_tb;
       end
       wait_idle();
       read_back(reset_region(0, 0), 120, 4);
+
+      // each reset alone
+      resets_alone(cfg);
     endtask
 
     static task run_hazards();
@@ -2969,6 +3182,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] address;
       bit [ADDR_BITS-1:0] evicted;
       bit [ADDR_BITS-1:0] stream_base;
+      bit [ADDR_BITS-1:0] racing;
       bit [31:0] hits;
       bit [31:0] misses;
       int writebacks_before;
@@ -2994,6 +3208,9 @@ module gauze_rfc_tb;
       clear_region(evicted, 64);
       clear_region(evicted ^ 32'h0030_0000, 64);
       clear_region(stream_base, 8 * LINE_TILES);
+      racing = 32'h3C00_0000;
+      clear_region(racing, 8 * LINE_TILES);
+      clear_region(racing ^ 32'h0030_0000, 8 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // frame F-1 under frame F
@@ -3103,6 +3320,37 @@ module gauze_rfc_tb;
       end
       wait_idle();
       flush();
+
+      // write during an eviction, cycle by cycle
+      // Each trial starts from rst_n, so that the first MSHRs of the table serve it. Line X is
+      // written in bank 2, a read of line Y in the same row evicts it, and the rows of a write
+      // of another tile of X in bank 2 start from 2 cycles after to 3 cycles before that read.
+      // Its lookup then meets bank 2 in each cycle around the eviction's read and write of the
+      // row, and the tile must read back as written.
+      slave_settings(0, 8, 8, 1, 0);
+      read_stall = 0;
+      for (int lead = -2; lead <= 3; lead++) begin
+        address = tile_address(racing, LINE_TILES * (lead + 2) + 2);
+        core_reset(2);
+        wait_sweep();
+        reg_write(REG_META_BASE, META_BASE_ADDRESS);
+        enable();
+        send_tile(0, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle();
+        if (lead >= 0) begin
+          send_tile(1, address + 128 * 4, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+          wait_cycles(lead);
+          send_read(2, address ^ 32'h0030_0000, 0);
+        end else begin
+          send_read(2, address ^ 32'h0030_0000, 0);
+          wait_cycles(-lead);
+          send_tile(1, address + 128 * 4, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        end
+        wait_idle();
+        send_read(3, address + 128 * 4, 0);
+        send_read(3, address, 0);
+        wait_idle();
+      end
     endtask
 
     static task run_modes();
@@ -3940,9 +4188,11 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] first_frame;
       bit [ADDR_BITS-1:0] second_frame;
       bit [ADDR_BITS-1:0] pairs;
+      bit [ADDR_BITS-1:0] turns;
       bit [ADDR_BITS-1:0] crowded;
       bit [ADDR_BITS-1:0] tag_masks [4];
       bit [ADDR_BITS-1:0] address;
+      bit [ADDR_BITS-1:0] other;
       bit [31:0] hits;
       bit [31:0] misses;
       bit [18:0] line;
@@ -3957,6 +4207,9 @@ module gauze_rfc_tb;
       second_frame = first_frame ^ 32'h0030_0000;
       pairs = 32'h0E00_0000;
       clear_region(pairs, 32 * LINE_TILES);
+      turns = 32'h0900_0000;
+      clear_region(turns, 32 * LINE_TILES);
+      clear_region(turns ^ 32'h0030_0000, 32 * LINE_TILES);
       crowded = 32'h0F00_0000;
       tag_masks = '{32'h0000_0000, 32'h0030_0000, 32'h0048_0000, 32'h0078_0000};
       for (int tag = 0; tag < 4; tag++) begin
@@ -3977,6 +4230,7 @@ module gauze_rfc_tb;
       end
       clear_region(first_frame, 16 * LINE_TILES);
       clear_region(second_frame, 16 * LINE_TILES);
+      clear_region(first_frame ^ LONE_OTHER_TAG, 18 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // lone misses
@@ -4153,6 +4407,57 @@ module gauze_rfc_tb;
 
       slave_settings(0, 4, 12, 4, 0);
       flush();
+
+      // refill right behind the evicting fill (F2)
+      // As in the F2 cases above, on clean rows and with line B's next line fetched first, so
+      // that B takes no prefetch MSHR and the refill of A is the next fill after B's. A is only
+      // read afterwards, so each trial adds exactly one writeback, A's.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        address = tile_address(first_frame, LINE_TILES * (12 + bank) + bank);
+        other = address ^ LONE_OTHER_TAG;
+        send_read((bank + 1) % LANES, other + 128 * LINE_TILES, 0);
+        wait_idle();
+        send_tile(bank, address, 1, unit_tile());
+        send_tile(bank, address + 128 * 8, 1, unit_tile());
+        wait_idle();
+        meta_b_latency = 300;
+        writebacks_before = writebacks_seen;
+        send_read((bank + 1) % LANES, other, 0);
+        wait_writebacks(writebacks_before + 1);
+        send_read((bank + 2) % LANES, address, 1);
+        send_read((bank + 3) % LANES, address + 128 * 8, 1);
+        wait_idle();
+        meta_b_latency = 0;
+      end
+
+      // two lines of one row in turn
+      // Line A misses, and line B of the same row misses 16 cycles later, while A's fill holds
+      // the row. The row must stay A's until A's replay has looked up, so each line is fetched
+      // once and each request misses once and hits once. B's next line shares the row of A's
+      // next line, whose prefetch holds it, so B's touch is dropped and every turn takes three
+      // MSHRs, which moves line A over every MSHR of the table.
+      latency_min = 40;
+      latency_max = 60;
+      read_counters(hits, misses);
+      for (int turn = 0; turn < 16; turn++) begin
+        address = tile_address(turns, 2 * LINE_TILES * turn + turn % 4);
+        port_access(turn % 8, address, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_cycles(16);
+        port_access((turn + 5) % 8, (address ^ 32'h0030_0000) + 128 * (1 + turn % 3), 0,
+                    sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle(3000);
+        if (fill_count[line_of(tile_of(address))] != 1
+            || fill_count[line_of(tile_of(address ^ 32'h0030_0000))] != 1) begin
+          fail($sformatf("turn %0d on row %0d: line A fetched %0d times and line B %0d times, expected once each",
+                         turn, row_index(tile_of(address)), fill_count[line_of(tile_of(address))],
+                         fill_count[line_of(tile_of(address ^ 32'h0030_0000))]));
+        end
+      end
+      read_counters(hits, misses);
+      if (hits != 32'd32 || misses != 32'd32) begin
+        fail($sformatf("16 turns of two lines on one row counted %0d hits and %0d misses, expected 32 and 32",
+                       hits, misses));
+      end
     endtask
 
     // Flushes that meet misses, evictions and installs in the rows they pass (F1).
@@ -4161,6 +4466,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] flush_frame;
       bit [ADDR_BITS-1:0] install_frame;
       bit [ADDR_BITS-1:0] address;
+      bit [ADDR_BITS-1:0] held;
       bit [31:0] hits;
       bit [31:0] misses;
       int gap;
@@ -4173,6 +4479,11 @@ module gauze_rfc_tb;
       for (int round = 0; round < 4; round++) begin
         clear_region(flush_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
         clear_region(install_frame + 32'h0008_0000 * round, 64 * LINE_TILES);
+      end
+      held = 32'h0D86_4000;
+      clear_region(held - 2 * 128 * LINE_TILES, 4 * LINE_TILES);
+      if (row_index(tile_of(held)) != 8'd4 || row_index(tile_of(held - 2 * 128 * LINE_TILES)) != 8'd6) begin
+        fail("the reads behind the flush are not on rows 4 and 6");
       end
       bring_up(cfg, META_BASE_ADDRESS);
 
@@ -4233,6 +4544,32 @@ module gauze_rfc_tb;
           send_read((index + 2) % LANES, address + 128 * 4, 0);
         end
         wait_idle();
+      end
+      flush();
+
+      // flush behind a replay
+      // After rst_n, a read misses on a cold line of row 4 and takes the first MSHR, and a
+      // read 60 cycles later misses on row 6. Memory holds their fills 300 and 450 cycles, and
+      // the flush waits on row 4. Once that line is installed, the flush step must leave the row
+      // open until the read's replay has looked up, so the read misses once and hits once. A
+      // step that took the row early would keep it locked until the second fill, well past the
+      // replay.
+      core_reset();
+      bring_up(cfg, META_BASE_ADDRESS);
+      read_counters(hits, misses);
+      meta_r_latency = 300;
+      send_read(0, held + 128, 0);
+      wait_cycles(60);
+      meta_r_latency = 450;
+      send_read(1, held - 2 * 128 * LINE_TILES, 0);
+      wait_cycles(60);
+      flush();
+      wait_idle();
+      meta_r_latency = 0;
+      read_counters(hits, misses);
+      if (hits != 32'd2 || misses != 32'd2) begin
+        fail($sformatf("two reads whose fills the flush waited for counted %0d hits and %0d misses, expected 2 and 2",
+                       hits, misses));
       end
       flush();
     endtask
