@@ -246,10 +246,9 @@ lock, design and bench checks, the ECO stage on the routed rate partition and
 the ECO netlist's equivalence with the patched RTL, after checking the
 layouts it built against release 1.1's checksums. Open items that CI accepts
 stand in `signoff/pending` with their figures. The two partitions are laid
-out side by side. `.ci/run` on a fresh clone of commit `4c95ced` with an
-empty HOME, on 4 and 2 threads beside the top's sign-off of the record run,
-took 29 minutes and gave 36 passed, one of them open (the rate partition's
-placed slack), 0 failed.
+out side by side. `.ci/run` on a fresh clone of commit `98192c2` with an
+empty HOME, on 4 and 2 threads, took 25 minutes and gave 37 passed, one of
+them open (the rate partition's placed slack), 0 failed.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds
 release 1.2's ECO on those layouts, runs the whole `signoff run` on all five
