@@ -102,6 +102,7 @@ layout gauze_rfc $THREADS gds
 step release_1_1_build make -f tools/eco.mk eco-release-check
 step eco_layout make -f tools/eco.mk eco-layout ECO_THREADS=$THREADS
 step eco_equivalence make -f tools/eco.mk eco-eq
+step release_1_2_eco make -f tools/eco.mk eco ECO_THREADS=$THREADS
 
 # ROUTED NETLISTS
 # The last netlist of each level against its RTL, and a pattern through every scan chain of the routed levels.

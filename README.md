@@ -211,7 +211,7 @@ for the IR drop that the top's first whole sign-off showed,
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking top-level testbench |
-| `eco/` | release 1.2's change: patches on `rtl/` and `tb/`, and the ports its cones read |
+| `eco/` | release 1.2's change: patches on `rtl/` and `tb/`, the ports its cones read, and the checksums of releases 1.1 and 1.2's builds |
 | `model/` | model checks of the metadata cache protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan and placement scripts |
@@ -244,7 +244,8 @@ equivalence of every routed netlist with the RTL and the scan shift
 simulation of the routed levels, and release 1.2's ECO: its configuration's
 lock, design and bench checks, the ECO stage on the routed rate partition and
 the ECO netlist's equivalence with the patched RTL, after checking the
-layouts it built against release 1.1's checksums. Open items that CI accepts
+layouts it built against release 1.1's checksums, and then the whole ECO
+build against release 1.2's checksums (`eco/release_1.2.sha256`, 11 files). Open items that CI accepts
 stand in `signoff/pending` with their figures. The two partitions are laid
 out side by side. `.ci/run` on a fresh clone of commit `98192c2` with an
 empty HOME, on 4 and 2 threads, took 25 minutes and gave 37 passed, one of
