@@ -247,10 +247,10 @@ the ECO netlist's equivalence with the patched RTL, after checking the
 layouts it built against release 1.1's checksums, and then the whole ECO
 build against release 1.2's checksums (`eco/release_1.2.sha256`, 11 files). Open items that CI accepts
 stand in `signoff/pending` with their figures. The two partitions are laid
-out side by side. `.ci/run` on a fresh clone of commit `73daae8` (run on its tree
-before two commit messages were reworded) with an empty HOME, on 4 and 2
-threads, took 25 minutes and gave 37 passed, one of them open (the rate
-partition's placed slack), 0 failed.
+out side by side. `.ci/run` on a fresh clone of commit `6cbc82c` with an
+empty HOME, on 4 and 2 threads, took 25 minutes and gave 38 passed, one of
+them open (the rate partition's placed slack), 0 failed; its ECO build
+matched release 1.2's checksums on 11 files.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, builds
 release 1.2's ECO on those layouts, runs the whole `signoff run` on all five
