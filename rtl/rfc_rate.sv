@@ -270,6 +270,7 @@ module rfc_rate
   logic [10:0]          press_on;
   logic [10:0]          press_off;
   logic                 pressure;
+  logic [10:0]          pressure_level;
   logic                 flush_start;
   logic                 flush_busy;
   logic                 flush_done;
@@ -586,6 +587,8 @@ module rfc_rate
     .meta_base      (meta_base),
     .press_on       (press_on),
     .press_off      (press_off),
+    .press_level    (pressure_level),
+    .press_flag     (pressure),
     .flush_start    (flush_start),
     .flush_busy     (flush_busy),
     .flush_done     (flush_done),
@@ -601,7 +604,8 @@ module rfc_rate
     .decided_sectors (decided_sectors),
     .press_on        (press_on),
     .press_off       (press_off),
-    .pressure        (pressure)
+    .pressure        (pressure),
+    .pressure_level  (pressure_level)
   );
 
 endmodule

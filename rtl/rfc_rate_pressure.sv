@@ -7,7 +7,8 @@ module rfc_rate_pressure (
   input  logic [3:0]  decided_sectors,
   input  logic [10:0] press_on,
   input  logic [10:0] press_off,
-  output logic        pressure
+  output logic        pressure,
+  output logic [10:0] pressure_level   // the level that the thresholds are compared with, for PRESS_ON reads
 );
 
   // PORT FLOPS
@@ -70,5 +71,6 @@ module rfc_rate_pressure (
   end
 
   assign pressure = pressure_q;
+  assign pressure_level = level;
 
 endmodule

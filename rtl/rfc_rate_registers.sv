@@ -20,6 +20,10 @@ module rfc_rate_registers
   output logic [10:0]            press_on,
   output logic [10:0]            press_off,
 
+  // PRESSURE, read in PRESS_ON
+  input  logic [10:0]            press_level,
+  input  logic                   press_flag,
+
   // FLUSH AND COUNTERS
   output logic                   flush_start,
   input  logic                   flush_busy,
@@ -139,7 +143,7 @@ module rfc_rate_registers
     end else begin
       case (addr_q)
         ADDR_META_BASE: read_data = {meta_base, 6'd0};
-        ADDR_PRESS_ON: read_data[10:0] = press_on;
+        ADDR_PRESS_ON: read_data = {press_flag, 4'd0, press_level, 5'd0, press_on};
         ADDR_PRESS_OFF: read_data[10:0] = press_off;
         ADDR_FLUSH: read_data[1:0] = {flush_done, flush_busy};
         ADDR_HITS: read_data = hits;

@@ -100,6 +100,40 @@ package rfc_ref_meta;
     return possible;
   endfunction
 
+  // PRESSURE
+  localparam int PRESS_BACKLOG_MAX = 1023;
+  localparam bit [31:0] PRESS_ZERO_MASK = 32'h7800_F800;
+
+  function automatic int press_level(int backlog, int cong);
+    return ((backlog > PRESS_BACKLOG_MAX) ? PRESS_BACKLOG_MAX : backlog) + cong;
+  endfunction
+
+  // The flag in the cycle after a cycle at this level.
+  function automatic bit press_flag_next(bit flag, int level, int on, int off);
+    if (level >= on) begin
+      return 1'b1;
+    end
+    if (level < off) begin
+      return 1'b0;
+    end
+    return flag;
+  endfunction
+
+  // Whether the flag may be high, or low, after a cycle whose level lies anywhere from lower to
+  // upper.
+  function automatic bit press_may_high(bit may_high, int upper, int on, int off);
+    return upper >= on || (may_high && upper >= off);
+  endfunction
+
+  function automatic bit press_may_low(bit may_low, int lower, int on, int off);
+    return lower < off || (may_low && lower < on);
+  endfunction
+
+  // PRESS_ON as read from release 1.2 on
+  function automatic bit [31:0] press_on_read(int threshold, int level, bit flag);
+    return {flag, 4'd0, 11'(level), 5'd0, 11'(threshold)};
+  endfunction
+
   // CACHE GEOMETRY
   function automatic bit [TILE_BITS-1:0] tile_of(bit [ADDR_BITS-1:0] address);
     return address[ADDR_BITS-1:7];
