@@ -781,6 +781,7 @@ module gauze_rfc
     .axi_wvalid    (axi_wvalid),
     .axi_wready    (axi_wready),
     .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
     .axi_wlast     (axi_wlast),
     .axi_bvalid    (axi_bvalid),
     .axi_bready    (axi_bready),
@@ -807,7 +808,6 @@ module gauze_rfc
   assign axi_awcache = 4'b0011;
   assign axi_awprot = 3'b000;
   assign axi_awqos = 4'd0;
-  assign axi_wstrb = '1;
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'b01;
   assign axi_arlock = 1'b0;

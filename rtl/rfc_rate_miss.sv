@@ -190,6 +190,8 @@ module rfc_rate_miss
   // The decision on a miss then uses only these registered matches.
   logic [MSHRS-1:0] match_line [BANKS];              // live or waiting MSHR of the line
   logic [BANKS-1:0] match_closed;                    // the line was installed by a release
+  logic [BANKS-1:0] match_flush_closed;              // a released flush row step holds the row
+  logic [MSHR_BITS-1:0] flush_closed_id [BANKS];
   logic [MSHRS-1:0] match_end [BANKS];               // the row's last MSHR
   logic [BANKS-1:0] match_miss_line [BANKS];
   logic [BANKS-1:0] match_miss_row [BANKS];
@@ -206,11 +208,18 @@ module rfc_rate_miss
                            && (mshr_row[m] == lookup_row[8*b +: 8]);
       end
       match_closed[b] <= 1'b0;
+      match_flush_closed[b] <= 1'b0;
+      flush_closed_id[b] <= '0;
       for (int m = 0; m < MSHRS; m++) begin
         if (mshr_valid[m] && (mshr_closing[m] || (releasing && head_one[m]))
-            && (mshr_row[m] == lookup_row[8*b +: 8])
-            && (mshr_flush[m] || mshr_line[m][18:8] == lookup_tag[TAG_BITS*b +: TAG_BITS])) begin
-          match_closed[b] <= 1'b1;
+            && (mshr_row[m] == lookup_row[8*b +: 8])) begin
+          if (!mshr_flush[m] && mshr_line[m][18:8] == lookup_tag[TAG_BITS*b +: TAG_BITS]) begin
+            match_closed[b] <= 1'b1;
+          end
+          if (mshr_flush[m] && !(freeing && free_one[m])) begin
+            match_flush_closed[b] <= 1'b1;
+            flush_closed_id[b] <= MSHR_BITS'(m);
+          end
         end
       end
       for (int a = 0; a < BANKS; a++) begin
@@ -321,8 +330,8 @@ module rfc_rate_miss
 
     // A prefetch touch that misses on a row with an MSHR is dropped. A request that met its row
     // locked just before its own line was installed is looked up again.
-    assign first_miss[b] = miss_valid[b] && !existing[b] && !match_closed[b] && !flush_locked
-                        && !(miss_touch[b] && behind[b]);
+    assign first_miss[b] = miss_valid[b] && !existing[b] && !match_closed[b] && !match_flush_closed[b]
+                        && !flush_locked && !(miss_touch[b] && behind[b]);
 
     always_comb begin
       same = 1'b0;
@@ -335,12 +344,19 @@ module rfc_rate_miss
 
     // A request parked on an MSHR that is released or freed in this cycle would wait forever, so
     // it is looked up again.
+    //
+    // A miss that meets a released flush row step parks on it until it is freed. Looked up again
+    // at once, it would miss again for as long as the step is closing, and such retries can keep
+    // the step's own replays from the bank, so the step is never freed.
     always_comb begin
       if (existing[b]) begin
         replay_now[b] = head_released;
         park_now[b] = (existing_mshr ? existing_mshr_id : '0)
                     | (existing_allocated ? allocated_id : '0)
                     | (existing_flush ? flush_allocated_id : '0);
+      end else if (match_flush_closed[b] && !match_closed[b]) begin
+        replay_now[b] = freeing && (free_pointer[MSHR_BITS-1:0] == flush_closed_id[b]);
+        park_now[b] = flush_closed_id[b];
       end else if (wait_oldest) begin
         replay_now[b] = !oldest_ok;
         park_now[b] = free_pointer[MSHR_BITS-1:0];
@@ -817,8 +833,9 @@ module rfc_rate_miss
     low_error <= r_error_q;
   end
 
-  // A fill with an error response installs entries of a tile never written. The error is kept
-  // once for each bank and applied on the way to the SRAMs, which keeps its load small.
+  // A fill with an error response installs entries of a tile never written, which the line's
+  // writeback leaves out of its strobes, so the stored entries are kept. The error is kept once
+  // for each bank and applied on the way to the SRAMs, which keeps its load small.
   always_ff @(posedge install_clk) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < 8; e++) begin

@@ -52,6 +52,7 @@ module rfc_top_axi
   output logic                          axi_wvalid,
   input  logic                          axi_wready,
   output logic [AXI_DATA_BITS-1:0]      axi_wdata,
+  output logic [AXI_DATA_BITS/8-1:0]    axi_wstrb,
   output logic                          axi_wlast,
   input  logic                          axi_bvalid,
   output logic                          axi_bready,
@@ -202,9 +203,7 @@ module rfc_top_axi
   logic                    w_pop;
   logic                    w_push_ready;
   logic                    w_meta;
-  logic                    aw_taken;
-  logic [RESERVE_BITS-1:0] w_allowed;            // bursts whose AW is accepted and whose W is not all loaded
-  logic                    w_allowed_any;
+  logic [SECTOR_BITS/8-1:0] head_strobe;
 
   // BEAT TAGS
   // The eastbound token leads its sector by the slot latency and the stage
@@ -235,34 +234,40 @@ module rfc_top_axi
     .head_data  (fifo_head)
   );
 
+  // W STROBES
+  // A metadata line writes only the entries whose mode is not 0. A fill answered in error installs its line as
+  // never written, and those entries must not overwrite the store.
+  for (genvar entry = 0; entry < SECTOR_BITS/8; entry++) begin : g_strobe
+    assign head_strobe[entry] = !fifo_head[SECTOR_BITS+1] || (fifo_head[8*entry +: 2] != 2'd0);
+  end
+
   // W REGISTER
-  // A beat leaves the buffer only after the AW of its burst was accepted. wlast is low in reset and while the
-  // register is empty, so that no control output is unknown before the first beat.
-  assign w_pop = w_push_ready && fifo_head_valid && w_allowed_any;
+  // A beat leaves the buffer as soon as the register is free, before the AW handshake of its burst if need be,
+  // because a slave may hold awready until it sees wvalid. wlast is low in reset and while the register is empty,
+  // so that no control output is unknown before the first beat.
+  assign w_pop = w_push_ready && fifo_head_valid;
 
   rfc_top_port_register #(
-    .WIDTH   (SECTOR_BITS + 2),
-    .CLEARED ({1'b0, 1'b1, {SECTOR_BITS{1'b0}}})
+    .WIDTH   (SECTOR_BITS/8 + SECTOR_BITS + 2),
+    .CLEARED ({{SECTOR_BITS/8{1'b1}}, 1'b0, 1'b1, {SECTOR_BITS{1'b0}}})
   ) u_w_out (
     .clk        (clk),
     .rst_n      (rst_n),
     .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .push       (w_pop),
-    .push_data  (fifo_head),
+    .push_data  ({head_strobe, fifo_head}),
     .push_ready (w_push_ready),
     .out_valid  (axi_wvalid),
-    .out_data   ({w_meta, axi_wlast, axi_wdata}),
+    .out_data   ({axi_wstrb, w_meta, axi_wlast, axi_wdata}),
     .out_ready  (axi_wready)
   );
 
   // RESERVATIONS
-  // An accepted AW is counted a cycle later, so that awready drives one more flop only. The reservation is
-  // compared with every threshold that the next room flags can need, and this cycle's grant and pop only select
-  // among the results. The count of bursts allowed onto W keeps a flag of its own for the same reason.
+  // The reservation is compared with every threshold that the next room flags can need, and this cycle's grant and
+  // pop only select among the results.
   logic [7:0]              fits;                 // fits[j]: w_reserved <= W_DEPTH - j
   logic [2:0]              growth;               // beats granted this cycle
-  logic [RESERVE_BITS-1:0] w_allowed_next;
 
   for (genvar threshold = 0; threshold < 8; threshold++) begin : g_fits
     assign fits[threshold] = w_reserved <= RESERVE_BITS'(W_DEPTH - threshold);
@@ -270,23 +275,16 @@ module rfc_top_axi
 
   assign growth = issue_fire ? {1'b0, issue_len} + 3'd1 : 3'd0;
   assign w_reserved_next = w_reserved + RESERVE_BITS'(growth) - RESERVE_BITS'(w_pop);
-  assign w_allowed_next = w_allowed + RESERVE_BITS'(aw_taken) - RESERVE_BITS'(w_pop && fifo_head[SECTOR_BITS]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_taken <= 1'b0;
       w_reserved <= '0;
       room <= '1;
-      w_allowed <= '0;
-      w_allowed_any <= 1'b0;
     end else begin
-      aw_taken <= axi_awvalid && axi_awready;
       w_reserved <= w_reserved_next;
       for (int beats = 1; beats <= 3; beats++) begin
         room[beats-1] <= fits[3'(beats) + growth - 3'(w_pop)];
       end
-      w_allowed <= w_allowed_next;
-      w_allowed_any <= w_allowed_next != '0;
     end
   end
 
