@@ -141,14 +141,16 @@ AXI4
    * - ``awprot``, ``awqos``, ``awlock`` and their AR twins
      - 0
    * - ``wstrb``
-     - all ones
+     - all ones on tile sectors. On a metadata line, set for each entry
+       whose mode is not 0 (never written).
    * - ``bready``, ``rready``
      - 1 outside reset
 
 A tile's sectors are stored from the start of its slot. Sector k of a tile at
 address A is at A + 32k. The metadata backing store holds one byte per tile at
 ``META_BASE`` + tile number. W beats follow the order of their AW requests.
-The block never stalls R or B.
+A W beat can be offered before its AW is accepted, so a slave may wait for
+``wvalid`` before it raises ``awready``. The block never stalls R or B.
 
 Registers
 ---------
@@ -225,8 +227,20 @@ Collisions and their outcomes
      - Waits for the new line, then misses again and refetches its own line
        after the writeback. The write is never lost.
    * - a flush against lane traffic
-     - Every entry written before the flush started is in the store when the
-       done bit is set. An entry written during the flush may or may not be.
+     - The flush ends with its done bit set, and every lane request is
+       answered. Every entry written before the flush started is in the
+       store when the done bit is set. An entry written during the flush may
+       or may not be.
+   * - a metadata fill answered with an error
+     - The line is installed with every entry never written, and the error
+       counts in ``AXIERR``. A read waiting on the fill returns four zero
+       rows with ``rd_error`` and makes no AXI read, and so does any later
+       read of a tile of that line not written since, for as long as the line
+       stays in the cache. A write waiting on the fill completes with
+       ``wr_done`` and is decided as for a tile never written. The line's
+       writeback stores only the entries written since the fill, so the
+       stored entries of its other tiles are kept and return with the next
+       fill that has no error.
    * - APB access to a ``clk`` register during ``rst_n``
      - Completes with ``apb_pslverr`` and no effect.
    * - APB access to a ``clk`` register near the edges of ``rst_n``

@@ -166,12 +166,20 @@ once each replay has looked up once, and only then may the next entry of the
 row lock it. The lines wanted on a row are therefore filled in the order of
 their first misses, so a replayed request cannot be starved by other lines
 taking its row. A request that finds the row locked for another line parks,
-so a write during an eviction cannot be lost. A miss that finds the table of
-entries full parks on the oldest entry and is replayed when that entry is
-released. A refill of a line never issues
-while a writeback of the same line waits for its B response, because AXI
-orders no read against a write. Each lane stream prefetches the next line
-when it enters a line. Answers return in request order on each link.
+so a write during an eviction cannot be lost. A miss that meets a flush row
+step after its release parks on that step and is replayed when the step is
+freed. Looked up again at once, it would miss for as long as the step is
+closing, and its retries could keep the step's own replays from the bank. A
+miss that finds the table of entries full parks on the oldest entry and is
+replayed when that entry is released. A refill of a line never issues while
+a writeback of the same line waits for its B response, because AXI orders no
+read against a write. Each lane stream prefetches the next line when it
+enters a line. Answers return in request order on each link.
+
+A fill answered with an error installs its line with every entry never
+written. A writeback stores only the entries whose mode is not 0 (the byte
+strobes of its W beats), so such a line never overwrites the entries that
+the store holds for its tiles.
 
 A flush (``FLUSH``) writes back every dirty line and sets its done bit once
 every writeback has its B response. Traffic may go on during a flush, and an
