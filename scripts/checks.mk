@@ -9,7 +9,8 @@ TYPICAL_ONLY_CELLS := fakeregfile_64x64 fakeram_256x128 fakeram7_256x32
 # for the buffer, wire and skew between levels, so no level may spread its sinks wider than that.
 CLOCK_SKEW_LIMIT ?= 60
 SLVT_LIMIT := 35
-# Release 1.2's functional ECO: the patched rate partition and the top around it.
+# Release 1.2's functional ECO (tools/eco.mk): the patched rate partition and the top around it. The ECO targets
+# serve release 1.2's tree and run outside the sign-off and CI.
 ECO_LEVELS := rfc_rate_eco gauze_rfc_eco
 ECO_FLAT_INSTANCES := $(subst u_rate:rfc_rate,u_rate:rfc_rate_eco,$(FLAT_INSTANCES))
 
@@ -60,12 +61,12 @@ vt-share-final:
 	exit $$failed
 
 # SIGN-OFF
-# scripts/signoff_all.sh rebuilds every level to GDS, builds release 1.2's ECO on those layouts, signs off all
-# five configurations and runs the own checks on both builds, with independent runs side by side and their thread
-# counts pinned. A failing step does not stop the rest, and the summary counts it.
+# scripts/signoff_all.sh rebuilds every level to GDS, signs off the three levels and runs the own checks, with
+# independent runs side by side and their thread counts pinned. A failing step does not stop the rest, and the
+# summary counts it.
 # Extra options for each sign-off run: --record writes the figures to runs/signoff.csv, and a later --release run
-# compares them with that record (the two do not go together). Thread counts: LAYOUT_THREADS, SIGNOFF_J_PARTITION,
-# SIGNOFF_J_TOP, SIGNOFF_J_RATE_ECO and SIGNOFF_J_TOP_ECO (defaults in the script).
+# compares them with that record (the two do not go together). Thread counts: LAYOUT_THREADS, SIGNOFF_J_PARTITION
+# and SIGNOFF_J_TOP (defaults in the script).
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Landing checks: the sign-off command's function groups, the full-size flow
-# as far as it goes, release 1.2's ECO stage, and the project's own checks.
+# as far as it goes, and the project's own checks.
 # Each step is counted once.
 set -u
 cd "$(dirname "$0")/.."
@@ -60,12 +60,6 @@ for level in $LEVELS; do
     --out $LOG/signoff_$level -j 2 &
 done
 
-# RELEASE 1.2 ECO, FUNCTION
-# The patched RTL and bench first, then the ECO configuration's lock, design and bench beside the flow.
-step eco_rtl make -f tools/eco.mk eco-rtl
-step function_rfc_rate_eco signoff run signoff/rfc_rate_eco.toml --only lock,design,bench \
-  --out $LOG/signoff_rfc_rate_eco -j 2 &
-
 # MUTANT PROOFS
 step mutant_proofs make mutant-proofs
 
@@ -95,14 +89,6 @@ layout rfc_rate $PARTITION_THREADS "gds views" &
 rate=$!
 wait $lane $rate
 layout gauze_rfc $THREADS gds
-
-# RELEASE 1.2 ECO, LAYOUT
-# The layouts just built against release 1.1's checksums, on which the ECO stands; the ECO stage on the routed
-# rate partition, and its netlist against the patched RTL.
-step release_1_1_build make -f tools/eco.mk eco-release-check
-step eco_layout make -f tools/eco.mk eco-layout ECO_THREADS=$THREADS
-step eco_equivalence make -f tools/eco.mk eco-eq
-step release_1_2_eco make -f tools/eco.mk eco ECO_THREADS=$THREADS
 
 # ROUTED NETLISTS
 # The last netlist of each level against its RTL, and a pattern through every scan chain of the routed levels.

@@ -1,16 +1,15 @@
 #!/bin/bash
 # Whole sign-off, called by 'make signoff' from the project's root.
 #
-# Every level is rebuilt to GDS, the partitions first with their routed views, and release 1.2's ECO is built on
-# those layouts. Each level is then signed off, and the own checks run on both builds. Runs that do not depend on
-# each other go side by side, each with its thread count pinned, so that runs repeat exactly:
+# Every level is rebuilt to GDS, the partitions first with their routed views. Each level is then signed off, and
+# the own checks run. Runs that do not depend on each other go side by side, each with its thread count pinned, so
+# that runs repeat exactly:
 #
-#   layout     rfc_lane and rfc_rate side by side, then gauze_rfc, then the ECO build
+#   layout     rfc_lane and rfc_rate side by side, then gauze_rfc
 #   phase 1    sign-off of rfc_lane and rfc_rate
-#   phase 2    sign-off of gauze_rfc, which reads both partitions' runs, beside sign-off of rfc_rate_eco and then
-#              the own checks that need no sign-off output
-#   phase 3    sign-off of gauze_rfc_eco, which reads rfc_rate_eco's run, beside flat timing of the frozen build
-#              (which reads the frozen levels' sign-off parasitics); then flat timing of the ECO build
+#   phase 2    sign-off of gauze_rfc, which reads both partitions' runs, beside the own checks that need no
+#              sign-off output
+#   phase 3    flat timing, which reads every level's sign-off parasitics
 #
 # The machine's used memory is logged every 30 s to memory.log, and its peak is printed with the summary.
 # Each phase waits for its own runs by process id, since the memory logger runs to the end.
@@ -22,11 +21,9 @@ set -u
 LOG=${SIGNOFF_LOG:?SIGNOFF_LOG is not set}
 FLAGS=${SIGNOFF_FLAGS:-}
 MAKE_CMD=${MAKE:-make}
-LAYOUT_THREADS=${LAYOUT_THREADS:-7}         # each partition's layout; the top and the ECO take twice that
+LAYOUT_THREADS=${LAYOUT_THREADS:-7}         # each partition's layout; the top takes twice that
 J_PARTITION=${SIGNOFF_J_PARTITION:-7}       # each partition's sign-off in phase 1
-J_TOP=${SIGNOFF_J_TOP:-11}                  # gauze_rfc in phase 2
-J_RATE_ECO=${SIGNOFF_J_RATE_ECO:-4}         # rfc_rate_eco in phase 2
-J_TOP_ECO=${SIGNOFF_J_TOP_ECO:-13}          # gauze_rfc_eco in phase 3
+J_TOP=${SIGNOFF_J_TOP:-13}                  # gauze_rfc in phase 2
 SLVT_LIMIT=${SLVT_LIMIT:-35}
 SUMMARY=$LOG/summary.txt
 
@@ -73,7 +70,7 @@ top_layout() {
         && make_q -f tools/route.mk PNR_LEVEL=gauze_rfc PNR_THREADS=$((2 * LAYOUT_THREADS)) gds
 }
 
-# Own checks that read no sign-off output, for the frozen build and then the ECO build.
+# Own checks that read no sign-off output.
 own_checks() {
     local level
     for level in rfc_lane rfc_rate gauze_rfc; do
@@ -87,14 +84,6 @@ own_checks() {
     step sensor_supply make_q sensor-supply
     step scan make_q scan
     step xcheck make_q xcheck
-    step eco_equivalence make_q -f tools/eco.mk eco-eq
-    step floorplan_routed_gauze_rfc_eco make_q floorplan-routed-eco
-    for level in rfc_rate_eco gauze_rfc_eco; do
-        step "vt_share_$level" tclsh scripts/vt_share.tcl "build/pnr/$level/final.v" "$SLVT_LIMIT"
-        step "clock_tree_$level" make_q "clock-tree-$level"
-    done
-    step scan_eco make_q scan-eco
-    step xcheck_eco make_q xcheck-eco
 }
 
 ( while sleep 30; do
@@ -110,7 +99,6 @@ step layout_rfc_lane partition_layout rfc_lane & first=$!
 step layout_rfc_rate partition_layout rfc_rate & second=$!
 wait $first $second
 step layout_gauze_rfc top_layout
-step eco_build make_q -f tools/eco.mk eco ECO_THREADS=$((2 * LAYOUT_THREADS))
 
 # PHASE 1
 level rfc_lane "$J_PARTITION" & first=$!
@@ -119,14 +107,11 @@ wait $first $second
 
 # PHASE 2
 level gauze_rfc "$J_TOP" & first=$!
-( level rfc_rate_eco "$J_RATE_ECO"; own_checks ) & second=$!
+own_checks & second=$!
 wait $first $second
 
 # PHASE 3
-level gauze_rfc_eco "$J_TOP_ECO" & first=$!
-step flat_timing make_q flat-timing & second=$!
-wait $first $second
-step flat_timing_eco make_q flat-timing-eco
+step flat_timing make_q flat-timing
 
 minutes=$(( ($(date -u +%s) - began) / 60 ))
 peak=$(awk 'BEGIN {peak = 0} $2 > peak {peak = $2} END {print peak}' "$LOG/memory.log")
