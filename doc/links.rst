@@ -15,7 +15,8 @@ A coded tile is a bit stream written from bit 0 of its first sector upwards.
 Sector ``k`` holds stream bits ``256*k+255`` to ``256*k``. Fields are stored
 with their least significant bit first, in this order:
 
-1. Header, 5 bits: step index (bits 2 to 0, 0 to 5) and mode (bits 4 to 3).
+1. Header, 5 bits: step index (bits 2 to 0, 0 to 5) and mode (bits 4 to 3,
+   coded 1 lossless, 2 bounded, 3 fixed).
 2. Row 0: field width ``W0`` (4 bits), the first sample (10 bits, exact),
    then 15 fields of ``W0`` bits for samples 1 to 15.
 3. Rows 1 to 3: field width ``W`` (4 bits), then 16 fields of ``W`` bits.
@@ -51,8 +52,8 @@ Mode decision
 
 Each stream ``s`` has ``STREAM_CFG[s]``: policy (bit 0 bounded, else
 lossless; bit 1 fixed ratio allowed under pressure), bound (step index 0 to
-4) and drift limit (1 to 15; 0 reads as 1). With the tile's old entry (mode,
-sector count, drift ``D``):
+4, and 5 to 7 act as 4) and drift limit (1 to 15, and 0 acts as 1). With the
+tile's old entry (mode, sector count, drift ``D``):
 
 1. ``D >= limit``: candidate 0, mode lossless, new drift 0 (the refresh).
 2. Else, pressure high and policy bit 1: mode fixed, the lowest candidate of
@@ -64,12 +65,14 @@ sector count, drift ``D``):
 
 The new entry is the chosen mode, the chosen candidate's sector count and the
 new drift. The response to the lane carries mode, step index and sector
-count. An entry that was never written has mode 0, sector count 0 and drift 0.
+count. An entry that was never written is zero in every field.
 
-Pressure is ``backlog + cong_level``, where backlog counts sectors decided by
-write requests and not yet accepted on AXI W (saturating at 1023). It turns
-high when it reaches ``PRESS_ON`` and low when it falls below ``PRESS_OFF``.
-Metadata writebacks are not counted on either side.
+The pressure level is ``backlog + cong_level``, where backlog counts sectors
+decided by write requests and not yet accepted on AXI W (saturating at 1023).
+Metadata writebacks are not counted on either side. The pressure flag turns
+high when the level reaches ``PRESS_ON`` and low when it falls below
+``PRESS_OFF``. Where both hold (``PRESS_OFF`` above ``PRESS_ON``), the flag
+is high.
 
 Metadata cache
 --------------
@@ -81,8 +84,9 @@ Metadata cache
   into row bit 7, tile bit 21 into row bit 0).
 * Tag = tile bits 24 to 14, stored with valid and dirty in each bank's tag
   SRAM (bits 10 to 0 tag, bit 11 valid, bit 12 dirty).
-* Entry byte: mode in bits 1 to 0, sector count in bits 3 to 2, drift in
-  bits 7 to 4. The backing store holds the same byte.
+* Entry byte: mode in bits 1 to 0 (0 never written, else coded as in the
+  header), sector count in bits 3 to 2, drift in bits 7 to 4. The backing
+  store holds the same byte.
 * Backing store: tile ``t`` has its entry at byte ``META_BASE + t``. A line
   is 64 bytes at ``META_BASE + 64 * line``; beat 0 carries bytes 0 to 31.
   Byte ``j`` of a line is tile ``64*line + j``, so bank ``j % 4``, entry
@@ -190,58 +194,65 @@ Link rules
 Register map (APB, byte addresses)
 ----------------------------------
 
-==========  =========  ======  ==================================================
+==========  =========  ======  =============================================================
 address     name       domain  fields
-==========  =========  ======  ==================================================
+==========  =========  ======  =============================================================
 0x000       ID         clk     read only, 0x52464331
 0x004       CTRL       clk     bit 0 enable (lane ports open once the sweep ended)
 0x008       STATUS     clk     bit 0 sweep ended, bit 1 lane ports open
-0x010-01C   FRAMEERR   clk     framing errors of lane 0 to 3 (16 bits, a write clears)
-0x020       AXIERR     clk     B and R error responses (16 bits, a write clears)
+0x010-01C   FRAMEERR   clk     framing errors of lane 0 to 3 (16 bits, saturating at
+                               65,535, a write clears)
+0x020       AXIERR     clk     B responses and R beats in error, metadata (ID 4)
+                               included (16 bits, saturating at 65,535, a write clears)
 0x100-11C   STREAM_CFG clk     stream 0 to 7: bits 1:0 policy, 6:4 bound, 11:8 limit
-0x120       META_BASE  clk     backing store base (bits 5 to 0 read as zero)
+0x120       META_BASE  clk     bits 31:6 backing store base
 0x124       PRESS_ON   clk     bits 10:0; from release 1.2, read only: 26:16 level, 31 flag
 0x128       PRESS_OFF  clk     bits 10:0
-0x12C       FLUSH      clk     write bit 0 to start; read bit 0 busy, bit 1 done
+0x12C       FLUSH      clk     write bit 0 to start, ignored while busy; read bit 0
+                               busy, bit 1 done (set until the next flush starts)
 0x130       HITS       clk     lookups that hit (32 bits, a write clears)
 0x134       MISSES     clk     lookups that missed (32 bits, a write clears)
 0x800       SENSOR     pclk    bit 0 enable, bits 2:1 channel
 0x804       SENSDATA   pclk    bits 11:0 last code, bit 16 a new code since the last read
-==========  =========  ======  ==================================================
+==========  =========  ======  =============================================================
 
 From release 1.2, a read of ``PRESS_ON`` also returns the pressure level in
 bits 26:16 and the pressure flag in bit 31. Both are read only, and a write
-leaves them unchanged. Bits 15:11 and 30:27 read as zero, and releases 1.0
-and 1.1 read bits 31:11 as zero. The level and the flag are those of the
-``clk`` cycle after the rate partition's register port takes the request
-(``reg_valid`` sampled high). The flag in that cycle was decided on the level
-of the cycle before, so while the level moves a read can show a level on one
-side of a threshold and a flag from the other. Seen from APB, that cycle lies
+leaves them unchanged. Releases 1.0 and 1.1 read bits 31:11 as zero. The
+level and the flag are those of the ``clk`` cycle after the rate partition's
+register port takes the request (``reg_valid`` sampled high). The flag in
+that cycle was decided on the level of the cycle before, so while the level
+moves a read can show a level on one side of a threshold and a flag from the
+other. Seen from APB, that cycle lies
 between the access's setup phase and its completion. With no lane traffic
 the backlog is zero and the level equals ``cong_level``. The level follows
 ``cong_level`` six ``clk`` cycles later: a value sampled at the pin at one
 edge stands in the level after the sixth edge. ``rst_n`` clears the level,
 the backlog and the flag.
 
-``STREAM_CFG`` bound values 5 to 7 read as 4. ``HITS`` counts answered lane
-lookups that hit, ``MISSES`` every lane lookup that missed or found its row
-locked, replays included. Prefetch touches count in neither. A read beat or
-a fill is in error when bit 1 of its response is set (SLVERR or DECERR).
+The ``STREAM_CFG`` fields read back as written. ``HITS`` counts every lane
+lookup that hit and ``MISSES`` every lane lookup that missed or found its row
+locked, replays included in both. Prefetch touches count in neither. A read
+beat or a fill is in error when bit 1 of its response is set (SLVERR or
+DECERR).
 
 The top forwards 0x100 to 0x1FF to the rate partition (``reg_addr`` is byte
 address bits 7 to 2). Reset values: CTRL 0, STREAM_CFG 0x0F01 (bounded at
-step 1, limit 15), META_BASE 0, PRESS_ON 64, PRESS_OFF 32, SENSOR 0. An
-access to an unmapped address completes with ``apb_pslverr`` and no effect.
-An access to a ``clk`` register while the core is in reset completes with
-``apb_pslverr`` and no effect.
+step 1, limit 15), META_BASE 0, PRESS_ON 64, PRESS_OFF 32, SENSOR 0. Bits not
+listed read as zero and ignore writes. A write to a read-only register
+(``ID``, ``STATUS``, ``SENSDATA``) completes without ``apb_pslverr`` and has
+no effect. Addresses with bits 1 to 0 set are unmapped, as is every address
+not in the table. An access to an unmapped address completes with
+``apb_pslverr`` and no effect. An access to a ``clk`` register while the core
+is in reset completes with ``apb_pslverr`` and no effect.
 
 Decoder robustness
 ------------------
 
 A read may overlap a write of the same tile, so the decoder must accept any
 sector content and still return exactly four rows. A width field above 11
-reads as 11. Step index 5, 6 or 7 decodes as step 16. Fields that lie beyond
-the sectors read from memory read as zero. Reconstruction clamps to 0 to 1023
+decodes as 11. Step index 5, 6 or 7 decodes as step 16. Fields that lie beyond
+the sectors read from memory decode as zero. Reconstruction clamps to 0 to 1023
 as usual. ``rd_error`` is the same on all four rows of a tile.
 
 Write framing
@@ -252,5 +263,6 @@ A tile is the run of rows from one ``wr_last`` (exclusive) to the next
 of exactly four rows is a tile. A ``wr_last`` on row 0, 1 or 2 drops the run
 that it ends, and the next row starts a new tile. Row 3 without ``wr_last``
 drops the run, and the rows after it are discarded up to and including the
-next ``wr_last``. Each dropped run pulses ``mw_frame_error`` once. Bits 6 to
-0 of tile addresses are ignored.
+next ``wr_last``. Each dropped run pulses ``mw_frame_error`` once. For a run
+whose row 3 lacks ``wr_last``, the pulse comes when that row is taken, and the
+rows discarded after it give none. Bits 6 to 0 of tile addresses are ignored.
