@@ -73,9 +73,10 @@ release.
   interface, whose slave must be reset in the same window. Every accepted but
   unfinished request is dropped without a response. Metadata that was not
   flushed is lost and the configuration returns to its reset values. The rate
-  partition then sweeps its tag SRAMs (256 cycles) and the lane ports stay
-  closed until software sets ``CTRL.enable``. APB accesses to ``clk``
-  registers during ``rst_n`` complete with ``apb_pslverr`` and no effect.
+  partition then sweeps its tag SRAMs in 256 cycles, and the lane ports stay
+  closed until software sets ``CTRL.enable``. At the earliest they open 264
+  ``clk`` cycles after ``rst_n`` rises. APB accesses to ``clk`` registers
+  during ``rst_n`` complete with ``apb_pslverr`` and no effect.
 * ``presetn`` alone resets the APB slave, the bridge's APB side and the
   sensor controller, which disables the sensor. The core keeps its
   configuration and traffic. A bridge transfer cut by the reset is dropped
@@ -121,7 +122,7 @@ broadcast bus, 256 bits a cycle, and each lane writes its own beats at full
 rate, so ``axi_rready`` is never held low. The lane unpacks, dequantizes and
 reconstructs one row per cycle on ``rd_*``, with ``rd_last`` on row 3. An AXI
 error response on any beat of a tile sets ``rd_error`` on all four rows of
-that tile.
+that tile. The samples of such a tile are unspecified.
 
 Mode decision and pressure
 --------------------------
@@ -171,7 +172,8 @@ entries full parks on the oldest entry and is replayed when that entry is
 released. A refill of a line never issues
 while a writeback of the same line waits for its B response, because AXI
 orders no read against a write. Each lane stream prefetches the next line
-when it enters a line. Answers return in request order on each link.
+when it enters a line. The line after the last is line 0. Answers return in
+request order on each link.
 
 A flush (``FLUSH``) writes back every dirty line and sets its done bit once
 every writeback has its B response. Traffic may go on during a flush, and an
@@ -256,15 +258,27 @@ At N = 16 a lane takes a tile every four cycles in each direction, 2,000
 tiles per 1,000 cycles over the eight lane ports. At one sector per tile that
 is one AXI beat per cycle on each of R and W. With streaming metadata each
 direction adds two beats per 64 tiles, so the port carries at most
-1,000 / (1 + 4/64) x 2 = 1,882 tiles per 1,000 cycles. The testbench prints
-two figures:
+1,000 / (1 + 4/64) x 2 = 1,882 tiles per 1,000 cycles.
 
-* ``FIGURE tiles_per_kcycle`` from the sustained workload: all lanes in both
-  directions, one sector per tile, metadata cold at the start and streaming,
-  lanes in step on frames at aligned bases, each tile written once. The
-  specification's limit is 1,800.
-* ``FIGURE warm_tiles_per_kcycle`` from the same traffic with the metadata
-  cached. The specification's limit is 1,900.
+The limits below hold for one workload. All eight lane ports run at once, and
+each streams its own frame, so four frames are written and four are read. The
+eight frames sit at adjacent 2 MB bases, and the lanes go through them in
+step, one sector per tile, each tile written once. Every port takes 512
+tiles, the first eight lines of its frame, at a memory latency of 16 to 48
+cycles, drawn for each burst, from the AR handshake to the first R beat and
+from the last W beat to the B response. The testbench prints two figures:
+
+* ``FIGURE tiles_per_kcycle`` with the metadata cold at the start and
+  streaming, taken over the 512 tiles a port. The specification's limit is
+  1,800.
+* ``FIGURE warm_tiles_per_kcycle`` with the metadata cached. A first pass
+  takes tiles 0 to 31 of every line, and the figure is taken over the second,
+  tiles 32 to 63 of the same lines, 256 tiles a port. The specification's
+  limit is 1,900.
+
+Lanes that share one frame are not covered by the limits. With four lanes
+interleaved on one frame, 1,373 to 1,850 tiles per 1,000 cycles were measured
+at the ports over 4,096 tiles a port.
 
 Test
 ----
