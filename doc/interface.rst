@@ -63,7 +63,8 @@ All ports except the APB group and ``pclk``/``presetn`` are on ``clk``.
    * - ``lane{k}_wr_done``
      - out
      - 1
-     - one pulse per tile stored in memory (B response received)
+     - one pulse per tile whose B response came, an error response included
+       (it counts in ``AXIERR``)
    * - ``lane{k}_rd_req_valid``, ``_rd_req_ready``
      - in, out
      - 1
@@ -118,7 +119,11 @@ one per cycle while ``wr_ready`` is high, framed as ``doc/links.rst`` states.
 A framing error drops the tile, gives no ``wr_done`` and counts in
 ``FRAMEERR``. Each accepted read request returns exactly four rows, in
 acceptance order, with ``rd_last`` on the fourth and the same ``rd_error`` on
-all four.
+all four. ``rd_valid`` and the row stay steady until ``rd_ready`` is high.
+
+Clearing ``CTRL.enable`` lowers ``wr_ready`` and ``rd_req_ready``. Requests
+already accepted complete, and a tile cut between its rows continues when the
+ports open again.
 
 AXI4
 ----
@@ -207,7 +212,9 @@ Collisions and their outcomes
        first's ``wr_done``.
    * - a read overlapping a write of the same tile
      - The read returns exactly four rows. Their samples are unspecified. The
-       block stays consistent.
+       block stays consistent. A read overlaps a write when it is accepted
+       before the write's ``wr_done`` and its last row comes after the write's
+       row 0 is taken.
    * - a read accepted after the ``wr_done`` of the last write of a tile
      - Returns that write's tile.
    * - writes and reads on one lane
@@ -238,9 +245,10 @@ Collisions and their outcomes
        ``rst_n`` completes with ``apb_pslverr`` and has no effect, however
        short the reset. An access taken within a few cycles after ``rst_n``
        rises may complete either way, and its effect always matches its
-       answer. An access that the core side finished before ``rst_n``
-       asserted completes without ``apb_pslverr``, and the reset then returns
-       the register to its reset value. A transfer never completes with
+       answer. An access taken at least three ``clk`` cycles before
+       ``rst_n`` asserts (seven for the registers at 0x100 to 0x1FF)
+       completes without ``apb_pslverr``, and the reset then returns the
+       register to its reset value. A transfer never completes with
        ``apb_pslverr`` after it took effect.
    * - ``presetn`` during a bridge transfer
      - The APB side drops the transfer. A write that had already reached the
