@@ -105,48 +105,48 @@ A cycle count "at the pins" counts edges of ``clk``.
 
 ``rfc_lane`` (instances ``u_lane0`` to ``u_lane3``)
 
-========================  ====  =====  =============================================
-port                      dir   bits   meaning
-========================  ====  =====  =============================================
-clk, rst_n                in    1      core clock, raw core reset (synchronized inside)
-scan_en, test_mode        in    1      scan shift enable, test mode
-scan_in, scan_out         in/out 12    scan chains (outputs tied low until stitched)
-wr_valid, wr_ready        in/out 1     row handshake
-wr_pixels                 in    160    one row
-wr_last                   in    1      row 3 of the tile
-wr_addr, wr_stream        in    32, 3  tile address and stream, taken with row 0
-wr_done                   out   1      one pulse per tile whose B response came
-rd_req_valid, _ready      in/out 1     read request handshake
-rd_req_addr, _stream      in    32, 3  tile address and stream
-rd_valid, rd_ready        out/in 1     row handshake
-rd_pixels                 out   160    one row
-rd_last, rd_error         out   1      row 3; tile unwritten or AXI error
-mw_enable                 in    1      lane ports may accept (enable bit and sweep done)
-mw_frame_error            out   1      one pulse per tile dropped for framing
-mw_req_valid              out   1      write request (credit: 8 outstanding)
-mw_req_tile               out   25     tile number
-mw_req_stream             out   3
-mw_req_sectors            out   12     sector count of candidate c at 2c+1..2c
-mw_req_error              out   24     drift units of candidate c at 4c+3..4c
-mw_rsp_valid              in    1      decision, in request order
-mw_rsp_mode, _step        in    2, 3
-mw_rsp_sectors            in    2
-mr_req_valid              out   1      read lookup (credit: 8 outstanding)
-mr_req_tile, _stream      out   25, 3
-mr_rsp_valid              in    1      answer, in request order
-mr_rsp_mode, _sectors     in    2, 2
-sw_aw_valid               out   1      AXI write request (credit: 4)
-sw_aw_tile, sw_aw_len     out   25, 2  tile number, beats minus one
-sw_aw_credit              in    1      one request left the top's queue
-sw_slot                   in    1      a merge-bus slot is granted
-sw_wvalid, sw_wdata       out   1, 256 the sector, exactly 3 cycles after sw_slot
-sw_b_valid                in    1      B response of this lane, in order  
-sr_ar_valid               out   1      AXI read request (credit: 4)
-sr_ar_tile, sr_ar_len     out   25, 2  tile number, beats minus one
-sr_ar_credit              in    1
-sr_r_valid                in    1      a read beat of this lane (ID matched at the top)
-sr_r_data, _last, _resp   in    256, 1, 2
-========================  ====  =====  =============================================
+========================  ======  =========  =============================================
+port                      dir     bits       meaning
+========================  ======  =========  =============================================
+clk, rst_n                in      1          core clock, raw core reset (synchronized inside)
+scan_en, test_mode        in      1          scan shift enable, test mode
+scan_in, scan_out         in/out  12         scan chains (outputs tied low until stitched)
+wr_valid, wr_ready        in/out  1          row handshake
+wr_pixels                 in      160        one row
+wr_last                   in      1          row 3 of the tile
+wr_addr, wr_stream        in      32, 3      tile address and stream, taken with row 0
+wr_done                   out     1          one pulse per tile whose B response came
+rd_req_valid, _ready      in/out  1          read request handshake
+rd_req_addr, _stream      in      32, 3      tile address and stream
+rd_valid, rd_ready        out/in  1          row handshake
+rd_pixels                 out     160        one row
+rd_last, rd_error         out     1          row 3; tile unwritten or AXI error
+mw_enable                 in      1          lane ports may accept (enable bit and sweep done)
+mw_frame_error            out     1          one pulse per tile dropped for framing
+mw_req_valid              out     1          write request (credit: 8 outstanding)
+mw_req_tile               out     25         tile number
+mw_req_stream             out     3
+mw_req_sectors            out     12         sector count of candidate c at 2c+1..2c
+mw_req_error              out     24         drift units of candidate c at 4c+3..4c
+mw_rsp_valid              in      1          decision, in request order
+mw_rsp_mode, _step        in      2, 3
+mw_rsp_sectors            in      2
+mr_req_valid              out     1          read lookup (credit: 8 outstanding)
+mr_req_tile, _stream      out     25, 3
+mr_rsp_valid              in      1          answer, in request order
+mr_rsp_mode, _sectors     in      2, 2
+sw_aw_valid               out     1          AXI write request (credit: 4)
+sw_aw_tile, sw_aw_len     out     25, 2      tile number, beats minus one
+sw_aw_credit              in      1          one request left the top's queue
+sw_slot                   in      1          a merge-bus slot is granted
+sw_wvalid, sw_wdata       out     1, 256     the sector, exactly 3 cycles after sw_slot
+sw_b_valid                in      1          B response of this lane, in order
+sr_ar_valid               out     1          AXI read request (credit: 4)
+sr_ar_tile, sr_ar_len     out     25, 2      tile number, beats minus one
+sr_ar_credit              in      1
+sr_r_valid                in      1          a read beat of this lane (ID matched at the top)
+sr_r_data, _last, _resp   in      256, 1, 2
+========================  ======  =========  =============================================
 
 ``rfc_rate`` (instance ``u_rate``) has ``clk``, ``rst_n``, ``scan_en``,
 ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``, the lane side of the
@@ -154,25 +154,25 @@ sr_r_data, _last, _resp   in    256, 1, 2
 ``mr3_`` (directions reversed, ``mw_enable`` and ``mw_frame_error``
 excepted), and:
 
-========================  ====  =====  =============================================
-port                      dir   bits   meaning
-========================  ====  =====  =============================================
-mem_aw_valid, _line       out   1, 26  writeback request, line address, 2 beats (credit: 2)
-mem_aw_credit             in    1
-mem_slot                  in    1      a merge-bus slot is granted
-mem_wvalid, mem_wdata     out   1, 256 exactly 3 cycles after mem_slot
-mem_b_valid               in    1      B response of a writeback, in order
-mem_ar_valid, _line       out   1, 26  fill request, line address, 2 beats (credit: 2)
-mem_ar_credit             in    1
-mem_r_valid               in    1      a read beat with ID 4
-mem_r_data, _last, _resp  in    256, 1, 2
-press_wbeat               in    1      one lane sector accepted on AXI W
-press_cong                in    8      cong_level, registered at the top
-reg_valid, reg_write      in    1      core register access (one outstanding)
-reg_addr, reg_wdata       in    6, 32  word index within the rate's space
-reg_ack, reg_rdata        out   1, 32  answer
-reg_ready                 out   1      the invalidation sweep has ended
-========================  ====  =====  =============================================
+========================  ======  =========  =============================================
+port                      dir     bits       meaning
+========================  ======  =========  =============================================
+mem_aw_valid, _line       out     1, 26      writeback request, line address, 2 beats (credit: 2)
+mem_aw_credit             in      1
+mem_slot                  in      1          a merge-bus slot is granted
+mem_wvalid, mem_wdata     out     1, 256     exactly 3 cycles after mem_slot
+mem_b_valid               in      1          B response of a writeback, in order
+mem_ar_valid, _line       out     1, 26      fill request, line address, 2 beats (credit: 2)
+mem_ar_credit             in      1
+mem_r_valid               in      1          a read beat with ID 4
+mem_r_data, _last, _resp  in      256, 1, 2
+press_wbeat               in      1          one lane sector accepted on AXI W
+press_cong                in      8          cong_level, registered at the top
+reg_valid, reg_write      in      1          core register access (one outstanding)
+reg_addr, reg_wdata       in      6, 32      word index within the rate's space
+reg_ack, reg_rdata        out     1, 32      answer
+reg_ready                 out     1          the invalidation sweep has ended
+========================  ======  =========  =============================================
 
 Link rules
 ----------
@@ -194,27 +194,27 @@ Link rules
 Register map (APB, byte addresses)
 ----------------------------------
 
-==========  =========  ======  =============================================================
-address     name       domain  fields
-==========  =========  ======  =============================================================
-0x000       ID         clk     read only, 0x52464331
-0x004       CTRL       clk     bit 0 enable (lane ports open once the sweep ended)
-0x008       STATUS     clk     bit 0 sweep ended, bit 1 lane ports open
-0x010-01C   FRAMEERR   clk     framing errors of lane 0 to 3 (16 bits, saturating at
-                               65,535, a write clears)
-0x020       AXIERR     clk     B responses and R beats in error, metadata (ID 4)
-                               included (16 bits, saturating at 65,535, a write clears)
-0x100-11C   STREAM_CFG clk     stream 0 to 7: bits 1:0 policy, 6:4 bound, 11:8 limit
-0x120       META_BASE  clk     bits 31:6 backing store base
-0x124       PRESS_ON   clk     bits 10:0; from release 1.2, read only: 26:16 level, 31 flag
-0x128       PRESS_OFF  clk     bits 10:0
-0x12C       FLUSH      clk     write bit 0 to start, ignored while busy; read bit 0
-                               busy, bit 1 done (set until the next flush starts)
-0x130       HITS       clk     lookups that hit (32 bits, a write clears)
-0x134       MISSES     clk     lookups that missed (32 bits, a write clears)
-0x800       SENSOR     pclk    bit 0 enable, bits 2:1 channel
-0x804       SENSDATA   pclk    bits 11:0 last code, bit 16 a new code since the last read
-==========  =========  ======  =============================================================
+==========  ==========  ======  =============================================================
+address     name        domain  fields
+==========  ==========  ======  =============================================================
+0x000       ID          clk     read only, 0x52464331
+0x004       CTRL        clk     bit 0 enable (lane ports open once the sweep ended)
+0x008       STATUS      clk     bit 0 sweep ended, bit 1 lane ports open
+0x010-01C   FRAMEERR    clk     framing errors of lane 0 to 3 (16 bits, saturating at
+                                65,535, a write clears)
+0x020       AXIERR      clk     B responses and R beats in error, metadata (ID 4)
+                                included (16 bits, saturating at 65,535, a write clears)
+0x100-11C   STREAM_CFG  clk     stream 0 to 7: bits 1:0 policy, 6:4 bound, 11:8 limit
+0x120       META_BASE   clk     bits 31:6 backing store base
+0x124       PRESS_ON    clk     bits 10:0; from release 1.2, read only: 26:16 level, 31 flag
+0x128       PRESS_OFF   clk     bits 10:0
+0x12C       FLUSH       clk     write bit 0 to start, ignored while busy; read bit 0
+                                busy, bit 1 done (set until the next flush starts)
+0x130       HITS        clk     lookups that hit (32 bits, a write clears)
+0x134       MISSES      clk     lookups that missed (32 bits, a write clears)
+0x800       SENSOR      pclk    bit 0 enable, bits 2:1 channel
+0x804       SENSDATA    pclk    bits 11:0 last code, bit 16 a new code since the last read
+==========  ==========  ======  =============================================================
 
 From release 1.2, a read of ``PRESS_ON`` also returns the pressure level in
 bits 26:16 and the pressure flag in bit 31. Both are read only, and a write
