@@ -284,9 +284,8 @@ from the last W beat to the B response. The testbench prints two figures:
   tiles 32 to 63 of the same lines, 256 tiles a port. The specification's
   limit is 1,900.
 
-Lanes that share one frame are not covered by the limits. With four lanes
-interleaved on one frame, 1,373 to 1,850 tiles per 1,000 cycles were measured
-at the ports over 4,096 tiles a port.
+Lanes that share one frame, and longer runs or longer latencies, are not
+covered by the limits, and the bench does not measure them.
 
 Test
 ----
