@@ -112,6 +112,24 @@ if {[llength $partition_clock_pins] > 1} {
   }
 }
 
+# HOLD BUFFERS ON PATHS THAT MISS SETUP
+# Hold repair at the tree step works on placement estimates, and on the routed wires some of its buffers are no
+# longer needed. Where such a buffer sits on a path that now misses setup (the rate partition's drift merge into
+# its data memories), it is taken out, and the hold repair below puts back only what the routed wires need.
+set hold_buffers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [string match hold* [get_full_name $cell]]} {
+      dict set hold_buffers [get_full_name $cell] 1
+    }
+  }
+}
+puts "hold buffers on paths that miss setup: [dict size $hold_buffers]"
+if {[dict size $hold_buffers] > 0} {
+  remove_buffers [get_cells [dict keys $hold_buffers]]
+}
+
 # REPAIR
 # The margins cover the gap between this extraction and the sign-off's, which read the link inputs up to 6 ps worse
 # for setup. Hold keeps the route stage's margin, since more puts hold buffers on the tightest input paths.
