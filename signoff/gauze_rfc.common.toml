@@ -36,8 +36,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # STRUCTURE
 [[allow]]
 what = "constant_output"
-names = ["axi_awburst", "axi_arburst", "axi_awcache", "axi_arcache", "axi_awlock", "axi_arlock", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos", "axi_awsize", "axi_arsize", "axi_wstrb", "axi_awid[3]", "axi_arid[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
-reason = "fixed AXI4 fields: INCR bursts of one to three 32-byte beats, cache 0011, no lock, prot or qos, full strobes, IDs 0 to 4, and addresses of 128-byte tile slots and 64-byte metadata lines, so address bits 5 to 0 are zero"
+names = ["axi_awburst", "axi_arburst", "axi_awcache", "axi_arcache", "axi_awlock", "axi_arlock", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos", "axi_awsize", "axi_arsize", "axi_awid[3]", "axi_arid[3]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "fixed AXI4 fields: INCR bursts of one to three 32-byte beats, cache 0011, no lock, prot or qos, IDs 0 to 4, and addresses of 128-byte tile slots and 64-byte metadata lines, so address bits 5 to 0 are zero"
 
 [[allow]]
 what = "unread_input"
