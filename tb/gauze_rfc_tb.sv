@@ -307,6 +307,7 @@ module gauze_rfc_tb;
   rfc_tb_random sequence_random;
   rfc_tb_random lane_random;
   rfc_tb_random slave_random;
+  rfc_tb_random early_random;
 
   initial begin
     seed = 64'd1;
@@ -314,6 +315,7 @@ module gauze_rfc_tb;
     sequence_random = new(seed);
     lane_random = new(seed + 64'd101);
     slave_random = new(seed + 64'd202);
+    early_random = new(seed + 64'd303);
   end
 
   // REGISTER MIRROR
@@ -384,7 +386,14 @@ module gauze_rfc_tb;
   end
 
   // AXI SLAVE STATE
+  typedef struct packed {
+    bit [AXI_DATA_BITS-1:0]   data;
+    bit [AXI_DATA_BITS/8-1:0] strobe;
+    bit                       last;
+  } w_beat_t;
+
   rfc_tb_burst aw_queue [$];                     // write bursts awaiting their W beats
+  w_beat_t w_early [$];                          // W beats taken ahead of their AW
   rfc_tb_burst b_queue [ID_COUNT][$];
   rfc_tb_burst r_queue [ID_COUNT][$];
   rfc_tb_burst b_sent [LANES][$];                // lane writes whose B was given
@@ -397,6 +406,7 @@ module gauze_rfc_tb;
   longint r_beats;
   longint w_beats;
   longint w_waits;                               // cycles a W beat waited for wready
+  longint w_ahead;                               // W beats taken before their AW
   int fills_seen;
   int writebacks_seen;
   int r_id;
@@ -444,6 +454,7 @@ module gauze_rfc_tb;
     r_beats = 0;
     w_beats = 0;
     w_waits = 0;
+    w_ahead = 0;
     fills_seen = 0;
     writebacks_seen = 0;
     r_id = 0;
@@ -537,8 +548,13 @@ module gauze_rfc_tb;
       // next cycle
       awready_q <= !slave_random.chance(aw_stall);
       arready_q <= !slave_random.chance(ar_stall);
-      wready_q <= (aw_queue.size() > 0) && !(w_lane_hold && aw_queue[0].id < LANES)
-                  && !slave_random.chance(w_stall);
+      // W carries no ID, so while lane W is held a beat is taken only behind the AW of a writeback. Beats
+      // ahead of AW draw their stalls from a generator of their own, which keeps the other channels' draws.
+      if (aw_queue.size() > 0) begin
+        wready_q <= !(w_lane_hold && aw_queue[0].id < LANES) && !slave_random.chance(w_stall);
+      end else begin
+        wready_q <= !w_lane_hold && !early_random.chance(w_stall);
+      end
       if (!axi_bvalid || axi_bready) begin
         present_b();
       end
@@ -1158,6 +1174,7 @@ module gauze_rfc_tb;
 
     static function void slave_reset();
       aw_queue.delete();
+      w_early.delete();
       for (int id = 0; id < ID_COUNT; id++) begin
         b_queue[id].delete();
         r_queue[id].delete();
@@ -1209,21 +1226,36 @@ module gauze_rfc_tb;
         fail($sformatf("AW with ID %0d", axi_awid));
       end
       aw_queue.push_back(burst);
+
+      // beats that came ahead
+      while (w_early.size() > 0 && aw_queue.size() > 0) begin
+        take_beat(w_early.pop_front());
+      end
     endtask
 
     static task accept_w();
-      rfc_tb_burst burst;
+      w_beat_t beat;
+      beat.data = axi_wdata;
+      beat.strobe = axi_wstrb;
+      beat.last = axi_wlast;
       if (aw_queue.size() == 0) begin
-        fail("W beat taken without an AW");
+        w_early.push_back(beat);
+        w_ahead++;
         return;
       end
+      take_beat(beat);
+    endtask
+
+    // The beat belongs to the oldest AW still short of beats, since W follows AW order.
+    static task take_beat(w_beat_t beat);
+      rfc_tb_burst burst;
       burst = aw_queue[0];
-      if (axi_wstrb !== '1) begin
-        fail($sformatf("W strobes %h on a sector write", axi_wstrb));
+      if (beat.strobe !== '1) begin
+        fail($sformatf("W strobes %h on a sector write", beat.strobe));
       end
-      burst.data.push_back(axi_wdata);
-      if (axi_wlast !== (burst.data.size() == burst.beats)) begin
-        fail($sformatf("wlast %b on beat %0d of %0d (ID %0d address %h)", axi_wlast,
+      burst.data.push_back(beat.data);
+      if (beat.last !== (burst.data.size() == burst.beats)) begin
+        fail($sformatf("wlast %b on beat %0d of %0d (ID %0d address %h)", beat.last,
                        burst.data.size(), burst.beats, burst.id, burst.address));
       end
       if (burst.id < LANES) begin
@@ -1825,6 +1857,20 @@ module gauze_rfc_tb;
                                       record.lane, error_seen, burst != null, record.overlap,
                                       entry.state, row_text(seen[ROW_BITS-1:0])));
 
+      // A lane's ARs follow its reads, so an AR was matched to the oldest waiting read of its tile. A read
+      // answered without memory leaves that AR to a later read of the tile on the same lane.
+      if (burst != null && error_seen === 1'b1 && seen == '0 && (!burst.error || burst.sent < burst.beats)) begin
+        for (int index = 0; index < r_outstanding[record.lane].size(); index++) begin
+          if (r_outstanding[record.lane][index].burst == null
+              && r_outstanding[record.lane][index].address == record.address) begin
+            r_outstanding[record.lane][index].burst = burst;
+            record.burst = null;
+            burst = null;
+            break;
+          end
+        end
+      end
+
       // answered as unwritten
       if (burst == null) begin
         if (seen != '0 || error_seen !== 1'b1) begin
@@ -2126,7 +2172,7 @@ module gauze_rfc_tb;
     endfunction
 
     static function bit axi_idle();
-      if (aw_queue.size() > 0) begin
+      if (aw_queue.size() > 0 || w_early.size() > 0) begin
         return 1'b0;
       end
       for (int id = 0; id < ID_COUNT; id++) begin
@@ -2150,7 +2196,8 @@ module gauze_rfc_tb;
                          lane, write_rows[lane].size(), w_outstanding[lane].size(),
                          read_requests[lane].size(), r_outstanding[lane].size()));
         end
-        fail($sformatf("no idle after %0d cycles, %0d AXI writes awaiting W", limit, aw_queue.size()));
+        fail($sformatf("no idle after %0d cycles, %0d AXI writes awaiting W, %0d W beats awaiting their AW", limit,
+                       aw_queue.size(), w_early.size()));
         finish_run();
       end
       wait_cycles(8);
@@ -5141,9 +5188,9 @@ module gauze_rfc_tb;
       if (!apb_dead) begin
         check_counters();
       end
-      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks, %0d store entries checked",
+      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks, %0d store entries checked, %0d W beats ahead of their AW",
                test_name, tiles_written, tiles_read, reads_exact, fills_seen, writebacks_seen,
-               store_checked);
+               store_checked, w_ahead);
       for (int mode = 1; mode < 4; mode++) begin
         for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
           if (outcome_count[mode][candidate] > 0) begin
