@@ -377,6 +377,7 @@ module gauze_rfc_tb;
   int run_max;                                   // bursts of one ID in a row on R
   int interleave;                                // percent of beats that switch ID in a burst
   bit w_lane_hold;                               // no W beat of a lane burst is taken
+  bit aw_waits_w;                                // awready only in a cycle with wvalid
   bit read_error_tile [bit [TILE_BITS-1:0]];
   bit write_error_tile [bit [TILE_BITS-1:0]];
 
@@ -426,7 +427,7 @@ module gauze_rfc_tb;
   logic rlast_q;
 
   // AXI shares one reset between both ends, so the slave's outputs fall with rst_n too.
-  assign axi_awready = awready_q && rst_n;
+  assign axi_awready = awready_q && rst_n && (!aw_waits_w || axi_wvalid === 1'b1);
   assign axi_wready = wready_q && rst_n;
   assign axi_arready = arready_q && rst_n;
   assign axi_bvalid = bvalid_q && rst_n;
@@ -1170,6 +1171,7 @@ module gauze_rfc_tb;
       interleave = switching;
       meta_b_latency = 0;
       meta_r_latency = 0;
+      aw_waits_w = 1'b0;
     endfunction
 
     static function void slave_reset();
@@ -3351,10 +3353,13 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] evicted;
       bit [ADDR_BITS-1:0] stream_base;
       bit [ADDR_BITS-1:0] racing;
+      bit [ADDR_BITS-1:0] waiting;
       bit [31:0] hits;
       bit [31:0] misses;
       int writebacks_before;
       bit [18:0] line;
+      bit [31:0] waiting_cfg [STREAMS];
+      longint done_before;
 
       slave_settings(5, 8, 60, 6, 10);
       read_stall = 10;
@@ -3379,6 +3384,10 @@ module gauze_rfc_tb;
       racing = 32'h3C00_0000;
       clear_region(racing, 8 * LINE_TILES);
       clear_region(racing ^ 32'h0030_0000, 8 * LINE_TILES);
+      waiting = 32'h3E00_0000;
+      clear_region(32'h0009_1A00, 1);
+      clear_region(waiting, 4 * LINE_TILES);
+      clear_region(waiting ^ 32'h0030_0000, 4 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // frame F-1 under frame F
@@ -3519,6 +3528,51 @@ module gauze_rfc_tb;
         send_read(3, address, 0);
         wait_idle();
       end
+
+      // AWREADY behind WVALID
+      // AXI lets the slave wait for WVALID before it raises AWREADY, so the master must offer W without
+      // waiting for the AW handshake. Lane 0 writes one tile with every other channel ready and B 3 cycles
+      // after the last beat. Every lane then writes and reads lines of one row under two tags with AWREADY
+      // also stalled at random, so that writebacks share W with the lane sectors, and a flush ends it.
+      core_reset(2);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        waiting_cfg[stream] = STREAM_CFG_RESET;
+      end
+      bring_up(waiting_cfg, META_BASE_ADDRESS, 2047, 2047);
+      slave_settings(0, 3, 3, 1, 0);
+      aw_waits_w = 1'b1;
+      done_before = port_done[0];
+      send_tile(0, 32'h0009_1A00, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      for (int waited = 0; waited < 3000 && port_done[0] == done_before; waited++) begin
+        @(posedge clk);
+      end
+      if (port_done[0] == done_before) begin
+        fail($sformatf("lane 0 tile 00091a00: no wr_done 3000 cycles after its rows, with AWREADY waiting for WVALID (awvalid %b, wvalid %b, %0d W beats and %0d bursts awaiting B)",
+                       axi_awvalid, axi_wvalid, w_early.size(), b_queue[0].size()));
+        finish_run();
+      end
+      slave_settings(10, 2, 20, 4, 10);
+      aw_waits_w = 1'b1;
+      writebacks_before = writebacks_seen;
+      for (int index = 0; index < 64; index++) begin
+        send_tile(index % LANES, tile_address(waiting, 4 * index + index % 4), index % 2,
+                  sequence_random.make_tile((index % 3 == 0) ? CONTENT_NOISE : CONTENT_SMOOTH));
+        send_tile((index + 1) % LANES, tile_address(waiting ^ 32'h0030_0000, 4 * index + (index + 1) % 4), 0,
+                  sequence_random.make_tile(CONTENT_SMOOTH));
+        if (index >= 8) begin
+          send_read((index + 2) % LANES, tile_address(waiting, 4 * (index - 8) + (index - 8) % 4), 0);
+        end
+      end
+      wait_idle();
+      if (writebacks_seen == writebacks_before) begin
+        fail("the traffic with AWREADY waiting for WVALID caused no writeback");
+      end
+      for (int index = 0; index < 64; index++) begin
+        send_read(index % LANES, tile_address(waiting ^ 32'h0030_0000, 4 * index + (index + 1) % 4), 0);
+      end
+      wait_idle();
+      flush();
+      aw_waits_w = 1'b0;
     endtask
 
     static task run_modes();
