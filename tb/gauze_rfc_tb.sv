@@ -1834,8 +1834,21 @@ module gauze_rfc_tb;
       model[tile] = entry;
     endfunction
 
+    // A later read of the same tile on the same lane that has no AR yet.
+    static function bit waiting_read(rfc_tb_read record);
+      for (int index = 0; index < r_outstanding[record.lane].size(); index++) begin
+        if (r_outstanding[record.lane][index].burst == null
+            && r_outstanding[record.lane][index].address == record.address) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     static function void check_read(rfc_tb_read record);
       rfc_tb_burst burst;
+      rfc_tb_burst carried;
+      rfc_tb_burst next;
       tile_model_t entry;
       tile_t seen;
       tile_t expected;
@@ -1860,17 +1873,20 @@ module gauze_rfc_tb;
                                       entry.state, row_text(seen[ROW_BITS-1:0])));
 
       // A lane's ARs follow its reads, so an AR was matched to the oldest waiting read of its tile. A read
-      // answered without memory leaves that AR to a later read of the tile on the same lane.
-      if (burst != null && error_seen === 1'b1 && seen == '0 && (!burst.error || burst.sent < burst.beats)) begin
-        for (int index = 0; index < r_outstanding[record.lane].size(); index++) begin
-          if (r_outstanding[record.lane][index].burst == null
-              && r_outstanding[record.lane][index].address == record.address) begin
-            r_outstanding[record.lane][index].burst = burst;
-            record.burst = null;
-            burst = null;
-            break;
+      // answered without memory leaves its AR to the next read of the tile on the same lane, and each of
+      // those reads its own to the next, up to one still without an AR.
+      if (burst != null && error_seen === 1'b1 && seen == '0 && (!burst.error || burst.sent < burst.beats)
+          && waiting_read(record)) begin
+        carried = burst;
+        for (int index = 0; index < r_outstanding[record.lane].size() && carried != null; index++) begin
+          if (r_outstanding[record.lane][index].address == record.address) begin
+            next = r_outstanding[record.lane][index].burst;
+            r_outstanding[record.lane][index].burst = carried;
+            carried = next;
           end
         end
+        record.burst = null;
+        burst = null;
       end
 
       // answered as unwritten
@@ -4682,6 +4698,132 @@ module gauze_rfc_tb;
       end
     endtask
 
+    // Flushes against traffic on two lines of one row. Every lane keeps eight operations waiting, writes and
+    // reads of eight tiles of the two lines with rows back to back, and memory answers after 10 cycles. Software
+    // reads FLUSH every 50 to 400 cycles and starts a flush whenever it is not busy. Each flush must end with
+    // done set, and every request must be answered.
+    static task contended_flushes();
+      localparam int TRAFFIC_CYCLES = 20000;
+      localparam int FLUSH_LIMIT = 5000;
+      localparam int PROGRESS_LIMIT = 2000;
+      bit [31:0] cfg [STREAMS];
+      bit [TILE_BITS-1:0] tiles [8];
+      bit [31:0] status;
+      int issued [LANES];
+      longint answered_base [LANES];
+      longint end_cycle;
+      longint flush_cycle;
+      longint progress_cycle;
+      longint progress_events;
+      longint events_start;
+      int started;
+      int finished;
+      int longest;
+      bit stop;
+      bit hung;
+      int lane_ops;
+
+      tiles = '{25'h1D5_B24A, 25'h1D5_B24E, 25'h1D5_B269, 25'h1D5_B26C,
+                25'h0C3_B4C4, 25'h0C3_B4DB, 25'h0C3_B4E1, 25'h0C3_B4FF};
+      for (int index = 0; index < 8; index++) begin
+        if (row_index(tiles[index]) != 8'd163 || line_of(tiles[index]) != ((index < 4) ? 19'h756C9 : 19'h30ED3)) begin
+          fail($sformatf("tile %h of the contended row is not in line %h on row 163", tiles[index],
+                         (index < 4) ? 19'h756C9 : 19'h30ED3));
+        end
+        clear_region({tiles[index], 7'd0}, 1);
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        cfg[stream] = STREAM_CFG_RESET;
+      end
+      configure(cfg, META_BASE_ADDRESS, 2047, 2047);
+      slave_settings(0, 10, 10, 1, 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        issued[lane] = 0;
+        answered_base[lane] = port_done[lane] + port_done[LANES + lane];
+      end
+      end_cycle = cycle + TRAFFIC_CYCLES;
+      progress_cycle = cycle;
+      progress_events = port_events;
+      events_start = port_events;
+      flush_cycle = cycle;
+      started = 0;
+      finished = 0;
+      longest = 0;
+      stop = 1'b0;
+      hung = 1'b0;
+
+      fork
+        // lanes
+        while (!stop) begin
+          @(posedge clk);
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_ops = (write_rows[lane].size() + TILE_ROWS - 1) / TILE_ROWS + read_requests[lane].size();
+            for (int op = lane_ops; op < 8; op++) begin
+              if (sequence_random.chance(50)) begin
+                send_tile(lane, {tiles[sequence_random.range(0, 7)], 7'd0}, 0,
+                          sequence_random.make_tile(CONTENT_NOISE));
+              end else begin
+                send_read(lane, {tiles[sequence_random.range(0, 7)], 7'd0}, 0);
+              end
+              issued[lane]++;
+            end
+          end
+          if (port_events != progress_events) begin
+            progress_events = port_events;
+            progress_cycle = cycle;
+          end
+        end
+
+        // software
+        begin
+          while (cycle < end_cycle && !hung) begin
+            wait_cycles(sequence_random.range(50, 400));
+            reg_read(REG_FLUSH, status);
+            if (status[0]) begin
+              if (cycle - flush_cycle > FLUSH_LIMIT) begin
+                fail($sformatf("FLUSH reads %h %0d cycles after flush %0d started", status, cycle - flush_cycle,
+                               started));
+                hung = 1'b1;
+              end
+            end else begin
+              if (started > 0) begin
+                if (!status[1]) begin
+                  fail($sformatf("FLUSH reads %h after flush %0d, not busy and not done", status, started));
+                end
+                finished++;
+                longest = (int'(cycle - flush_cycle) > longest) ? int'(cycle - flush_cycle) : longest;
+              end
+              flush_start();
+              flush_cycle = cycle;
+              started++;
+            end
+            if (cycle - progress_cycle > PROGRESS_LIMIT) begin
+              fail($sformatf("no lane port answered for %0d cycles, FLUSH reads %h, awvalid %b, arvalid %b",
+                             cycle - progress_cycle, status, axi_awvalid, axi_arvalid));
+              hung = 1'b1;
+            end
+          end
+          stop = 1'b1;
+        end
+      join
+
+      note($sformatf("contended row: %0d flushes started, %0d seen done, the longest seen busy for about %0d cycles, %0d lane tiles done",
+                     started, finished, longest, port_events - events_start));
+      if (hung) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          note($sformatf("lane %0d: %0d tiles awaiting wr_done, %0d reads outstanding, wr_ready %b", lane,
+                         w_outstanding[lane].size(), r_outstanding[lane].size(), wr_ready[lane]));
+        end
+        finish_run();
+      end
+      wait_idle();
+      flush_finish();
+      if (finished < 10) begin
+        fail($sformatf("only %0d flushes ended during the contended traffic", finished));
+      end
+      flush();
+    endtask
+
     // Flushes that meet misses, evictions and installs in the rows they pass (F1).
     static task run_flush();
       bit [31:0] cfg [STREAMS];
@@ -4794,6 +4936,7 @@ module gauze_rfc_tb;
                        hits, misses));
       end
       flush();
+      contended_flushes();
     endtask
 
     // PRESSURE LEVEL IN PRESS_ON
