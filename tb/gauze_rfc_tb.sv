@@ -364,6 +364,22 @@ module gauze_rfc_tb;
     release_cycle = 0;
   end
 
+  // FILLS IN ERROR
+  // A fill answered with an error leaves its line cached as never written while the store keeps its entries.
+  // Until a tile of it is written again, or another line's fill on the row shows that the line has left the
+  // cache, the tile may be answered and decided as never written. Its writeback reads the line out before that
+  // fill, so it may carry the tile as never written until the line's own next fill, which waits for its B.
+  bit fill_lost [bit [TILE_BITS-1:0]];
+  bit writeback_lost [bit [TILE_BITS-1:0]];
+  bit lost_lines [bit [18:0]];
+  int fill_failures [bit [18:0]];
+  int directed_unwritten [bit [TILE_BITS-1:0]];  // reads a directed case requires answered as unwritten
+  int fills_in_error;
+
+  initial begin
+    fills_in_error = 0;
+  end
+
   // AXI SLAVE SETTINGS
   int aw_stall;                                  // percent of cycles without ready or valid
   int w_stall;
@@ -380,6 +396,7 @@ module gauze_rfc_tb;
   bit aw_waits_w;                                // awready only in a cycle with wvalid
   bit read_error_tile [bit [TILE_BITS-1:0]];
   bit write_error_tile [bit [TILE_BITS-1:0]];
+  int fill_error_count [bit [18:0]];             // fills of the line to answer in error on every beat
 
   initial begin
     w_lane_hold = 1'b0;
@@ -489,8 +506,8 @@ module gauze_rfc_tb;
     rid_q <= AXI_ID_BITS'(id);
     rdata_q <= burst.data[burst.sent];
     rlast_q <= (burst.sent == burst.beats - 1);
-    if (burst.id < LANES && read_error_tile.exists(tile_of(burst.address))
-        && burst.sent == burst.beats - 1) begin
+    if (burst.answer_error || (burst.id < LANES && read_error_tile.exists(tile_of(burst.address))
+                               && burst.sent == burst.beats - 1)) begin
       rresp_q <= 2'b10;
     end else begin
       rresp_q <= 2'b00;
@@ -1327,6 +1344,11 @@ module gauze_rfc_tb;
         end
         fill_count[line]++;
         fills_seen++;
+        if (fill_error_count.exists(line) && fill_error_count[line] > 0) begin
+          burst.answer_error = 1'b1;
+          fill_error_count[line]--;
+        end
+        fill_issued(line);
       end else begin
         fail($sformatf("AR with ID %0d", axi_arid));
       end
@@ -1350,6 +1372,9 @@ module gauze_rfc_tb;
       end
       burst.sent++;
       if (burst.sent >= burst.beats) begin
+        if (burst.id == META_ID && burst.error) begin
+          fill_failed(meta_line(burst.address));
+        end
         void'(r_queue[r_id].pop_front());
         if (r_run > 0) begin
           r_run--;
@@ -1564,6 +1589,51 @@ module gauze_rfc_tb;
       level_off_seen = press_off_value;
     endfunction
 
+    // The row's line was invalidated before another line's fill was issued, so no tile of a line installed from a
+    // fill in error on that row is cached any more.
+    static function void fill_issued(bit [18:0] line);
+      bit [18:0] gone [$];
+      for (int offset = 0; offset < LINE_TILES; offset++) begin
+        writeback_lost.delete({line, 6'(offset)});
+      end
+      foreach (lost_lines[other]) begin
+        if (row_index({other, 6'd0}) == row_index({line, 6'd0})) begin
+          gone.push_back(other);
+        end
+      end
+      foreach (gone[index]) begin
+        for (int offset = 0; offset < LINE_TILES; offset++) begin
+          fill_lost.delete({gone[index], 6'(offset)});
+        end
+        lost_lines.delete(gone[index]);
+      end
+    endfunction
+
+    static function void fill_failed(bit [18:0] line);
+      fills_in_error++;
+      fill_failures[line] = fill_failures.exists(line) ? fill_failures[line] + 1 : 1;
+      lost_lines[line] = 1'b1;
+      for (int offset = 0; offset < LINE_TILES; offset++) begin
+        fill_lost[{line, 6'(offset)}] = 1'b1;
+        writeback_lost[{line, 6'(offset)}] = 1'b1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (w_current[lane] != null && line_of(tile_of(w_current[lane].address)) == line) begin
+          w_current[lane].lost_fill = 1'b1;
+        end
+        foreach (w_outstanding[lane][index]) begin
+          if (line_of(tile_of(w_outstanding[lane][index].address)) == line) begin
+            w_outstanding[lane][index].lost_fill = 1'b1;
+          end
+        end
+        foreach (r_outstanding[lane][index]) begin
+          if (line_of(tile_of(r_outstanding[lane][index].address)) == line) begin
+            r_outstanding[lane][index].lost_fill = 1'b1;
+          end
+        end
+      end
+    endfunction
+
     static function void mark_overlaps(bit [TILE_BITS-1:0] tile, rfc_tb_write record);
       for (int lane = 0; lane < LANES; lane++) begin
         if (w_current[lane] != null && run_rows[lane] > 0 && tile_of(w_current[lane].address) == tile) begin
@@ -1592,6 +1662,8 @@ module gauze_rfc_tb;
         first_write_cycle[line_of(tile)] = cycle;
       end
       mark_overlaps(tile, record);
+      record.lost_fill = fill_lost.exists(tile);
+      record.fill_failures = fill_failures.exists(line_of(tile)) ? fill_failures[line_of(tile)] : 0;
       if (!write_inflight.exists(tile)) begin
         write_inflight[tile] = 0;
       end
@@ -1757,7 +1829,7 @@ module gauze_rfc_tb;
       candidate = int'(bits[2:0]);
       cfg = cfg_mirror[record.stream];
       all = encode_all(record.tile);
-      old_drift = record.overlap ? 16'hFFFF : entry.drift;
+      old_drift = record.overlap ? 16'hFFFF : drift_before(entry.drift, record.lost_fill);
       good = 1'b1;
       tiles_written++;
 
@@ -1889,13 +1961,18 @@ module gauze_rfc_tb;
         burst = null;
       end
 
+      if (record.lost_required && burst != null) begin
+        fail($sformatf("lane %0d read %h waiting on a fill answered in error read memory, expected four zero rows with rd_error",
+                       record.lane, record.address));
+      end
+
       // answered as unwritten
       if (burst == null) begin
         if (seen != '0 || error_seen !== 1'b1) begin
           fail($sformatf("lane %0d read %h without a memory read: rd_error %b, rows not zero",
                          record.lane, record.address, error_seen));
         end
-        if (!record.overlap && (entry.state == TILE_KNOWN || entry.state == TILE_EITHER)) begin
+        if (!record.overlap && !record.lost_fill && (entry.state == TILE_KNOWN || entry.state == TILE_EITHER)) begin
           fail($sformatf("lane %0d read %h: a written tile answered as unwritten", record.lane,
                          record.address));
         end
@@ -2007,6 +2084,11 @@ module gauze_rfc_tb;
         if (write_inflight.exists(tile) || !model.exists(tile)) begin
           continue;
         end
+
+        // The line came from a fill in error, so the cache holds this tile as never written.
+        if (writeback_lost.exists(tile) && entry_byte[1:0] == MODE_NONE) begin
+          continue;
+        end
         fault = entry_fault(tile, entry_byte);
         if (fault != "") begin
           fail({"writeback: ", fault});
@@ -2067,6 +2149,13 @@ module gauze_rfc_tb;
       end
       check_write(record);
       write_ended(record);
+
+      // Its entry stands in the cached line, unless a fill in error replaced that line since its row 0.
+      if (fill_failures.exists(line_of(tile_of(record.address)))
+          && fill_failures[line_of(tile_of(record.address))] == record.fill_failures) begin
+        fill_lost.delete(tile_of(record.address));
+        writeback_lost.delete(tile_of(record.address));
+      end
     endfunction
 
     static function void request_taken(int lane);
@@ -2082,6 +2171,11 @@ module gauze_rfc_tb;
       record.lane = lane;
       record.address = {rd_req_addr[lane][31:7], 7'd0};
       record.overlap = write_inflight.exists(tile_of(record.address));
+      record.lost_fill = fill_lost.exists(tile_of(record.address));
+      if (directed_unwritten.exists(tile_of(record.address)) && directed_unwritten[tile_of(record.address)] > 0) begin
+        record.lost_required = 1'b1;
+        directed_unwritten[tile_of(record.address)]--;
+      end
       if (!first_read_cycle.exists(line_of(tile_of(record.address)))) begin
         first_read_cycle[line_of(tile_of(record.address))] = cycle;
       end
@@ -2128,6 +2222,9 @@ module gauze_rfc_tb;
         frame_errors_expected[lane] = 0;
       end
       write_inflight.delete();
+      fill_lost.delete();
+      writeback_lost.delete();
+      lost_lines.delete();
       foreach (model[tile]) begin
         if (model[tile].dirty) begin
           entry = model[tile];
@@ -3823,6 +3920,107 @@ module gauze_rfc_tb;
       end
       read_back(region, 560, 16);
       flush();
+      lost_fill_case();
+    endtask
+
+    // Lane 1 reads a tile of line B, which shares row 98 with tile A's line, whenever the case needs A's line
+    // out of the cache.
+    static task evict_for_b(string step, bit [ADDR_BITS-1:0] tile_b, int writebacks);
+      int writebacks_before;
+      writebacks_before = writebacks_seen;
+      send_read(1, tile_b, 0);
+      wait_idle();
+      if (writebacks_seen != writebacks_before + writebacks) begin
+        fail($sformatf("%s: %0d writebacks while line B took row 98, expected %0d", step,
+                       writebacks_seen - writebacks_before, writebacks));
+      end
+    endtask
+
+    static task expect_lost_fill(string step, int failed_before);
+      if (fills_in_error != failed_before + 1) begin
+        fail($sformatf("%s: %0d fills answered in error, expected 1", step, fills_in_error - failed_before));
+      end
+    endtask
+
+    // Fills of one line answered in error. A is written and its line written back, the next fill of the line is
+    // answered in error while a write of C waits on it, and the line is written back again. A must then read back
+    // as written, from the entry that the store kept. With stream 1 at bounded step 16 and limit 1, E is written
+    // to drift 1, and a read of A and a write of E then wait on another fill in error. The read must be answered
+    // as unwritten and E decided from drift 0, at step 16 again rather than refreshed. Every tile reads back
+    // after the last writeback, and a flush checks the store.
+    static task lost_fill_case();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] tile_a;
+      bit [ADDR_BITS-1:0] tile_b;
+      bit [ADDR_BITS-1:0] tile_c;
+      bit [ADDR_BITS-1:0] tile_e;
+      tile_t tile;
+      int failed_before;
+
+      tile_a = {25'h008_8991, 7'd0};
+      tile_b = {25'h19C_8B05, 7'd0};
+      tile_c = {25'h008_89A5, 7'd0};
+      tile_e = {25'h008_89B2, 7'd0};
+      if (line_of(tile_of(tile_a)) != 19'h02226 || line_of(tile_of(tile_b)) != 19'h6722C
+          || line_of(tile_of(tile_c)) != 19'h02226 || line_of(tile_of(tile_e)) != 19'h02226
+          || row_index(tile_of(tile_a)) != 8'd98 || row_index(tile_of(tile_b)) != 8'd98) begin
+        fail("the tiles of the fill-error case are not on the lines and row intended");
+      end
+
+      // The store moves, so the model of the old one is dropped.
+      core_reset();
+      model.delete();
+      either.delete();
+      either_open.delete();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        cfg[stream] = stream_cfg(1'b0, 1'b0, 0, 15);
+      end
+      wait_sweep();
+      configure(cfg, 32'hF000_0000, 2047, 2047);
+      meta_clear(tile_a, 1);
+      meta_clear(tile_b, 1);
+      enable();
+      slave_settings(0, 4, 8, 1, 0);
+
+      // A written
+      do begin
+        tile = sequence_random.make_tile(CONTENT_AMPLITUDE, 12);
+      end while (encode_all(tile)[0].sectors != 2'd2);
+      expect_outcome(tile_a, MODE_LOSSLESS, 0);
+      send_tile(0, tile_a, 0, tile);
+      wait_idle();
+      evict_for_b("step 2", tile_b, 1);
+
+      // C waiting on a fill in error
+      failed_before = fills_in_error;
+      fill_error_count[19'h02226] = 1;
+      send_tile(2, tile_c, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      wait_idle();
+      expect_lost_fill("step 3", failed_before);
+      evict_for_b("step 4", tile_b, 1);
+      send_read(3, tile_a, 0);
+      wait_idle();
+
+      // a read and a write waiting on a fill in error
+      reg_write(REG_STREAM_CFG + 12'h004, stream_cfg(1'b1, 1'b0, 4, 1));
+      expect_outcome(tile_e, MODE_BOUNDED, 4);
+      send_tile(0, tile_e, 1, unit_tile());
+      wait_idle();
+      evict_for_b("before the second fill in error", tile_b, 1);
+      failed_before = fills_in_error;
+      fill_error_count[19'h02226] = 1;
+      directed_unwritten[tile_of(tile_a)] = 1;
+      expect_outcome(tile_e, MODE_BOUNDED, 4);
+      send_read(0, tile_a, 0);
+      send_tile(2, tile_e, 1, unit_tile());
+      wait_idle();
+      expect_lost_fill("the second fill in error", failed_before);
+      evict_for_b("after the second fill in error", tile_b, 1);
+      send_read(3, tile_a, 0);
+      send_read(3, tile_c, 0);
+      send_read(3, tile_e, 1);
+      wait_idle();
+      flush();
     endtask
 
     static task run_registers();
@@ -5385,9 +5583,9 @@ module gauze_rfc_tb;
       if (!apb_dead) begin
         check_counters();
       end
-      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks, %0d store entries checked, %0d W beats ahead of their AW",
+      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks, %0d store entries checked, %0d W beats ahead of their AW, %0d fills in error",
                test_name, tiles_written, tiles_read, reads_exact, fills_seen, writebacks_seen,
-               store_checked, w_ahead);
+               store_checked, w_ahead, fills_in_error);
       for (int mode = 1; mode < 4; mode++) begin
         for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
           if (outcome_count[mode][candidate] > 0) begin

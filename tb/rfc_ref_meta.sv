@@ -100,6 +100,15 @@ package rfc_ref_meta;
     return possible;
   endfunction
 
+  // FILL IN ERROR
+  // A fill answered with an error installs its line as never written, so a decision on a tile of that line may
+  // start from drift 0 whatever the store holds.
+  localparam bit [15:0] DRIFT_NEVER_WRITTEN = 16'h0001;
+
+  function automatic bit [15:0] drift_before(bit [15:0] stored, bit lost_fill);
+    return lost_fill ? (stored | DRIFT_NEVER_WRITTEN) : stored;
+  endfunction
+
   // PRESSURE
   localparam int PRESS_BACKLOG_MAX = 1023;
   localparam bit [31:0] PRESS_ZERO_MASK = 32'h7800_F800;

@@ -142,6 +142,7 @@ package rfc_tb_pkg;
     int                     beats;
     bit [SECTOR_BITS-1:0]   data [$];
     bit                     error;               // an error response on some beat
+    bit                     answer_error;        // every read beat to be answered in error
     longint                 ready_cycle;         // response not before this cycle
     int                     sent;                // read beats returned
   endclass
@@ -157,6 +158,8 @@ package rfc_tb_pkg;
     bit                     maybe_low;           // pressure may have been low at its decision
     bit                     pressure_state;      // bound on the pressure state while undecided
     bit                     decided;             // its AW was seen
+    bit                     lost_fill;           // may be decided on a line installed from a fill in error
+    int                     fill_failures;       // failed fills of its line when its row 0 was taken
     rfc_tb_burst            burst;
     int                     expect_mode;         // mode a directed test requires, or -1
     int                     expect_candidate;
@@ -172,6 +175,8 @@ package rfc_tb_pkg;
     int                     lane;
     bit [ADDR_BITS-1:0]     address;
     bit                     overlap;             // a write of the tile was in flight
+    bit                     lost_fill;           // may meet its line installed from a fill in error
+    bit                     lost_required;       // must be answered as unwritten
     rfc_tb_burst            burst;               // its AXI read, if any
     bit [ROW_BITS-1:0]      rows [$];
     bit                     errors [$];
