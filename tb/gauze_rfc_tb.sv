@@ -1269,10 +1269,15 @@ module gauze_rfc_tb;
     static task take_beat(w_beat_t beat);
       rfc_tb_burst burst;
       burst = aw_queue[0];
-      if (beat.strobe !== '1) begin
+      if (burst.id != META_ID && beat.strobe !== '1) begin
         fail($sformatf("W strobes %h on a sector write", beat.strobe));
       end
+      if (burst.id == META_ID && beat.strobe !== meta_strobe(beat.data)) begin
+        fail($sformatf("W strobes %h on beat %0d of the writeback of metadata line %h, expected %h for the entries whose mode is not 0",
+                       beat.strobe, burst.data.size(), meta_line(burst.address), meta_strobe(beat.data)));
+      end
       burst.data.push_back(beat.data);
+      burst.strobe.push_back(beat.strobe);
       if (beat.last !== (burst.data.size() == burst.beats)) begin
         fail($sformatf("wlast %b on beat %0d of %0d (ID %0d address %h)", beat.last,
                        burst.data.size(), burst.beats, burst.id, burst.address));
@@ -1306,7 +1311,7 @@ module gauze_rfc_tb;
         axi_errors_given++;
       end else begin
         for (int beat = 0; beat < burst.beats; beat++) begin
-          memory_write(burst.address + 32 * beat, burst.data[beat], '1);
+          memory_write(burst.address + 32 * beat, burst.data[beat], burst.strobe[beat]);
         end
       end
       if (burst.id < LANES) begin

@@ -109,6 +109,16 @@ package rfc_ref_meta;
     return lost_fill ? (stored | DRIFT_NEVER_WRITTEN) : stored;
   endfunction
 
+  // Strobes of a writeback beat: the entries whose mode is not 0, so that the store keeps the others.
+  function automatic bit [AXI_DATA_BITS/8-1:0] meta_strobe(bit [AXI_DATA_BITS-1:0] beat);
+    /* verilator no_inline_task */
+    bit [AXI_DATA_BITS/8-1:0] strobe;
+    for (int index = 0; index < AXI_DATA_BITS / 8; index++) begin
+      strobe[index] = beat[8*index +: 2] != MODE_NONE;
+    end
+    return strobe;
+  endfunction
+
   // PRESSURE
   localparam int PRESS_BACKLOG_MAX = 1023;
   localparam bit [31:0] PRESS_ZERO_MASK = 32'h7800_F800;

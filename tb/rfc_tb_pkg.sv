@@ -141,6 +141,7 @@ package rfc_tb_pkg;
     bit [ADDR_BITS-1:0]     address;
     int                     beats;
     bit [SECTOR_BITS-1:0]   data [$];
+    bit [SECTOR_BITS/8-1:0] strobe [$];
     bit                     error;               // an error response on some beat
     bit                     answer_error;        // every read beat to be answered in error
     longint                 ready_cycle;         // response not before this cycle
