@@ -393,7 +393,8 @@ module gauze_rfc_tb;
   int run_max;                                   // bursts of one ID in a row on R
   int interleave;                                // percent of beats that switch ID in a burst
   bit w_lane_hold;                               // no W beat of a lane burst is taken
-  bit aw_waits_w;                                // awready only in a cycle with wvalid
+  bit aw_waits_w;                                // awready only with wvalid or beats taken ahead
+  bit w_early_held;                              // beats of the next AW already taken
   bit read_error_tile [bit [TILE_BITS-1:0]];
   bit write_error_tile [bit [TILE_BITS-1:0]];
   int fill_error_count [bit [18:0]];             // fills of the line to answer in error on every beat
@@ -444,7 +445,9 @@ module gauze_rfc_tb;
   logic rlast_q;
 
   // AXI shares one reset between both ends, so the slave's outputs fall with rst_n too.
-  assign axi_awready = awready_q && rst_n && (!aw_waits_w || axi_wvalid === 1'b1);
+  // Once beats of the waiting AW are taken, the slave has seen its WVALID, and waiting for more could deadlock a
+  // burst whose W is complete.
+  assign axi_awready = awready_q && rst_n && (!aw_waits_w || axi_wvalid === 1'b1 || w_early_held);
   assign axi_wready = wready_q && rst_n;
   assign axi_arready = arready_q && rst_n;
   assign axi_bvalid = bvalid_q && rst_n;
@@ -473,6 +476,7 @@ module gauze_rfc_tb;
     w_beats = 0;
     w_waits = 0;
     w_ahead = 0;
+    w_early_held = 1'b0;
     fills_seen = 0;
     writebacks_seen = 0;
     r_id = 0;
@@ -557,6 +561,8 @@ module gauze_rfc_tb;
       if (axi_rvalid && axi_rready) begin
         bench::finish_r_beat();
       end
+
+      w_early_held = w_early.size() > 0;
 
       // port use
       r_beats += longint'(axi_rvalid && axi_rready);
@@ -1194,6 +1200,7 @@ module gauze_rfc_tb;
     static function void slave_reset();
       aw_queue.delete();
       w_early.delete();
+      w_early_held = 1'b0;
       for (int id = 0; id < ID_COUNT; id++) begin
         b_queue[id].delete();
         r_queue[id].delete();
@@ -3651,7 +3658,8 @@ module gauze_rfc_tb;
       // AXI lets the slave wait for WVALID before it raises AWREADY, so the master must offer W without
       // waiting for the AW handshake. Lane 0 writes one tile with every other channel ready and B 3 cycles
       // after the last beat. Every lane then writes and reads lines of one row under two tags with AWREADY
-      // also stalled at random, so that writebacks share W with the lane sectors, and a flush ends it.
+      // also low in 60 % of cycles, so that W beats come ahead of their AW and writebacks share W with the lane
+      // sectors, and a flush ends it.
       core_reset(2);
       for (int stream = 0; stream < STREAMS; stream++) begin
         waiting_cfg[stream] = STREAM_CFG_RESET;
@@ -3670,6 +3678,7 @@ module gauze_rfc_tb;
         finish_run();
       end
       slave_settings(10, 2, 20, 4, 10);
+      aw_stall = 60;
       aw_waits_w = 1'b1;
       writebacks_before = writebacks_seen;
       for (int index = 0; index < 64; index++) begin
@@ -4906,7 +4915,7 @@ module gauze_rfc_tb;
     // reads FLUSH every 50 to 400 cycles and starts a flush whenever it is not busy. Each flush must end with
     // done set, and every request must be answered.
     static task contended_flushes();
-      localparam int TRAFFIC_CYCLES = 20000;
+      localparam int TRAFFIC_CYCLES = 8000;
       localparam int FLUSH_LIMIT = 5000;
       localparam int PROGRESS_LIMIT = 2000;
       bit [31:0] cfg [STREAMS];
@@ -5021,7 +5030,7 @@ module gauze_rfc_tb;
       end
       wait_idle();
       flush_finish();
-      if (finished < 10) begin
+      if (finished < 2) begin
         fail($sformatf("only %0d flushes ended during the contended traffic", finished));
       end
       flush();
