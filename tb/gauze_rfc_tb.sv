@@ -285,6 +285,7 @@ module gauze_rfc_tb;
 
   // ERRORS
   int error_count;
+  string last_error;                             // kept for the end of a run whose errors stopped printing
   string test_name;
 
   initial begin
@@ -1093,8 +1094,9 @@ module gauze_rfc_tb;
 
     static function void fail(string message);
       error_count++;
+      last_error = $sformatf("%0.3f ns cycle %0d: %s", $realtime, cycle, message);
       if (error_count <= 40) begin
-        $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+        $display("ERROR %s", last_error);
       end
     endfunction
 
@@ -1633,12 +1635,12 @@ module gauze_rfc_tb;
         if (w_current[lane] != null && line_of(tile_of(w_current[lane].address)) == line) begin
           w_current[lane].lost_fill = 1'b1;
         end
-        foreach (w_outstanding[lane][index]) begin
+        for (int index = 0; index < w_outstanding[lane].size(); index++) begin
           if (line_of(tile_of(w_outstanding[lane][index].address)) == line) begin
             w_outstanding[lane][index].lost_fill = 1'b1;
           end
         end
-        foreach (r_outstanding[lane][index]) begin
+        for (int index = 0; index < r_outstanding[lane].size(); index++) begin
           if (line_of(tile_of(r_outstanding[lane][index].address)) == line) begin
             r_outstanding[lane][index].lost_fill = 1'b1;
           end
@@ -3969,6 +3971,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] tile_c;
       bit [ADDR_BITS-1:0] tile_e;
       tile_t tile;
+      candidates_t all;
       int failed_before;
 
       tile_a = {25'h008_8991, 7'd0};
@@ -3999,7 +4002,8 @@ module gauze_rfc_tb;
       // A written
       do begin
         tile = sequence_random.make_tile(CONTENT_AMPLITUDE, 12);
-      end while (encode_all(tile)[0].sectors != 2'd2);
+        all = encode_all(tile);
+      end while (all[0].sectors != 2'd2);
       expect_outcome(tile_a, MODE_LOSSLESS, 0);
       send_tile(0, tile_a, 0, tile);
       wait_idle();
@@ -5607,6 +5611,9 @@ module gauze_rfc_tb;
                      outcome_count[mode][candidate]);
           end
         end
+      end
+      if (error_count > 40) begin
+        $display("ERROR (the last of %0d) %s", error_count, last_error);
       end
       if (error_count > 0) begin
         $display("BENCH FAIL %s: %0d errors", test_name, error_count);
