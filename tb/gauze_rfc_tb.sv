@@ -285,6 +285,7 @@ module gauze_rfc_tb;
 
   // ERRORS
   int error_count;
+  string last_error;                             // kept for the end of a run whose errors stopped printing
   string test_name;
 
   initial begin
@@ -307,6 +308,7 @@ module gauze_rfc_tb;
   rfc_tb_random sequence_random;
   rfc_tb_random lane_random;
   rfc_tb_random slave_random;
+  rfc_tb_random early_random;
 
   initial begin
     seed = 64'd1;
@@ -314,6 +316,7 @@ module gauze_rfc_tb;
     sequence_random = new(seed);
     lane_random = new(seed + 64'd101);
     slave_random = new(seed + 64'd202);
+    early_random = new(seed + 64'd303);
   end
 
   // REGISTER MIRROR
@@ -362,6 +365,22 @@ module gauze_rfc_tb;
     release_cycle = 0;
   end
 
+  // FILLS IN ERROR
+  // A fill answered with an error leaves its line cached as never written while the store keeps its entries.
+  // Until a tile of it is written again, or another line's fill on the row shows that the line has left the
+  // cache, the tile may be answered and decided as never written. Its writeback reads the line out before that
+  // fill, so it may carry the tile as never written until the line's own next fill, which waits for its B.
+  bit fill_lost [bit [TILE_BITS-1:0]];
+  bit writeback_lost [bit [TILE_BITS-1:0]];
+  bit lost_lines [bit [18:0]];
+  int fill_failures [bit [18:0]];
+  int directed_unwritten [bit [TILE_BITS-1:0]];  // reads a directed case requires answered as unwritten
+  int fills_in_error;
+
+  initial begin
+    fills_in_error = 0;
+  end
+
   // AXI SLAVE SETTINGS
   int aw_stall;                                  // percent of cycles without ready or valid
   int w_stall;
@@ -375,8 +394,11 @@ module gauze_rfc_tb;
   int run_max;                                   // bursts of one ID in a row on R
   int interleave;                                // percent of beats that switch ID in a burst
   bit w_lane_hold;                               // no W beat of a lane burst is taken
+  bit aw_waits_w;                                // awready only with wvalid or beats taken ahead
+  bit w_early_held;                              // beats of the next AW already taken
   bit read_error_tile [bit [TILE_BITS-1:0]];
   bit write_error_tile [bit [TILE_BITS-1:0]];
+  int fill_error_count [bit [18:0]];             // fills of the line to answer in error on every beat
 
   initial begin
     w_lane_hold = 1'b0;
@@ -384,7 +406,14 @@ module gauze_rfc_tb;
   end
 
   // AXI SLAVE STATE
+  typedef struct packed {
+    bit [AXI_DATA_BITS-1:0]   data;
+    bit [AXI_DATA_BITS/8-1:0] strobe;
+    bit                       last;
+  } w_beat_t;
+
   rfc_tb_burst aw_queue [$];                     // write bursts awaiting their W beats
+  w_beat_t w_early [$];                          // W beats taken ahead of their AW
   rfc_tb_burst b_queue [ID_COUNT][$];
   rfc_tb_burst r_queue [ID_COUNT][$];
   rfc_tb_burst b_sent [LANES][$];                // lane writes whose B was given
@@ -397,6 +426,7 @@ module gauze_rfc_tb;
   longint r_beats;
   longint w_beats;
   longint w_waits;                               // cycles a W beat waited for wready
+  longint w_ahead;                               // W beats taken before their AW
   int fills_seen;
   int writebacks_seen;
   int r_id;
@@ -416,7 +446,9 @@ module gauze_rfc_tb;
   logic rlast_q;
 
   // AXI shares one reset between both ends, so the slave's outputs fall with rst_n too.
-  assign axi_awready = awready_q && rst_n;
+  // Once beats of the waiting AW are taken, the slave has seen its WVALID, and waiting for more could deadlock a
+  // burst whose W is complete.
+  assign axi_awready = awready_q && rst_n && (!aw_waits_w || axi_wvalid === 1'b1 || w_early_held);
   assign axi_wready = wready_q && rst_n;
   assign axi_arready = arready_q && rst_n;
   assign axi_bvalid = bvalid_q && rst_n;
@@ -444,6 +476,8 @@ module gauze_rfc_tb;
     r_beats = 0;
     w_beats = 0;
     w_waits = 0;
+    w_ahead = 0;
+    w_early_held = 1'b0;
     fills_seen = 0;
     writebacks_seen = 0;
     r_id = 0;
@@ -477,8 +511,8 @@ module gauze_rfc_tb;
     rid_q <= AXI_ID_BITS'(id);
     rdata_q <= burst.data[burst.sent];
     rlast_q <= (burst.sent == burst.beats - 1);
-    if (burst.id < LANES && read_error_tile.exists(tile_of(burst.address))
-        && burst.sent == burst.beats - 1) begin
+    if (burst.answer_error || (burst.id < LANES && read_error_tile.exists(tile_of(burst.address))
+                               && burst.sent == burst.beats - 1)) begin
       rresp_q <= 2'b10;
     end else begin
       rresp_q <= 2'b00;
@@ -529,6 +563,8 @@ module gauze_rfc_tb;
         bench::finish_r_beat();
       end
 
+      w_early_held = w_early.size() > 0;
+
       // port use
       r_beats += longint'(axi_rvalid && axi_rready);
       w_beats += longint'(axi_wvalid && axi_wready);
@@ -537,8 +573,13 @@ module gauze_rfc_tb;
       // next cycle
       awready_q <= !slave_random.chance(aw_stall);
       arready_q <= !slave_random.chance(ar_stall);
-      wready_q <= (aw_queue.size() > 0) && !(w_lane_hold && aw_queue[0].id < LANES)
-                  && !slave_random.chance(w_stall);
+      // W carries no ID, so while lane W is held a beat is taken only behind the AW of a writeback. Beats
+      // ahead of AW draw their stalls from a generator of their own, which keeps the other channels' draws.
+      if (aw_queue.size() > 0) begin
+        wready_q <= !(w_lane_hold && aw_queue[0].id < LANES) && !slave_random.chance(w_stall);
+      end else begin
+        wready_q <= !w_lane_hold && !early_random.chance(w_stall);
+      end
       if (!axi_bvalid || axi_bready) begin
         present_b();
       end
@@ -1053,8 +1094,9 @@ module gauze_rfc_tb;
 
     static function void fail(string message);
       error_count++;
+      last_error = $sformatf("%0.3f ns cycle %0d: %s", $realtime, cycle, message);
       if (error_count <= 40) begin
-        $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+        $display("ERROR %s", last_error);
       end
     endfunction
 
@@ -1154,10 +1196,13 @@ module gauze_rfc_tb;
       interleave = switching;
       meta_b_latency = 0;
       meta_r_latency = 0;
+      aw_waits_w = 1'b0;
     endfunction
 
     static function void slave_reset();
       aw_queue.delete();
+      w_early.delete();
+      w_early_held = 1'b0;
       for (int id = 0; id < ID_COUNT; id++) begin
         b_queue[id].delete();
         r_queue[id].delete();
@@ -1209,21 +1254,41 @@ module gauze_rfc_tb;
         fail($sformatf("AW with ID %0d", axi_awid));
       end
       aw_queue.push_back(burst);
+
+      // beats that came ahead
+      while (w_early.size() > 0 && aw_queue.size() > 0) begin
+        take_beat(w_early.pop_front());
+      end
     endtask
 
     static task accept_w();
-      rfc_tb_burst burst;
+      w_beat_t beat;
+      beat.data = axi_wdata;
+      beat.strobe = axi_wstrb;
+      beat.last = axi_wlast;
       if (aw_queue.size() == 0) begin
-        fail("W beat taken without an AW");
+        w_early.push_back(beat);
+        w_ahead++;
         return;
       end
+      take_beat(beat);
+    endtask
+
+    // The beat belongs to the oldest AW still short of beats, since W follows AW order.
+    static task take_beat(w_beat_t beat);
+      rfc_tb_burst burst;
       burst = aw_queue[0];
-      if (axi_wstrb !== '1) begin
-        fail($sformatf("W strobes %h on a sector write", axi_wstrb));
+      if (burst.id != META_ID && beat.strobe !== '1) begin
+        fail($sformatf("W strobes %h on a sector write", beat.strobe));
       end
-      burst.data.push_back(axi_wdata);
-      if (axi_wlast !== (burst.data.size() == burst.beats)) begin
-        fail($sformatf("wlast %b on beat %0d of %0d (ID %0d address %h)", axi_wlast,
+      if (burst.id == META_ID && beat.strobe !== meta_strobe(beat.data)) begin
+        fail($sformatf("W strobes %h on beat %0d of the writeback of metadata line %h, expected %h for the entries whose mode is not 0",
+                       beat.strobe, burst.data.size(), meta_line(burst.address), meta_strobe(beat.data)));
+      end
+      burst.data.push_back(beat.data);
+      burst.strobe.push_back(beat.strobe);
+      if (beat.last !== (burst.data.size() == burst.beats)) begin
+        fail($sformatf("wlast %b on beat %0d of %0d (ID %0d address %h)", beat.last,
                        burst.data.size(), burst.beats, burst.id, burst.address));
       end
       if (burst.id < LANES) begin
@@ -1255,7 +1320,7 @@ module gauze_rfc_tb;
         axi_errors_given++;
       end else begin
         for (int beat = 0; beat < burst.beats; beat++) begin
-          memory_write(burst.address + 32 * beat, burst.data[beat], '1);
+          memory_write(burst.address + 32 * beat, burst.data[beat], burst.strobe[beat]);
         end
       end
       if (burst.id < LANES) begin
@@ -1293,6 +1358,11 @@ module gauze_rfc_tb;
         end
         fill_count[line]++;
         fills_seen++;
+        if (fill_error_count.exists(line) && fill_error_count[line] > 0) begin
+          burst.answer_error = 1'b1;
+          fill_error_count[line]--;
+        end
+        fill_issued(line);
       end else begin
         fail($sformatf("AR with ID %0d", axi_arid));
       end
@@ -1316,6 +1386,9 @@ module gauze_rfc_tb;
       end
       burst.sent++;
       if (burst.sent >= burst.beats) begin
+        if (burst.id == META_ID && burst.error) begin
+          fill_failed(meta_line(burst.address));
+        end
         void'(r_queue[r_id].pop_front());
         if (r_run > 0) begin
           r_run--;
@@ -1530,6 +1603,51 @@ module gauze_rfc_tb;
       level_off_seen = press_off_value;
     endfunction
 
+    // The row's line was invalidated before another line's fill was issued, so no tile of a line installed from a
+    // fill in error on that row is cached any more.
+    static function void fill_issued(bit [18:0] line);
+      bit [18:0] gone [$];
+      for (int offset = 0; offset < LINE_TILES; offset++) begin
+        writeback_lost.delete({line, 6'(offset)});
+      end
+      foreach (lost_lines[other]) begin
+        if (row_index({other, 6'd0}) == row_index({line, 6'd0})) begin
+          gone.push_back(other);
+        end
+      end
+      foreach (gone[index]) begin
+        for (int offset = 0; offset < LINE_TILES; offset++) begin
+          fill_lost.delete({gone[index], 6'(offset)});
+        end
+        lost_lines.delete(gone[index]);
+      end
+    endfunction
+
+    static function void fill_failed(bit [18:0] line);
+      fills_in_error++;
+      fill_failures[line] = fill_failures.exists(line) ? fill_failures[line] + 1 : 1;
+      lost_lines[line] = 1'b1;
+      for (int offset = 0; offset < LINE_TILES; offset++) begin
+        fill_lost[{line, 6'(offset)}] = 1'b1;
+        writeback_lost[{line, 6'(offset)}] = 1'b1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (w_current[lane] != null && line_of(tile_of(w_current[lane].address)) == line) begin
+          w_current[lane].lost_fill = 1'b1;
+        end
+        for (int index = 0; index < w_outstanding[lane].size(); index++) begin
+          if (line_of(tile_of(w_outstanding[lane][index].address)) == line) begin
+            w_outstanding[lane][index].lost_fill = 1'b1;
+          end
+        end
+        for (int index = 0; index < r_outstanding[lane].size(); index++) begin
+          if (line_of(tile_of(r_outstanding[lane][index].address)) == line) begin
+            r_outstanding[lane][index].lost_fill = 1'b1;
+          end
+        end
+      end
+    endfunction
+
     static function void mark_overlaps(bit [TILE_BITS-1:0] tile, rfc_tb_write record);
       for (int lane = 0; lane < LANES; lane++) begin
         if (w_current[lane] != null && run_rows[lane] > 0 && tile_of(w_current[lane].address) == tile) begin
@@ -1558,6 +1676,8 @@ module gauze_rfc_tb;
         first_write_cycle[line_of(tile)] = cycle;
       end
       mark_overlaps(tile, record);
+      record.lost_fill = fill_lost.exists(tile);
+      record.fill_failures = fill_failures.exists(line_of(tile)) ? fill_failures[line_of(tile)] : 0;
       if (!write_inflight.exists(tile)) begin
         write_inflight[tile] = 0;
       end
@@ -1723,7 +1843,7 @@ module gauze_rfc_tb;
       candidate = int'(bits[2:0]);
       cfg = cfg_mirror[record.stream];
       all = encode_all(record.tile);
-      old_drift = record.overlap ? 16'hFFFF : entry.drift;
+      old_drift = record.overlap ? 16'hFFFF : drift_before(entry.drift, record.lost_fill);
       good = 1'b1;
       tiles_written++;
 
@@ -1800,8 +1920,21 @@ module gauze_rfc_tb;
       model[tile] = entry;
     endfunction
 
+    // A later read of the same tile on the same lane that has no AR yet.
+    static function bit waiting_read(rfc_tb_read record);
+      for (int index = 0; index < r_outstanding[record.lane].size(); index++) begin
+        if (r_outstanding[record.lane][index].burst == null
+            && r_outstanding[record.lane][index].address == record.address) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     static function void check_read(rfc_tb_read record);
       rfc_tb_burst burst;
+      rfc_tb_burst carried;
+      rfc_tb_burst next;
       tile_model_t entry;
       tile_t seen;
       tile_t expected;
@@ -1825,13 +1958,35 @@ module gauze_rfc_tb;
                                       record.lane, error_seen, burst != null, record.overlap,
                                       entry.state, row_text(seen[ROW_BITS-1:0])));
 
+      // A lane's ARs follow its reads, so an AR was matched to the oldest waiting read of its tile. A read
+      // answered without memory leaves its AR to the next read of the tile on the same lane, and each of
+      // those reads its own to the next, up to one still without an AR.
+      if (burst != null && error_seen === 1'b1 && seen == '0 && (!burst.error || burst.sent < burst.beats)
+          && waiting_read(record)) begin
+        carried = burst;
+        for (int index = 0; index < r_outstanding[record.lane].size() && carried != null; index++) begin
+          if (r_outstanding[record.lane][index].address == record.address) begin
+            next = r_outstanding[record.lane][index].burst;
+            r_outstanding[record.lane][index].burst = carried;
+            carried = next;
+          end
+        end
+        record.burst = null;
+        burst = null;
+      end
+
+      if (record.lost_required && burst != null) begin
+        fail($sformatf("lane %0d read %h waiting on a fill answered in error read memory, expected four zero rows with rd_error",
+                       record.lane, record.address));
+      end
+
       // answered as unwritten
       if (burst == null) begin
         if (seen != '0 || error_seen !== 1'b1) begin
           fail($sformatf("lane %0d read %h without a memory read: rd_error %b, rows not zero",
                          record.lane, record.address, error_seen));
         end
-        if (!record.overlap && (entry.state == TILE_KNOWN || entry.state == TILE_EITHER)) begin
+        if (!record.overlap && !record.lost_fill && (entry.state == TILE_KNOWN || entry.state == TILE_EITHER)) begin
           fail($sformatf("lane %0d read %h: a written tile answered as unwritten", record.lane,
                          record.address));
         end
@@ -1943,6 +2098,11 @@ module gauze_rfc_tb;
         if (write_inflight.exists(tile) || !model.exists(tile)) begin
           continue;
         end
+
+        // The line came from a fill in error, so the cache holds this tile as never written.
+        if (writeback_lost.exists(tile) && entry_byte[1:0] == MODE_NONE) begin
+          continue;
+        end
         fault = entry_fault(tile, entry_byte);
         if (fault != "") begin
           fail({"writeback: ", fault});
@@ -2003,6 +2163,13 @@ module gauze_rfc_tb;
       end
       check_write(record);
       write_ended(record);
+
+      // Its entry stands in the cached line, unless a fill in error replaced that line since its row 0.
+      if (fill_failures.exists(line_of(tile_of(record.address)))
+          && fill_failures[line_of(tile_of(record.address))] == record.fill_failures) begin
+        fill_lost.delete(tile_of(record.address));
+        writeback_lost.delete(tile_of(record.address));
+      end
     endfunction
 
     static function void request_taken(int lane);
@@ -2018,6 +2185,11 @@ module gauze_rfc_tb;
       record.lane = lane;
       record.address = {rd_req_addr[lane][31:7], 7'd0};
       record.overlap = write_inflight.exists(tile_of(record.address));
+      record.lost_fill = fill_lost.exists(tile_of(record.address));
+      if (directed_unwritten.exists(tile_of(record.address)) && directed_unwritten[tile_of(record.address)] > 0) begin
+        record.lost_required = 1'b1;
+        directed_unwritten[tile_of(record.address)]--;
+      end
       if (!first_read_cycle.exists(line_of(tile_of(record.address)))) begin
         first_read_cycle[line_of(tile_of(record.address))] = cycle;
       end
@@ -2064,6 +2236,9 @@ module gauze_rfc_tb;
         frame_errors_expected[lane] = 0;
       end
       write_inflight.delete();
+      fill_lost.delete();
+      writeback_lost.delete();
+      lost_lines.delete();
       foreach (model[tile]) begin
         if (model[tile].dirty) begin
           entry = model[tile];
@@ -2126,7 +2301,7 @@ module gauze_rfc_tb;
     endfunction
 
     static function bit axi_idle();
-      if (aw_queue.size() > 0) begin
+      if (aw_queue.size() > 0 || w_early.size() > 0) begin
         return 1'b0;
       end
       for (int id = 0; id < ID_COUNT; id++) begin
@@ -2150,7 +2325,8 @@ module gauze_rfc_tb;
                          lane, write_rows[lane].size(), w_outstanding[lane].size(),
                          read_requests[lane].size(), r_outstanding[lane].size()));
         end
-        fail($sformatf("no idle after %0d cycles, %0d AXI writes awaiting W", limit, aw_queue.size()));
+        fail($sformatf("no idle after %0d cycles, %0d AXI writes awaiting W, %0d W beats awaiting their AW", limit,
+                       aw_queue.size(), w_early.size()));
         finish_run();
       end
       wait_cycles(8);
@@ -3304,10 +3480,13 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] evicted;
       bit [ADDR_BITS-1:0] stream_base;
       bit [ADDR_BITS-1:0] racing;
+      bit [ADDR_BITS-1:0] waiting;
       bit [31:0] hits;
       bit [31:0] misses;
       int writebacks_before;
       bit [18:0] line;
+      bit [31:0] waiting_cfg [STREAMS];
+      longint done_before;
 
       slave_settings(5, 8, 60, 6, 10);
       read_stall = 10;
@@ -3332,6 +3511,10 @@ module gauze_rfc_tb;
       racing = 32'h3C00_0000;
       clear_region(racing, 8 * LINE_TILES);
       clear_region(racing ^ 32'h0030_0000, 8 * LINE_TILES);
+      waiting = 32'h3E00_0000;
+      clear_region(32'h0009_1A00, 1);
+      clear_region(waiting, 4 * LINE_TILES);
+      clear_region(waiting ^ 32'h0030_0000, 4 * LINE_TILES);
       bring_up(cfg, META_BASE_ADDRESS);
 
       // frame F-1 under frame F
@@ -3472,6 +3655,53 @@ module gauze_rfc_tb;
         send_read(3, address, 0);
         wait_idle();
       end
+
+      // AWREADY behind WVALID
+      // AXI lets the slave wait for WVALID before it raises AWREADY, so the master must offer W without
+      // waiting for the AW handshake. Lane 0 writes one tile with every other channel ready and B 3 cycles
+      // after the last beat. Every lane then writes and reads lines of one row under two tags with AWREADY
+      // also low in 60 % of cycles, so that W beats come ahead of their AW and writebacks share W with the lane
+      // sectors, and a flush ends it.
+      core_reset(2);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        waiting_cfg[stream] = STREAM_CFG_RESET;
+      end
+      bring_up(waiting_cfg, META_BASE_ADDRESS, 2047, 2047);
+      slave_settings(0, 3, 3, 1, 0);
+      aw_waits_w = 1'b1;
+      done_before = port_done[0];
+      send_tile(0, 32'h0009_1A00, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      for (int waited = 0; waited < 3000 && port_done[0] == done_before; waited++) begin
+        @(posedge clk);
+      end
+      if (port_done[0] == done_before) begin
+        fail($sformatf("lane 0 tile 00091a00: no wr_done 3000 cycles after its rows, with AWREADY waiting for WVALID (awvalid %b, wvalid %b, %0d W beats and %0d bursts awaiting B)",
+                       axi_awvalid, axi_wvalid, w_early.size(), b_queue[0].size()));
+        finish_run();
+      end
+      slave_settings(10, 2, 20, 4, 10);
+      aw_stall = 60;
+      aw_waits_w = 1'b1;
+      writebacks_before = writebacks_seen;
+      for (int index = 0; index < 64; index++) begin
+        send_tile(index % LANES, tile_address(waiting, 4 * index + index % 4), index % 2,
+                  sequence_random.make_tile((index % 3 == 0) ? CONTENT_NOISE : CONTENT_SMOOTH));
+        send_tile((index + 1) % LANES, tile_address(waiting ^ 32'h0030_0000, 4 * index + (index + 1) % 4), 0,
+                  sequence_random.make_tile(CONTENT_SMOOTH));
+        if (index >= 8) begin
+          send_read((index + 2) % LANES, tile_address(waiting, 4 * (index - 8) + (index - 8) % 4), 0);
+        end
+      end
+      wait_idle();
+      if (writebacks_seen == writebacks_before) begin
+        fail("the traffic with AWREADY waiting for WVALID caused no writeback");
+      end
+      for (int index = 0; index < 64; index++) begin
+        send_read(index % LANES, tile_address(waiting ^ 32'h0030_0000, 4 * index + (index + 1) % 4), 0);
+      end
+      wait_idle();
+      flush();
+      aw_waits_w = 1'b0;
     endtask
 
     static task run_modes();
@@ -3705,6 +3935,109 @@ module gauze_rfc_tb;
         model[tile_of(address)] = entry;
       end
       read_back(region, 560, 16);
+      flush();
+      lost_fill_case();
+    endtask
+
+    // Lane 1 reads a tile of line B, which shares row 98 with tile A's line, whenever the case needs A's line
+    // out of the cache.
+    static task evict_for_b(string step, bit [ADDR_BITS-1:0] tile_b, int writebacks);
+      int writebacks_before;
+      writebacks_before = writebacks_seen;
+      send_read(1, tile_b, 0);
+      wait_idle();
+      if (writebacks_seen != writebacks_before + writebacks) begin
+        fail($sformatf("%s: %0d writebacks while line B took row 98, expected %0d", step,
+                       writebacks_seen - writebacks_before, writebacks));
+      end
+    endtask
+
+    static task expect_lost_fill(string step, int failed_before);
+      if (fills_in_error != failed_before + 1) begin
+        fail($sformatf("%s: %0d fills answered in error, expected 1", step, fills_in_error - failed_before));
+      end
+    endtask
+
+    // Fills of one line answered in error. A is written and its line written back, the next fill of the line is
+    // answered in error while a write of C waits on it, and the line is written back again. A must then read back
+    // as written, from the entry that the store kept. With stream 1 at bounded step 16 and limit 1, E is written
+    // to drift 1, and a read of A and a write of E then wait on another fill in error. The read must be answered
+    // as unwritten and E decided from drift 0, at step 16 again rather than refreshed. Every tile reads back
+    // after the last writeback, and a flush checks the store.
+    static task lost_fill_case();
+      bit [31:0] cfg [STREAMS];
+      bit [ADDR_BITS-1:0] tile_a;
+      bit [ADDR_BITS-1:0] tile_b;
+      bit [ADDR_BITS-1:0] tile_c;
+      bit [ADDR_BITS-1:0] tile_e;
+      tile_t tile;
+      candidates_t all;
+      int failed_before;
+
+      tile_a = {25'h008_8991, 7'd0};
+      tile_b = {25'h19C_8B05, 7'd0};
+      tile_c = {25'h008_89A5, 7'd0};
+      tile_e = {25'h008_89B2, 7'd0};
+      if (line_of(tile_of(tile_a)) != 19'h02226 || line_of(tile_of(tile_b)) != 19'h6722C
+          || line_of(tile_of(tile_c)) != 19'h02226 || line_of(tile_of(tile_e)) != 19'h02226
+          || row_index(tile_of(tile_a)) != 8'd98 || row_index(tile_of(tile_b)) != 8'd98) begin
+        fail("the tiles of the fill-error case are not on the lines and row intended");
+      end
+
+      // The store moves, so the model of the old one is dropped.
+      core_reset();
+      model.delete();
+      either.delete();
+      either_open.delete();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        cfg[stream] = stream_cfg(1'b0, 1'b0, 0, 15);
+      end
+      wait_sweep();
+      configure(cfg, 32'hF000_0000, 2047, 2047);
+      meta_clear(tile_a, 1);
+      meta_clear(tile_b, 1);
+      enable();
+      slave_settings(0, 4, 8, 1, 0);
+
+      // A written
+      do begin
+        tile = sequence_random.make_tile(CONTENT_AMPLITUDE, 12);
+        all = encode_all(tile);
+      end while (all[0].sectors != 2'd2);
+      expect_outcome(tile_a, MODE_LOSSLESS, 0);
+      send_tile(0, tile_a, 0, tile);
+      wait_idle();
+      evict_for_b("step 2", tile_b, 1);
+
+      // C waiting on a fill in error
+      failed_before = fills_in_error;
+      fill_error_count[19'h02226] = 1;
+      send_tile(2, tile_c, 0, sequence_random.make_tile(CONTENT_SMOOTH));
+      wait_idle();
+      expect_lost_fill("step 3", failed_before);
+      evict_for_b("step 4", tile_b, 1);
+      send_read(3, tile_a, 0);
+      wait_idle();
+
+      // a read and a write waiting on a fill in error
+      reg_write(REG_STREAM_CFG + 12'h004, stream_cfg(1'b1, 1'b0, 4, 1));
+      expect_outcome(tile_e, MODE_BOUNDED, 4);
+      send_tile(0, tile_e, 1, unit_tile());
+      wait_idle();
+      evict_for_b("before the second fill in error", tile_b, 1);
+      failed_before = fills_in_error;
+      fill_error_count[19'h02226] = 1;
+      directed_unwritten[tile_of(tile_a)] = 1;
+      expect_outcome(tile_e, MODE_BOUNDED, 4);
+      send_read(0, tile_a, 0);
+      send_tile(2, tile_e, 1, unit_tile());
+      wait_idle();
+      expect_lost_fill("the second fill in error", failed_before);
+      evict_for_b("after the second fill in error", tile_b, 1);
+      send_read(3, tile_a, 0);
+      send_read(3, tile_c, 0);
+      send_read(3, tile_e, 1);
+      wait_idle();
       flush();
     endtask
 
@@ -4581,6 +4914,132 @@ module gauze_rfc_tb;
       end
     endtask
 
+    // Flushes against traffic on two lines of one row. Every lane keeps eight operations waiting, writes and
+    // reads of eight tiles of the two lines with rows back to back, and memory answers after 10 cycles. Software
+    // reads FLUSH every 50 to 400 cycles and starts a flush whenever it is not busy. Each flush must end with
+    // done set, and every request must be answered.
+    static task contended_flushes();
+      localparam int TRAFFIC_CYCLES = 8000;
+      localparam int FLUSH_LIMIT = 5000;
+      localparam int PROGRESS_LIMIT = 2000;
+      bit [31:0] cfg [STREAMS];
+      bit [TILE_BITS-1:0] tiles [8];
+      bit [31:0] status;
+      int issued [LANES];
+      longint answered_base [LANES];
+      longint end_cycle;
+      longint flush_cycle;
+      longint progress_cycle;
+      longint progress_events;
+      longint events_start;
+      int started;
+      int finished;
+      int longest;
+      bit stop;
+      bit hung;
+      int lane_ops;
+
+      tiles = '{25'h1D5_B24A, 25'h1D5_B24E, 25'h1D5_B269, 25'h1D5_B26C,
+                25'h0C3_B4C4, 25'h0C3_B4DB, 25'h0C3_B4E1, 25'h0C3_B4FF};
+      for (int index = 0; index < 8; index++) begin
+        if (row_index(tiles[index]) != 8'd163 || line_of(tiles[index]) != ((index < 4) ? 19'h756C9 : 19'h30ED3)) begin
+          fail($sformatf("tile %h of the contended row is not in line %h on row 163", tiles[index],
+                         (index < 4) ? 19'h756C9 : 19'h30ED3));
+        end
+        clear_region({tiles[index], 7'd0}, 1);
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        cfg[stream] = STREAM_CFG_RESET;
+      end
+      configure(cfg, META_BASE_ADDRESS, 2047, 2047);
+      slave_settings(0, 10, 10, 1, 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        issued[lane] = 0;
+        answered_base[lane] = port_done[lane] + port_done[LANES + lane];
+      end
+      end_cycle = cycle + TRAFFIC_CYCLES;
+      progress_cycle = cycle;
+      progress_events = port_events;
+      events_start = port_events;
+      flush_cycle = cycle;
+      started = 0;
+      finished = 0;
+      longest = 0;
+      stop = 1'b0;
+      hung = 1'b0;
+
+      fork
+        // lanes
+        while (!stop) begin
+          @(posedge clk);
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_ops = (write_rows[lane].size() + TILE_ROWS - 1) / TILE_ROWS + read_requests[lane].size();
+            for (int op = lane_ops; op < 8; op++) begin
+              if (sequence_random.chance(50)) begin
+                send_tile(lane, {tiles[sequence_random.range(0, 7)], 7'd0}, 0,
+                          sequence_random.make_tile(CONTENT_NOISE));
+              end else begin
+                send_read(lane, {tiles[sequence_random.range(0, 7)], 7'd0}, 0);
+              end
+              issued[lane]++;
+            end
+          end
+          if (port_events != progress_events) begin
+            progress_events = port_events;
+            progress_cycle = cycle;
+          end
+        end
+
+        // software
+        begin
+          while (cycle < end_cycle && !hung) begin
+            wait_cycles(sequence_random.range(50, 400));
+            reg_read(REG_FLUSH, status);
+            if (status[0]) begin
+              if (cycle - flush_cycle > FLUSH_LIMIT) begin
+                fail($sformatf("FLUSH reads %h %0d cycles after flush %0d started", status, cycle - flush_cycle,
+                               started));
+                hung = 1'b1;
+              end
+            end else begin
+              if (started > 0) begin
+                if (!status[1]) begin
+                  fail($sformatf("FLUSH reads %h after flush %0d, not busy and not done", status, started));
+                end
+                finished++;
+                longest = (int'(cycle - flush_cycle) > longest) ? int'(cycle - flush_cycle) : longest;
+              end
+              flush_start();
+              flush_cycle = cycle;
+              started++;
+            end
+            if (cycle - progress_cycle > PROGRESS_LIMIT) begin
+              fail($sformatf("no lane port answered for %0d cycles, FLUSH reads %h, awvalid %b, arvalid %b",
+                             cycle - progress_cycle, status, axi_awvalid, axi_arvalid));
+              hung = 1'b1;
+            end
+          end
+          stop = 1'b1;
+        end
+      join
+
+      note($sformatf("contended row: %0d flushes started, %0d seen done, the longest seen busy for about %0d cycles, %0d lane tiles done",
+                     started, finished, longest, port_events - events_start));
+      if (hung) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          note($sformatf("lane %0d: %0d tiles awaiting wr_done, %0d reads outstanding, wr_ready %b", lane,
+                         w_outstanding[lane].size(), r_outstanding[lane].size(), wr_ready[lane]));
+        end
+        finish_run();
+      end
+      wait_idle();
+      flush_finish();
+      if (finished < 2) begin
+        fail($sformatf("only %0d flushes ended during the contended traffic", finished));
+      end
+      flush();
+    endtask
+
     // Flushes that meet misses, evictions and installs in the rows they pass (F1).
     static task run_flush();
       bit [31:0] cfg [STREAMS];
@@ -4693,6 +5152,7 @@ module gauze_rfc_tb;
                        hits, misses));
       end
       flush();
+      contended_flushes();
     endtask
 
     // PRESSURE LEVEL IN PRESS_ON
@@ -5141,9 +5601,9 @@ module gauze_rfc_tb;
       if (!apb_dead) begin
         check_counters();
       end
-      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks, %0d store entries checked",
+      $display("SUMMARY %s: %0d tiles written, %0d read (%0d against the written tile), %0d fills, %0d writebacks, %0d store entries checked, %0d W beats ahead of their AW, %0d fills in error",
                test_name, tiles_written, tiles_read, reads_exact, fills_seen, writebacks_seen,
-               store_checked);
+               store_checked, w_ahead, fills_in_error);
       for (int mode = 1; mode < 4; mode++) begin
         for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
           if (outcome_count[mode][candidate] > 0) begin
@@ -5151,6 +5611,9 @@ module gauze_rfc_tb;
                      outcome_count[mode][candidate]);
           end
         end
+      end
+      if (error_count > 40) begin
+        $display("ERROR (the last of %0d) %s", error_count, last_error);
       end
       if (error_count > 0) begin
         $display("BENCH FAIL %s: %0d errors", test_name, error_count);

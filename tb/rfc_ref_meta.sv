@@ -100,6 +100,25 @@ package rfc_ref_meta;
     return possible;
   endfunction
 
+  // FILL IN ERROR
+  // A fill answered with an error installs its line as never written, so a decision on a tile of that line may
+  // start from drift 0 whatever the store holds.
+  localparam bit [15:0] DRIFT_NEVER_WRITTEN = 16'h0001;
+
+  function automatic bit [15:0] drift_before(bit [15:0] stored, bit lost_fill);
+    return lost_fill ? (stored | DRIFT_NEVER_WRITTEN) : stored;
+  endfunction
+
+  // Strobes of a writeback beat: the entries whose mode is not 0, so that the store keeps the others.
+  function automatic bit [AXI_DATA_BITS/8-1:0] meta_strobe(bit [AXI_DATA_BITS-1:0] beat);
+    /* verilator no_inline_task */
+    bit [AXI_DATA_BITS/8-1:0] strobe;
+    for (int index = 0; index < AXI_DATA_BITS / 8; index++) begin
+      strobe[index] = beat[8*index +: 2] != MODE_NONE;
+    end
+    return strobe;
+  endfunction
+
   // PRESSURE
   localparam int PRESS_BACKLOG_MAX = 1023;
   localparam bit [31:0] PRESS_ZERO_MASK = 32'h7800_F800;
