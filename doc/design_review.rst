@@ -246,6 +246,32 @@ Later finding
        its argument in ``tb/README.rst`` and a proof in ``tests/mutants/``.
      - Bench runs ``resets``, ``cache``, ``hazards`` and ``flush``;
        ``make mutant-proofs``.
+   * - B5
+     - A slave that raises ``awready`` only with ``wvalid``, as AXI allows,
+       hung the block. W beats left the beat buffer only after their burst's
+       AW handshake.
+     - serious
+     - W beats leave the buffer as soon as the W register is free. W keeps
+       AW order.
+     - Bench run ``hazards`` (slave mode with ``awready`` behind ``wvalid``).
+   * - B6
+     - Flushes against four lanes' traffic on two lines of one row never
+       ended. Misses that met the row's released flush step were looked up
+       again at once and missed again, and their retries kept the step's own
+       replay from the bank, so the step was never freed and the flush steps
+       filled the MSHR table.
+     - serious
+     - A miss that meets a released flush row step parks on it and is
+       replayed when the step is freed.
+     - Bench run ``flush`` (contended flushes).
+   * - B7
+     - A metadata fill answered with an error installed its line as never
+       written, and the line's writeback then overwrote the store's entries
+       of all 64 tiles with zero.
+     - serious
+     - A metadata writeback sets the strobes of the entries whose mode is
+       not 0 only, so the store keeps the entries that were never read.
+     - Bench run ``modes`` (fill in error); strobes checked on every W beat.
 
 Results
 -------
@@ -321,3 +347,15 @@ netlist (``gatesim``). Layout figures come from the builds of commit
        catch 28, 30 and 29 of 30 over all modules in ``rfc_lane``,
        ``rfc_rate`` and ``gauze_rfc`` (was 27, 29 and 29), and 18, 19 and 18
        of 20 in control logic (was 18, 16 and 18); see ``tb/README.rst``.
+   * - B5
+     - ``hazards`` passes. On the RTL before the fix it failed with lane 0's
+       tile 0x00091A00 without ``wr_done`` 3,000 cycles after its rows,
+       ``awvalid`` high and ``wvalid`` low.
+   * - B6
+     - ``flush`` passes. On the RTL before the fix the first contended
+       flush never ended, and no lane port answered for 2,200 cycles with
+       ``FLUSH`` reading busy.
+   * - B7
+     - ``modes`` passes. On the RTL before the fix the read of tile A at the
+       end of the fill-error sequence was answered as never written, and
+       the store held 0 for A and C after the final flush.
