@@ -151,6 +151,48 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 foreach inst $port_cells {
   $inst setDoNotTouch 1
 }
+
+# SLVT ON PATHS STILL SHORT
+# Setup repair weighs area against period and can stop a few picoseconds short (the rate partition's MSHR queue
+# flags and its port outputs). A partition's timing view takes its minimum period from the worst register path,
+# so such a path fails the top's period check. The combinational cells of every path with less than 5 ps of setup
+# are swapped to SLVT of the same size, which moves no cell and no pin, in rounds until none is left to swap.
+# Registers, tree cells and held cells keep theirs.
+set block [ord::get_db_block]
+set slvt_swaps 0
+for {set round 0} {$round < 8} {incr round} {
+  set swaps {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 5] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> stem]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      set master [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+      if {$master eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set on_tree 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set on_tree 1
+        }
+      }
+      if {!$on_tree} {
+        dict set swaps [get_full_name $cell] [$master getName]
+      }
+    }
+  }
+  if {[dict size $swaps] == 0} {
+    break
+  }
+  dict for {name master} $swaps {
+    replace_cell [get_cells $name] $master
+  }
+  incr slvt_swaps [dict size $swaps]
+}
+puts "cells swapped to SLVT on paths within 5 ps: $slvt_swaps"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
