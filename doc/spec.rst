@@ -488,11 +488,12 @@ The figures come from sign-off's reports and the project's own checks, and
 Release 1.2 functional ECO
 --------------------------
 
-Release 1.2 makes the pressure level and flag readable in ``PRESS_ON``
-(``doc/links.rst``). It reaches the handed-off block as a functional ECO on the
-rate partition's routed database of release 1.1, and the frozen RTL, bench and
-scripts still rebuild release 1.1. The RTL change stands in
-``eco/rtl.patch``. The changed module, ``rfc_rate_registers``, is synthesized
+Release 1.2 made the pressure level and flag readable in ``PRESS_ON``
+(``doc/links.rst``). It reached the handed-off block as a functional ECO on
+the rate partition's routed database of release 1.1. From release 1.3 the
+change is part of ``rtl/`` and the rate partition is laid out from it, and
+the ECO below runs at the commit that the README names. The RTL change stands
+in ``eco/rtl.patch``. The changed module, ``rfc_rate_registers``, is synthesized
 alone from the frozen and the patched RTL. The registers whose next state
 differs between the two (twelve ``rdata_q`` bits, found by simulating both
 netlists on random register values) give the cones to build, and their

@@ -88,14 +88,19 @@ signoff SIGNOFF_FLAGS="--record"`) and its release runs have not run.
 
 ## Release 1.2
 
-Release 1.2 makes the pressure level and flag readable in `PRESS_ON`
+Release 1.2 made the pressure level and flag readable in `PRESS_ON`
 (`doc/links.rst`) as a functional ECO on the rate partition's routed
-database of release 1.1. The frozen `rtl/`, `tb/` and scripts still rebuild
-release 1.1; the change stands in `eco/rtl.patch` and `eco/tb.patch`, and
-`make -f tools/eco.mk` builds it on release 1.1's build, after checking that
-build against release 1.1's checksums (`eco/release_1.1.sha256`).
-`doc/spec.rst` (Release 1.2 functional ECO) gives its targets and which check
-shows each.
+database of release 1.1. At release 1.2's commits `rtl/`, `tb/` and the
+scripts rebuild release 1.1; the change stands in `eco/rtl.patch` and
+`eco/tb.patch`, and `make -f tools/eco.mk` builds it on release 1.1's build,
+after checking that build against release 1.1's checksums
+(`eco/release_1.1.sha256`). Release 1.3 lays the rate partition out again
+from `rtl/`, which now holds the change, so the ECO build and its
+configurations (`tools/eco.mk`, `eco/`, `flow/eco_patch.tcl`,
+`signoff/rfc_rate_eco.toml`, `signoff/gauze_rfc_eco.toml`) stay in the tree
+outside `make signoff` and CI. They run at commit `e555641`, the last with
+release 1.2's `rtl/` and `tb/`. `doc/spec.rst` (Release 1.2 functional ECO)
+gives its targets and which check shows each.
 
 * The bench's new checks (`+test=pressure`, and at the start of the
   `registers` run) pass on the patched RTL and fail on the frozen RTL with
@@ -191,19 +196,15 @@ top while every other check passes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `3d769dc`. Its last changes were the APB bridge's
-outcome near `rst_n` (commit `ab9c1aa`, a fault found by a bench probe), link
-fields without constant bits (commit `ab9c1aa`) and the AXI master's address in
-64-byte units (commit `3d769dc`, constant flops seen in the sign-off's
-structure check). Any later change of `rtl/` names in its commit the report,
-review finding or failing test that calls for it; there has been none. The
-frozen netlists give an outline of 591.840 x 295.380 um (`doc/spec.rst`),
-within the specification's goal of 176,000 um2 on the top's die area. After
-the freeze only the top's layout changed: its power grid (commit `1b0cdd8`,
-for the IR drop that the top's first whole sign-off showed,
-`runs/closing.rst`; commit `f776891`, M8 every 6 um), its flow
-(`runs/margin.rst`) and its core's inset from the south edge (commits
-`7d3ec95` and `5c22723`, `runs/release_1.1.rst`).
+The RTL was frozen at commit `3d769dc`, and release 1.1 was built from it.
+Release 1.2 changed it only as a functional ECO, whose patch `rtl/` took in
+for release 1.3 (commit `0f5115f`). Release 1.3 then mended the three faults
+of `doc/design_review.rst` B5 to B7 (commit `a74705e`), each first shown by a
+bench case that fails on the RTL before the fix (`hazards`, `flush` and
+`modes`, `tb/README.rst`). No other change of `rtl/` was made after the
+freeze. The outline of 591.840 x 295.380 um (`doc/spec.rst`), within the
+specification's goal of 176,000 um2 on the top's die area, has stayed the
+same through all releases.
 
 ## Layout of the repository
 
@@ -211,7 +212,7 @@ for the IR drop that the top's first whole sign-off showed,
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and self-checking top-level testbench |
-| `eco/` | release 1.2's change: patches on `rtl/` and `tb/`, the ports its cones read, and the checksums of releases 1.1 and 1.2's builds |
+| `eco/` | release 1.2's functional ECO, run at commit `e555641`: patches on `rtl/` and `tb/`, the ports its cones read, and the checksums of releases 1.1 and 1.2's builds |
 | `model/` | model checks of the metadata cache protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan and placement scripts |
