@@ -18,6 +18,8 @@ module gauze_rfc_tb;
   localparam int BRIDGE_SERVED_CYCLES = 10;      // a bridge access taken this long after rst_n rises is served
   localparam int BRIDGE_FINISHED_CYCLES = 12;    // one taken this long before rst_n falls has finished
   localparam bit [31:0] LONE_OTHER_TAG = 32'h1000_2000;  // tag bit 7 and line bit 0: same row
+  localparam bit [31:0] STEP_FRAME = 32'h0E80_0000;     // reads on rows of a finished flush
+  localparam int STEP_ANSWER_CYCLES = 400;       // a lone cold read with nothing else going on
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -2484,6 +2486,34 @@ module gauze_rfc_tb;
       return base + ADDR_BITS'(index) * 128;
     endfunction
 
+    // The tile at an offset of the line that a frame's tag places on a row.
+    static function bit [ADDR_BITS-1:0] row_address(bit [ADDR_BITS-1:0] frame, int row, int offset);
+      bit [7:0] reversed;
+      bit [TILE_BITS-1:0] tile;
+      tile = tile_of(frame);
+      for (int index = 0; index < 8; index++) begin
+        reversed[7 - index] = tile[14 + index];
+      end
+      tile[13:6] = 8'(row) ^ reversed;
+      tile[5:0] = 6'(offset);
+      return {tile, 7'd0};
+    endfunction
+
+    // Every lane request answered and AXI idle within a bound, else the run ends.
+    static task wait_answered(int limit, string what);
+      int waited;
+      waited = 0;
+      while (!(lanes_idle() && axi_idle()) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!(lanes_idle() && axi_idle())) begin
+        fail($sformatf("%s: not answered within %0d cycles, %0d reads outstanding on lane 0, arvalid %b", what, limit,
+                       r_outstanding[0].size() + read_requests[0].size(), axi_arvalid));
+        finish_run();
+      end
+    endtask
+
     static function void clear_region(bit [ADDR_BITS-1:0] base, int tiles);
       bit [ADDR_BITS-1:0] saved;
       saved = meta_base;
@@ -4912,6 +4942,7 @@ module gauze_rfc_tb;
         fail($sformatf("16 turns of two lines on one row counted %0d hits and %0d misses, expected 32 and 32",
                        hits, misses));
       end
+
     endtask
 
     // Flushes against traffic on two lines of one row. Every lane keeps eight operations waiting, writes and
@@ -5153,6 +5184,34 @@ module gauze_rfc_tb;
       end
       flush();
       contended_flushes();
+
+      // misses on rows of a finished flush
+      // A flush after rst_n with no traffic takes the MSHRs in turn, one a row, so the steps of
+      // rows 241, 245, 249 and 253 end on MSHRs 1, 5, 9 and 13, freed. A read of a cold line on
+      // each of those rows follows, one at a time and with nothing else going on, in each bank in
+      // turn. Each takes at most two MSHRs with its prefetch, so every read finds its row's step
+      // still named by a freed MSHR. A read parked on such an entry would wait until the MSHR is
+      // taken and freed again.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int step = 0; step < 4; step++) begin
+          address = row_address(STEP_FRAME + 32'h0020_0000 * bank, 241 + 4 * step, 4 + bank);
+          clear_region(address & ~32'h1FFF, 2 * LINE_TILES);
+          if (row_index(tile_of(address)) != 8'(241 + 4 * step) || address[8:7] != 2'(bank)) begin
+            fail($sformatf("read %h is not on row %0d in bank %0d", address, 241 + 4 * step, bank));
+          end
+        end
+      end
+      slave_settings(0, 4, 12, 4, 0);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        core_reset();
+        bring_up(cfg, META_BASE_ADDRESS);
+        flush();
+        for (int step = 0; step < 4; step++) begin
+          address = row_address(STEP_FRAME + 32'h0020_0000 * bank, 241 + 4 * step, 4 + bank);
+          send_read(step, address, 0);
+          wait_answered(STEP_ANSWER_CYCLES, $sformatf("read %h on row %0d after a flush", address, 241 + 4 * step));
+        end
+      end
     endtask
 
     // PRESSURE LEVEL IN PRESS_ON
