@@ -4673,6 +4673,7 @@ module gauze_rfc_tb;
       bit [ADDR_BITS-1:0] second_frame;
       bit [ADDR_BITS-1:0] pairs;
       bit [ADDR_BITS-1:0] turns;
+      bit [ADDR_BITS-1:0] slots;
       bit [ADDR_BITS-1:0] crowded;
       bit [ADDR_BITS-1:0] tag_masks [4];
       bit [ADDR_BITS-1:0] address;
@@ -4694,6 +4695,9 @@ module gauze_rfc_tb;
       turns = 32'h0900_0000;
       clear_region(turns, 32 * LINE_TILES);
       clear_region(turns ^ 32'h0030_0000, 32 * LINE_TILES);
+      slots = 32'h0980_0000;
+      clear_region(slots, 32 * LINE_TILES);
+      clear_region(slots ^ 32'h0030_0000, 32 * LINE_TILES);
       crowded = 32'h0F00_0000;
       tag_masks = '{32'h0000_0000, 32'h0030_0000, 32'h0048_0000, 32'h0078_0000};
       for (int tag = 0; tag < 4; tag++) begin
@@ -4943,6 +4947,25 @@ module gauze_rfc_tb;
                        hits, misses));
       end
 
+      // two lines of one row, lane 0's reads in every reorder slot
+      // The turns above with line A read on lane 0 only, so that A's request parks in each of
+      // the read port's eight slots in turn, twice. B is written on the other lanes.
+      latency_min = 40;
+      latency_max = 60;
+      for (int turn = 0; turn < 16; turn++) begin
+        address = tile_address(slots, 2 * LINE_TILES * turn + turn % 4);
+        send_read(0, address, 0);
+        wait_cycles(16);
+        send_tile(1 + turn % 3, (address ^ 32'h0030_0000) + 128 * (1 + turn % 3), 0,
+                  sequence_random.make_tile(CONTENT_SMOOTH));
+        wait_idle(3000);
+        if (fill_count[line_of(tile_of(address))] != 1
+            || fill_count[line_of(tile_of(address ^ 32'h0030_0000))] != 1) begin
+          fail($sformatf("lane 0 turn %0d on row %0d: line A fetched %0d times and line B %0d times, expected once each",
+                         turn, row_index(tile_of(address)), fill_count[line_of(tile_of(address))],
+                         fill_count[line_of(tile_of(address ^ 32'h0030_0000))]));
+        end
+      end
     endtask
 
     // Flushes against traffic on two lines of one row. Every lane keeps eight operations waiting, writes and
