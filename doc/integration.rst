@@ -14,7 +14,10 @@ the ECO of release 1.2 changes. Unless a figure says otherwise, it
 comes from the hand-off run of release 1.1: ``make handoff`` and ``make
 handoff-compare`` on the build of the release runs, a fresh clone of commit
 ``20a472b``, 19:47 to 19:52 UTC on 2026-12-23. The last
-section names the command that gives each figure again.
+section names the command that gives each figure again. Release 1.3 lays
+the rate partition and the top out again with the same outline, pins and
+pin order; its hand-off views have not been built yet, so no figure here is
+release 1.3's.
 
 Outline and orientation
 -----------------------

@@ -351,8 +351,90 @@ give the failing paths, the diagnosis and the fix behind each change.
      - 
      - 
      - 
+   * - release 1.3, first layout from ``rtl/`` (working tree, commit 2873a06)
+     - rfc_rate
+     - GDS; sign-off slack failed
+     - placed -32.9; -17.9 (sign-off -5.2)
+     - -0.376
+     - +12.6 (sign-off +12.1)
+     - 
+     - 0
+     - 25,373 um2 die
+   * - 
+     - gauze_rfc
+     - GDS
+     - placed +76.1; +30.5
+     - 0
+     - +15.0
+     - 
+     - 0
+     - 591.840 x 295.380 um
+   * - release 1.3, hold buffers off failing setup paths (commit 189f58a)
+     - rfc_rate
+     - GDS; sign-off slack and physical groups passed
+     - -17.9 (sign-off +3.4)
+     - 
+     - +12.3 (sign-off +11.6)
+     - 
+     - 0
+     - 
+   * - 
+     - gauze_rfc
+     - GDS; sign-off slack failed on u_rate/clk's minimum period (-4.6)
+     - placed +47.4; +41.2
+     - 
+     - +15.0
+     - 
+     - 0
+     - 
+   * - release 1.3, SLVT swap on paths within 5 ps (commit 101fbfb)
+     - rfc_rate
+     - GDS; sign-off slack passed
+     - -17.9, 51 output ports only (sign-off +6.6)
+     - 
+     - +12.3 (sign-off +11.3)
+     - 
+     - 0
+     - 
+   * - 
+     - gauze_rfc
+     - GDS; sign-off slack passed
+     - placed +65.1; +16.8 (sign-off +19.2)
+     - 0
+     - +15.0 (sign-off +13.7)
+     - 
+     - 0
+     - 
+   * - release 1.3, ``make signoff`` on commit e9bc082
+     - rfc_lane
+     - GDS, SIGNOFF PASS
+     - placed -3.0; +10.0 (sign-off +13.8)
+     - 0
+     - +11.6 (sign-off +10.8)
+     - 
+     - 0
+     - layout of release 1.1
+   * - 
+     - rfc_rate
+     - GDS, SIGNOFF PASS
+     - placed -32.9; -17.9 (sign-off +6.6)
+     - -0.316
+     - +12.3 (sign-off +11.3)
+     - 
+     - 0
+     - 25,373 um2 die
+   * - 
+     - gauze_rfc
+     - GDS, SIGNOFF PASS (IR 1.14%)
+     - placed +65.1; +16.8 (sign-off +19.2)
+     - 0
+     - +15.0 (sign-off +13.7)
+     - 
+     - 0
+     - 591.840 x 295.380 um
 
-The release-bar rows are the runs in ``runs/signoff/LEVEL_release.txt``,
+The release 1.3 rows come from the working tree's builds and ``--only`` sign-off runs named in
+``release_1.3.rst`` and from its record run; sign-off figures are in parentheses. The release-bar rows are the runs in ``runs/signoff/LEVEL_release.txt``,
 ``runs/signoff/LEVEL_1.1_release.txt`` (UTC on 2026-12-23) and
 ``runs/signoff/LEVEL_1.2_release.txt`` (UTC on 2026-12-24); their figures
 equal the record. The release 1.2 rows come from its record run

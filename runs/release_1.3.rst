@@ -120,3 +120,59 @@ router's figure for CI.
      - 
      - 718.6
      - 711.4
+
+The first layout's view was not read for its minimum period.
+
+The record run
+--------------
+
+``make signoff SIGNOFF_FLAGS="--record"`` on a fresh clone of ``e9bc082``
+ran from 05:35 to 07:43 (``runs/signoff/make_signoff_1.3.txt``). Its layouts
+equal the working tree's builds byte for byte. It gave SIGNOFF PASS for
+``rfc_lane`` (05:40 to 06:12, 7 threads), ``rfc_rate`` (05:40 to 06:11, 7
+threads) and ``gauze_rfc`` (06:12 to 07:33, 13 threads), and 20 of its 21
+steps passed. CI ran on another fresh clone of the same commit beside the
+partitions' sign-off and passed; together they used up to 44.8 GiB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rfc_lane``
+     - ``rfc_rate``
+     - ``gauze_rfc``
+   * - sign-off setup / hold (ps)
+     - +13.8 / +10.8
+     - +6.6 / +11.3
+     - +19.2 / +13.7
+   * - IR drop VDD / VSS
+     - 0.91 / 0.90%
+     - 0.27 / 0.27%
+     - 1.14 / 1.13%, VDD_SNS 0.10%
+   * - mutants caught, all / control
+     - 28 / 18
+     - 30 / 18
+     - 28 / 18
+   * - own clock check, SS / FF (ps, limit 60)
+     - 33.7 / 24.1
+     - 45.4 / 30.7
+     - 66.9 / 40.1, failed
+
+The failed step is the top's own clock check:
+
+::
+
+   FAIL: clk skew 66.9 ps at slow, over 60 ps
+   u_lane3/clk    clk    pin  256.2 to  263.8 ps, inside  209.0 to  241.5 ps, registers  465.1 to  505.3 ps
+   u_rate/clk     clk    pin  255.8 to  263.0 ps, inside  224.6 to  269.1 ps, registers  480.4 to  532.1 ps
+
+The partitions' clock pins lie within 15.7 ps of each other, as the top's
+ECO stage balances them, but the rate partition's tree behind its pin now
+reaches its registers up to 27.6 ps later than the lanes' do (its own spread
+grew from 33.5 to 45.4 ps at SS). The check is the project's proxy for the
+60 ps that the port budgets leave between levels. Sign-off's timing of the
+top and the flat timing check (functional setup +6.6 ps at SS, on the rate
+partition's drift merge, hold +11.3 ps at FF, shift +230.5 / +11.2 ps), which
+both read the same trees, passed. The fix, balancing each pin's arrival plus
+its partition's inside latency in the top's ECO stage, was not tried in this
+run, since it needs the top laid out and signed off again.

@@ -13,78 +13,85 @@ and the top, with the analog team's thermal sensor as a black box.
 
 ## Targets and measured results
 
-Every figure comes from the release 1.2 record run: one `make signoff
-SIGNOFF_FLAGS="--record"` on a fresh clone of commit `8360530`, 05:19 to
-09:29 UTC on 2026-12-24, which built every level from its RTL to GDS, built
-release 1.2's ECO on those layouts, ran the whole `signoff run --record` on
-all five configurations and the own checks on both builds
-(`runs/signoff/LEVEL_1.2.txt`, `runs/signoff.csv`, `runs/release_1.2.rst`).
-Its frozen levels are release 1.1: their netlists, DEFs, abstracts, timing
-views and the top's SPEF matched release 1.1's checksums, and their sign-off
-figures equal those of release 1.1's record run (fresh clone of `f303559`,
-16:05 to 18:26 UTC on 2026-12-23) to the last digit. Release 1.2 replaces the
-rate partition with its ECO (`rfc_rate_eco`) and signs off the top with it
-(`gauze_rfc_eco`). Router figures are the flow's own (setup at SS, hold at
-FF, functional mode). Figures that rest on the memories' typical-only timing
-views are estimates.
+Every figure comes from the release 1.3 record run: one `make signoff
+SIGNOFF_FLAGS="--record"` on a fresh clone of commit `e9bc082`, 05:35 to
+07:43 UTC on 2026-12-25, which built every level from its RTL to GDS, ran
+the whole `signoff run --record` on the three levels and the own checks
+(`runs/signoff/LEVEL_1.3.txt`, `runs/signoff/make_signoff_1.3.txt`,
+`runs/signoff.csv`, `runs/release_1.3.rst`). The lane's layout is release
+1.1's byte for byte, and its figures equal release 1.1's record. Router
+figures are the flow's own (setup at SS, hold at FF, functional mode).
+Figures that rest on the memories' typical-only timing views are estimates.
 
-| target | specification | release 1.1 (lane, rate, top) | release 1.2 (rate ECO, top with it) | state |
-|---|---|---|---|---|
-| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +18.8 / +9.2 ps; top +43.0 / +13.9 ps | rate +18.8 / +9.5 ps; top +43.0 / +13.9 ps | met |
-| clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate +1.5 / +10.4 ps, top +44.0 / +15.3 ps | rate +1.4 / +10.4 ps after the ECO; top as 1.1 | met |
-| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -38.7 ps, top +42.3 ps | as 1.1 (the ECO starts from the routed layout) | rate open, see Open items |
-| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | 1,866 | met |
-| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | 1,984 | met |
-| lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | 7 | met in simulation |
-| cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 44,854, 21,277 | rate 44,907 | lane 11% over, see below |
-| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.0%, 5.8% | rate 10.1%, top 5.8% | met |
-| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | as 1.1 | met |
-| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2), every shape inside | same | met |
-| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.53 / 0.46%; top 1.09 / 1.13%, VDD_SNS 0.10% (VDD / VSS) | rate 0.53% and top 1.13% (worst rail) | met |
-| DRC, LVS | no marker beyond a stock block's; LVS clean | pass at every level (sign-off's drc and lvs groups) | pass | met |
-| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | rate 100% and 100%; top 100% and 99.9% | met |
-| mutants | 26 of 30, 14 of 20 in control logic | lane 27 and 18, rate 29 and 16, top 29 and 18 | rate 29 and 17; top 29 and 18 | met |
-| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top PASS | rate ECO PASS, top PASS | met |
+| target | specification | release 1.3 (lane, rate, top) | state |
+|---|---|---|---|
+| clock, sign-off | 714 ps (1.40 GHz); setup and hold in both modes at SS, TT, FF, 5% OCV | lane +13.8 / +10.8 ps; rate +6.6 / +11.3 ps; top +19.2 / +13.7 ps | met |
+| clock, routed (router) | as above, at SS and FF | lane +10.0 / +11.6 ps, rate -17.9 / +12.3 ps, top +16.8 / +15.0 ps | rate open on output ports, see Open items |
+| clock, placed | WNS within -36 ps at placement | lane -3.0 ps, rate -32.9 ps, top +65.1 ps | met |
+| streaming throughput | at least 1,800 tiles per 1,000 cycles | 1,866 | met |
+| warm throughput | at least 1,900 tiles per 1,000 cycles | 1,984 | met |
+| lookup latency | at most 10 cycles lane to lane on a hit | 7 (asserted in the rate partition's RTL) | met in simulation |
+| cells, synthesis | lane 55,000, rate 40,000, top 30,000 (estimates) | 61,320, 45,053, 21,415 | lane 11% over, see below |
+| SLVT share | at most 35% of cells | final netlists: 6.1%, 10.5%, 7.2% | met |
+| utilization | lane 62%, rate 60% (cells and macros over the core) | 61.4%, 59.9% placed | met |
+| outline | about 2:1, die area at most 176,000 um2 | 591.840 x 295.380 um (2.00:1, 174,818 um2) | met |
+| static IR drop | 1% in partitions, 2% at the top, 2% on VDD_SNS | lane 0.91 / 0.90%, rate 0.27 / 0.27%; top 1.14 / 1.13%, VDD_SNS 0.10% (VDD / VSS) | met |
+| DRC, LVS | no marker beyond a stock block's; LVS clean | pass at every level (sign-off's drc and lvs groups) | met |
+| coverage | 90% of lines and branches | 100% of lines at every level; branches 100%, 100%, 99.9% | met |
+| mutants | 26 of 30, 14 of 20 in control logic | lane 28 and 18, rate 30 and 18, top 28 and 18 | met |
+| sign-off | SIGNOFF PASS at every level | lane PASS, rate PASS, top PASS | met |
+| own checks | `make signoff`'s scripts pass | 20 of 21 steps pass; the top's clock check fails at SS (66.9 ps against 60) | open, see Open items |
 
 `LANE_PIXELS` stays at 16, the planned value. At 8 the lane synthesizes to
 49,404 cells, nearer the 55,000 estimate, but codes a tile every eight cycles
 and cannot reach the throughput targets, which are not relaxed. Synthesis
-repeats exactly, and so does the layout: release 1.1's commit rebuilt from a
-fresh clone on 7 and 14 threads, the record run's clone on the same counts,
-and CI's build on 2 and 4 threads gave the same netlists, DEFs, views and
-SPEF, and a second build of the lane on 10 threads the same lane.
+and layout repeat exactly: the record run's clone, with 7 threads for each
+partition and 14 for the top, gave the same netlists and DEFs as the working
+tree's build on 6 and 8 threads.
 
 ## State
 
-**Release 1.1 is commit `20a472b`, signed off at every level** (below).
+**Release 1.3 is the working tree at commit `e9bc082` and after.** The record run, `make signoff
+SIGNOFF_FLAGS="--record"` on a fresh clone of `e9bc082`, 05:35 to 07:43 UTC
+on 2026-12-25, gave SIGNOFF PASS for `rfc_lane`, `rfc_rate` and `gauze_rfc`
+and passed 20 of its 21 steps; the top's own clock check failed at SS
+(Open items), so release 1.3 is not signed off by the project's own rule
+(`runs/signoff/make_signoff_1.3.txt`, `runs/signoff/LEVEL_1.3.txt`). Commits
+after `e9bc082` change only the record's outputs, the documents and
+`signoff/pending`.
 
-**Release 1.2 is commit `b86fd74`, signed off at every configuration.** It
-rests on four runs. The record run, `make signoff SIGNOFF_FLAGS="--record"`
-on a fresh clone of `8360530`, 05:19 to 09:29 UTC on 2026-12-24, gave
-SIGNOFF PASS for all five configurations (`rfc_lane`, `rfc_rate`,
-`gauze_rfc`, `rfc_rate_eco`, `gauze_rfc_eco`) and passed all 33 steps:
-layouts, the ECO build (whose release 1.1 check passed on 18 files), the five
-sign-offs and every own check on both builds
-(`runs/signoff/make_signoff_1.2.txt`, `runs/signoff/LEVEL_1.2.txt`). The
-frozen levels' figures equal release 1.1's record, and the rate ECO's equal
-its first record. Commits after `8360530` change neither design nor flow.
-The three release runs, `signoff run --release` on a fresh clone of
-`b86fd74` later the same day, gave SIGNOFF PASS for `rfc_lane` (14:40 to
-15:10 UTC), `rfc_rate_eco` (14:40 to 15:10) and `gauze_rfc_eco` (15:10 to
-16:58), with every figure equal to the record
-(`runs/signoff/LEVEL_1.2_release.txt`). That clone's build matched release
-1.1's checksums and the record run's ECO DEFs (`runs/release_1.2.rst`).
+**Release 1.2 is commit `b86fd74`** and **release 1.1 is commit `20a472b`**,
+each signed off at every configuration (below). Release 1.3's record is not
+a release yet: its `signoff run --release` runs have not run.
 
-**Release 1.3 (bench and documents only) is under way and not declared.**
-The bench now tests the APB bridge's four-cycle refusal window after `rst_n`,
-`presetn` and `rst_n` alone, and the survivors of release 1.2's draws that
-change the ports (`tb/README.rst`, `doc/design_review.rst` B2 to B4);
-`make mutant-proofs` proves six of the rest harmless at their block's ports.
-`rtl/`, the constraints, the flow and the layouts are those of release 1.2.
-Sign-off's bench, coverage, gate-level and mutants checks passed at all five
-configurations with the new bench on release 1.2's sources and netlists
-(working trees, 2026-12-24, not a record). Release 1.3's record run (`make
-signoff SIGNOFF_FLAGS="--record"`) and its release runs have not run.
+## Release 1.3
+
+Release 1.3 mends three faults seen at the block's ports, each now covered by
+a bench case that fails on the RTL before the fix (`doc/design_review.rst`
+B5 to B7, `tb/README.rst`):
+
+* W beats waited for their burst's AW handshake, so a slave that raises
+  `awready` only with `wvalid`, as AXI allows, hung the block. They now leave
+  the beat buffer as soon as the W register is free (`rfc_top_axi`).
+* Flushes against misses on two lines of one cache row never ended: misses
+  that met the row's released flush step retried without end and kept the
+  step's own replay from the bank. Such a miss now parks on the step until it
+  is freed (`rfc_rate_miss`).
+* A metadata fill answered with an error installed its line as never
+  written, and the line's writeback then overwrote the store's entries of its
+  64 tiles with zero. A metadata writeback now sets the byte strobes of the
+  entries whose mode is not 0 only (`rfc_top_axi`), and `doc/interface.rst`
+  gives the outcome of a fill in error (Collisions).
+
+The change reaches the rate partition and the top, which are laid out again
+from `rtl/`; `rtl/` also takes in release 1.2's ECO patch. The ECO stage on
+the routed database now takes out hold buffers that sit on paths missing
+setup and swaps the cells of paths within 5 ps of setup to SLVT, which the
+rate partition needed (`runs/release_1.3.rst`). The interface documents also
+close sixteen points that a reader of the ports had to guess (register
+read-back, counters, mode codes, the sustained workload behind the
+throughput limits and more). The bench's new directed cases and the cases
+for the surviving mutants keep all twelve runs within 29 s together.
 
 ## Release 1.2
 
@@ -110,7 +117,7 @@ gives its targets and which check shows each.
   `rdata_q` registers; their cones (114 cells, 29 of whose inverters the
   layout already had) and 23 repair buffers replaced 42 old cells
   (`runs/rfc_rate_eco_cells.png`). The ECO netlist is EQUIVALENT to the
-  patched RTL (eqcheck, in the record run and in CI) and NOT-EQUIVALENT to
+  patched RTL (the equivalence checker, in release 1.2's record run and CI) and NOT-EQUIVALENT to
   the frozen RTL (run on 2026-12-23).
 * Record run, `rfc_rate_eco`: SIGNOFF PASS, 29 checks; its goals hold: 108
   cells added (at most 150), 42 removed (60), 257 nets routed again (300),
@@ -237,39 +244,25 @@ The test command, which CI runs:
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks
 at every level, the proofs of the surviving mutants, the four-state reset
-check, synthesis and equivalence of every
-level, the layout flow to placement with the floorplan check, placed slack and
-early sign-off at each level, then the partitions to GDS with their views and
-the top to GDS, each judged for router markers and routed slack, then
-equivalence of every routed netlist with the RTL and the scan shift
-simulation of the routed levels, and release 1.2's ECO: its configuration's
-lock, design and bench checks, the ECO stage on the routed rate partition and
-the ECO netlist's equivalence with the patched RTL, after checking the
-layouts it built against release 1.1's checksums, and then the whole ECO
-build against release 1.2's checksums (`eco/release_1.2.sha256`, 11 files). Open items that CI accepts
-stand in `signoff/pending` with their figures. The two partitions are laid
-out side by side. `.ci/run` on a fresh clone of commit `6cbc82c` with an
-empty HOME, on 4 and 2 threads, took 25 minutes and gave 38 passed, one of
-them open (the rate partition's placed slack), 0 failed; its ECO build
-matched release 1.2's checksums on 11 files.
+check, synthesis and equivalence of every level, the layout flow to placement
+with the floorplan check, placed slack and early sign-off at each level, then
+the partitions to GDS with their views and the top to GDS, each judged for
+router markers and routed slack, then equivalence of every routed netlist
+with the RTL and the scan shift simulation of the routed levels. Open items
+that CI accepts stand in `signoff/pending` with their figures. The two
+partitions are laid out side by side. `.ci/run` on a fresh clone of commit `e9bc082` with an empty HOME, on 8 and 5 threads beside the record run, took 36 minutes and gave 32 passed, one of them open (the rate partition's router slack on output ports), 0 failed.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, builds
-release 1.2's ECO on those layouts, runs the whole `signoff run` on all five
-configurations (`rfc_lane`, `rfc_rate`, `gauze_rfc`, `rfc_rate_eco`,
-`gauze_rfc_eco`) and the own checks on both builds: the floorplan check,
-the SLVT share of the final netlists, flat timing across the hierarchy at SS
-and FF in both modes, skew and insertion delay at every level, the sensor
-supply, the scan shift simulation, the four-state reset check and the ECO's
-equivalence. Independent runs go side by side with their thread counts
-pinned (`scripts/signoff_all.sh`): the partitions' layouts; the partitions'
-sign-off (7 threads each); the top's (11) beside the rate ECO's (4) and the
-own checks; the top ECO's (13) beside flat timing; then the ECO build's flat
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+whole `signoff run` on the three levels and the own checks: the floorplan
+check, the SLVT share of the final netlists, flat timing across the
+hierarchy at SS and FF in both modes, skew and insertion delay at every
+level, the sensor supply, the scan shift simulation and the four-state reset
+check. Independent runs go side by side with their thread counts pinned
+(`scripts/signoff_all.sh`): the partitions' layouts; the partitions'
+sign-off (7 threads each); the top's (13) beside the own checks; then flat
 timing. It keeps going after a failure, prints a summary with each step's
-times and the peak memory in use, and runs outside CI. The record run took
-249 minutes (layouts and ECO build 8, partitions 29, top 106 beside
-the rate ECO's 37, top ECO 95, last flat timing 12), with at most
-36.6 GiB in use (at 06:13, the top's sign-off beside the rate ECO's). `make signoff SIGNOFF_FLAGS="--record"` records the figures in
-`runs/signoff.csv`.
+times and the peak memory in use, and runs outside CI. The release 1.3 record run took 128 minutes (layouts 5, partitions 32, top 81 beside the own checks, flat timing 10), with at most 44.8 GiB in use while CI ran beside the partitions' sign-off. `make
+signoff SIGNOFF_FLAGS="--record"` records the figures in `runs/signoff.csv`.
 
 `make handoff` builds the views that go to SoC integration into
 `build/handoff` (`HANDOFF_DIR`): the merged GDS with the sensor as an empty
@@ -291,21 +284,21 @@ minutes, `tests/mutants/README.rst`),
 
 ## Own checks
 
-| check | what it holds | result in the release 1.2 record run (fresh clone of `8360530`), frozen build and ECO build |
+| check | what it holds | result in the release 1.3 record run (fresh clone of `e9bc082`) |
 |---|---|---|
-| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed and on the routed top, on both builds |
-| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.0%, 5.8%; ECO build rate 10.1%, top 5.8% |
-| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with sign-off's extraction of each level (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, one mode and corner a session, functional mode in OpenSTA | pass on both builds: setup +13.8 ps at SS, hold +10.6 ps at FF in functional mode, shift +290.6 / +10.6 ps, no unconstrained endpoint (ECO build: functional setup at FF +193.4 ps against +192.9, the rest equal) |
-| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | pass: lane 33.7 / 24.1 ps, rate 33.5 / 22.6 ps, top 52.3 / 36.1 ps (SS / FF); ECO build rate 33.7 / 22.5 ps, top 52.3 / 36.1 ps |
-| sensor supply (`scripts/sensor_supply.tcl`) | VDD_SNS on its own net, no shape shared with VDD or VSS, two bumps of its own | pass (16 items) |
-| scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass on both builds |
-| four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level, on the frozen and the patched RTL |
-| hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass (hand-off runs of releases 1.1 and 1.2) |
-| hand-off abstract (`scripts/lef_compare.py`, in `make handoff`) | outline, every pin's direction, layer and rectangles, bumps on their own net's M9 straps, obstructions against the routed DEF | pass (hand-off runs of releases 1.1 and 1.2) |
-| GDS inside the outline (`scripts/gds_outline.py`, in `make handoff`) | every shape of the hand-off GDS, on every layer, inside the abstract's outline | pass on all 48 layers (hand-off runs of releases 1.1 and 1.2) |
-| release 1.1 build (`make -f tools/eco.mk eco-release-check`, first step of the ECO build and in CI) | netlists, DEFs, abstracts, timing views and the top's SPEF equal to release 1.1's checksums (`eco/release_1.1.sha256`), before the ECO build copies the top's layout | pass (18 files) in the record run and in CI |
-| ECO equivalence (`make -f tools/eco.mk eco-eq`) | the patched partition's routed netlist against the patched RTL (eqcheck) | EQUIVALENT |
-| DRC markers by place (`scripts/drc_marker_places.py`, run by hand) | each drc window marker matched to sign-off's counted markers, sorted by rule and place | run on the record run's top (`runs/signoff/gauze_rfc_drc_places_1.2.txt`) |
+| floorplan (`scripts/check_floorplan.tcl`) | utilization, pin sides and north pin order, macro orientation, channels, sensor keep-out and blockages, chains (clock traced through the whole tree), layers | pass at every level placed and on the routed top |
+| SLVT share (`scripts/vt_share.tcl`) | at most 35% of the final netlist's cells | pass: 6.1%, 10.5%, 7.2% |
+| flat timing (`scripts/flat_timing.tcl`) | top, four lanes and rate partition linked flat with sign-off's extraction of each level (`read_spef -path`), the partitions' exceptions carried to every instance, the top's budgets from the top's own registers, one mode and corner a session, functional mode in OpenSTA | pass: setup +6.6 ps at SS and hold +11.3 ps at FF in functional mode, shift +230.5 / +11.2 ps, no unconstrained endpoint |
+| clock trees (`scripts/clock_tree.tcl`) | insertion and skew at registers and memories at every level, the partitions' registers through their views at the top; spread within 60 ps | lane 33.7 / 24.1 ps and rate 45.4 / 30.7 ps (SS / FF) pass; top 66.9 / 40.1 ps fails at SS (Open items) |
+| sensor supply (`scripts/sensor_supply.tcl`) | VDD_SNS on its own net, no shape shared with VDD or VSS, two bumps of its own | pass |
+| scan shift (`make scan`) | a pattern through every chain of every level, checked at `scan_out` | pass |
+| four-state reset (`make xcheck`) | no control output unknown after reset | pass at every level |
+| mutant proofs (`make mutant-proofs`, in CI) | surviving mutants of earlier draws proved to change no output of their block | pass in CI on `e9bc082` |
+| hand-off GDS (`scripts/gds_compare.py`, in `make handoff`) | the hand-off GDS equal to the signed-off GDS cell by cell outside the stand-in cells | pass in the hand-off runs of releases 1.1 and 1.2; not run on release 1.3 |
+| hand-off abstract (`scripts/lef_compare.py`, in `make handoff`) | outline, every pin's direction, layer and rectangles, bumps on their own net's M9 straps, obstructions against the routed DEF | as above |
+| GDS inside the outline (`scripts/gds_outline.py`, in `make handoff`) | every shape of the hand-off GDS, on every layer, inside the abstract's outline | as above |
+| DRC markers by place (`scripts/drc_marker_places.py`, run by hand) | each drc window marker matched to sign-off's counted markers, sorted by rule and place | run on release 1.2's top (`runs/signoff/gauze_rfc_drc_places_1.2.txt`), not on release 1.3 |
+| release 1.1 and 1.2 builds (`tools/eco.mk`, at commit `e555641`) | the layouts under release 1.2's ECO equal to release 1.1's checksums, and the ECO build to release 1.2's | pass in release 1.2's runs; outside the build since release 1.3 |
 
 Each of these checks was seen to fail on a bad input: a missing file, a
 stripped SDC, a dropped exception of the flat constraints, a VDD bar across
@@ -329,31 +322,43 @@ missing LEF.
 `signoff/pending` lists every miss that CI accepts, with its figure. The main
 ones and the known weaknesses:
 
-* The rate partition's placement reads -38.7 ps, 2.7 ps beyond the
-  placement target, on two register-port outputs; three trials did not mend
-  it (`runs/margin.rst`). The tree step closes it (sign-off +18.8 ps), and a
-  fix belongs to a release that lays the rate partition out again.
+* The top's own clock check reads 66.9 ps at SS against its 60 ps limit (the
+  partitions' registers behind their views' trees; 40.1 ps at FF passes).
+  The rate partition laid out again has a longer tree inside, and the top's
+  ECO stage balances the partitions' clock pins, not the registers behind
+  them. Sign-off's timing of the top (+19.2 / +13.7 ps) and flat timing across the hierarchy (+6.6 / +11.3 ps in functional mode), which read the same trees, passed in the record run. Balancing each pin's
+  arrival plus its partition's inside latency is the fix, and it needs the top
+  laid out and signed off again.
+* The rate partition's output ports read -17.9 ps in the router's own
+  extraction and timer (51 endpoints), where sign-off reads +7.7 ps and more;
+  CI accepts it from `signoff/pending`. The register paths meet setup in the
+  router after the ECO stage's SLVT swap.
+* Release 1.3 has a record run but no `signoff run --release` runs and no
+  hand-off run, so it is not declared a release. `doc/integration.rst` gives
+  release 1.1's and 1.2's hand-off figures.
 * The flat timing check times shift mode in the layout tool, whose timer read
   one cell 6.3 ps slower than sign-off's; OpenSTA leaves the gated registers
-  of shift mode untimed. Shift mode keeps about 280 ps of setup.
+  of shift mode untimed.
 * Unjudged DRC markers: the by-rule comparison between releases 1.0 and 1.1
   covers 32 of the deck's 360 windows only (`runs/release_1.1.rst`). The
-  markers that sign-off leaves out of its note are traced on one run
-  (`runs/release_1.2.rst`), by an approximate box for each window: that
-  none of the ten rules missing from the note has a marker touching its own
-  window points to the windows' cut, but does not prove the surroundings
-  clean.
-* Surviving mutants of release 1.2's draws with release 1.3's bench (sign-off's
-  mutants check on release 1.2's sources and layouts, `tb/README.rst`): the
+  markers that sign-off leaves out of its note are traced on release 1.2's
+  top (`runs/release_1.2.rst`), by an approximate box for each window, and
+  not on release 1.3's.
+* Surviving mutants of the release 1.3 record run (`tb/README.rst`): the
   lane's `rfc_lane_wr_measure.sv:151`, `rfc_lane_wr_buffer.sv:144`,
   `rfc_lane_wr_encoder.sv:90` and `rfc_lane_rd_unpack.sv:92`, and the top's
-  `rfc_lane_rd_rebuild.sv:253` and `rfc_rate_port.sv:333`, are proved to change
-  no output of their block in any cycle after a reset (`make mutant-proofs`,
-  `tests/mutants/`); `rfc_lane_rd_unpack.sv:92` holds under the loader's rule
-  that only a free tile buffer is loaded, which is argued from the loader's RTL
-  and not proved. The top's `rfc_rate_pressure.sv:46` (the backlog's bound read
-  as 511) has an argument that the backlog never exceeds 378 sectors and a
-  measurement of 213, but no proof. The rate partition's
-  `rfc_rate_miss.sv:458` (the flush step's settle time) only delays a miss, which
-  the specification does not bound; no test or proof covers it.
-* Release 1.3 is not declared: its record run and release runs have not run.
+  `rfc_lane_rd_rebuild.sv:253` and `rfc_rate_port.sv:333`, are proved to
+  change no output of their block in any cycle after a reset (`make
+  mutant-proofs`, `tests/mutants/`); `rfc_lane_rd_unpack.sv:92` holds under
+  the loader's rule that only a free tile buffer is loaded, which is argued
+  and not proved. The top's `rfc_rate_pressure.sv:47` (the backlog's bound)
+  has an argument that the backlog never exceeds 378 sectors, but no proof.
+  The rate partition's `rfc_rate_miss.sv:474` (the flush step's settle
+  count) and `rfc_rate_miss.sv:214` (MSHR 3 as a released flush step in one
+  bank) have arguments in `tb/README.rst` that they only delay an answer or
+  change no port, and no proof. The top's `rfc_rate_miss.sv:215` (one MSHR's
+  flush park target in one bank, inverted) has neither a test nor an
+  argument; the new flush case catches the rate partition's draw of the same
+  park target (`rfc_rate_miss.sv:214`, stuck at 1) but not this one.
+* The bench drives W ahead of AW only in the last case of `hazards`, and
+  metadata fills in error only in the last case of `modes`.
