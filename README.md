@@ -271,8 +271,8 @@ level at SS and FF, standalone SDC by mode, the pin table checked against the
 fabric's order, and the sensor's stand-in views. `doc/integration.rst` describes
 them, and it compares its GDS with the one that sign-off checks. It took 4
 minutes on 3 threads from the release build. `make handoff
-HANDOFF_RELEASE=1.2` writes release 1.2's views, from the ECO build, into
-`build/handoff_1.2` (about 6 minutes on one thread).
+HANDOFF_RELEASE=1.2`, at commit `e555641`, writes release 1.2's views from
+the ECO build into `build/handoff_1.2` (about 6 minutes on one thread).
 
 Other targets: `make syn`, `make eq`, `make xcheck`, `make scan`,
 `make mutant-proofs` (proofs that five surviving mutants change no port, 4 to 6
