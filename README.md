@@ -250,7 +250,7 @@ the partitions to GDS with their views and the top to GDS, each judged for
 router markers and routed slack, then equivalence of every routed netlist
 with the RTL and the scan shift simulation of the routed levels. Open items
 that CI accepts stand in `signoff/pending` with their figures. The two
-partitions are laid out side by side. `.ci/run` on a fresh clone of commit `e9bc082` with an empty HOME, on 8 and 5 threads beside the record run, took 36 minutes and gave 32 passed, one of them open (the rate partition's router slack on output ports), 0 failed.
+partitions are laid out side by side. `.ci/run` on a fresh clone of commit `e9bc082` with an empty HOME, on 8 and 5 threads beside the record run, took 36 minutes and gave 32 passed, one of them open (the rate partition's router slack on output ports), 0 failed; on a fresh clone of `07d3c1a`, alone on the machine, it took 27 minutes with the same result.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` on the three levels and the own checks: the floorplan
